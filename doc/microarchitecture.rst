@@ -1,0 +1,348 @@
+Microarchitecture
+=================
+
+This page describes the units of ``sob``, the signals between them and the
+pipelines that they run. It is written for you if you change the RTL. What the
+ports do is in :doc:`interface`; sizes and clocking are in
+:doc:`specification`.
+
+Units and clocks
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - instance
+     - clock
+     - contents
+   * - ``u_clock_hub``
+     - clk_core pin
+     - divider (``u_divider``), three scan clock muxes (``u_mux_core``,
+       ``u_mux_half``, ``u_mux_qtr``)
+   * - ``u_phase``
+     - clk_core
+     - the core domain's own copy of the divider phase, and the
+       ``align_phase`` status bit
+   * - ``u_rst_core``, ``u_rst_half``, ``u_rst_qtr``
+     - own domain
+     - reset synchronizers
+   * - ``u_capture``
+     - clk_core
+     - skid registers, packers, dword counters, engine draw tracking, draw
+       table
+   * - ``u_storage_alloc``
+     - clk_core
+     - free-row bitmap, row links, chain write and read positions, reserve
+       rule
+   * - ``u_bank_array``
+     - clk_core
+     - bank slices (write queue, grant, macro, read register), read crossbar
+   * - ``u_count_table``
+     - clk_core
+     - two 64x28 macros and their arbiter
+   * - ``u_drain_sequencer``
+     - clk_core
+     - draw and stream selection, line reads, addresses, core read register,
+       row freeing
+   * - ``u_drain``
+     - clk_half
+     - gather register, rotator, merge with per-buffer carry, fabric output,
+       credits
+   * - ``u_token_engine``
+     - clk_qtr
+     - token path, announcement path, early-sum table, draw records
+   * - ``u_reg_port``
+     - clk_qtr
+     - register port, settings, status
+
+Wrappers
+--------
+
+Every kit cell or macro that the RTL names stands behind a wrapper of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - module
+     - contents
+   * - ``sob_sram_256x64``
+     - one ``fakeram_256x64`` (instance ``u_macro``): ``clk``, ``ce``, ``we``,
+       ``addr[7:0]``, ``wdata[63:0]``, ``rdata[63:0]``. A read (``ce`` high,
+       ``we`` low) at edge ``n`` gives the word on ``rdata`` after edge ``n``,
+       until the next access. A write returns no data.
+   * - ``sob_sram_64x28``
+     - one ``fakeram7_64x28`` (instance ``u_macro``), ports as above with
+       6-bit address and 28-bit data.
+   * - ``sob_clock_gate``
+     - one ``ICGx1_ASAP7_75t_R`` (instance ``u_cell``): ``clk``, ``enable``,
+       ``test_enable`` (``scan_en``), ``gclk``.
+   * - ``sob_clock_mux``
+     - one kit cell (instance ``u_cell``) that selects ``clk_func`` or
+       ``clk_scan`` with ``scan_mode``; output pin ``Y``.
+   * - ``sob_clock_divider``
+     - the divider flops ``half_q`` and ``qtr_q`` (see below).
+   * - ``sob_reset_sync``
+     - three flops ``s1``, ``s2``, ``s3``; outputs ``quiesce = s2 | s3`` and
+       ``reset = s3``.
+   * - ``sob_scan_out``
+     - one ``AND2x2_ASAP7_75t_R`` per chain output (instance ``u_cell``),
+       ``scan_out = chain_tail & scan_mode``; the tail input is tied low in the
+       RTL and connected when the chains are stitched.
+
+The macros' simulation models are the project's own, in ``macros/``, because
+the kit's ``fakeram_256x64`` model ORs a write into the old word and the kit
+ships no model for ``fakeram7_64x28``.
+
+Clocks, phase and crossings
+---------------------------
+
+``u_divider`` holds ``half_q`` and ``qtr_q``, clocked by the clk_core pin,
+without reset. After each edge the pair steps (1,1), (0,1), (1,0), (0,0).
+``half_q`` toggles every edge and ``qtr_q`` toggles at the edges where
+``half_q`` rises, so both rise together every fourth edge. If ``div_align`` is
+high and ``align_allowed`` is high at an edge, the pair loads (0,0) instead.
+``align_allowed`` is the AND of the half and qtr domains' ``reset`` outputs,
+which the hub samples directly because the clocks are synchronous.
+
+``u_phase`` runs the same sequence on the core tree as ``core_phase[1:0]``: 0 in
+the core cycle that starts at an edge where both divided clocks rise, then 1,
+2, 3. It loads 3 under the same condition, so that ``core_phase`` is 0 in the
+cycle after the divided clocks' common rise. It sets ``align_phase`` when
+``div_align`` is high, ``align_allowed`` is low and ``core_phase`` is not 3.
+The core domain never reads the hub's flops.
+
+In core phase terms:
+
+* a clk_half edge ends each core cycle of phase 1 and phase 3;
+* a clk_qtr edge ends each core cycle of phase 3.
+
+Paths between the three clocks are timed by default: one core period between
+clk_core and a divided clock, one clk_half period between clk_half and
+clk_qtr. The rules that make the default relations enough:
+
+* A core register that a half or qtr register samples is held for the whole
+  receiving period, or the receiving logic reads it only through a level
+  handshake.
+* A core register that samples a half or qtr signal acts on it in the phase
+  right after the source edge (phase 0 or 2 for clk_half, phase 0 for
+  clk_qtr), or treats it as a level.
+* Events between domains are levels: a request stays high until the
+  acknowledge is seen, and a status bit stays set until cleared.
+
+Resets
+------
+
+Each domain has ``quiesce`` and ``reset`` from its synchronizer. ``reset`` is a
+synchronous reset of every register in the domain except the architectural
+state, which is reset by ``full_reset``: the domain's own ``reset`` ANDed with
+the other two domains' ``reset`` outputs, sampled directly. Outputs that hand
+off a transfer (``capN_ready``, ``msg_tok_in_ready``, ``msg_ann_in_ready``,
+``reg_ack``, ``msg_tok_out_valid``, ``msg_ann_out_valid``, ``fab_valid``, and
+the credit taken) are gated with ``~quiesce`` after their registers.
+
+Architectural state, reset only by ``full_reset``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - domain
+     - registers
+   * - core
+     - each engine's draw number, open flag and open slot; the draw table
+       (per slot: FREE, OPEN, CLOSING, CLOSED, LOST_OPEN, LOST_CLOSED, and the
+       engine); the drain pointer ``drain_ptr[5:0]``; the ``count_saturated``
+       and ``core_loss`` status bits
+   * - half
+     - the credit count; ``half_loss``
+   * - qtr
+     - settings; ``CTRL``; status bits 0 to 3; the token pointer
+       ``fwd_ptr[5:0]``; the held token; the announcement pointers (next own
+       draw to announce, next expected ring position); the announcement
+       accumulator; the early-sum table and chain registers; per-slot records
+       (announced, announced as zero)
+
+On a lone core reset the draw table moves OPEN to LOST_OPEN and CLOSING or
+CLOSED to LOST_CLOSED, and sets ``core_loss`` if any slot moved. A LOST_OPEN
+draw's further beats are taken and dropped, and its ``last`` beat moves it to
+LOST_CLOSED without a count write.
+
+Draw lifecycle
+--------------
+
+A slot goes FREE, OPEN (first beat taken), CLOSING (``last`` taken), CLOSED
+(counts written), and back to FREE when both pointers have passed it: the
+token engine's ``fwd_ptr`` (its token was forwarded) and the sequencer's
+``drain_ptr`` (every stream was drained). The oldest draw in use is whichever
+pointer is behind, and capture takes a new draw ``n`` only if ``n`` is less
+than 32 past it.
+
+Signals between units
+---------------------
+
+.. list-table:: Core domain to qtr domain
+   :header-rows: 1
+   :widths: 30 70
+
+   * - signal
+     - meaning
+   * - ``slot_closed[31:0]``
+     - CLOSED or LOST_CLOSED
+   * - ``slot_lost[31:0]``
+     - LOST_OPEN or LOST_CLOSED
+   * - ``drain_ptr[5:0]``
+     - next draw to drain
+   * - ``count_ack``, ``count_data[111:0]``
+     - the count table's answer to ``count_req`` (four 28-bit dword counts,
+       buffer ``b`` in bits ``28b+27:28b``), level handshake
+   * - ``core_status[1:0]``
+     - ``count_saturated``, ``core_loss``
+
+.. list-table:: Qtr domain to core domain
+   :header-rows: 1
+   :widths: 30 70
+
+   * - signal
+     - meaning
+   * - ``enable``
+     - ``CTRL.enable``
+   * - ``base[159:0]``, ``limit[127:0]``
+     - settings (40-bit bases, 32-bit limits, buffer ``b`` at index ``b``)
+   * - ``fwd_ptr[5:0]``
+     - next draw whose token this die forwards
+   * - ``count_req``, ``count_slot[4:0]``
+     - request for one slot's four counts; held until ``count_ack``, dropped
+       after; the table drops ``count_ack`` after ``count_req`` falls
+   * - ``dest_ok[3:0]``, ``dest_offset[127:0]``
+     - destination of the four streams of the draw in ``dest_slot[4:0]``
+       (driven by the sequencer): combinational read of the early-sum table,
+       ``dest_ok[b]`` when the offset is final (an exact early sum, or the
+       real token)
+   * - ``status_clear[7:0]``
+     - held for one clk_qtr cycle after a ``STATUS`` write
+
+.. list-table:: Between core and half
+   :header-rows: 1
+   :widths: 30 70
+
+   * - signal
+     - meaning
+   * - ``line_data[511:0]``, ``line_info``
+     - the core read register and its line descriptor (valid, buffer,
+       first and last line of the stream, source dwords 1 to 16, destination
+       byte address bits 39:2 of the line's first dword, dwords kept before
+       the limit); see `Read and drain pipeline`_ for when it is complete
+   * - ``drain_room``
+     - (half to core) the drain can take two more lines
+   * - ``half_reset``, ``half_quiesce``
+     - the sequencer issues no line while either is high
+   * - ``core_reset``
+     - (core to half) the drain discards its carried partial lines
+   * - ``half_status``
+     - ``half_loss``
+   * - ``credit_count[5:0]``
+     - (half to qtr) for ``CREDIT``
+
+Write pipeline
+--------------
+
+1. Skid register per engine (ready is a register; the skid takes the beat
+   offered while ready falls).
+2. Packer per chain (engine, buffer): joins the beat's dwords to the chain's
+   held dword and emits up to two 64-bit words; a ``last`` with an odd total
+   emits the padded word. A close that produces three words sends the third
+   through a tail lane in the next cycle in which that engine uses one lane or
+   fewer, or in a free slot of the bank, without holding ready. Counters add
+   the beat's dwords.
+3. Row lookup: the chain's write position gives each word its bank and row;
+   a word that starts a row takes a row from the allocator.
+4. Write lane register: four lanes (two per engine) and two tail lanes, each
+   with bank, row and data.
+5. Bank slice: grant and macro address settled in one cycle. A read has
+   priority. Writes that lose go into the bank's two-entry queue; engine 0's
+   lane goes before engine 1's. A read that hits a queued word returns the
+   queued data. A full queue holds the engine's ready low.
+
+Word ``w`` of chain ``c = 4e + b`` is in bank ``(w + 2c) mod N_BANKS`` at the row
+that the chain's row list holds for word ``w``. The chains start on different
+banks so that interleaved buffers do not queue on one bank.
+
+Reserve rule
+------------
+
+A chain may take a new row while more than eight rows are free. A chain of the
+engine that holds the oldest unclosed draw, while it writes that draw, may also
+take one of the last eight rows if it holds fewer than two rows. Eight rows,
+two for each of that draw's four streams, are thus kept for the draw whose
+token is due. A row is freed when every word in it has been read by the drain
+and the chain's write position has left it.
+
+Read and drain pipeline
+-----------------------
+
+The sequencer works on one draw at a time, in draw order, from ``drain_ptr``.
+A stream may be drained when ``dest_ok[b]`` is set; a stream of a draw that is
+still open is drained in whole lines as its words arrive, and finished once
+its count is known. Lines of the draw's streams are taken round robin. A line
+is eight words of one stream (64 bytes of source data, counted from the
+stream's start). Lost draws and empty streams are passed over. The draw is
+finished when every stream is drained; ``drain_ptr`` then advances.
+
+A line takes two reads of four consecutive words. The first read's data loads
+the low half of the core read register at the edge that ends a phase 1 or
+phase 3 cycle (a clk_half edge) and the second loads the high half one core
+edge later; the gather register in the drain takes the whole line, with its
+descriptor, at the next clk_half edge. Lines are issued only while
+``drain_room`` is high.
+
+The drain rotates the line by the destination's dword offset (address bits
+5:2), merges it with the buffer's carried partial line, writes each completed
+destination line to the fabric when it holds a credit, and keeps the rest as
+the new carry. The last line of a stream flushes the carry, which may take one
+more write. Dwords beyond the limit are dropped through the descriptor's kept
+count. ``drain_room`` falls early enough that the lines already issued fit.
+
+Token engine
+------------
+
+Token path (clk_qtr):
+
+1. ``T0``: the held token register takes ``msg_tok_in`` (architectural).
+2. ``T1``: once the turn's own sizes are in the sizes register (read from the
+   count table ahead of time) and the draw is closed, add ``in[b] + 4 S[b]``
+   (33 bits) and compare ``in[b]`` with the early-sum table entry.
+3. ``T2``: clamp to ``limit[b]``; set ``early_mismatch``; write the real
+   offsets of streams not yet ``dest_ok`` into the table.
+4. ``T3``: output register, ``msg_tok_out_valid``. The transfer advances
+   ``fwd_ptr`` and clears the held token.
+
+Announcement path:
+
+1. The own path announces the oldest unannounced closed draw: it reads the
+   draw's counts from the count table (zero for a lost draw not yet announced),
+   drives ``msg_ann_out``, and records the sizes for the chain.
+2. The input path takes ``msg_ann_in`` into a register, checks die and draw
+   against the expected ring position, and adds the sizes to the accumulator.
+   After the last announcement of a turn's group (three, or ``j`` for draw 0),
+   it writes the sum into the turn's table entry.
+3. The chain step computes ``E(t) = E(t - 4) + 4 S(d - 1) + U(t)`` for the next
+   turn once all three terms are known, writes it into the entry and sets
+   ``dest_ok[b]`` where ``E(t)[b] <= limit[b]``. Where the real token of the
+   previous turn has arrived, its ``in`` is the base instead.
+
+The table has 32 entries by draw slot, each with four 33-bit sums, a state
+(empty, upstream sum, early sum, real) and ``dest_ok[3:0]``. The token path's
+write has priority over the chain step, and the chain step over the
+announcement write, which then holds ``msg_ann_in_ready`` low for one cycle.
+An entry is reused only after both ``fwd_ptr`` and ``drain_ptr`` have passed
+its draw.
+
+Register port
+-------------
+
+``reg_ack`` is a register set in the cycle after a request is taken. Reads
+come from a register mux at the edge that takes the request. ``status_clear``
+is held for one clk_qtr cycle; a source domain clears its sticky bit when it
+sees it, unless an error arrives in the same cycle.

@@ -1,0 +1,274 @@
+Stream-out ordering buffer
+==========================
+
+``sob`` holds one graphics die's stream-out data until the ordering token gives
+it a place in memory. Two geometry engines send 128-bit beats of primitive data
+to it. The block sorts the data into four stream-out buffers, counts the bytes
+of every draw, keeps the data in sixteen SRAM banks, and writes it to the
+memory fabric in 64-byte lines once it knows where this die's part of each draw
+belongs. Where it belongs is settled by a token that travels round the four
+dies of the GPU in draw order: each die adds its own sizes to the four running
+offsets and passes them on. The block also sums the sizes that the other dies
+announce ahead of the token, so that it can start writing before the token
+arrives.
+
+The block is implemented flat in ASAP7, on a 943 ps core clock (1.06 GHz) and
+the two clocks that it divides from it. This page is the plan: data flow,
+sizes, clocking and the timing budgets. The ports and registers are in
+:doc:`interface`, the units in :doc:`microarchitecture`, the token protocol in
+:doc:`token_protocol`, and the layout in :doc:`floorplan`.
+
+Data flow
+---------
+
+A beat carries one to four dwords of one buffer and one draw. Capture joins
+each engine's dwords for each buffer into 64-bit words, which makes eight
+chains (two engines by four buffers). It counts every stream's dwords, and at
+a draw's ``last`` beat writes the four counts into the count table. Closing a
+draw costs no input cycle: a close that leaves a third word sends it through a
+tail lane in a free bank slot.
+
+Storage is ``N_BANKS`` single-port SRAMs of 256 words of 64 bits. A row is one
+word in every bank, so the row number is the SRAM address. Storage is handed
+out by rows from a free-row bitmap. Each chain is a linked list of rows that
+continues across draws, so a draw starts in the row where the chain's previous
+draw ended and no row is left part empty. Word ``w`` of chain ``c`` sits in
+bank ``(w + 2c) mod N_BANKS``, which starts the eight chains on different banks.
+
+The token engine learns where each (draw, buffer) stream goes, from the real
+token or from an exact early sum. The drain sequencer then reads the stream
+four words (256 bits) per core cycle through the read crossbar. Two reads make
+a 64-byte line, which passes to the clk_half domain. The drain rotates the line
+by its destination's dword offset, merges it with the buffer's carried partial
+line and writes whole lines to the fabric, one per credit. Bytes beyond a
+buffer's limit are dropped, and rows are freed as they drain.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - quantity
+     - derivation
+     - at 16 banks
+   * - storage
+     - ``N_BANKS x 256 x 8 B``
+     - 32 KiB (12: 24 KiB, 20: 40 KiB)
+   * - row
+     - ``N_BANKS x 8 B``
+     - 128 B
+   * - input rate
+     - two beats of 16 B per core cycle
+     - 32 B (4 words) per core cycle
+   * - output rate
+     - one 64 B line per clk_half cycle
+     - 32 B per core cycle
+   * - bank load
+     - (4 writes + 4 reads) / ``N_BANKS`` per cycle
+     - 50% (12: 67%, 20: 40%)
+   * - rows usable by a late draw
+     - 256 less 8 reserve rows and 8 rows that chains are writing
+     - 240 rows
+   * - token delay hidden
+     - ``240 x N_BANKS / 4`` core cycles
+     - 960 core cycles (12: 720, 20: 1,200)
+   * - count table
+     - 32 slots x 4 buffers x 28 bits in two 64x28 macros
+     - address ``{slot, buffer[0]}``, macro by ``buffer[1]``
+   * - early-sum table
+     - 32 slots x 4 buffers x 33 bits
+     - 4,224 bits of flip-flops
+
+Each bank therefore hides 60 core cycles of token delay once the reserve and
+the open rows are counted, against 64 for the bare storage.
+
+On time
+~~~~~~~
+
+While the block waits for a draw's offsets, both engines keep filling storage
+at 4 words per core cycle. The token of draw ``d`` is on time when the real
+token, or an early sum that is exact, reaches the block within 960 core cycles
+(at 16 banks) of the moment the oldest data still waiting for it was taken.
+The review of the plan showed why early sums must chain: with 1 KB draws at
+full rate and a ring loop of at least 64 core cycles, early sums taken only
+from the previous real token start one draw per loop and halve the output.
+Chained, they run as far ahead as the other dies' announcements.
+
+Reserve
+~~~~~~~
+
+Eight rows, two for each stream of the oldest unclosed draw, are kept free for
+that draw. Its offsets never depend on its own close (the early sum for its
+turn needs only older draws and upstream announcements, and the real token
+needs only older turns), so it can always drain as it is written, and two rows
+per stream let a stream open its next row before the old one is freed. Four
+rows, one per stream, are not enough: a stream that fills its row needs a
+second before the first can drain.
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+``N_BANKS`` may be 12, 16 or 20. The cell count of the first synthesis sets
+it, to come nearest to the planned 50,000 cells; no other unit is padded or cut
+for size. The count and the choice are recorded in ``runs/``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - clock
+     - period
+     - source and loads
+   * - ``clk_core``
+     - 943 ps
+     - pin at the northwest corner; capture, storage, count table, sequencer
+   * - ``clk_half``
+     - 1,886 ps
+     - divider in the hub; drain and fabric port
+   * - ``clk_qtr``
+     - 3,772 ps
+     - divider in the hub; token engine, message channel, register port
+   * - ``scan_clk``
+     - 10 ns
+     - pin; all three domains in scan shift through the hub's muxes
+
+clk_half and clk_qtr are made by two flip-flops in the hub, clocked by the
+clk_core pin. They rise together on every fourth clk_core edge, and clk_half
+also rises halfway between. A plain binary count would put clk_qtr's rising
+edge on clk_half's falling edge, and a path from clk_half to clk_qtr would
+then have one core period in silicon where the timer, told only
+``-divide_by``, gives it two. The constraints therefore declare the generated
+clocks with the edges that the circuit has (``-edges {1 3 5}`` and
+``{1 5 9}`` of clk_core), and a testbench run checks them.
+
+The three functional clocks are synchronous and no synchronizer stands between
+them. The timer checks each path between them from the latest launching edge to
+the next capturing edge: one core period between clk_core and a divided clock,
+and one clk_half period between clk_half and clk_qtr. Core logic that samples a
+divided-clock signal qualifies it with its own phase register (see
+:doc:`microarchitecture`).
+
+.. list-table:: Clock targets
+   :header-rows: 1
+   :widths: 40 60
+
+   * - target
+     - value
+   * - setup uncertainty
+     - 3% of each period (28.3, 56.6, 113.2 ps)
+   * - hold uncertainty
+     - 8 ps
+   * - on-chip variation
+     - 5% derate, early and late, on cells and nets; 10% on the SRAM macros,
+       which have only a typical timing view
+   * - insertion delay
+     - 350 ps for clk_core, 420 ps for clk_half and clk_qtr, from the clk_core
+       pin
+   * - skew
+     - 80 ps within each domain, and between clk_core and a divided clock at
+       registers that trade data
+
+The clock pin is at the northwest corner while most registers lie east and
+south, so most of the insertion budget is wire. A trunk on M6 and M7 with a
+double-width rule runs from the pin to the hub in the middle of the spine and
+is shared by the three functional clocks. Each domain has its own tree from
+the hub. The divided trees have fewer sinks and are built one buffer level
+shallower than the core tree, so that the divider's clock-to-output delay is
+matched by the core tree's extra level and the clocks arrive together where
+data crosses ratios. The core branch is not padded: padding it by the
+divider's delay would push the capture registers in the southwest corner past
+350 ps. Clock buffers are SLVT. The SRAM clock pins hang on the register tree.
+
+The widest crossing is the 512-bit handoff from the clk_core read register to
+the clk_half gather register, which runs along the spine across the east part
+of the bank field. Its budget is one core period less the skew between the two
+trees at its ends.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - ports
+     - clock
+     - delay outside
+     - edge
+   * - ``cap0_*``, ``cap1_*``, ``div_align``
+     - clk_core
+     - 425 ps in and out
+     - south edge; ``div_align`` beside the clock pin
+   * - ``fab_*``
+     - clk_half
+     - 945 ps out, 755 ps in
+     - east edge
+   * - ``msg_*``
+     - clk_qtr
+     - 1,700 ps in and out
+     - north edge, west half
+   * - ``reg_*``
+     - clk_qtr
+     - 1,320 ps in and out
+     - north edge, east half
+   * - ``scan_*``
+     - scan_clk
+     - 3 ns in and out (shift mode)
+     - west edge
+
+Every port is timed against the clock of the logic behind it, at the mean
+arrival of that clock at its registers. Each port has a 5 fF load and is driven
+by a ``BUFx4`` in the constraints.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - mode
+     - case analysis
+     - clocks
+   * - ``func``
+     - ``scan_mode = 0``, ``scan_en = 0``
+     - clk_core, clk_half, clk_qtr
+   * - ``shift``
+     - ``scan_mode = 1``, ``scan_en = 1``
+     - scan_clk alone, through the three hub muxes
+
+Scan uses muxed-D flip-flops stitched by location into eight chains, each
+inside one functional domain where possible. Clock gates take ``scan_en`` as
+their test enable. Scan outputs are ANDed with ``scan_mode``.
+
+Resets
+------
+
+There is one reset pin for each functional domain. Each is synchronized in its
+domain on assertion and release, and the synchronizer drops the domain's
+readies, acknowledges, credits taken and outgoing valids one edge before the
+domain enters reset. Architectural state (settings, ring position, a held
+token, the early-sum table, the draw records, the fabric credit count) is
+cleared only when all three resets are asserted together. What each reset
+alone does, and each reset's minimum length, are in :doc:`interface`.
+
+Power
+-----
+
+The grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps that are the
+block's supply pins; M8 and M9 belong to the chip's top grid. Static IR drop
+must stay within 3% per rail at the slow corner, with 1.2 mW for each 256x64
+macro and 0.3 mW for each 64x28 macro (19.8 mW in all). The chip's own grid
+above M7 has its own share of the drop, which adds to the block's, so the
+block's 3% is its share alone.
+
+Cell mix
+--------
+
+At most 32% of the cells may be SLVT. The clock buffers are SLVT (a few
+hundred cells); the rest of the share goes to the paths that need it.
