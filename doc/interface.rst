@@ -220,18 +220,20 @@ ring is draw 0, and each engine's first draw is one of 0 to 31.
 * the block is disabled (``CTRL.enable`` is 0) or the core domain is in reset
   or quiescing;
 * the beat starts a draw whose number is 32 or more past the oldest draw that
-  is still in use on this die (not yet both forwarded and drained), since its
-  slot is still taken;
+  is still in use on this die (not yet announced, forwarded and drained), since
+  its slot is still taken;
 * storage has no room for the beat under the reserve rule of
   :doc:`specification`;
 * the count table is still busy with the engine's previous draw close (a close
-  takes two core cycles, so an engine that sends two ``last`` beats in
-  consecutive cycles sees ready low for one cycle);
+  takes two core cycles of the table);
 * the beat's words meet full bank write queues.
 
+Ready is a register, and a beat offered while it is high is always taken: the
+engine's two-beat skid register holds what arrives while ready falls, so ready
+falls one or two cycles after the beat that meets one of these conditions.
 Ready is never low for any other reason, and the two engines' readies are
-independent. With tokens on time and streams of 64 bytes or more, both readies
-stay high (see `Throughput`_).
+independent. With tokens on time and draws of 256 bytes or more on each
+engine, both readies stay high (see `Throughput`_).
 
 A dword count is 28 bits per draw, buffer and die. A stream of more than
 ``2^28 - 1`` dwords keeps the count at ``2^28 - 1`` (the size it announces and
@@ -333,7 +335,7 @@ Register port
 
 A request is taken in a clk_qtr cycle in which ``reg_req`` is high, ``reg_ack``
 is low and the domain is out of reset; ``reg_ack`` is high in the next cycle,
-and the request completes at that edge. Holding ``reg_req`` high starts the
+and the request completes at that edge, where a write takes effect. Holding ``reg_req`` high starts the
 next request in the cycle after the acknowledge, so back-to-back accesses
 complete every second cycle. A read returns the register's value at the edge
 that took the request. Addresses not in the table read as zero and ignore
@@ -404,12 +406,13 @@ When requests meet
        engine's ready low
    * - a drain read and a capture write on one bank
      - the read goes first; the write waits in the bank's queue, and a read of
-       a word still in the queue returns the queued data
+       a word still in the queue returns the youngest queued data for it
    * - both engines close draws in one cycle
-     - engine 0's counts are written first; engine 1's ready is low for two
-       cycles
+     - engine 0's counts are written first and engine 1's two cycles later;
+       engine 1's ready falls only if it closes again in that time
    * - a capture close and a count read by the token engine or the drain
-     - the close writes first; the read waits
+     - the closes write first (engine 0, then engine 1), then the token
+       engine reads, then the drain sequencer
    * - a token and an announcement on one draw slot
      - the token is computed first and never waits; the announcement waits
        one clk_qtr cycle
@@ -491,13 +494,15 @@ domain holds, and keeps the architectural state:
        drain sequencer are cleared. Every stream byte held in storage is
        dropped and never written. Draws that were open or closed but not fully
        drained are marked lost: an engine's draw that was open continues to be
-       accepted and its further beats are dropped up to its ``last`` beat; a
-       lost draw that was not yet announced is announced and forwarded with
-       size zero; one already announced is forwarded with the announced sizes
-       and nothing more of it is written. ``STATUS.core_loss`` is set when
-       anything was lost. The drain discards its carried partial lines, since
-       the rest of their streams is gone. The ring stays consistent because
-       every draw is still announced and forwarded exactly once.
+       accepted, and its further beats are counted and dropped up to its
+       ``last`` beat. A lost draw keeps its true sizes, because the dword
+       counts and the skid registers survive the reset, so it is
+       announced and forwarded exactly as without the reset, and the part of
+       its segment that was not yet written stays unwritten.
+       ``STATUS.core_loss`` is set when anything was lost. The drain discards
+       its carried partial lines, since the rest of their streams is gone. No
+       offset anywhere in the ring changes, so every die's early sums stay
+       exact.
    * - half
      - The drain's pipeline and carried partial lines are dropped, so lines
        already read from storage are lost and ``STATUS.half_loss`` is set.
@@ -507,16 +512,21 @@ domain holds, and keeps the architectural state:
    * - qtr
      - The token engine's compute pipeline and the register port's request are
        cleared. Settings, ring position, a held token, the early-sum table,
-       the announcement accumulator and the per-draw announcement records are
+       the announcement accumulator and its skid register are
        kept. A token or announcement that left before the quiesce edge is not
        sent again; one that did not is sent after the reset.
 
 Throughput
 ----------
 
-While tokens are on time, beats carry four dwords and streams are 64 bytes or
-longer, the block takes a beat on each engine in every core cycle (256 bits per
-core cycle) and writes one line in every clk_half cycle (512 bits per two core
+While tokens are on time, beats carry four dwords and each draw brings 256
+bytes or more to the engine that sends it, the block takes a beat on each
+engine in every core cycle (256 bits per core cycle) and writes one line in every clk_half cycle (512 bits per two core
 cycles, also 256 bits per core cycle). The testbench measures both over a
 window of at least 4,096 core cycles in steady state, counting 128 bits for
 each accepted beat and 512 bits for each line write.
+
+Smaller draws cost count-table time rather than storage: every draw takes six
+cycles of the count table (its close writes two entries in each macro, and the
+token engine and the drain sequencer each read them back), so draws of one
+64-byte line on both engines reach about a third of the input rate.

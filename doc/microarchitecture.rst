@@ -51,7 +51,7 @@ Units and clocks
        credits
    * - ``u_token_engine``
      - clk_qtr
-     - token path, announcement path, early-sum table, draw records
+     - token path, announcement path, early-sum table
    * - ``u_reg_port``
      - clk_qtr
      - register port, settings, status
@@ -151,33 +151,44 @@ Architectural state, reset only by ``full_reset``:
    * - domain
      - registers
    * - core
-     - each engine's draw number, open flag and open slot; the draw table
+     - each engine's draw number, open flag and open slot; the eight dword
+       counters, the two-beat skid registers, and each engine's close record
+       (the four counts of a draw whose ``last`` was taken, until written);
+       the draw table
        (per slot: FREE, OPEN, CLOSING, CLOSED, LOST_OPEN, LOST_CLOSED, and the
-       engine); the drain pointer ``drain_ptr[5:0]``; the ``count_saturated``
+       engine); the drain pointer ``drain_ptr[6:0]``; the ``count_saturated``
        and ``core_loss`` status bits
    * - half
      - the credit count; ``half_loss``
    * - qtr
      - settings; ``CTRL``; status bits 0 to 3; the token pointer
-       ``fwd_ptr[5:0]``; the held token; the announcement pointers (next own
+       ``fwd_ptr[6:0]``; the held token; the announcement pointers (next own
        draw to announce, next expected ring position); the announcement
-       accumulator; the early-sum table and chain registers; per-slot records
-       (announced, announced as zero)
+       accumulator and its skid register; the early-sum table and chain
+       registers
 
-On a lone core reset the draw table moves OPEN to LOST_OPEN and CLOSING or
-CLOSED to LOST_CLOSED, and sets ``core_loss`` if any slot moved. A LOST_OPEN
-draw's further beats are taken and dropped, and its ``last`` beat moves it to
-LOST_CLOSED without a count write.
+On a lone core reset the draw table moves OPEN to LOST_OPEN and CLOSED to
+LOST_CLOSED, and sets ``core_loss`` if any slot moved. A CLOSING draw's close
+record survives, its counts are written after the reset, and it then becomes
+LOST_CLOSED. A LOST_OPEN draw's further beats are counted and dropped, and its
+``last`` beat writes its counts and moves it to LOST_CLOSED. A lost draw's
+sizes are therefore its true sizes: the token engine announces and forwards it
+like any other draw, and only the drain passes it over. Sizing lost draws as
+zero was rejected, since the chain and the other dies may already have used
+the true sizes, and lines already written at the old offsets would then
+overlap the next die's segment.
 
 Draw lifecycle
 --------------
 
 A slot goes FREE, OPEN (first beat taken), CLOSING (``last`` taken), CLOSED
 (counts written), and back to FREE when both pointers have passed it: the
-token engine's ``fwd_ptr`` (its token was forwarded) and the sequencer's
-``drain_ptr`` (every stream was drained). The oldest draw in use is whichever
-pointer is behind, and capture takes a new draw ``n`` only if ``n`` is less
-than 32 past it.
+token engine's ``fwd_ptr`` (its token was forwarded and it was announced:
+the older of the two) and the sequencer's ``drain_ptr`` (every stream was
+drained). The pointers count draws modulo 128, because at modulo 64 a distance
+of 32 reads the same as none. The oldest draw in use is whichever pointer is
+behind, and capture takes a new draw ``n`` only if ``n`` is less than 32 past
+it. While the announcements lag 32 draws behind, capture therefore waits.
 
 Signals between units
 ---------------------
@@ -190,9 +201,7 @@ Signals between units
      - meaning
    * - ``slot_closed[31:0]``
      - CLOSED or LOST_CLOSED
-   * - ``slot_lost[31:0]``
-     - LOST_OPEN or LOST_CLOSED
-   * - ``drain_ptr[5:0]``
+   * - ``drain_ptr[6:0]``
      - next draw to drain
    * - ``count_ack``, ``count_data[111:0]``
      - the count table's answer to ``count_req`` (four 28-bit dword counts,
@@ -210,7 +219,7 @@ Signals between units
      - ``CTRL.enable``
    * - ``base[159:0]``, ``limit[127:0]``
      - settings (40-bit bases, 32-bit limits, buffer ``b`` at index ``b``)
-   * - ``fwd_ptr[5:0]``
+   * - ``fwd_ptr[6:0]``
      - next draw whose token this die forwards
    * - ``count_req``, ``count_slot[4:0]``
      - request for one slot's four counts; held until ``count_ack``, dropped
@@ -248,8 +257,10 @@ Signals between units
 Write pipeline
 --------------
 
-1. Skid register per engine (ready is a register; the skid takes the beat
-   offered while ready falls).
+1. Two-beat skid register per engine (ready is a register; the skid takes
+   the beats offered while ready falls). The skid is architectural: a
+   ``last`` beat taken at the quiesce edge of a lone core reset must not be
+   lost. Counters add a beat's dwords as it leaves the skid.
 2. Packer per chain (engine, buffer): joins the beat's dwords to the chain's
    held dword and emits up to two 64-bit words; a ``last`` with an odd total
    emits the padded word. A close that produces three words sends the third
@@ -272,23 +283,38 @@ banks so that interleaved buffers do not queue on one bank.
 Reserve rule
 ------------
 
-A chain may take a new row while more than eight rows are free. A chain of the
-engine that holds the oldest unclosed draw, while it writes that draw, may also
-take one of the last eight rows if it holds fewer than two rows. Eight rows,
+Chain ``c`` starts in row ``c`` at bank ``2c mod N_BANKS``, so rows 0 to 7 are
+taken from reset. Engine 0 may take a new row while more than eight rows are
+free and engine 1 while more than nine, so that both taking one in the same
+cycle never reaches the reserve. A word of the oldest unclosed draw may also
+take one of the last eight rows if its chain holds fewer than two rows. Eight rows,
 two for each of that draw's four streams, are thus kept for the draw whose
-token is due. A row is freed when every word in it has been read by the drain
-and the chain's write position has left it.
+token is due. A row is freed when its last read has issued and the link to
+the chain's next row is known. A draw counts as CLOSED only once its counts are
+written and every word of it, padded words included, has a row.
 
 Read and drain pipeline
 -----------------------
 
 The sequencer works on one draw at a time, in draw order, from ``drain_ptr``.
+``drain_ptr`` advances when the draw's last line is loaded into the core read
+register (a draw with no lines, once no line is in flight). After a lone core
+reset the sequencer restarts from ``drain_ptr``, and every draw from there on
+that had data in storage is lost.
 A stream may be drained when ``dest_ok[b]`` is set; a stream of a draw that is
 still open is drained in whole lines as its words arrive, and finished once
 its count is known. Lines of the draw's streams are taken round robin. A line
 is eight words of one stream (64 bytes of source data, counted from the
 stream's start). Lost draws and empty streams are passed over. The draw is
 finished when every stream is drained; ``drain_ptr`` then advances.
+
+A line is decided in a core cycle of phase 0 or 2, on ``drain_room`` sampled
+there, and its first read runs in the next cycle. It reaches the gather
+register five core cycles after the decision, so two earlier lines can still be
+on their way when ``drain_room`` falls; the drain keeps room for three. The
+descriptor ``line_info[52:0]`` is, from bit 0: valid, buffer (2 bits), first,
+last, source dwords (5 bits), destination byte address bits 39:2 (38 bits),
+dwords kept before the limit (5 bits).
 
 A line takes two reads of four consecutive words. The first read's data loads
 the low half of the core read register at the edge that ends a phase 1 or
@@ -309,21 +335,34 @@ Token engine
 
 Token path (clk_qtr):
 
-1. ``T0``: the held token register takes ``msg_tok_in`` (architectural).
+1. ``T0``: the held token register takes ``msg_tok_in`` (architectural). In
+   the next cycle the real offsets of the streams that are not yet ``dest_ok``
+   are written into the turn's table entry, and those streams become
+   ``dest_ok``. This does not wait for the draw's close: a draw larger than
+   storage can then drain while it is written, which a clamped or late buffer
+   needs (a write at T2 instead deadlocks the ring, because the draw cannot
+   close until it drains).
 2. ``T1``: once the turn's own sizes are in the sizes register (read from the
    count table ahead of time) and the draw is closed, add ``in[b] + 4 S[b]``
-   (33 bits) and compare ``in[b]`` with the early-sum table entry.
-3. ``T2``: clamp to ``limit[b]``; set ``early_mismatch``; write the real
-   offsets of streams not yet ``dest_ok`` into the table.
-4. ``T3``: output register, ``msg_tok_out_valid``. The transfer advances
-   ``fwd_ptr`` and clears the held token.
+   (33 bits).
+3. ``T2``: clamp to ``limit[b]``, compare ``in[b]`` with each early sum that
+   was used, set ``early_mismatch``, and load the output register
+   (``msg_tok_out_valid``). A token whose draw has closed thus leaves at the
+   second clk_qtr edge after the one that took it. The transfer advances the
+   token pointer and clears the held token.
+
+A mismatch turns early sums off until a full reset, as ``ann_order`` does,
+since every entry chained after it carries the same error.
 
 Announcement path:
 
 1. The own path announces the oldest unannounced closed draw: it reads the
-   draw's counts from the count table (zero for a lost draw not yet announced),
-   drives ``msg_ann_out``, and records the sizes for the chain.
-2. The input path takes ``msg_ann_in`` into a register, checks die and draw
+   draw's counts from the count table and drives ``msg_ann_out``. The chain
+   step reads the counts again when it needs them; the count table serves the
+   token path first, then the announcement, then the chain, and one answer
+   serves every path waiting on the same slot.
+2. The input path takes ``msg_ann_in`` into a register with a skid register
+   behind it (``msg_ann_in_ready`` is a register), checks die and draw
    against the expected ring position, and adds the sizes to the accumulator.
    After the last announcement of a turn's group (three, or ``j`` for draw 0),
    it writes the sum into the turn's table entry.
