@@ -1,0 +1,106 @@
+# sob build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+N_BANKS ?= 16
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/sob.toml
+
+# RTL as design.json lists it
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(strip $(RTL_FILES)),)
+$(error design.json lists no RTL files)
+endif
+
+.PHONY: all synth eq place early early-synth bench model ci signoff clean FORCE
+.DEFAULT_GOAL := all
+all: synth
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so that a
+# stage reruns on new content and never on a new date alone.
+define content_stamp
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(1) has new inputs"; fi
+endef
+
+# Synthesis
+SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call content_stamp,$@,$(SYNTH_INPUTS),N_BANKS=$(N_BANKS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	@echo "synth: N_BANKS = $(N_BANKS), log in $(SYNTH_DIR)/synth.log"
+	rm -rf $(SYNTH_DIR)/stages
+	@$(call synth_run,$(SYNTH_DIR),$(RTL_FILES),$(N_BANKS),constraints/func.sdc) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log
+	cp constraints/func.sdc $(SYNTH_SDC)
+	$(PYTHON) scripts/cell_count.py $@ | tee $(SYNTH_DIR)/cell_count.txt
+
+synth: $(SYNTH_NETLIST)
+
+# Equivalence of a netlist with the RTL
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_DIR ?= build/eq
+
+$(EQ_DIR)/inputs.sha: FORCE
+	$(call content_stamp,$@,$(EQ_NETLIST) $(RTL_FILES) tools/eq.yaml.in tools/tools.mk tools/drop_ports.py,$(EQ_NETLIST) N_BANKS=$(N_BANKS))
+
+$(EQ_DIR)/verdict.txt: $(EQ_DIR)/inputs.sha $(SYNTH_NETLIST)
+	$(call eq_run,$(EQ_DIR),$(EQ_NETLIST),$(RTL_FILES),$(N_BANKS),$(SYNTH_DIR)/stages)
+
+eq: $(EQ_DIR)/verdict.txt
+
+# Layout through placement
+# flow/flow.mk names the placed DEF and netlist (PLACED_DEF, PLACED_NETLIST)
+# and the routed DEF and GDS (FINAL_DEF, FINAL_GDS), with their rules.
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+endif
+
+place early ci signoff: | flow/flow.mk
+
+flow-inputs: $(SYNTH_NETLIST)
+
+place: $(PLACED_DEF)
+
+# Sign-off checks of constraints and taps before routing
+early: $(PLACED_DEF)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/signoff-early
+
+early-synth: $(SYNTH_NETLIST)
+	$(SIGNOFF) run $(CONFIG) --early $(SYNTH_NETLIST) --out build/signoff-early-synth
+
+# Testbench on the RTL
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-bench
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+# Landing checks
+ci: check-tools bench synth place layout-check early
+	@test -n "$(PLACED_NETLIST)" || { echo "ci: flow/flow.mk names no PLACED_NETLIST"; exit 1; }
+	$(PYTHON) scripts/cell_count.py $(PLACED_DEF)
+	$(MAKE) eq EQ_NETLIST=$(PLACED_NETLIST) EQ_DIR=build/eq-placed
+
+# Whole sign-off, from a clean checkout to GDS
+signoff: $(FINAL_DEF) $(FINAL_GDS)
+	@test -n "$(FINAL_DEF)" -a -n "$(FINAL_GDS)" || { echo "signoff: flow/flow.mk names no FINAL_DEF and FINAL_GDS"; exit 1; }
+	$(PYTHON) scripts/cell_count.py $(FINAL_DEF)
+	$(SIGNOFF) run $(CONFIG) --out build/signoff
+
+clean:
+	rm -rf build/*
+
+FORCE:
