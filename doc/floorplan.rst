@@ -1,0 +1,495 @@
+Floorplan
+=========
+
+``sob`` is a rectangle of 330 by 207 um with its long edges north and south.
+The sixteen bank SRAMs fill the middle as a field of two rows of four pairs,
+with a horizontal spine between the rows. The units sit round the field next
+to the ports that they serve: capture along the south edge, the count SRAMs on
+the west side, the token engine and the register port along the north edge,
+and the drain in a strip along the east edge. The clock enters at the
+northwest corner and is divided in the hub, in the middle of the spine.
+
+The floorplan is written as hook scripts of the layout flow in ``flow/``. They
+find every object by query: macros by their master, pins by the pattern of
+their port names and cells by the pattern of their instance names. You change
+a size by changing the variable at the top of the script that uses it.
+
+Outline
+-------
+
+The die and core sizes are the variables at the top of ``flow/floorplan.tcl``.
+The core is inset by 2.16 um (eight rows) on every side. The utilization
+target of 53% (cells, taps and macros over the core) holds for the routed
+design, so the outline is sized from the netlist's cell area with the growth
+that scan, the clock tree, hold buffers and timing repair add to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 38
+
+   * - quantity
+     - value
+     - origin
+   * - synthesized cells
+     - 17,813 um2
+     - synthesis report (121,857 cells, 27,236 registers), less the macros
+   * - macros
+     - 11,411 um2
+     - 16 x 16.72 x 42.0 plus 2 x 14.63 x 6.0 um
+   * - after the scan swap and taps
+     - 20,528 um2
+     - floorplan stages of the first placement run
+   * - routed estimate
+     - 23,607 um2
+     - 15% over the scan netlist, for the tree, hold buffers and repair
+   * - core for 53%
+     - 66,072 um2
+     - (23,607 + 11,411) / 0.53
+   * - core at 1.6 to 1
+     - 325.1 x 203.2 um
+     -
+   * - die
+     - 330.0 x 207.0 um
+     - core plus 2 x 2.16 um, rounded up
+   * - core
+     - 325.674 x 202.5 um
+     - 65,949 um2, snapped to sites and rows
+   * - macro share of the core
+     - 17.3%
+     -
+   * - cell budget at 53%
+     - 23,542 um2
+     - 0.53 x core area less macro area
+
+The plan's first estimate of 242 by 151 um assumed about 50,000 cells. The
+synthesized RTL has 121,857, and on that outline the placed design took 94.1%
+of the core. The outline above replaces it. It is derived again from the routed
+area of the first full pass and frozen at RTL freeze. You change it in
+``flow/floorplan.tcl`` alone: the field, pins and grid follow the core.
+
+Bank field
+----------
+
+A ``fakeram_256x64`` is 16.72 um wide and 42.0 um tall, with all its signal
+pins on its west edge on M4. Two macros make a pair. The west macro is
+mirrored (MY), which turns its pins to the east, and the east macro stands as
+drawn (R0), so both pin edges face a shared channel. The channel holds the
+two bank slices (write queue, grant, address and read register), so each
+slice is next to the pins of its own macro. The pairs stand back to back,
+where no pins are, so the field has no other channel. Both macros of such a
+pair of backs obstruct M4 up to their edges, so the router's rules treat the
+two edges as wide metal, which must stand 0.072 um apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - size
+     - value
+     - derivation
+   * - channel
+     - 12.008 um
+     - 12 um, rounded up to the 0.054 um site
+   * - gap between pairs
+     - 0.074 um
+     - at least 0.072 um, the M4 spacing of wide metal, on the site grid
+   * - pair pitch
+     - 45.522 um
+     - 2 x 16.72 + channel + gap
+   * - field width
+     - 182.01 um
+     - 4 pairs less the last gap
+   * - spine
+     - 14.16 um
+     - 14 um, rounded up so that each row of macros starts on the 2.16 um grid
+   * - field height
+     - 98.16 um
+     - 2 x 42.0 + spine
+   * - field origin
+     - (59.67, 49.68) um
+     - 40% of the free width to the west, 45% of the free height to the
+       south, rounded up to the grids
+
+Macro ``k`` of the bank array goes to pair ``k / 2``, west for even ``k`` and
+east for odd ``k``. Pairs 0 to 3 form the south row from west to east, pairs
+4 to 7 the north row. Every bank can feed every lane of the read crossbar,
+since chain ``c`` starts at bank ``2c``, so no order of the banks shortens a
+crossbar wire, and this one keeps the index of a macro easy to read from its
+place. ``flow/macros.tcl`` sorts the macros by the index in their instance
+name, so the field takes 12 or 20 banks too (three or five pairs a row); at
+20 banks the field is 227 um wide and the outline must grow.
+
+Each macro's origin stands on the site grid across and on a 2.16 um grid up.
+The 2.16 um grid is the common multiple of the row height (0.27 um) and the
+M4 track pitch (0.048 um), so the macro's M4 pins lie on M4 tracks.
+
+The spine between the rows carries the read crossbar and the core read
+register. The clock hub (the divider flops, the three clock muxes and their
+select inverters) is held in an 8.0 by 2.7 um region in the middle of the
+spine, at (146.72, 97.47) um, from which the three clock trees start.
+
+Units round the field
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - unit
+     - place
+     - room
+   * - capture
+     - south band, under the field
+     - 47.5 um tall, next to the ``cap0_`` and ``cap1_`` pins
+   * - count table
+     - west band, about the spine
+     - two ``fakeram7_64x28`` flush with the core's west edge, pins east;
+       the band is 57.5 um wide
+   * - token engine
+     - north band, west half
+     - 56.8 um tall, under the ``msg_`` pins
+   * - register port
+     - north band, east half
+     - under the ``reg_`` pins
+   * - drain
+     - east strip
+     - 86.2 um wide, beside the ``fab_`` pins
+   * - storage allocator, drain sequencer
+     - free
+     - they have no pins, and land where their connections pull them
+
+The count SRAMs stand in the west band, between capture, which writes the
+counts, and the token engine, which reads them. They are mirrored so that
+their pins face east, away from the core edge. Flush with the core edge, they
+leave no short rows behind them.
+
+The units are not fenced. With the pins and macros fixed, timing-driven
+placement puts each unit with pins next to them. Only the clock hub has a
+region, since its eight cells are named. The synthesized netlist names its
+registers by unit but not its gates, so a fence round a unit would shut its
+own gates out.
+
+Keep-outs
+---------
+
+``flow/tapcell.tcl`` cuts the rows 1.0 um clear of every macro edge across and
+1.08 um (four rows) up and down. The router needs that margin to leave the
+macros' M4 pins, and the M1 and M2 rails end clear of the macro. The SRAM
+grid's own keep-out (0.5 um) is narrower than the rows' keep-out, so that the
+core's M5 straps still reach the rails next to a macro. The channels keep
+rows of 9.88 um, which end in a tap at each side, so every cell there is
+within 5 um of a tap. No placement blockage is set.
+
+Pins
+----
+
+``flow/pins.tcl`` puts each port group on its own stretch of an edge, spread
+evenly on the routing tracks, at least two tracks apart. North and south pins
+are on M5, east and west pins on M4. A port that matches no group stops the
+flow. A group is laid from the first end of its stretch to the second, in bus
+order: ports of up to 8 bits first, then the wide buses, each by name and bit
+from 0. The valid, ready and other control pins of the two capture ports thus
+stand together at the middle of the south edge, where both engines' control
+logic is, and the data buses run out under the field.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 26 8 14 20
+
+   * - ports
+     - edge
+     - stretch (of the edge, first to second end)
+     - pins
+     - pitch
+     - neighbour
+   * - ``clk_core``, ``div_align``, ``rst_*``
+     - north
+     - 0.010 to 0.040
+     - 5
+     - 2.448 um
+     - chip clock and resets
+   * - ``msg_*``
+     - north
+     - 0.050 to 0.490
+     - 544
+     - 0.240 um
+     - die-to-die adapter
+   * - ``reg_*``
+     - north
+     - 0.550 to 0.800
+     - 75
+     - 1.104 um
+     - register master
+   * - ``cap0_*``
+     - south
+     - 0.445 to 0.190
+     - 141
+     - 0.576 um
+     - geometry engine 0
+   * - ``cap1_*``
+     - south
+     - 0.475 to 0.730
+     - 141
+     - 0.576 um
+     - geometry engine 1
+   * - ``fab_*``
+     - east
+     - 0.030 to 0.970
+     - 564
+     - 0.336 um
+     - memory fabric
+   * - ``scan_*``
+     - west
+     - 0.300 to 0.700
+     - 19
+     - 4.560 um
+     - tester
+
+The flow writes the order as ``build/flow/sob_pin_order.csv``, one line per
+pin with its edge, its place in the order along that edge (from the west end
+on the north and south edges, from the south end on the east and west edges),
+the port, its direction, layer and centre, and the neighbour. Integration
+reads it to order the pins of the geometry engines, the memory fabric, the
+die-to-die adapter and the register master.
+
+Power grid
+----------
+
+``flow/pdn.tcl`` builds one grid for VDD and VSS. The M7 straps are the
+block's supply pins, which the chip's grid on M8 and M9 joins. Signals route
+on M2 to M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 16 16 36
+
+   * - layer
+     - use
+     - width
+     - pitch
+     - joins
+   * - M1, M2
+     - rails
+     - 0.018 um
+     - 0.27 um rows
+     - cell supply pins
+   * - M5
+     - straps, up
+     - 0.12 um
+     - 5.4 um
+     - rails through V2 to V4; over each SRAM its M4 supply bars
+   * - M6
+     - straps, across
+     - 0.288 um
+     - 5.4 um
+     - M5 and M7
+   * - M7
+     - straps, up; block pins
+     - 0.544 um
+     - 10.8 um
+     - M6
+
+Each SRAM has its own grid of M5 straps (0.12 um at 5.4 um) that cross its
+horizontal M4 supply bars, with vias up to M6. The core grid's M6 and M7 straps run
+over the macros and join there as elsewhere. The M6 straps are at the M5
+pitch so that every count SRAM, only 6 um tall, is crossed by at least one of
+them, and two M7 straps cross each count SRAM. The V6 cuts between M6 and M7
+are set 0.34 um apart across and 0.08 um along
+(``add_pdn_connect -cut_pitch``), which leaves the 45 nm between cuts that the
+layout rules ask; the generator's own arrays leave 34 nm.
+
+The specification's static drop limit is 3% per rail with 1.2 mW for each
+``fakeram_256x64`` and 0.3 mW for each ``fakeram7_64x28``. The drop is judged
+by the sign-off run on the routed design.
+
+Clock plan
+----------
+
+``clk_core`` enters at the west end of the north edge, 3.3 um from the
+northwest corner. The divider flops and the three clock muxes sit in the hub
+region in the middle of the spine, so each domain's tree starts from the
+middle of the die. The tree builder uses SLVT buffers (``BUFx4``, ``BUFx8``
+and ``BUFx12``), and estimates clock wires with the resistance of M5
+(``set_wire_rc -clock -layer M5`` in ``flow/rc.tcl``), where the tree is
+routed, in place of the platform's average.
+
+The SRAM clock pins are taken off their net before the tree is built
+(``flow/cts_pre.tcl``), so the tree builder makes no separate macro tree. After
+the tree, ``flow/cts_post.tcl`` hangs each SRAM on the nearest leaf buffer of
+its own, ungated tree, next to the bank registers that trade data with it. It
+then reads the constraints again with ``::clock_tree_built`` set, so that port
+delays count from the mean clock arrival, and repairs setup and hold at both
+corners. The tree structure of the plan (a shared trunk from the pin to the
+hub, divided trees one level shallower) is not built yet. A first tree on the
+placement below (``make cts``) reached about 440 ps of insertion on clk_core
+and up to 800 ps on the divided clocks, against 350 and 420 ps, and hold
+repair then added 19,848 buffers where data crosses from clk_core to the later
+divided clocks. The divided clocks start behind the divider flop in the hub,
+about 250 um of wire from the pin, while the tree builder starts the core tree
+at the pin.
+
+Scan
+----
+
+Scan uses muxed-D flops and eight chains. ``flow/scan_swap.tcl`` runs after the
+floorplan and replaces each ``DFFHQN`` and ``DFFLQN`` by the ``SDFH`` or
+``SDFL`` of the same size and Vt, with the same name and nets, and ties its
+``SE`` to ``scan_en``. The scan flops have ``QN`` only, as the flops they
+replace, so the function holds and each chain inverts at every stage. The
+swap stops if the constraints lose any line with it. It leaves out the
+divider flops, which run on the ``clk_core`` pin and not on a hub mux, and
+every stage of the reset synchronizers, so no chain can end on a
+synchronizer's first stage.
+
+``flow/scan_stitch.tcl`` runs after global placement. It sorts the scan flops
+by clock domain, tracing each clock pin back through buffers and clock gates
+to its hub mux.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - chains
+     - domain
+     - order
+   * - 0 to 5
+     - clk_core
+     - six bands of equal length from south to north
+   * - 6
+     - clk_half
+     - the whole domain
+   * - 7
+     - clk_qtr
+     - the whole domain
+
+Within a chain the flops are taken in 5.4 um strips from south to north,
+east and west in turn. Chain ``i`` starts at ``scan_in[i]`` and ends at the
+free input of the AND with ``scan_mode`` that drives ``scan_out[i]`` in the
+RTL; the tie cell that held that input is removed. No chain crosses a domain,
+so no lockup latch is needed.
+
+Running the flow
+----------------
+
+The flow is OpenROAD-flow-scripts on the ASAP7 platform, run on the
+place-and-route tool that ``tools/tools.mk`` names, with the synthesized
+netlist (``build/synth/sob.v``) and its constraints as inputs. ``flow/flow.mk``
+holds the targets and ``flow/config.mk`` the settings, by stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - target
+     - result
+   * - ``make floorplan``
+     - outline, macros, pins, taps and grid (``2_floorplan.odb``)
+   * - ``make place``
+     - global and detailed placement with the chains stitched, then
+       ``build/flow/sob_placed.def``, ``sob_placed.v`` and the pin order
+   * - ``make place-report``
+     - setup per clock at the slow corner, the worst paths, the area and a
+       congestion estimate from a trial global route
+   * - ``make layout-check``
+     - the checks below on the placed DEF
+   * - ``make layout-check-fails``
+     - the same checks on a copy with one bank macro turned, which must fail
+   * - ``make layout-picture``
+     - ``build/flow/sob_placed.png``
+   * - ``make cts``
+     - clock tree and its repair (``4_cts.odb``)
+
+Each stage saves its database in ``build/flow/results/asap7/sob/base``. Before
+every run ``flow.mk`` copies the netlist, the constraints and the hook scripts
+to where the flow reads them, but only those whose content changed, so a
+stage runs again only when one of its inputs really changed. The flow uses
+six threads and both corners (``CORNERS = slow fast``).
+
+Layout checks
+-------------
+
+``scripts/check_layout.tcl`` reads the placed DEF and prints one line per
+check, then exits with 1 if any failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check
+     - passes when
+   * - placed
+     - every instance is placed
+   * - utilization
+     - cells, taps and macros take 45 to 53% of the core
+   * - keep-out
+     - no cell but a tap stands within 1.0 um of a macro
+   * - macro-orientation
+     - every bank macro is MY with pins east or R0 with pins west, and faces
+       a partner across a channel of 10 to 14 um; each count macro is MY with
+       pins east
+   * - pin-sides
+     - every signal port is in a group of the pin table and lies on its edge
+       and stretch
+   * - scan-chains
+     - ``scan_in[i]`` leads through the flops to ``scan_out[i]`` for eight
+       chains, six on clk_core and one each on clk_half and clk_qtr, no chain
+       ends on a synchronizer's first stage, and every scan flop is on a chain
+   * - routing-layers
+     - ``MAX_ROUTING_LAYER`` is M7, no signal pin or wire lies above M7, and
+       the supply pins are on M7
+
+First placement
+---------------
+
+These figures come from ``make place place-report layout-check`` on the
+first synthesized netlist of the RTL (121,857 cells, ``N_BANKS = 16``), with
+ideal clocks and placement parasitics at the slow corner. No setup repair runs
+between placement and the clock tree in this flow, so the slacks are before
+repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - 242 x 151 um
+     - 330 x 207 um, pins by name
+     - 330 x 207 um, control pins first
+   * - utilization
+     - 94.1%
+     - 49.3%
+     - 49.4%
+   * - clk_core WNS / TNS
+     - -112.4 / -22,044 ps
+     - -173.5 / -1,026 ps
+     - -214.6 / -1,756 ps
+   * - failing clk_core ends
+     - 652
+     - 30
+     - 94
+   * - clk_half, clk_qtr WNS
+     - met, met
+     - met, met
+     - met, -15.4 ps
+   * - trial global route overflow
+     - 6,827 tracks, 16.5% of the die over capacity
+     - 31 tracks, 0.4%
+     - 248 tracks, 0.7%
+
+The layout checks pass on the 330 by 207 um outline and fail on utilization
+on the first one. The early sign-off run (``signoff run --early``) on the last
+placed DEF passes its constraint, exception and tap checks.
+
+The misses have three causes. The drain sequencer's plan and refresh logic is
+15 to 20 gates deep with adder chains, and its 4,000 registers spread over
+150 um of the north band, so its paths add 150 to 250 ps of wire. Synthesis
+met the clock there by only 3 ps, before any wire. The capture ports' ready
+logic (``allowed``) and skid loads reach the storage allocator and count table
+state, which the placer puts in the west or north band, so those paths cross
+the die and come back. With the capture pins in name order, ``cap1_valid``
+stood at the far east end of its stretch, 150 um from the engine's control
+logic; putting the narrow ports first took that path from -173.5 to +120 ps.
+The storage allocator, drain sequencer and token engine have no pins of their
+own to hold them, and they moved between the west, north and east bands from
+one run to the next.
+

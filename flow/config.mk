@@ -1,0 +1,52 @@
+# Layout settings for sob
+
+export DESIGN_NAME     = sob
+export DESIGN_NICKNAME = sob
+export PLATFORM        = asap7
+
+# Hook scripts come from the copies that flow.mk refreshes on a change of content
+flow_dir    := $(patsubst %/,%,$(dir $(abspath $(DESIGN_CONFIG))))
+FLOW_HOOKS  ?= $(flow_dir)
+sob_results  = $(WORK_HOME)/results/asap7/sob/base
+
+# Threads
+export NUM_CORES ?= 6
+
+# Libraries and corners
+export ASAP7_USE_VT   = RVT LVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+macro_names           = fakeram_256x64 fakeram7_64x28
+export ADDITIONAL_LEFS = $(foreach macro,$(macro_names),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(macro_names),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_HOOKS)/rc.tcl
+
+# Floorplan
+export PRE_FLOORPLAN_TCL   = $(FLOW_HOOKS)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_HOOKS)/scan_swap.tcl
+export IO_CONSTRAINTS      = $(FLOW_HOOKS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_HOOKS)/macros.tcl
+export TAPCELL_TCL         = $(FLOW_HOOKS)/tapcell.tcl
+export PDN_TCL             = $(FLOW_HOOKS)/pdn.tcl
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# Placement
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_HOOKS)/scan_stitch.tcl
+
+# Clock tree
+export PRE_CTS_TCL            = $(FLOW_HOOKS)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_HOOKS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export HOLD_SLACK_MARGIN      = 10   # ps
+export SOB_SDC                = $(sob_results)/1_2_yosys.sdc
+
+# Rerun a stage when a hook that the flow does not list changes
+$(sob_results)/1_synth.odb: $(FLOW_HOOKS)/config.mk $(FLOW_HOOKS)/rc.tcl
+$(sob_results)/2_1_floorplan.odb: $(FLOW_HOOKS)/floorplan.tcl $(FLOW_HOOKS)/scan_swap.tcl $(FLOW_HOOKS)/scan_domains.tcl
+$(sob_results)/3_3_place_gp.odb: $(FLOW_HOOKS)/scan_stitch.tcl $(FLOW_HOOKS)/scan_domains.tcl
+$(sob_results)/4_1_cts.odb: $(FLOW_HOOKS)/cts_pre.tcl $(FLOW_HOOKS)/cts_post.tcl

@@ -1,0 +1,14 @@
+# Outline
+
+# Die and core in um, derived from the synthesized netlist for 53% in the routed design; derive them again from
+# the routed area before the outline is frozen
+set die_width 330.0
+set die_height 207.0
+set core_inset 2.16
+
+# Hand the outline to the floorplan step
+set core_east [expr {$die_width - $core_inset}]
+set core_north [expr {$die_height - $core_inset}]
+set ::env(DIE_AREA) "0 0 $die_width $die_height"
+set ::env(CORE_AREA) "$core_inset $core_inset $core_east $core_north"
+puts "Outline: die $die_width x $die_height um, core inset $core_inset um"

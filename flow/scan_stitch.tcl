@@ -1,0 +1,131 @@
+# Scan chain stitching
+
+source [file join [file dirname [info script]] scan_domains.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Chains per domain: one each for the divided clocks, the rest for clk_core
+set chain_count 8
+set strip_height 5.4
+
+# Collect the unstitched scan flops by domain, with their places
+set flops [dict create core {} half {} qtr {}]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]] || [[$inst findITerm SI] getNet] != "NULL"} {
+    continue
+  }
+  set domain [register_domain $inst]
+  if {![dict exists $flops $domain]} {
+    utl::error FLW 930 "scan flop [$inst getName] is clocked from $domain"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend flops $domain [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $inst]
+}
+
+# Cut the clk_core flops into bands from south to north, one chain each
+set chains {}
+set core_chains [expr {$chain_count - 2}]
+set core_flops [lsort -real -index 1 [dict get $flops core]]
+set band_size [expr {int(ceil([llength $core_flops] / double($core_chains)))}]
+for {set band 0} {$band < $core_chains} {incr band} {
+  lappend chains [list core [lrange $core_flops [expr {$band * $band_size}] [expr {($band + 1) * $band_size - 1}]]]
+}
+lappend chains [list half [dict get $flops half]] [list qtr [dict get $flops qtr]]
+
+# Order a chain in strips from south to north, going east and west in turn; lsort keeps the order of equal keys
+proc serpentine {members strip_height} {
+  set keyed {}
+  foreach member $members {
+    lassign $member x y inst
+    set strip [expr {int(floor($y / $strip_height))}]
+    lappend keyed [list $strip [expr {$strip % 2 ? -$x : $x}] $inst]
+  }
+  set keyed [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
+  return [lmap item $keyed {lindex $item 2}]
+}
+
+# Find the net on an output, or make one for a pin that has none
+proc output_net {iterm block} {
+  set net [$iterm getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create $block "scan_[[$iterm getInst] getName]_QN"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc port_net {name block} {
+  set bterm [$block findBTerm $name]
+  if {$bterm == "NULL"} {
+    utl::error FLW 931 "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Remove a tie cell and its net once nothing reads them
+proc remove_unloaded {net} {
+  if {$net == "NULL" || [llength [$net getBTerms]]} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+    set driver [$iterm getInst]
+  }
+  if {$driver != "" && [string match TIE* [[$driver getMaster] getName]]} {
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+}
+
+# Stitch scan_in[i], the flops and scan_out[i]. The RTL drives scan_out[i] from an AND with scan_mode; the chain's
+# last flop takes the place of the AND's other input.
+set scan_mode [$block findNet scan_mode]
+set index 0
+foreach chain $chains {
+  lassign $chain domain members
+  if {![llength $members]} {
+    utl::error FLW 932 "chain $index of $domain has no flops"
+  }
+  set order [serpentine $members $strip_height]
+  set previous [port_net "scan_in\[$index\]" $block]
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [output_net [$inst findITerm QN] $block]
+  }
+  set out_net [port_net "scan_out\[$index\]" $block]
+  set gate ""
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  set tail ""
+  if {$gate != ""} {
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] != $scan_mode} {
+        set tail $iterm
+      }
+    }
+  }
+  if {$gate == "" || $tail == "" || ![string match AND2* [[$gate getMaster] getName]]} {
+    utl::error FLW 933 "scan_out\[$index\] is not driven by an AND with scan_mode"
+  }
+  set tie_net [$tail getNet]
+  $tail disconnect
+  $tail connect $previous
+  remove_unloaded $tie_net
+  set first [lindex $order 0]
+  set last [lindex $order end]
+  puts [format "Scan chain %d: %-4s %5d flops, from %s to %s" $index $domain [llength $order] [$first getName] [$last getName]]
+  incr index
+}
