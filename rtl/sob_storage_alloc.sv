@@ -1,0 +1,212 @@
+// Storage row allocator
+
+module sob_storage_alloc (
+    input  logic         clk,
+    input  logic         reset,
+
+    // Rows offered to the engines
+    output logic [1:0]   alloc_row_valid,
+    output logic [15:0]  alloc_row,
+    output logic [1:0]   rows_plenty,
+    output logic [7:0]   chain_reserve_ok,
+    input  logic [1:0]   alloc_take,
+    input  logic [5:0]   alloc_chain,
+    input  logic [15:0]  alloc_prev_row,
+
+    // Row links
+    input  logic [7:0]   link_row,
+    output logic [7:0]   link_next,
+    output logic         link_valid,
+
+    // Row freeing
+    input  logic         free_valid,
+    input  logic [7:0]   free_row,
+    input  logic [2:0]   free_chain
+);
+
+    localparam int ROWS = 256;
+    localparam int CHAINS = 8;
+    localparam int RESERVE = 8;
+
+    logic [ROWS-1:0] free_map;
+    logic [8:0]      free_count;
+    logic [8:0]      held [CHAINS];
+    logic [7:0]      link [ROWS];
+    logic [ROWS-1:0] link_ok;
+
+    // Find the lowest and the highest free row, by groups of sixteen
+    logic [15:0] group_any;
+    logic [3:0]  group_low [16];
+    logic [3:0]  group_high [16];
+    logic [3:0]  low_group;
+    logic [3:0]  high_group;
+    logic [7:0]  lowest;
+    logic [7:0]  highest;
+    logic        any_free;
+
+    always_comb begin
+        for (int g = 0; g < 16; g++) begin
+            group_any[g] = (free_map[16*g +: 16] != 16'd0);
+            group_low[g] = 4'd0;
+            group_high[g] = 4'd0;
+            for (int i = 15; i >= 0; i--) begin
+                if (free_map[16*g + i]) begin
+                    group_low[g] = 4'(i);
+                end
+            end
+            for (int i = 0; i < 16; i++) begin
+                if (free_map[16*g + i]) begin
+                    group_high[g] = 4'(i);
+                end
+            end
+        end
+        low_group = 4'd0;
+        high_group = 4'd0;
+        for (int g = 15; g >= 0; g--) begin
+            if (group_any[g]) begin
+                low_group = 4'(g);
+            end
+        end
+        for (int g = 0; g < 16; g++) begin
+            if (group_any[g]) begin
+                high_group = 4'(g);
+            end
+        end
+        any_free = (group_any != 16'd0);
+        lowest = {low_group, group_low[low_group]};
+        highest = {high_group, group_high[high_group]};
+    end
+
+    // Refill the offers, engine 0 from the bottom and engine 1 from the top
+    logic refill [2];
+
+    assign refill[0] = any_free && (!alloc_row_valid[0] || alloc_take[0]);
+    assign refill[1] = any_free && (!alloc_row_valid[1] || alloc_take[1]) && !(refill[0] && (lowest == highest));
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            alloc_row_valid <= 2'b00;
+        end else begin
+            for (int e = 0; e < 2; e++) begin
+                if (refill[e]) begin
+                    alloc_row_valid[e] <= 1'b1;
+                end else if (alloc_take[e]) begin
+                    alloc_row_valid[e] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (refill[0]) begin
+            alloc_row[7:0] <= lowest;
+        end
+        if (refill[1]) begin
+            alloc_row[15:8] <= highest;
+        end
+    end
+
+    // Keep the free map, with rows 0 to 7 held by the chains from reset
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            free_map <= {{(ROWS - CHAINS){1'b1}}, {CHAINS{1'b0}}};
+        end else begin
+            for (int r = 0; r < ROWS; r++) begin
+                if (free_valid && (free_row == 8'(r))) begin
+                    free_map[r] <= 1'b1;
+                end else if ((refill[0] && (lowest == 8'(r))) || (refill[1] && (highest == 8'(r)))) begin
+                    free_map[r] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // Count free rows and the rows each chain holds
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            free_count <= 9'(ROWS - CHAINS);
+            for (int c = 0; c < CHAINS; c++) begin
+                held[c] <= 9'd1;
+            end
+        end else begin
+            free_count <= free_count + 9'(free_valid) - 9'(alloc_take[0]) - 9'(alloc_take[1]);
+            for (int c = 0; c < CHAINS; c++) begin
+                held[c] <= held[c]
+                         + 9'(alloc_take[0] && (alloc_chain[2:0] == 3'(c)))
+                         + 9'(alloc_take[1] && (alloc_chain[5:3] == 3'(c)))
+                         - 9'(free_valid && (free_chain == 3'(c)));
+            end
+        end
+    end
+
+    // Apply the reserve rule
+    assign rows_plenty[0] = free_count > 9'(RESERVE);
+    assign rows_plenty[1] = free_count > 9'(RESERVE + 1);
+
+    always_comb begin
+        for (int c = 0; c < CHAINS; c++) begin
+            chain_reserve_ok[c] = held[c] < 9'd2;
+        end
+    end
+
+    // Link each new row behind the chain's previous row, one cycle after the
+    // take; a reader asks for the link only once words beyond the row are
+    // written, which is later
+    logic [1:0]  linked;
+    logic [15:0] linked_prev;
+    logic [15:0] linked_row;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            linked <= 2'b00;
+        end else begin
+            linked <= alloc_take;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        linked_prev <= alloc_prev_row;
+        linked_row <= alloc_row;
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            link_ok <= '0;
+        end else begin
+            for (int r = 0; r < ROWS; r++) begin
+                if ((linked[0] && (linked_prev[7:0] == 8'(r))) || (linked[1] && (linked_prev[15:8] == 8'(r)))) begin
+                    link_ok[r] <= 1'b1;
+                end else if ((linked[0] && (linked_row[7:0] == 8'(r))) || (linked[1] && (linked_row[15:8] == 8'(r)))) begin
+                    link_ok[r] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < 2; e++) begin
+            if (linked[e]) begin
+                link[linked_prev[8*e +: 8]] <= linked_row[8*e +: 8];
+            end
+        end
+    end
+
+    assign link_next = link[link_row];
+    assign link_valid = link_ok[link_row];
+
+    // Check the bookkeeping
+    always_ff @(posedge clk) begin
+        if (!reset) begin
+            for (int e = 0; e < 2; e++) begin
+                if (alloc_take[e]) begin
+                    assert (alloc_row_valid[e]);
+                end
+            end
+            if (free_valid) begin
+                assert (!free_map[free_row]);
+                assert (held[free_chain] > 9'd1);
+            end
+        end
+    end
+
+endmodule
