@@ -1,0 +1,450 @@
+Verification
+============
+
+The testbench ``sob_tb`` drives the block from all sides at once and judges it
+at its ports alone, against the rules of :doc:`interface`. Around the block
+stand two geometry engines, the other three dies of the ring behind the
+die-to-die adapter, the memory fabric and a register master. A reference model
+predicts, from the settings and from what the block took at its inputs, every
+announcement and token that it must send and the exact set of dwords that the
+fabric must receive. The bench was written from :doc:`interface` and
+:doc:`specification` only; where the RTL and those pages disagree, the pages
+decide.
+
+The bench instantiates the design once, as ``dut``, never overrides its
+parameters and never looks inside it. It uses no DPI and writes no files. It
+runs in Verilator (``--binary --timing``) and in the four-state simulator named
+in ``tools/``, and gives the same output in both for the same seed.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``tb/sob_tb_base.sv``
+     - random number generator, failure report, beat type, register and
+       ``STATUS`` bit names
+   * - ``tb/sob_ref_model.sv``
+     - the other dies' sizes, the reference model and the scoreboard
+   * - ``tb/sob_tb_env.sv``
+     - draw planner and engine drivers, ring model and adapter, fabric model,
+       register master
+   * - ``tb/sob_tb.sv``
+     - top level: clocks, the block, the bench step, port monitors, the runs and
+       the case player
+   * - ``tests/cases/*.txt``
+     - directed cases, listed in ``tests/cases/index.txt``
+
+Compile the four bench files in the order of the table, after the RTL. A run
+is chosen with ``+test=NAME`` and, where it draws random traffic,
+``+seed=N``. The bench reads ``+period_ns`` for the clk_core period (943 ps if
+it is absent) and toggles ``scan_clk`` at 10 ns with ``scan_mode`` low in every
+run. A run ends with ``BENCH PASS`` as its last line, or ``BENCH FAIL`` and the
+number of failures. Each failure is printed as ``BENCH FAIL cycle N: rule:
+text``, where the rule names the section of :doc:`interface` that was broken
+and ``bench`` marks a fault of the bench or of a case file. The first 40
+failures are printed (``+fail_limit=N`` prints more) and all are counted. A
+watchdog ends every run after 200,000 core cycles.
+
+Clocks and sampling
+~~~~~~~~~~~~~~~~~~~
+
+The bench changes every input at the falling edge of clk_core and samples every
+output there, half a cycle away from the rising edges where the block acts. It
+derives the divided clocks from the ``div_align`` pulse that it applied: if the
+pulse was taken at edge A, clk_qtr rises at A+1+4k and clk_half at A+1+2k. The
+ports of each divided domain are driven and sampled only in the step after an
+edge of their own clock. A transfer is decided in a step from the values that
+the next rising edge of its domain will see.
+
+A reset pin changes 30% of a core period after a rising edge. The bench keeps
+its own copy of each domain's three-stage synchronizer, clocked on that
+domain's edges, so it knows from the pins alone when a port may take nothing:
+from the third domain edge after the pin falls up to the third edge after it
+rises. Before the first full reset the divided clocks have no known phase, so
+the bench holds their inputs at rest and checks nothing until the full reset
+has ended.
+
+The bench draws all its random numbers from its own xorshift generator,
+seeded from ``+seed``, so that both simulators see the same stimulus.
+
+Reference model
+---------------
+
+The model takes its settings from the register writes that the register
+master completes, with the refusal rules of the register table applied, so a
+write that the block must refuse never reaches the model's settings.
+
+Offsets come from prefix sums over the ring. For this die's turn at position
+``p`` the model adds every size at positions below ``p``: the other dies' sizes
+as they add them to the token, and this die's own sizes as its beats add them
+up. Sizes never shrink and every die applies the same limit, so
+the real token's offset equals ``min(U(p), limit[b])`` where ``U`` is the
+unclamped sum, and an exact early sum gives the same value. The model
+therefore predicts one place for each dword whether the block used the token
+or an early sum. Dword ``i`` of stream ``b`` is expected at byte address
+``base[b] + offset[b] + 4i`` when ``offset[b] + 4i < limit[b]``, and never
+otherwise.
+
+The prefix stops at this die's first draw that is still open, because the
+block can start a stream as soon as the offset is known, before the draw
+closes. A write that arrives before its dwords are expected is held and
+matched again as the prefix grows; one that no expected dword explains within
+6,000 core cycles, or by the end of the run, fails.
+
+For each token that the block sends, the model predicts the slot of the next
+turn and ``min(in[b] + 4 S[b], limit[b])`` from the offsets that the ring gave
+this die. For each announcement it predicts the next draw in order, the die,
+the slot and ``4 S[b]``. It tracks ``STATUS`` as two sets of bits: those that
+must be set and those that may be set, and every read of ``STATUS`` is
+compared with both.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - check
+     - section of :doc:`interface`
+   * - every written dword was expected, sits at its address with its data, and
+       is written once; no other dword is written
+     - Where the data goes
+   * - every expected dword is written by the end of the run
+     - Where the data goes
+   * - a write carries dwords of one stream and at least one enable; the lines
+       of a stream ascend; no line of a draw follows a line of a later draw
+     - Where the data goes, Fabric port
+   * - no write without a credit; ``CREDIT`` at rest equals the credits
+       returned less the writes, saturating at 63, across half resets
+     - Fabric credits
+   * - token out: slot of the next turn, clamped offsets, never before the
+       draw closed, at most one outstanding
+     - Tokens and announcements
+   * - token out within four clk_qtr cycles of the edge that took the token,
+       for draws closed at least eight core cycles before; otherwise within
+       20 core cycles of that point
+     - Tokens and announcements (Timing)
+   * - announcements in draw order with die, slot and sizes, each after its
+       draw and every older draw closed
+     - Tokens and announcements
+   * - ``msg_tok_in_ready`` high whenever the qtr domain is out of reset
+     - Tokens and announcements
+   * - valid and payload of ``msg_tok_out`` and ``msg_ann_out`` held until
+       the transfer
+     - Conventions
+   * - ``reg_ack`` high for one cycle, in the cycle after a request is taken
+       and at no other time; ``reg_rdata`` zero while ``reg_ack`` is low; read
+       values of every register; refused writes; write-one-to-clear
+     - Register port
+   * - ``capN_ready`` low while the block is disabled
+     - Capture
+   * - no transfer on any port of a domain from the third edge after its reset
+       pin falls to the third edge after it rises; the first held access taken
+       in the first cycle after that
+     - Resets
+   * - clk_qtr outputs change only at edges A+1+4k, clk_half outputs only at
+       A+1+2k, and no output changes while clk_core is low
+     - Divider alignment, Conventions
+   * - no valid, ready, acknowledge or ``fab_dw_en`` is X or Z after the first
+       full reset, and no payload while its valid is high; ``scan_out`` is 0
+     - Conventions, Scan
+   * - ``STATUS`` bits that must be set are set, and no bit that may not be
+       set is set
+     - Register port (``STATUS``)
+
+Drivers and models
+------------------
+
+Geometry engines
+  A planner hands out draws in ring order to the two engines, either at random
+  or to the engine with less work queued, and never lets an engine's step from
+  one draw to its next exceed 32. Each draw gets random dword counts per
+  buffer, is cut into beats of one to four dwords with the buffers
+  interleaved, and ends with ``last`` on its final data beat or on a separate
+  empty beat. Engines insert random idle cycles. A driver holds a beat until
+  it is taken, also through a reset of the core domain.
+Other dies and adapter
+  Each other die closes its draw ``d`` a set lag after this die started draw
+  ``d - ahead``. It forwards the token a set time after it holds both the token
+  and its close, adding its own sizes and clamping at the same limits, and the
+  token then needs a set link time to the next die. Each die announces after
+  its close, and the adapter offers the announcements to this die in
+  ring-position order, one at a time. Tokens and announcements can be held
+  back, which makes them late, or the other dies can run ahead, which makes
+  them early. A faulty die can be set to announce other sizes than it adds,
+  and the adapter can be set to offer a token or an announcement with a wrong
+  slot. Its readies on ``msg_tok_out`` and ``msg_ann_out`` can drop at random.
+Fabric
+  The fabric returns its credit pool one credit per clk_half cycle after each
+  full reset, and returns each write's credit after a random latency. It keeps
+  returning credits while the half domain is in reset. It can also return
+  more credits than the block can hold.
+Register master
+  The master holds ``reg_req`` with its address and data until the request
+  completes, and presents the next request in the following cycle, so queued
+  accesses run back to back. A request dropped by a qtr reset stays presented
+  and is taken again after it.
+
+Runs
+----
+
+Each run starts with a full reset at its minimum length from the power-up
+state, with ``div_align`` pulsed inside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - run
+     - what it does
+     - review findings
+   * - ``+test=workload``
+     - full rate on both engines, four-dword beats, streams of 64 B to 1 KB in
+       whole lines with the buffers interleaved, tokens and announcements on
+       time, measured over 4,096 core cycles in steady state; prints the three
+       figures. Then 60 draws whose four streams all end in a partial beat,
+       with no ready low allowed. This run also gives the activity for power.
+     - O1, O3 (on time), O5, R2
+   * - ``+test=early``
+     - small draws with partial last beats, long token latency, announcements
+       early, for die 0 and then die 3; at least a quarter of the lines must go
+       out before their token, and some draws must close out of order
+     - O1, O2, O5, O6
+   * - ``+test=late``
+     - tokens and announcements held back while both engines run at full rate;
+       measures the core cycles until an engine stalls and requires at least
+       90% of ``240 x N_BANKS / 4``, then lets the ring go and checks every
+       dword. After a full reset, engine 0 writes draw 0 one dword per beat
+       into all four buffers while engine 1 fills storage with draws 1 to 31;
+       draw 0 must close through the reserve rows
+     - O3, R1
+   * - ``+test=align``
+     - back-to-back register reads and line writes against one credit, a
+       ``div_align`` pulse in the same phase, one in each other phase while
+       running, one while only the half domain is in reset; then three full
+       resets that realign the divider in each other phase
+     - O4, L4, B3
+   * - ``+test=registers``
+     - every register after reset, random settings read back, unmapped
+       addresses, settings and die writes refused while enabled, ``STATUS``
+       write-one-to-clear, 70 credits returned against a count of 63, then
+       traffic and the idle registers
+     - L5
+   * - ``+test=clamps``
+     - limits crossed on this die and upstream, limit 0, fallback to the
+       clamped token; a token with a wrong slot and an announcement with a
+       wrong slot; then, after a full reset, an upstream die whose announcement
+       exceeds what it adds, with tokens held, so the used early sum is wrong
+     - clamps, O6
+   * - ``+test=reset_core``
+     - four lone core resets of minimum length in mid-traffic, one at each
+       phase of clk_qtr, one after a wrong-phase ``div_align``; lost draws must
+       still be announced and forwarded with their true sizes; the first beat
+       must be taken in the first cycle after each reset
+     - L3, R3
+   * - ``+test=reset_half``
+     - four lone half resets of minimum length with lines outstanding and
+       credits returning, one at each phase; a line write within 12 clk_half
+       cycles; ``CREDIT`` at rest
+     - L2, L3
+   * - ``+test=reset_qtr``
+     - four lone qtr resets of minimum length while a token waits at the
+       port, one at each phase, with register requests in flight; the token and
+       a request are taken in the first cycle after each reset, every token
+       and announcement goes out exactly once, and the settings read back
+       unchanged
+     - L1, L3, R5
+   * - ``+test=reset_full``
+     - four full resets of minimum length from random traffic, one at each
+       phase and each realigning the divider; a register request, die 0's first
+       token and die 1's first announcement waiting through each are taken in
+       the first clk_qtr cycle after it
+     - L3
+   * - ``+test=random``
+     - random die, draws, gaps, limits, ring timing, credit pool and latency,
+       with back-pressure on both outgoing message ports and register reads
+       throughout; engine 1 takes a draw only when the step rule forces it, so
+       its draws are 32 apart and share a slot
+     - O2, R4
+   * - ``+test=cases``
+     - the directed cases of ``tests/cases/index.txt``, each after a full
+       reset: the review cases, and the seven cases that the protocol models
+       produced (``model_*.txt``, described in :doc:`token_protocol`)
+     - O2, O6, clamps, the models' findings
+
+The four-state reset simulation uses one more run, ``+test=fourstate``, which
+is short: eight draws, then a lone reset of each domain.
+
+Every run ends by reading ``STATUS``. ``count_saturated`` must be clear in
+every run.
+
+Figures
+-------
+
+The workload run prints the figures that the specification's goals are held
+to. A line ``FIGURE name value`` becomes the figure ``bench_name``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 14 36
+
+   * - figure
+     - goal
+     - value
+     - run
+   * - ``in_bits_per_cycle``
+     - at least 256
+     - none yet
+     - ``+test=workload``
+   * - ``out_bits_per_cycle``
+     - at least 256
+     - none yet
+     - ``+test=workload``
+   * - ``token_forward_qtr_cycles``
+     - at most 4
+     - none yet
+     - ``+test=workload``
+   * - ``storage_fill_cycles``
+     - about 960 at 16 banks
+     - none yet
+     - ``+test=late``
+
+A figure is recorded here only from a run that passes. No run passes on the
+RTL yet: an assertion inside the token engine fails at time 0, before the
+first full reset has acted, and with assertions switched off the data checks
+fail in every run.
+
+``in_bits_per_cycle`` counts 128 bits for each beat taken on either engine and
+``out_bits_per_cycle`` 512 bits for each line write, both over the same 4,096
+core cycles that start 1,500 cycles after the traffic. ``token_forward_qtr_cycles``
+is the largest number of clk_qtr cycles, over the run, from the edge that took
+a token to the edge after which ``msg_tok_out_valid`` was first high, for
+tokens whose draw had closed at least eight core cycles before.
+
+Directed cases
+--------------
+
+The ``cases`` run reads ``tests/cases/index.txt`` and plays each case file that
+it names, after a full reset. A case file has one statement per line; ``#``
+starts a comment. Numbers are decimal, except the hexadecimal mask of
+``expect_status``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - line
+     - meaning
+   * - ``die J``
+     - ``CTRL.die`` of this die (default 0)
+   * - ``limits L0 L1 L2 L3``
+     - byte limits (default 4,294,967,292)
+   * - ``ring LINK DIE ANN AHEAD LAG``
+     - ring timing in core cycles: link, forward, announcement link, draws
+       ahead, close lag (default 8 8 8 1 0)
+   * - ``fabric POOL MIN MAX``
+     - credit pool and return latency in clk_half cycles (default 16 4 12)
+   * - ``other P S0 S1 S2 S3``
+     - byte sizes that the die at ring position P adds and announces;
+       positions without a line are empty
+   * - ``announce P S0 S1 S2 S3``
+     - sizes that position P announces instead, for a faulty die; the next
+       turn of this die may then find its dwords at either offset
+   * - ``draw E D0 D1 D2 D3 BEAT GAP``
+     - this die's next draw on engine E, with D0 to D3 dwords per buffer, cut
+       into beats of BEAT dwords, followed by GAP idle cycles
+   * - ``hold_tokens N``
+     - hold every token for N core cycles from the start
+   * - ``hold_turn D N``
+     - hold this die's token of draw D, and the announcements of the three
+       positions before that turn, for N core cycles from the start
+   * - ``hold_announcements_until_token D``
+     - offer no announcement until this die has taken its token of draw D
+   * - ``hold_credits N``
+     - return no fabric credit for N core cycles from the start
+   * - ``pause_draw D N``
+     - stop draw D's engine once it has sent N dwords of the draw, until the
+       lone core reset of ``reset_core_after`` has ended
+   * - ``reset_core_after D B N``
+     - reset the core domain alone, at its minimum length, once N dwords of
+       draw D, buffer B, have reached the fabric
+   * - ``expect_status MASK``
+     - ``STATUS`` bits that must be set at the end
+   * - ``expect_token D O0 O1 O2 O3``
+     - offsets of the token that this die sends after its turn in draw D
+   * - ``expect_announce D S0 S1 S2 S3``
+     - byte sizes of this die's announcement of draw D
+   * - ``expect_written D B N``
+     - number of dwords of draw D, buffer B, that the fabric receives
+   * - ``expect_early``
+     - at least one line goes out before its draw's token
+
+A line that the player cannot read fails the run, as does a missing file.
+
+Four-state reset simulation
+---------------------------
+
+``scripts/fourstate.sh`` runs the ``fourstate`` case in the four-state
+simulator and passes only if the run exits cleanly with ``BENCH PASS`` as its
+last bench line and no ``BENCH FAIL``. The bench checks every valid, ready,
+acknowledge and ``fab_dw_en`` for X and Z at each core cycle from the end of
+the first full reset, so any unknown control output fails the run. The script
+takes the sources from ``design.json`` (``RTL_FILES`` and ``BENCH_FILES``
+override them) and the simulator's command line from the make variable
+``sim_fourstate`` of ``tools/tools.mk``, called with the file list, the bench
+top and the plusargs. A missing variable, source or bench line is a failure.
+
+The script was seen to fail on a deliberately broken input: a behavioural
+model of the block, kept in ``build/tb/`` for bringing up the bench, with the
+reset of its ``fab_dw_en`` register removed. Every cycle after the reset
+reported ``fab_dw_en`` as unknown and the script ended with ``fourstate:
+FAIL``; the same model with the reset in place passed.
+
+Where the specification is open
+-------------------------------
+
+The bench takes the following readings where :doc:`interface` leaves a choice.
+
+* Full input rate needs streams in whole 64-byte lines at line-aligned
+  offsets. A stream of 64 bytes at another offset needs two line writes, so
+  the output port cannot keep up with two engines. The workload run therefore
+  sizes every stream, on every die, in whole lines.
+* Both engines closing in one cycle holds engine 1's ready low for two cycles,
+  so the workload run starts engine 0's draws on edges 0 mod 4 and engine 1's
+  on edges 2 mod 4.
+* A lone core reset loses every draw that was open, or closed with dwords
+  not yet written. The port cannot show which of those dwords were still in
+  storage and which were already in the drain, so every unwritten dword of a
+  lost draw may be missing, while a lost draw's announcement and token must
+  carry its true sizes. Beats of an open draw taken after the reset count in
+  its sizes and are never written, and ``STATUS.core_loss`` must then be
+  set.
+* After a lone half reset, the first 24 unwritten lines of each stream at the
+  drain's position may be missing, and ``STATUS.half_loss`` may be set.
+* Credits returned while the half domain is in reset are counted.
+* ``STATUS`` is read at least 40 core cycles after the event that sets a bit.
+
+What is not checked
+-------------------
+
+* Count saturation (``STATUS.count_saturated``, review finding L6). A stream
+  saturates at ``2^28 - 1`` dwords, 2^26 four-dword beats, which takes about 67
+  million core cycles on one engine, and the interface gives no shorter way.
+  The runs only check that the bit stays clear.
+* The individual conditions that hold ``capN_ready`` low (slot reuse, the
+  reserve, full bank queues, the count table's close) and those that hold
+  ``msg_ann_in_ready`` low. Their effect is measured by the workload and late
+  runs.
+* A ``STATUS`` clear in the same cycle as a new error.
+* Register bits that the register table does not define, such as ``CTRL``
+  bits 31:3 and ``BASE_HI`` bits 31:8.
+* Early sums that saturate at ``2^33 - 1``.
+* The data of a draw whose early sum was wrong beyond its two possible places,
+  and any draw after it: the runs end at such a draw.
+* Scan shift, which a script of its own covers.
