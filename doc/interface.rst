@@ -277,8 +277,9 @@ Timing
   A token whose draw has closed is sent within four clk_qtr cycles of its
   arrival: ``msg_tok_out_valid`` rises no later than the fourth clk_qtr edge
   after the edge that took the token. A token is never delayed by
-  announcements. A token that arrives before its draw closes is held and sent
-  within four cycles of the close becoming visible to the token engine.
+  announcements. A token that arrives before its draw closes is held, and sent
+  within four clk_qtr cycles of the count table's answer for its draw, which
+  comes one or two clk_qtr cycles after the close.
 ``msg_tok_in_ready``
   High at all times except while the qtr domain is in reset or quiescing. At
   most one token is outstanding at a die.
@@ -294,6 +295,10 @@ Announcements in
   ``STATUS.ann_order``, is consumed, and stops the use of early sums until the
   next full reset. ``msg_ann_in_ready`` is low while the early-sum table entry
   of the announcement's turn is still in use by the turn 32 draws earlier.
+  The adapter must present every announcement before this die forwards the
+  token 32 draws after it. An announcement group that completes after its
+  turn's real token has arrived is discarded without a status bit, since the
+  real offsets are final.
 Token order
   A token whose draw slot is not the one that this die's next turn expects sets
   ``STATUS.tok_order`` and is treated as the expected turn's token.
@@ -448,11 +453,18 @@ Resets
 
 Each reset pin is synchronized in its own domain, on both assertion and
 release, through three stages. The second stage raises the domain's quiesce
-signal, which drops its readies, its acknowledges, its credits taken and its
+signal, which drops its readies, its acknowledges and its
 outgoing valids one edge before the domain enters reset, so that no port takes
 a transfer while the logic behind it is in reset and the last transfer that a
 port takes lands in logic that still runs. Quiesce falls when the domain leaves
 reset, so readies can rise in the first cycle after reset ends.
+
+In edges of the domain's clock: if ``A`` is the first edge at which the pin is
+seen low, a port can still take a transfer at edge ``A + 1``, none from
+``A + 2`` on, and the domain's registers are cleared at edge ``A + 3``. If
+``R`` is the first edge at which the pin is seen high again, the domain leaves
+reset at edge ``R + 2``, and every port that would take a transfer with the
+domain idle takes one offered at edge ``R + 3``.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1

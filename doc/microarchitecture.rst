@@ -139,8 +139,10 @@ synchronous reset of every register in the domain except the architectural
 state, which is reset by ``full_reset``: the domain's own ``reset`` ANDed with
 the other two domains' ``reset`` outputs, sampled directly. Outputs that hand
 off a transfer (``capN_ready``, ``msg_tok_in_ready``, ``msg_ann_in_ready``,
-``reg_ack``, ``msg_tok_out_valid``, ``msg_ann_out_valid``, ``fab_valid``, and
-the credit taken) are gated with ``~quiesce`` after their registers.
+``reg_ack``, ``msg_tok_out_valid``, ``msg_ann_out_valid`` and ``fab_valid``)
+are gated with ``~quiesce`` after their registers, and a ready register resets
+to the value that it has with the domain idle, so that the port can take a
+transfer in the first cycle after reset.
 
 Architectural state, reset only by ``full_reset``:
 

@@ -251,7 +251,7 @@ Resets
 
 There is one reset pin for each functional domain. Each is synchronized in its
 domain on assertion and release, and the synchronizer drops the domain's
-readies, acknowledges, credits taken and outgoing valids one edge before the
+readies, acknowledges and outgoing valids one edge before the
 domain enters reset. Architectural state (settings, ring position, a held
 token, the early-sum table, the draw records, the fabric credit count) is
 cleared only when all three resets are asserted together. What each reset
