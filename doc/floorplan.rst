@@ -306,27 +306,70 @@ Clock plan
 ----------
 
 ``clk_core`` enters at the west end of the north edge, 3.3 um from the
-northwest corner. The divider flops and the three clock muxes sit in the hub
-region in the middle of the spine, so each domain's tree starts from the
-middle of the die. The tree builder uses SLVT buffers (``BUFx4``, ``BUFx8``
-and ``BUFx12``), and estimates clock wires with the resistance of M5
-(``set_wire_rc -clock -layer M5`` in ``flow/rc.tcl``), where the tree is
-routed, in place of the platform's average.
+northwest corner. The hub in the middle of the spine holds the three clock
+muxes and the cells that divide ``clk_core``. A trunk carries ``clk_core`` from
+the pin to the hub, and each domain has its own tree from its mux there.
 
-The SRAM clock pins are taken off their net before the tree is built
-(``flow/cts_pre.tcl``), so the tree builder makes no separate macro tree. After
-the tree, ``flow/cts_post.tcl`` hangs each SRAM on the nearest leaf buffer of
-its own, ungated tree, next to the bank registers that trade data with it. It
-then reads the constraints again with ``::clock_tree_built`` set, so that port
-delays count from the mean clock arrival, and repairs setup and hold at both
-corners. The tree structure of the plan (a shared trunk from the pin to the
-hub, divided trees one level shallower) is not built yet. A first tree on the
-placement below (``make cts``) reached about 440 ps of insertion on clk_core
-and up to 800 ps on the divided clocks, against 350 and 420 ps, and hold
-repair then added 19,848 buffers where data crosses from clk_core to the later
-divided clocks. The divided clocks start behind the divider flop in the hub,
-about 250 um of wire from the pin, while the tree builder starts the core tree
-at the pin.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - part
+     - how it is built
+   * - trunk
+     - ``flow/cts_pre.tcl`` lays ``BUFx12f`` SLVT buffers at most 60 um apart,
+       south from the pin to the height of the hub, east of the count SRAMs
+       that stand on the spine's middle line, and then east along the spine.
+       They are kept from later repair, and their nets get a rule of twice the
+       width and spacing on M6 and M7 (``create_ndr``, ``assign_ndr``).
+       ``MIN_CLK_ROUTING_LAYER`` keeps every clock net that reaches no register
+       on M6 and M7.
+   * - hub
+     - the trunk ends at the core mux and the divider. The muxes, the cells
+       from the divider to the mux inputs and every clock gate are changed
+       to their SLVT cell of the same size, so that the divided roots lag the
+       core root as little as the divider allows.
+   * - trees
+     - the tree builder runs with the divider off the trunk. It then starts
+       the divided trees at their muxes and does not balance the divider
+       against the core registers. ``flow/cts_post.tcl`` puts the divider back
+       on the trunk's end.
+   * - buffers
+     - SLVT ``BUFx4`` to ``BUFx24``, with the clock slew held to 60 ps, the sign-off limit at the clock pins
+       (``CLOCK_SLEW``). Clock wires are estimated with the resistance of M5
+       (``set_wire_rc -clock -layer M5`` in ``flow/rc.tcl``) in place of the
+       platform's average.
+   * - SRAMs
+     - the SRAM clock pins are taken off their net before the tree, so the
+       tree builder makes no separate macro tree. Afterwards each SRAM gets
+       a leaf buffer of its own beside its clock pin, of the size of the
+       nearest register leaf and driven from the same branch. The 25 fF
+       macro pin would slow a shared leaf and every register on it.
+
+``flow/cts_post.tcl`` then reads the constraints again with
+``::clock_tree_built`` set, so that port delays count from the mean clock
+arrival, leaves ``scan_en`` free so that hold repair also covers the shift
+paths into the scan inputs, and repairs setup and hold at both corners. The
+sign-off modes hold ``scan_en`` by case analysis again.
+
+``scripts/clock_report.tcl`` measures the trees at one corner in a session of
+its own (``make clock-report`` runs it at SS and FF). A latency is the clock
+pin's arrival from the ``clk_core`` pin, midway between the early and the late
+arrival. The report takes the rising-edge registers of each clock, less the
+hub's divider and the clock gates, and prints the SRAM clock pins apart. It
+judges the insertion (latest latency), the skew within each domain (latest
+less earliest) and, for every register pair of a path between ``clk_core`` and
+a divided clock, the difference of their latencies. It also counts the cells
+between each hub mux and its registers, and exits with 1 on a miss.
+``make clock-report-fails`` runs it on the placed design, which has no tree,
+and must see it fail.
+
+The plan builds the divided trees one buffer level shallower than the core
+tree. The tree builder chooses its own levels, and on the first full pass the
+clk_half tree came out two cells deeper than the core tree (seven against
+five), because the drain's nine clock gates add a level to every clk_half
+branch and the drain strip lies 100 um from the hub. The clk_qtr tree has as
+many levels as the core tree.
 
 Scan
 ----
@@ -387,29 +430,61 @@ holds the targets and ``flow/config.mk`` the settings, by stage.
    * - ``make place``
      - global and detailed placement with the chains stitched, then
        ``build/flow/sob_placed.def``, ``sob_placed.v`` and the pin order
-   * - ``make place-report``
-     - setup per clock at the slow corner, the worst paths, the area and a
-       congestion estimate from a trial global route
-   * - ``make layout-check``
-     - the checks below on the placed DEF
+   * - ``make cts``
+     - trunk, clock trees and their repair at both corners (``4_cts.odb``)
+   * - ``make grt``
+     - global route with repair on its wires (``5_1_grt.odb``)
+   * - ``make route``
+     - detailed route (``5_2_route.odb``)
+   * - ``make fill``
+     - filler cells in every free site (``5_route.odb``, ``6_1_fill.odb``)
+   * - ``make final``
+     - ``6_final.odb``, ``6_final.def``, ``6_final.v`` and the extracted
+       ``6_final.spef``, with the stock final report
+   * - ``make gds``
+     - ``6_final.gds``, the cells' layouts merged by KLayout
+   * - ``make place-report``, ``cts-report``, ``grt-report``
+     - worst slack per clock (setup at SS, hold at SS and FF), the cells
+       of the tree and of hold repair, the area, and for the placement a
+       congestion estimate (``build/flow/sob_STAGE_report.log``)
+   * - ``make clock-report``
+     - insertion and skew at SS and FF on ``CLOCK_ODB`` (default
+       ``4_cts.odb``); fails on a miss
+   * - ``make clock-report-fails``
+     - the clock report on the placed design, which must fail
+   * - ``make slack-table``
+     - the cross-ratio slack table at SS and FF on ``CLOCK_ODB``
+       (``build/flow/sob_slack_table.rst``)
+   * - ``make layout-check``, ``layout-check-final``
+     - the checks below on the placed or the final DEF
    * - ``make layout-check-fails``
      - the same checks on a copy with one bank macro turned, which must fail
    * - ``make layout-picture``
      - ``build/flow/sob_placed.png``
-   * - ``make cts``
-     - clock tree and its repair (``4_cts.odb``)
 
-Each stage saves its database in ``build/flow/results/asap7/sob/base``. Before
-every run ``flow.mk`` copies the netlist, the constraints and the hook scripts
-to where the flow reads them, but only those whose content changed, so a
-stage runs again only when one of its inputs really changed. The flow uses
-six threads and both corners (``CORNERS = slow fast``).
+Each stage saves its database in ``build/flow/results/asap7/sob/base``, where
+the sign-off configuration reads ``6_final.def`` and ``6_final.gds``. The early
+sign-off run reads ``build/flow/sob_placed.def``. Before every run ``flow.mk``
+copies the netlist, the constraints and the hook scripts to where the flow
+reads them, but only those whose content changed, so a stage runs again only
+when one of its inputs really changed. A change of ``flow/config.mk`` reruns
+every stage. The flow uses six threads and both corners
+(``CORNERS = slow fast``). It never runs synthesis itself: run ``make synth``
+first, or give make ``-o build/synth/sob.v`` to take the netlist as it is.
+
+The stock metrics are left out of every stage but the final report
+(``SKIP_REPORT_METRICS``). The project's own reports time one corner per
+session, with the committed constraints and ``::clock_tree_built`` set, as
+sign-off does (``scripts/layout_timing.tcl``). With several corners in one
+session a divided clock takes the slow corner's latency up to its divider at
+the fast corner too. They estimate wires from the placement, take the global
+routes of a ``5_`` database, and read ``6_final.spef`` for ``6_final.odb``.
 
 Layout checks
 -------------
 
-``scripts/check_layout.tcl`` reads the placed DEF and prints one line per
-check, then exits with 1 if any failed.
+``scripts/check_layout.tcl`` reads a DEF and prints one line per check, then
+exits with 1 if any failed.
 
 .. list-table::
    :header-rows: 1
@@ -421,6 +496,8 @@ check, then exits with 1 if any failed.
      - every instance is placed
    * - utilization
      - cells, taps and macros take 45 to 53% of the core
+   * - slvt-share
+     - at most 32% of the cells are SLVT, taps, fill and decap aside
    * - keep-out
      - no cell but a tap stands within 1.0 um of a macro
    * - macro-orientation
@@ -437,6 +514,10 @@ check, then exits with 1 if any failed.
    * - routing-layers
      - ``MAX_ROUTING_LAYER`` is M7, no signal pin or wire lies above M7, and
        the supply pins are on M7
+
+Repair after the tree puts buffers and inverter pairs on some chains, and the
+trace passes through them. Only a scan input or a ``scan_out`` port ends a
+stage, so the functional loads of a flop's output are passed by.
 
 First placement
 ---------------

@@ -8,6 +8,9 @@ in :doc:`specification`, the token protocol's reasoning in :doc:`token_protocol`
 Conventions
 -----------
 
+clk_half and clk_qtr are gated copies of clk_core: each is high for the first
+half of the clk_core cycle in which it pulses.
+
 Every handshake is valid/ready: a transfer happens at a rising edge of the
 port's clock where both are high. A sender that raises valid holds it and its
 payload until the transfer. Ports are sampled and driven on the clock given in
@@ -439,7 +442,8 @@ together on every fourth clk_core edge; clk_half also rises on the edges
 halfway between.
 
 ``div_align`` is sampled on clk_core. If it is high at an edge ``A`` while both
-the half and the qtr domains are in reset (as the core domain sees them), the
+``rst_half_n`` and ``rst_qtr_n`` are asserted (as the hub's own synchronizers
+on clk_core see them, three edges after the pins), the
 divider is loaded so that clk_half and clk_qtr both rise at edge ``A + 1``, and
 clk_half at ``A + 3, A + 5, ...`` and clk_qtr at ``A + 5, A + 9, ...``. A pulse
 in the same phase (at ``A + 4k``) changes nothing. A pulse in another phase

@@ -18,7 +18,8 @@ Units and clocks
      - contents
    * - ``u_clock_hub``
      - clk_core pin
-     - divider (``u_divider``), three scan clock muxes (``u_mux_core``,
+     - divider count (``u_divider``), two clock gates (``u_gate_half``,
+       ``u_gate_qtr``), three scan clock muxes (``u_mux_core``,
        ``u_mux_half``, ``u_mux_qtr``)
    * - ``u_phase``
      - clk_core
@@ -82,7 +83,7 @@ Every kit cell or macro that the RTL names stands behind a wrapper of its own.
      - one kit cell (instance ``u_cell``) that selects ``clk_func`` or
        ``clk_scan`` with ``scan_mode``; output pin ``Y``.
    * - ``sob_clock_divider``
-     - the divider flops ``half_q`` and ``qtr_q`` (see below).
+     - the divider's two-flop count and the gate enables (see below).
    * - ``sob_reset_sync``
      - three flops ``s1``, ``s2``, ``s3``; outputs ``quiesce = s2 | s3`` and
        ``reset = s3``.
@@ -98,13 +99,16 @@ ships no model for ``fakeram7_64x28``.
 Clocks, phase and crossings
 ---------------------------
 
-``u_divider`` holds ``half_q`` and ``qtr_q``, clocked by the clk_core pin,
-without reset. After each edge the pair steps (1,1), (0,1), (1,0), (0,0).
-``half_q`` toggles every edge and ``qtr_q`` toggles at the edges where
-``half_q`` rises, so both rise together every fourth edge. If ``div_align`` is
-high and ``align_allowed`` is high at an edge, the pair loads (0,0) instead.
-``align_allowed`` is the AND of the half and qtr domains' ``reset`` outputs,
-which the hub samples directly because the clocks are synchronous.
+``u_divider`` holds a two-flop count, clocked by the clk_core pin, without
+reset. After each edge the count steps (1,1), (0,1), (1,0), (0,0). The clock
+gates ``u_gate_half`` and ``u_gate_qtr`` pass the clk_core edges that enter a
+state whose first or both bits are 1, so clk_half pulses every second edge and
+clk_qtr every fourth, together with clk_half. If ``div_align`` is high and
+``align_allowed`` is high at an edge, the count loads (0,0) instead, so both
+divided clocks pulse at the next edge. ``align_allowed`` is the AND of
+``rst_half_n`` and ``rst_qtr_n`` asserted, each synchronized on the clk_core
+pin's clock in the hub, so that it is known even while the divided clocks are
+not (a four-state simulation starts with the count unknown).
 
 ``u_phase`` runs the same sequence on the core tree as ``core_phase[1:0]``: 0 in
 the core cycle that starts at an edge where both divided clocks rise, then 1,

@@ -137,14 +137,19 @@ Clocks
      - 10 ns
      - pin; all three domains in scan shift through the hub's muxes
 
-clk_half and clk_qtr are made by two flip-flops in the hub, clocked by the
-clk_core pin. They rise together on every fourth clk_core edge, and clk_half
-also rises halfway between. A plain binary count would put clk_qtr's rising
-edge on clk_half's falling edge, and a path from clk_half to clk_qtr would
-then have one core period in silicon where the timer, told only
-``-divide_by``, gives it two. The constraints therefore declare the generated
-clocks with the edges that the circuit has (``-edges {1 3 5}`` and
-``{1 5 9}`` of clk_core), and a testbench run checks them.
+clk_half and clk_qtr are made in the hub by two clock gates on the clk_core
+pin, enabled by a two-flop count. Each gated clock is high for the first half
+of the core cycle in which it pulses. They rise together on every fourth
+clk_core edge, and clk_half also rises halfway between. A plain binary count
+used as the clocks would put clk_qtr's rising edge on clk_half's falling edge,
+and a path from clk_half to clk_qtr would then have one core period in silicon
+where the timer, told only ``-divide_by``, gives it two. The constraints
+therefore declare the generated clocks with the edges that the circuit has
+(``-edges {1 2 5}`` and ``{1 2 9}`` of clk_core), and a testbench run checks
+them. Gating rather than dividing also makes every register of the three
+domains sample at the same instant in simulation, as in silicon: a clock that a
+flip-flop makes changes only after that edge's register updates, so a
+simulation would let the divided domains see the core registers' new values.
 
 The three functional clocks are synchronous and no synchronizer stands between
 them. The timer checks each path between them from the latest launching edge to
@@ -178,10 +183,10 @@ south, so most of the insertion budget is wire. A trunk on M6 and M7 with a
 double-width rule runs from the pin to the hub in the middle of the spine and
 is shared by the three functional clocks. Each domain has its own tree from
 the hub. The divided trees have fewer sinks and are built one buffer level
-shallower than the core tree, so that the divider's clock-to-output delay is
-matched by the core tree's extra level and the clocks arrive together where
+shallower than the core tree, so that the clock gate's delay is matched by the
+core tree's extra level and the clocks arrive together where
 data crosses ratios. The core branch is not padded: padding it by the
-divider's delay would push the capture registers in the southwest corner past
+gate's delay would push the capture registers in the southwest corner past
 350 ps. Clock buffers are SLVT. The SRAM clock pins hang on the register tree.
 
 The widest crossing is the 512-bit handoff from the clk_core read register to

@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it:
+area and pin counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the design's own hazards. Every
+finding below was shown with a failing case and the plan was changed. A second
+round of cases came later against the plan and the requirements (rows R1 to
+R5). Each row names the test or run that covers it. Bench runs are named by
+their plusargs (``test=NAME``); ``make model`` runs the protocol models.
+
+IDs: O ordinary operation, L limits, errors and mode changes, B budgets, R the
+second round.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - O1
+     - serious
+     - Early sums taken only from the previous real token allow one drain start
+       per ring loop (64 core cycles or more); with 1 KB draws at full rate the
+       output halves and storage fills.
+     - Early sums chain on the previous early sum as far as announcements
+       allow, in a 32-entry table by draw slot, and are compared with the real
+       token.
+     - ``test=early`` (small draws, long token latency); ``test=workload``
+   * - O2
+     - serious
+     - Engine 1 closes draw 11 before engine 0 closes draw 10 and announces it
+       first; the next die adds draw 11's size into turn 10.
+     - Announcements go out in draw order once every older draw has closed,
+       and carry die and draw slot, which the receiver checks.
+     - ``test=cases`` (review_o2_out_of_order); ``test=random``
+   * - O3
+     - serious
+     - Segments owned per stream leave most of each 512 B segment empty with
+       small draws, and storage fills after about 600 cycles instead of 1,024.
+     - Storage by rows; each chain continues across draws in the row where it
+       stopped; the hidden delay is derived with the reserve counted (960 core
+       cycles at 16 banks).
+     - ``test=late`` (cycles until storage is full)
+   * - O4, B3
+     - serious
+     - A binary counter puts clk_qtr's rise on clk_half's fall; a clk_half to
+       clk_qtr path has 943 ps in silicon and 1,886 ps in the timer.
+     - The divider's outputs rise together; the generated clocks are declared
+       with their real edges.
+     - ``test=align``; the cross-ratio slack table
+   * - O5
+     - minor
+     - A close with partial words in four packers needs more write slots than
+       the engine has, and ready drops at each close.
+     - Closing costs no input cycle; the third word goes through a tail lane.
+     - ``test=workload`` (partial last beats)
+   * - O6
+     - minor
+     - Contributions counted modulo 4 give dies 0 and 3 a size from the wrong
+       draw.
+     - Contributions are defined by ring position ``4d + j``.
+     - ``make model``; ``test=cases`` (review_o6_die0_early,
+       review_o6_die3_early)
+   * - L1
+     - serious
+     - A lone qtr reset while a token arrives loses the token (no ready) and
+       clears the limits, so the ring hangs or forwards zero.
+     - The token input has a ready; settings, ring position, held token and
+       table are cleared only by all three resets together.
+     - ``test=reset_qtr``
+   * - L2
+     - serious
+     - A lone half reset while credits return either overruns the fabric or
+       loses credits, whatever the counter resets to.
+     - The credit count is architectural and keeps counting during a half
+       reset.
+     - ``test=reset_half``
+   * - L3
+     - serious
+     - A reset asserted just after an edge leaves the registered ready high at
+       the next edge, and the skid register resets on that edge, losing a
+       ``last`` beat.
+     - The synchronizer synchronizes assertion too and drops readies,
+       acknowledges, credits and outgoing valids one edge early.
+     - ``test=reset_core``, ``test=reset_half``, ``test=reset_qtr`` (reset in
+       each cycle of a transfer)
+   * - L4
+     - serious
+     - A ``div_align`` pulse one phase off gives clk_qtr a three-cycle period
+       and a clk_half to clk_qtr path of 943 ps.
+     - ``div_align`` loads the divider only while both divided domains are in
+       reset; otherwise a sticky status bit.
+     - ``test=align`` (pulse in the wrong phase)
+   * - L5
+     - serious
+     - A limit raised on one die before the others lets its early sum pass its
+       own limit while another die clamps, and two dies write one range.
+     - Settings are written only while disabled; a write while enabled is
+       refused and flagged.
+     - ``test=registers``
+   * - L6
+     - minor
+     - A 300 MiB draw into one buffer wraps a 28-bit byte count.
+     - Counts are in dwords (1 GiB); a larger draw saturates and sets a sticky
+       bit.
+     - not reached by a short run (2^28 dwords); listed in
+       :doc:`verification`
+   * - B1
+     - serious
+     - Padding the core branch by the divider's delay gives about 395 ps of
+       insertion at the southwest capture registers against 350 ps.
+     - The core branch is not padded; the divided trees are one buffer level
+       shallower; SLVT clock buffers.
+     - the insertion and skew script on the first tree
+   * - B2
+     - serious
+     - An outline from the first synthesis at 53% ends at 54.6 to 55.4% once
+       scan, hold cells at the SRAM pins and the trees are added.
+     - The outline comes from the routed area of the first full pass, with
+       closure growth, and is frozen at RTL freeze.
+     - the utilization script on the first full pass
+   * - B4
+     - minor
+     - Core logic that reads the hub's counter sees a clock about 315 ps
+       early and misses hold at the fast corner by about 140 ps.
+     - Core logic reads its own phase register on the core tree.
+     - the skew script; hold at the fast corner
+   * - R1
+     - serious
+     - With four reserve rows, a draw that writes one word per stream takes
+       all four, and its next stream cannot open a second row: storage is
+       full, the draw never closes and the ring hangs.
+     - Eight rows are kept, two for each stream of the oldest unclosed draw,
+       and that draw can always drain while it is written, because its
+       offsets never depend on its own close.
+     - ``test=late``
+   * - R2
+     - serious
+     - Interleaved buffers with every chain starting at bank 0 keep all writes
+       on two banks, and input falls to 171 bits per cycle.
+     - Chain ``c`` starts at bank ``2c``; engine 0 writes first at a bank; the
+       engines stall apart.
+     - ``test=workload`` (interleaved buffers)
+   * - R3
+     - serious
+     - A lone core reset forgets a closed draw that is not yet announced, and
+       the ring stops.
+     - The draw table and the dword counters are architectural; a lost draw
+       keeps its true sizes and is announced and forwarded.
+     - ``test=reset_core``
+   * - R4
+     - serious
+     - An engine 32 draws ahead is taken for the draw that is due and its data
+       lands in that draw's place.
+     - Each engine's draw number is reconstructed (steps of 1 to 32), and a
+       draw 32 or more past the oldest draw in use waits.
+     - ``test=random``
+   * - R5
+     - serious
+     - A token offered on the edge that enters qtr reset is taken by the
+       adapter while the engine's handshake clears, and is sent twice.
+     - Outgoing valids drop on the quiesce edge with the readies, and a
+       transfer is recorded in architectural state.
+     - ``test=reset_qtr``
