@@ -42,8 +42,8 @@ second round.
      - Segments owned per stream leave most of each 512 B segment empty with
        small draws, and storage fills after about 600 cycles instead of 1,024.
      - Storage by rows; each chain continues across draws in the row where it
-       stopped; the hidden delay is derived with the reserve counted (960 core
-       cycles at 16 banks).
+       stopped; the hidden delay is derived with the reserve counted (720 core
+       cycles at 12 banks, 960 at 16).
      - ``test=late`` (cycles until storage is full)
    * - O4, B3
      - serious

@@ -574,3 +574,89 @@ The storage allocator, drain sequencer and token engine have no pins of their
 own to hold them, and they moved between the west, north and east bands from
 one run to the next.
 
+
+First full pass
+---------------
+
+These figures come from ``make -o build/synth/sob.v gds`` and the reports
+after it, on the synthesized netlist of 119,902 cells with ``N_BANKS = 16``
+and the flip-flop divider, on the 330 by 207 um outline. Insertion and skew
+are from ``make clock-report``, the slack per clock from ``make cts-report``
+and ``make grt-report``. The earlier tree is the one described in the clock
+plan of the first placement, whose latencies are the late arrivals that
+``report_clock_latency`` gave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (SS unless named)
+     - earlier tree
+     - trunk and hub trees
+   * - clk_core insertion, skew
+     - 437 ps (an SRAM pin), 118 ps
+     - 316.6 ps, 14.5 ps
+   * - clk_half insertion
+     - 797 ps
+     - 412.2 ps
+   * - clk_qtr insertion
+     - 747 ps
+     - 359.4 ps
+   * - skew clk_core to clk_half, SS and FF
+     - about 360 ps
+     - 103.5 ps, 66.7 ps
+   * - skew clk_core to clk_qtr, SS and FF
+     - about 300 ps
+     - 53.8 ps, 33.8 ps
+   * - hold ends before repair, worst
+     - 3,499, -379.4 ps at ``u_drain/gather_data``
+     - 2,614, -62.1 ps at ``u_drain/gather_data``
+   * - hold buffers after the tree
+     - 19,848
+     - 5,329
+   * - setup worst after the tree: clk_core, clk_half, clk_qtr
+     - -184.4 ps (clk_core)
+     - -1.9, +260.3, +151.3 ps
+   * - setup worst at global route
+     - not run
+     - +21.4, +240.4, +127.3 ps
+   * - hold buffers at global route
+     - not run
+     - 2,937 more, 8,266 in all
+
+The hold buffers had one cause. The tree builder treated the divider flops as
+sinks of the ``clk_core`` tree and balanced them against the core registers,
+so they were clocked at about 350 ps, and the divided trees started only
+behind them. Every path from a core register to a divided register then saw
+a capture clock about 360 ps late, which hold repair paid for on the 512-bit
+handoff and every other crossing. The SRAM pins and the scan paths were not a
+cause: no SRAM pin and one scan input were among the hold misses. The fix is
+the trunk and the hub trees of the clock plan: the divider now runs on the
+trunk's end at about 100 ps, and its SLVT cells add about 60 ps before the
+divided muxes.
+
+What is left of the hold repair is in three groups: the capture and message
+ports, whose minimum input delay of 0 counts from the mean clock arrival, the
+crossings from clk_core into clk_half, where the clk_half tree is still
+about 100 ps later, and, at global route, ends that met hold by less than the
+10 ps margin.
+
+The pass went on to GDS. Global route left 345 tracks over the adjusted
+capacity on 339 gcell edges, all with free tracks, and detailed route ended
+with no violation. On ``6_final.odb`` with the extracted parasitics the
+design takes 50.7% of the core with 4.9% SLVT cells, every layout check
+passes (``make layout-check-final``), and the stock final report shows no
+setup, hold, slew, capacitance or fanout violation. Every cross-ratio group
+meets setup and hold at both corners (``make slack-table``); the least slack is
++49.9 ps for setup from clk_qtr to clk_core at SS and +21.7 ps for hold from
+clk_core to clk_qtr at FF. The sign-off command was not run on this pass.
+
+Two targets are missed. The skew between clk_core and clk_half is 102.5 ps
+at SS on the final database, against 80 ps, because the clk_half tree is two
+cells deeper than the core tree instead of one shallower. The path from
+``div_align`` to the divider failed setup by 22.5 ps in one run and by 1.9 ps
+in the next: its 425 ps input delay counts from the mean core arrival of
+about 320 ps, while the divider at the hub is clocked at about 100 ps and
+stands 250 um from the pin, so the path keeps less than 300 ps for that wire.
+Placement before repair, with ideal clocks, misses clk_core by 106.7 ps at
+104 ends, which repair after the tree closes.

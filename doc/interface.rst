@@ -325,7 +325,7 @@ register port refuses settings writes while the block is enabled.
 On time
   The token of draw ``d`` is on time when its real offsets, or an exact early
   sum, reach this die before storage fills behind draw ``d``, which at full
-  input rate takes about 960 core cycles at 16 banks (derived in
+  input rate takes about 720 core cycles at 12 banks (derived in
   :doc:`specification`). While every token is on time the block sustains full
   throughput.
 

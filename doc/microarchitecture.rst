@@ -114,7 +114,8 @@ not (a four-state simulation starts with the count unknown).
 the core cycle that starts at an edge where both divided clocks rise, then 1,
 2, 3. It loads 3 under the same condition, so that ``core_phase`` is 0 in the
 cycle after the divided clocks' common rise. It sets ``align_phase`` when
-``div_align`` is high, ``align_allowed`` is low and ``core_phase`` is not 3.
+``div_align`` is high, ``align_allowed`` is low and ``core_phase`` is not 2
+(a pulse in phase is sampled at the end of a phase 2 cycle).
 The core domain never reads the hub's flops.
 
 In core phase terms:

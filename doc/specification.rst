@@ -4,7 +4,7 @@ Stream-out ordering buffer
 ``sob`` holds one graphics die's stream-out data until the ordering token gives
 it a place in memory. Two geometry engines send 128-bit beats of primitive data
 to it. The block sorts the data into four stream-out buffers, counts the bytes
-of every draw, keeps the data in sixteen SRAM banks, and writes it to the
+of every draw, keeps the data in twelve SRAM banks, and writes it to the
 memory fabric in 64-byte lines once it knows where this die's part of each draw
 belongs. Where it belongs is settled by a token that travels round the four
 dies of the GPU in draw order: each die adds its own sizes to the four running
@@ -89,8 +89,8 @@ On time
 
 While the block waits for a draw's offsets, both engines keep filling storage
 at 4 words per core cycle. The token of draw ``d`` is on time when the real
-token, or an early sum that is exact, reaches the block within 960 core cycles
-(at 16 banks) of the moment the oldest data still waiting for it was taken.
+token, or an early sum that is exact, reaches the block within 720 core cycles
+(at 12 banks; 960 at 16) of the moment the oldest data still waiting for it was taken.
 The review of the plan showed why early sums must chain: with 1 KB draws at
 full rate and a ring loop of at least 64 core cycles, early sums taken only
 from the previous real token start one draw per loop and halve the output.
@@ -112,7 +112,11 @@ Sizing parameter
 
 ``N_BANKS`` may be 12, 16 or 20. The cell count of the first synthesis sets
 it, to come nearest to the planned 50,000 cells; no other unit is padded or cut
-for size. The count and the choice are recorded in ``runs/``.
+for size. The first synthesis gave about 120,000 cells at 16 banks and 109,000
+at 12, so ``N_BANKS`` is 12 (14 macros). The sizes table gives 16 banks, the
+plan's figure, with 12 and 20 beside it; the counts are recorded in
+``runs/``. The testbench's workload and late-token runs give the same input
+and output rates at 12 banks as at 16.
 
 Clocks
 ------

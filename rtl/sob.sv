@@ -1,7 +1,7 @@
 // Stream-out ordering buffer
 
 module sob #(
-    parameter int N_BANKS = 16
+    parameter int N_BANKS = 12
 ) (
     // Clock, alignment and resets
     input  logic         clk_core,
@@ -163,6 +163,8 @@ module sob #(
         .scan_clk(scan_clk),
         .scan_mode(scan_mode),
         .div_align(div_align),
+        .rst_half_n(rst_half_n),
+        .rst_qtr_n(rst_qtr_n),
         .align_allowed(align_allowed),
         .core_clk(core_clk),
         .half_clk(half_clk),
@@ -195,7 +197,6 @@ module sob #(
     // The three clocks are synchronous, so each domain samples the other two
     // synchronizer outputs directly. One full reset serves all three domains,
     // since each domain's own reset ANDed with the other two is the same AND.
-    assign align_allowed = half_reset & qtr_reset;
     assign full_reset = core_reset & half_reset & qtr_reset;
 
     // Follow the divider phase on the core tree
