@@ -130,6 +130,8 @@ module sob_token_engine (
     logic         count_req_q;
     logic [4:0]   count_slot_q;
     logic         read_done;
+    logic         answer_valid;
+    logic [111:0] answer_count;
     logic         want_tok;
     logic         want_ann;
     logic         want_chain;
@@ -215,6 +217,9 @@ module sob_token_engine (
     logic         ann_order_q;
     logic         mismatch_q;
 
+    // Invariant checks
+    logic         invariants_on;
+
     // Pointers
 
     // Sample drain_ptr, also while this domain is in reset, because the
@@ -285,7 +290,7 @@ module sob_token_engine (
     assign tok_waiting = held_valid && tok_free && !tok_count_valid;
     assign want_tok = tok_closed && !tok_count_valid;
     assign want_ann = !ann_out_valid_q && enable && ann_closed && !ann_from_tok && !tok_waiting;
-    assign want_chain = !chain_own_added && own_closed && !own_from_tok && !tok_waiting;
+    assign want_chain = !chain_own_added && own_closed && !own_from_tok && !own_from_read && !tok_waiting;
     assign read_done = count_req_q && count_ack && !reset;
 
     always_ff @(posedge clk) begin
@@ -313,12 +318,30 @@ module sob_token_engine (
     assign count_req = count_req_q;
     assign count_slot = count_slot_q;
 
+    // Register the answer for the chain, because count_data and slot_closed
+    // come from the core domain with one core period and the chain's adder
+    // takes more. count_slot_q still names the answered slot in the cycle
+    // after.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            answer_valid <= 1'b0;
+        end else begin
+            answer_valid <= read_done && own_closed && (count_slot_q == chain_previous[4:0]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (read_done) begin
+            answer_count <= count_data;
+        end
+    end
+
     // Token path
 
     assign msg_tok_in_ready = ~quiesce;
     assign tok_take = msg_tok_in_valid && !quiesce;
     assign tok_send = tok_out_valid_q && !quiesce && msg_tok_out_ready;
-    assign t1_start = held_valid && !t1_valid && !tok_out_valid_q && !reset && tok_closed && tok_count_valid;
+    assign t1_start = held_valid && !t1_valid && !tok_out_valid_q && !reset && tok_count_valid;
 
     // T0: hold the token
     always_ff @(posedge clk) begin
@@ -365,6 +388,8 @@ module sob_token_engine (
     end
 
     // Read the sizes of the next token's draw ahead of time
+    // They are read only once the draw has closed, so tok_count_valid also
+    // stands for the close, and T1 does not wait for slot_closed again.
     always_ff @(posedge clk) begin
         if (reset || tok_send) begin
             tok_count_valid <= 1'b0;
@@ -374,7 +399,7 @@ module sob_token_engine (
     end
 
     always_ff @(posedge clk) begin
-        if (read_done && (count_slot_q == tok_ptr[4:0]) && want_tok) begin
+        if (read_done && !tok_count_valid) begin
             tok_count <= count_data;
         end
     end
@@ -454,8 +479,10 @@ module sob_token_engine (
         end
     end
 
+    // Load the payload in every cycle without a valid, so that the close and
+    // the answer from the core domain reach only the valid register
     always_ff @(posedge clk) begin
-        if (ann_load) begin
+        if (!ann_out_valid_q) begin
             msg_ann_out_die <= die;
             msg_ann_out_draw <= ann_ptr[4:0];
             ann_out_count <= ann_from_tok ? tok_count : count_data;
@@ -557,9 +584,11 @@ module sob_token_engine (
     assign position_after = skip_own(ann_take ? take_position + 9'd1 : ann_position, die);
     assign next_turn = turn_of(position_after, die);
 
+    // Follow the kept state through a lone reset, so that an announcement
+    // offered in the first cycle after the reset is taken
     always_ff @(posedge clk) begin
-        if (reset) begin
-            ann_in_ready_q <= 1'b0;
+        if (full_reset) begin
+            ann_in_ready_q <= 1'b1;
         end else begin
             ann_in_ready_q <= !skid_valid_next && slot_free(next_turn, oldest_seen, drain_seen);
         end
@@ -573,34 +602,38 @@ module sob_token_engine (
     assign chain_rebase = held_valid && (chain_draw == tok_ptr) && !reset;
     assign chain_previous = chain_draw - 7'd1;
     assign own_from_tok = (chain_previous == tok_ptr) && tok_count_valid;
-    assign own_from_read = read_done && (count_slot_q == chain_previous[4:0]);
-    assign chain_add_own = !chain_own_added && own_closed && (own_from_tok || own_from_read)
-                           && !chain_rebase && !reset;
+    assign own_from_read = answer_valid && (count_slot_q == chain_previous[4:0]);
+    assign chain_add_own = !chain_own_added && (own_from_tok || own_from_read) && !chain_rebase && !reset;
 
     always_comb begin
         logic [131:0] own;
+        logic [131:0] step_base;
         logic [4:0]   slot;
         logic         from_start;
         logic         upstream_ready;
 
         // Own sizes of the previous draw
-        own = byte_sizes(own_from_tok ? tok_count : count_data);
+        own = byte_sizes(own_from_tok ? tok_count : answer_count);
         for (int b = 0; b < 4; b++) begin
             chain_with_own[33*b +: 33] = add_saturate(chain_base[33*b +: 33], own[33*b +: 33]);
         end
+
+        // Add them in the step itself when they arrive in its cycle, so that
+        // the registered answer costs the chain no cycle
+        step_base = chain_own_added ? chain_base : chain_with_own;
 
         // Upstream sizes of this turn; die 0's first turn has none
         slot = chain_draw[4:0];
         from_start = chain_first && (die == 2'd0);
         upstream_ready = from_start
                          || ((entry_tag[slot] == chain_draw[5]) && (entry_state[slot] == ENTRY_UPSTREAM));
-        chain_step = chain_own_added && upstream_ready && enable && !early_off
+        chain_step = (chain_own_added || chain_add_own) && upstream_ready && enable && !early_off
                      && !chain_rebase && !t1_valid && !arrival_write && !reset;
         for (int b = 0; b < 4; b++) begin
             if (from_start) begin
-                chain_sum[33*b +: 33] = chain_base[33*b +: 33];
+                chain_sum[33*b +: 33] = step_base[33*b +: 33];
             end else begin
-                chain_sum[33*b +: 33] = add_saturate(chain_base[33*b +: 33], shared_entry_sum[33*b +: 33]);
+                chain_sum[33*b +: 33] = add_saturate(step_base[33*b +: 33], shared_entry_sum[33*b +: 33]);
             end
             chain_ok[b] = chain_sum[33*b +: 33] <= {1'b0, limit[32*b +: 32]};
         end
@@ -619,14 +652,14 @@ module sob_token_engine (
             end
             chain_own_added <= 1'b0;
             chain_first <= 1'b0;
-        end else if (chain_add_own) begin
-            chain_base <= chain_with_own;
-            chain_own_added <= 1'b1;
         end else if (chain_step) begin
             chain_draw <= chain_draw + 7'd1;
             chain_base <= chain_sum;
             chain_own_added <= 1'b0;
             chain_first <= 1'b0;
+        end else if (chain_add_own) begin
+            chain_base <= chain_with_own;
+            chain_own_added <= 1'b1;
         end
     end
 
@@ -730,14 +763,26 @@ module sob_token_engine (
 
     assign token_status = {tok_order_q, ann_order_q, mismatch_q};
 
+    // Arm the invariants at the first full reset
+    // Only the assertions read this flag, so synthesis drops it. It starts at 0
+    // or unknown in the usual simulations, but a random two-state start can set
+    // it before any reset, and the checks then see the random state.
+    always_ff @(posedge clk) begin
+        if (full_reset) begin
+            invariants_on <= 1'b1;
+        end
+    end
+
     // Invariants
     always_ff @(posedge clk) begin
-        if (!reset) begin
+        if (invariants_on && !reset) begin
             assert (!(tok_take && held_valid));
             assert (!(ann_take && skid_valid));
             assert (!t1_start || held_written || arrival_write);
             assert (!is_before(chain_draw, tok_ptr));
             assert (chain_own_added || !is_before(chain_previous, tok_ptr));
+            assert (!tok_count_valid || tok_closed);
+            assert (!chain_add_own || own_closed);
         end
     end
 
