@@ -5,15 +5,16 @@
 create_clock -name clk_core -period 943 [get_ports clk_core]
 
 # Divided clocks
-# The divider flops in u_clock_hub/u_divider feed the hub's clock muxes, so each
-# divided clock is declared on its mux output, where its tree starts. The edges
-# are the divider's own: half_q rises on every second clk_core rise and qtr_q on
-# every fourth, together with half_q, so paths between the three clocks are
+# The clock gates u_gate_half and u_gate_qtr pass clk_core pulses to the hub's
+# clock muxes, so each divided clock is declared on its mux output, where its
+# tree starts. The edges are the gates' own: clk_half is high for the first
+# half of every second clk_core cycle and clk_qtr for the first half of every
+# fourth, rising together with clk_half, so paths between the three clocks are
 # timed as the silicon launches and captures them.
 create_generated_clock -name clk_half -source [get_ports clk_core] -master_clock clk_core \
-    -edges {1 3 5} [get_pins u_clock_hub/u_mux_half/u_cell/Y]
+    -edges {1 2 5} [get_pins u_clock_hub/u_mux_half/u_cell/Y]
 create_generated_clock -name clk_qtr -source [get_ports clk_core] -master_clock clk_core \
-    -edges {1 5 9} [get_pins u_clock_hub/u_mux_qtr/u_cell/Y]
+    -edges {1 2 9} [get_pins u_clock_hub/u_mux_qtr/u_cell/Y]
 
 # Mode pins
 # Functional mode holds the hub muxes on their functional clocks and the clock
@@ -96,3 +97,7 @@ set_max_delay -ignore_clock_latency 1886 -from [get_ports rst_half_n]
 set_false_path -hold -from [get_ports rst_half_n]
 set_max_delay -ignore_clock_latency 3772 -from [get_ports rst_qtr_n]
 set_false_path -hold -from [get_ports rst_qtr_n]
+
+# The hub also synchronizes rst_half_n and rst_qtr_n on clk_core, for the
+# divider's align rule, so those copies are bounded to one clk_core period.
+set_max_delay -ignore_clock_latency 943 -from [get_ports {rst_half_n rst_qtr_n}] -to [get_clocks clk_core]

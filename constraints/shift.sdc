@@ -10,8 +10,8 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
-# clk_core is held low while the chains shift. It clocks only the divider
-# flops, which sit outside the chains, so they hold their state.
+# clk_core is held low while the chains shift. It clocks only the hub's divider
+# count and reset copies, which sit outside the chains, so they hold their state.
 set_case_analysis 0 [get_ports clk_core]
 
 # Uncertainty
