@@ -116,7 +116,9 @@ the core cycle that starts at an edge where both divided clocks rise, then 1,
 cycle after the divided clocks' common rise. It sets ``align_phase`` when
 ``div_align`` is high, ``align_allowed`` is low and ``core_phase`` is not 2
 (a pulse in phase is sampled at the end of a phase 2 cycle).
-The core domain never reads the hub's flops.
+The core domain never reads the hub's count. It reads ``align_allowed``,
+which changes only three edges after a reset pin moves; the timer still checks
+its hold from the hub's early clock to the core tree.
 
 In core phase terms:
 

@@ -1,0 +1,77 @@
+Runs
+====
+
+One row per run that decided something. Slacks are clk_core setup at the slow
+corner (SS, 0.63 V, 100 C) with 5% derates and the 3% setup uncertainty, from
+the stage's own report; hold is the worst hold slack at the fast corner where
+the stage reports it. Overflow is the trial or real global route's overflowed
+tracks. Area is the standard-cell area without macros. Each run has a record
+below the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 10 12 10 10 8 12 10
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-1
+     - synthesis, 16 banks
+     - -242.1
+     - -124,505
+     - not timed
+     - n/a
+     - n/a
+     - 17,813
+     - :doc:`synth-1`
+   * - synth-2
+     - synthesis, 12 banks
+     - not read
+     - not read
+     - not timed
+     - n/a
+     - n/a
+     - 16,400
+     - :doc:`synth-1`
+   * - place-a
+     - detailed placement, 242 x 151 um
+     - -112.4
+     - -22,044
+     - not timed
+     - 6,827
+     - not run
+     - 17,813 (94.1% of the core)
+     - :doc:`place-1`
+   * - place-b
+     - detailed placement, 330 x 207 um
+     - -173.5
+     - -1,026
+     - not timed
+     - 31
+     - not run
+     - 20,528
+     - :doc:`place-1`
+   * - place-c
+     - detailed placement, 330 x 207 um, control pins first
+     - -214.6
+     - -1,756
+     - not timed
+     - 248
+     - not run
+     - 20,528
+     - :doc:`place-1`
+   * - cts-1
+     - clock tree and repair
+     - -184
+     - -34,200
+     - 19,848 hold buffers added
+     - not run
+     - not run
+     - not read
+     - :doc:`cts-1`
