@@ -7,7 +7,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-N_BANKS ?= 16
+N_BANKS ?= 12
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/sob.toml
