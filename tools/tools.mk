@@ -73,3 +73,6 @@ endef
 
 # Four-state simulation of a file list and top, with extra plusargs
 sim_fourstate = $(SIM_EXE) sim -f $(1) --top $(2) --seed 1 --threads 2 --build-threads 2 $(3)
+
+# Zero-delay simulation of a netlist with the kit's cell models, with extra plusargs
+sim_netlist = $(SIM_EXE) sim -f $(1) --top $(2) --seed 1 --threads 3 --build-threads 3 -nospecify $(3)
