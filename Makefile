@@ -81,15 +81,19 @@ early-synth: $(SYNTH_NETLIST)
 	$(SIGNOFF) run $(CONFIG) --early $(SYNTH_NETLIST) --out build/signoff-early-synth
 
 # Testbench on the RTL
+.PHONY: fourstate
+fourstate:
+	scripts/fourstate.sh
+
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-bench
 
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model
 
 # Landing checks
-ci: check-tools bench synth place layout-check early
+ci: check-tools bench fourstate synth place layout-check early
 	@test -n "$(PLACED_NETLIST)" || { echo "ci: flow/flow.mk names no PLACED_NETLIST"; exit 1; }
 	$(PYTHON) scripts/cell_count.py $(PLACED_DEF)
 	$(MAKE) eq EQ_NETLIST=$(PLACED_NETLIST) EQ_DIR=build/eq-placed
@@ -98,7 +102,12 @@ ci: check-tools bench synth place layout-check early
 signoff: $(FINAL_DEF) $(FINAL_GDS)
 	@test -n "$(FINAL_DEF)" -a -n "$(FINAL_GDS)" || { echo "signoff: flow/flow.mk names no FINAL_DEF and FINAL_GDS"; exit 1; }
 	$(PYTHON) scripts/cell_count.py $(FINAL_DEF)
-	$(SIGNOFF) run $(CONFIG) --out build/signoff
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff || status=1; \
+	scripts/fourstate.sh || status=1; \
+	scripts/scan_shift.sh $(FLOW_RESULTS)/6_final.v || status=1; \
+	$(MAKE) clock-report slack-table layout-check-final || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
