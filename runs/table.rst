@@ -75,3 +75,12 @@ below the table.
      - not run
      - not read
      - :doc:`cts-1`
+   * - bench-1
+     - RTL testbench and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`bench-1`

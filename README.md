@@ -54,8 +54,10 @@ names with their versions and the step each runs. `make ci` runs
 `signoff run signoff/sob.toml --only lock,design,bench` (the testbench's twelve
 runs on the RTL), synthesis, the layout flow through detailed placement, the
 layout target check, the early sign-off run on the placed design, and the
-equivalence proof of the placed netlist against the RTL. It takes about half an
-hour on 8 cores.
+equivalence proof of the placed netlist against the RTL. Its parts have been
+run one by one (the bench with mutants took 9 minutes, the early run 11,
+synthesis 2, equivalence 1.5); `.ci/run` has not yet been run end to end in
+one go.
 
 Other targets:
 
