@@ -82,12 +82,11 @@ module sob_capture #(
     logic [31:0] counts_written;
     logic [6:0]  oldest;
     logic [6:0]  close_ptr;
-    logic [6:0]  engine_draw [2];
     logic [6:0]  event_draw [2];
-    logic        open_lost [2];
     logic        draw_start [2];
     logic        draw_finish [2];
-    logic        draw_finish_lost [2];
+    logic        draw_lost [2];
+    logic        holds_draw [2];
     logic        saturated [2];
     logic [31:0] flush_busy [2];
     logic [5:0]  granted;
@@ -98,12 +97,6 @@ module sob_capture #(
             oldest <= 7'd0;
         end else begin
             oldest <= ((fwd_ptr - drain_ptr) >= 7'd64) ? fwd_ptr : drain_ptr;
-        end
-    end
-
-    always_comb begin
-        for (int e = 0; e < 2; e++) begin
-            open_lost[e] = state[engine_draw[e][4:0]] == LOST_OPEN;
         end
     end
 
@@ -126,12 +119,11 @@ module sob_capture #(
         .cap_last         (cap0_last),
         .oldest           (oldest),
         .close_ptr        (close_ptr[5:0]),
-        .open_lost        (open_lost[0]),
-        .engine_draw      (engine_draw[0]),
         .event_draw       (event_draw[0]),
         .draw_start       (draw_start[0]),
         .draw_finish      (draw_finish[0]),
-        .draw_finish_lost (draw_finish_lost[0]),
+        .draw_lost        (draw_lost[0]),
+        .holds_draw       (holds_draw[0]),
         .saturated        (saturated[0]),
         .flush_busy       (flush_busy[0]),
         .row_valid        (alloc_row_valid[0]),
@@ -172,12 +164,11 @@ module sob_capture #(
         .cap_last         (cap1_last),
         .oldest           (oldest),
         .close_ptr        (close_ptr[5:0]),
-        .open_lost        (open_lost[1]),
-        .engine_draw      (engine_draw[1]),
         .event_draw       (event_draw[1]),
         .draw_start       (draw_start[1]),
         .draw_finish      (draw_finish[1]),
-        .draw_finish_lost (draw_finish_lost[1]),
+        .draw_lost        (draw_lost[1]),
+        .holds_draw       (holds_draw[1]),
         .saturated        (saturated[1]),
         .flush_busy       (flush_busy[1]),
         .row_valid        (alloc_row_valid[1]),
@@ -239,14 +230,14 @@ module sob_capture #(
             lose[s] = (state[s] == OPEN)
                    || (((state[s] == CLOSING) || (state[s] == CLOSED)) && in_window);
         end
-        any_lost = reset && !full_reset && (lose != 32'd0);
+        any_lost = reset && !full_reset && ((lose != 32'd0) || holds_draw[0] || holds_draw[1]);
     end
 
     // Apply each engine's draw events one cycle after the beat was taken; an
     // event survives a lone core reset, which marks the draw lost next cycle
     logic       start_event [2];
     logic       finish_event [2];
-    logic       finish_lost [2];
+    logic       event_lost [2];
     logic [6:0] event_number [2];
 
     always_ff @(posedge clk) begin
@@ -265,7 +256,7 @@ module sob_capture #(
 
     always_ff @(posedge clk) begin
         for (int e = 0; e < 2; e++) begin
-            finish_lost[e] <= draw_finish_lost[e];
+            event_lost[e] <= draw_lost[e];
             event_number[e] <= event_draw[e];
         end
     end
@@ -297,11 +288,11 @@ module sob_capture #(
             end
             for (int e = 0; e < 2; e++) begin
                 if (start_event[e]) begin
-                    state[event_number[e][4:0]] <= finish_event[e] ? CLOSING : OPEN;
+                    state[event_number[e][4:0]] <= event_lost[e] ? LOST_OPEN : (finish_event[e] ? CLOSING : OPEN);
                     counts_written[event_number[e][4:0]] <= 1'b0;
                     draw_engine[event_number[e][4:0]] <= 1'(e);
                     draw_epoch[event_number[e][4:0]] <= event_number[e][5];
-                end else if (finish_event[e] && !finish_lost[e]) begin
+                end else if (finish_event[e] && !event_lost[e]) begin
                     state[event_number[e][4:0]] <= CLOSING;
                 end
             end

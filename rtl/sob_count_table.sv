@@ -132,6 +132,22 @@ module sob_count_table (
     assign close_done[0] = (second == WRITE_0);
     assign close_done[1] = (second == WRITE_1);
 
+    // Send the sequencer a close of the slot that it watches. Outside its
+    // own reads the answer register follows the close of the watched slot,
+    // which only the acknowledge has to wait for.
+    logic [1:0]   forward;
+    logic [111:0] closing_counts;
+    logic         sequencer_busy;
+
+    assign closing_counts = (close_valid[1] && (close_slot[9:5] == seq_count_slot)) ? close_counts[223:112] : close_counts[111:0];
+    assign sequencer_busy = (second == SEQUENCER_READ) || (capture_high && !capture_token);
+
+    always_comb begin
+        for (int e = 0; e < 2; e++) begin
+            forward[e] = !seq_count_req && !seq_count_ack && close_valid[e] && (close_slot[5*e +: 5] == seq_count_slot);
+        end
+    end
+
     // Capture the read data one and two edges after each read
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -161,10 +177,16 @@ module sob_count_table (
         if (capture_low && (second == SEQUENCER_READ)) begin
             seq_count_data[27:0] <= rdata_lo;
             seq_count_data[83:56] <= rdata_hi;
+        end else if (!sequencer_busy) begin
+            seq_count_data[27:0] <= closing_counts[27:0];
+            seq_count_data[83:56] <= closing_counts[83:56];
         end
         if (capture_high && !capture_token) begin
             seq_count_data[55:28] <= rdata_lo;
             seq_count_data[111:84] <= rdata_hi;
+        end else if (!sequencer_busy) begin
+            seq_count_data[55:28] <= closing_counts[55:28];
+            seq_count_data[111:84] <= closing_counts[111:84];
         end
     end
 
@@ -179,7 +201,7 @@ module sob_count_table (
             end else if (!count_req) begin
                 count_ack <= 1'b0;
             end
-            seq_count_ack <= capture_high && !capture_token;
+            seq_count_ack <= (capture_high && !capture_token) || (forward != 2'b00);
         end
     end
 

@@ -81,10 +81,11 @@ module sob_drain (
 
     // Check the descriptor
     // The drain writes the first kept dwords of a line. It reads the source
-    // dword count only here and does not need the first-line flag.
+    // dword count only here and does not need the first-line flag. A last
+    // line without dwords only flushes the carry.
     always_ff @(posedge clk) begin
         if (!reset && line_info[0]) begin
-            assert (line_info[9:5] >= 5'd1 && line_info[9:5] <= 5'd16);
+            assert (line_info[9:5] <= 5'd16 && (line_info[9:5] != 5'd0 || line_info[4]));
             assert (line_info[52:48] <= line_info[9:5]);
         end
     end

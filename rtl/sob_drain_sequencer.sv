@@ -57,7 +57,6 @@ module sob_drain_sequencer #(
 
     localparam logic [2:0] FREE = 3'd0;
     localparam logic [2:0] OPEN = 3'd1;
-    localparam logic [2:0] CLOSED = 3'd3;
 
     typedef struct packed {
         logic [4:0]  kept;
@@ -83,71 +82,77 @@ module sob_drain_sequencer #(
     logic [7:0]  read_row_of [CHAINS];
     logic [7:0]  next_row [CHAINS];
     logic        next_ok [CHAINS];
+    logic [7:0]  later_row [CHAINS];
+    logic        later_ok [CHAINS];
 
-    // Draw contexts: the current draw and the next one
-    logic        current;
-    logic        counts_known [2];
-    logic        dest_known [2][4];
-    logic [37:0] address [2][4];
-    logic [29:0] room [2][4];
-    logic [27:0] done_dwords [2][4];
-    logic [27:0] remain [2][4];
-    logic [6:0]  context_draw [2];
+    // Draw contexts: the current draw, whose lines are picked, and the next
+    typedef struct packed {
+        logic [2:0] state;
+        logic       started;
+        logic       engine;
+    } entry_t;
+
     logic [6:0]  select_ptr;
+    logic [6:0]  next_draw;
+    logic        flip;
 
-    assign context_draw[0] = select_ptr + 7'(current);
-    assign context_draw[1] = select_ptr + 7'(!current);
+    logic        cur_known;
+    logic        cur_dest [4];
+    logic        cur_tail [4];
+    logic        cur_lines;
+    logic [37:0] cur_address [4];
+    logic [29:0] cur_room [4];
+    logic [27:0] cur_done [4];
+    logic [27:0] cur_remain [4];
 
-    // Register each context's draw table entry with the draw it was read for;
-    // an entry read for another draw counts as not started
-    logic       started [2];
-    logic       lost [2];
-    logic       open [2];
-    logic       closed [2];
-    logic       lost_closed [2];
-    logic       engine [2];
-    logic [2:0] entry_state [2];
-    logic       entry_started [2];
-    logic       entry_engine [2];
-    logic [6:0] entry_draw [2];
+    logic        nxt_known;
+    logic        nxt_dest [4];
+    logic [37:0] nxt_address [4];
+    logic [29:0] nxt_room [4];
+    logic [27:0] nxt_remain [4];
+
+    // Look up both draws in the draw table; after a flip the next draw's
+    // entry is a cycle old and counts as not started
+    function automatic entry_t lookup(input logic [5:0] draw);
+        logic [4:0] slot;
+        slot = draw[4:0];
+        lookup.state = draw_state[3*slot +: 3];
+        lookup.started = (draw_state[3*slot +: 3] != FREE) && (draw_epoch[slot] == draw[5]);
+        lookup.engine = draw_engine[slot];
+    endfunction
+
+    entry_t cur_entry;
+    logic [2:1] nxt_state;
+    logic       nxt_begun;
+    logic   cur_fresh;
+    logic   nxt_fresh;
 
     always_ff @(posedge clk) begin
-        for (int x = 0; x < 2; x++) begin
-            logic [4:0] slot;
-            slot = context_draw[x][4:0];
-            entry_state[x] <= draw_state[3*slot +: 3];
-            entry_started[x] <= (draw_state[3*slot +: 3] != FREE) && (draw_epoch[slot] == context_draw[x][5]);
-            entry_engine[x] <= draw_engine[slot];
-            entry_draw[x] <= context_draw[x];
-        end
+        cur_entry <= flip ? lookup(next_draw[5:0]) : lookup(select_ptr[5:0]);
+        nxt_state <= draw_state[3*next_draw[4:0] + 1 +: 2];
+        nxt_begun <= (draw_state[3*next_draw[4:0] +: 3] != FREE) && (draw_epoch[next_draw[4:0]] == next_draw[5]);
     end
 
-    always_comb begin
-        for (int x = 0; x < 2; x++) begin
-            started[x] = entry_started[x] && (entry_draw[x] == context_draw[x]);
-            lost[x] = started[x] && entry_state[x][2];
-            open[x] = started[x] && (entry_state[x] == OPEN);
-            closed[x] = started[x] && (entry_state[x] == CLOSED);
-            lost_closed[x] = started[x] && (entry_state[x] == 3'd7);
-            engine[x] = entry_engine[x];
-        end
+    always_ff @(posedge clk) begin
+        cur_fresh <= !reset;
+        nxt_fresh <= !reset && !flip;
     end
 
-    // Link refresh
-    logic [2:0] refresh_chain;
-    logic       refresh_hit;
-    logic       select_crosses;
-    logic [2:0] select_chain;
-    logic       next_ok_now [CHAINS];
+    logic cur_started;
+    logic cur_lost;
+    logic cur_open;
+    logic cur_lost_closed;
+    logic nxt_started;
+    logic nxt_lost;
+    logic engine;
 
-    assign link_row = read_row_of[refresh_chain];
-    assign refresh_hit = link_valid && !next_ok[refresh_chain] && !(select_crosses && (select_chain == refresh_chain));
-
-    always_comb begin
-        for (int c = 0; c < CHAINS; c++) begin
-            next_ok_now[c] = next_ok[c] || (refresh_hit && (refresh_chain == 3'(c)));
-        end
-    end
+    assign cur_started = cur_fresh && cur_entry.started;
+    assign cur_lost = cur_started && cur_entry.state[2];
+    assign cur_open = cur_started && (cur_entry.state == OPEN);
+    assign cur_lost_closed = cur_started && (cur_entry.state == 3'd7);
+    assign nxt_started = nxt_fresh && nxt_begun;
+    assign nxt_lost = nxt_started && nxt_state[2];
+    assign engine = cur_entry.engine;
 
     // Words written and not yet picked, per chain; the register misses the
     // pick of the cycle before, which the plan takes off
@@ -171,6 +176,7 @@ module sob_drain_sequencer #(
     logic        plan_first [4];
     logic        plan_finishes [4];
     logic        plan_draw_done;
+    logic        plan_known;
     logic        eligible [4];
     logic [3:0]  need [4];
     logic        last [4];
@@ -181,48 +187,51 @@ module sob_drain_sequencer #(
     logic        finishes [4];
     logic        draw_done;
 
+    // A line taken while the draw is open may turn out to be the stream's
+    // last, unmarked. The stream then ends with a flush line, which reads
+    // nothing and keeps no dword, so that the drain writes out its carry.
+    // A stream at a line-aligned destination has no carry and needs none.
+    logic flush [4];
+
     always_comb begin
         logic [2:0]  c;
         logic [4:0]  wanted;
         logic        data_ok;
+        logic        below_line;
         logic        all_done;
         for (int b = 0; b < 4; b++) begin
-            c = {engine[current], 2'(b)};
-            if (counts_known[current] && (remain[current][b] < 28'd15)) begin
-                need[b] = 4'((remain[current][b][3:0] + 4'd1) >> 1);
+            c = {engine, 2'(b)};
+            below_line = cur_remain[b][27:5] == 23'd0;
+            flush[b] = cur_known && (cur_remain[b] == 28'd0) && cur_tail[b] && (cur_address[b][3:0] != 4'd0);
+            if (cur_known && below_line && (cur_remain[b][4:0] < 5'd15)) begin
+                need[b] = 4'((cur_remain[b][3:0] + 4'd1) >> 1);
             end else begin
                 need[b] = 4'd8;
             end
-            // Keep one word beyond the line, so that a line taken before
-            // the count is known is never the stream's last
-            wanted = counts_known[current] ? 5'(need[b]) : 5'd9;
+            wanted = 5'(need[b]);
             if (picked && (picked_chain == c)) begin
                 wanted = wanted + 5'(picked_need);
             end
-            if (counts_known[current]) begin
-                data_ok = (remain[current][b] != 28'd0);
-            end else begin
-                data_ok = open[current];
-            end
-            data_ok = data_ok && ((available[c][12:5] != 8'd0) || (available[c][4:0] >= wanted));
-            eligible[b] = started[current] && !lost[current] && dest_known[current][b] && data_ok
-                       && ((read_column[c] + 6'(need[b]) <= BANKS) || next_ok_now[c]);
-            last[b] = counts_known[current] && (remain[current][b] <= 28'd16);
-            dwords[b] = last[b] ? remain[current][b][4:0] : 5'd16;
-            kept[b] = (room[current][b] >= 30'(dwords[b])) ? dwords[b] : room[current][b][4:0];
-            first[b] = (done_dwords[current][b] == 28'd0);
-            stream_done[b] = counts_known[current] && (remain[current][b] == 28'd0);
+            data_ok = cur_known ? (cur_remain[b] != 28'd0) : cur_open;
+            data_ok = flush[b] || (data_ok && ((available[c][12:5] != 8'd0) || (available[c][4:0] >= wanted)));
+            eligible[b] = cur_started && !cur_lost && cur_dest[b] && data_ok
+                       && ((read_column[c] + 6'(need[b]) <= BANKS) || next_ok[c]);
+            last[b] = cur_known && below_line && (cur_remain[b][4:0] <= 5'd16);
+            dwords[b] = last[b] ? cur_remain[b][4:0] : 5'd16;
+            kept[b] = ((cur_room[b][29:5] != 25'd0) || (cur_room[b][4:0] >= dwords[b])) ? dwords[b] : cur_room[b][4:0];
+            first[b] = (cur_done[b] == 28'd0);
+            stream_done[b] = cur_known && (cur_remain[b] == 28'd0) && !flush[b];
         end
         all_done = stream_done[0] && stream_done[1] && stream_done[2] && stream_done[3];
         for (int b = 0; b < 4; b++) begin
-            finishes[b] = closed[current] && last[b];
+            finishes[b] = last[b];
             for (int o = 0; o < 4; o++) begin
                 if (o != b) begin
                     finishes[b] = finishes[b] && stream_done[o];
                 end
             end
         end
-        draw_done = lost_closed[current] || (closed[current] && all_done);
+        draw_done = cur_lost_closed || all_done;
     end
 
     always_ff @(posedge clk) begin
@@ -233,13 +242,14 @@ module sob_drain_sequencer #(
             plan_draw_done <= 1'b0;
         end else begin
             for (int b = 0; b < 4; b++) begin
-                plan_eligible[b] <= eligible[b];
+                plan_eligible[b] <= eligible[b] && !flip;
             end
-            plan_draw_done <= draw_done;
+            plan_draw_done <= draw_done && !flip;
         end
     end
 
-    // Work out each stream's values after its next line, for the pick to take
+    // Work out each stream's values after its next line, for the pick to
+    // take; the sums do not wait for the line's size, which picks one
     logic [27:0] plan_remain [4];
     logic [27:0] plan_done [4];
     logic [37:0] plan_address [4];
@@ -251,19 +261,23 @@ module sob_drain_sequencer #(
 
     always_ff @(posedge clk) begin
         for (int b = 0; b < 4; b++) begin
-            logic [2:0] c;
-            logic [5:0] column_sum;
-            logic [5:0] bank_sum;
-            c = {engine[current], 2'(b)};
+            logic [2:0]  c;
+            logic [5:0]  column_sum;
+            logic [5:0]  bank_sum;
+            logic [27:0] done_whole;
+            logic [27:0] done_part;
+            c = {engine, 2'(b)};
             column_sum = read_column[c] + 6'(need[b]);
             bank_sum = 6'(read_bank[c]) + 6'(need[b]);
-            plan_remain[b] <= remain[current][b] - 28'(dwords[b]);
-            plan_done[b] <= done_dwords[current][b] + 28'(dwords[b]);
-            plan_address[b] <= address[current][b] + 38'd16;
-            plan_room[b] <= (room[current][b] > 30'd16) ? room[current][b] - 30'd16 : 30'd0;
+            done_whole = cur_done[b] + 28'd16;
+            done_part = cur_done[b] + 28'(cur_remain[b][4:0]);
+            plan_remain[b] <= last[b] ? 28'd0 : cur_remain[b] - 28'd16;
+            plan_done[b] <= last[b] ? done_part : done_whole;
+            plan_address[b] <= cur_address[b] + 38'd16;
+            plan_room[b] <= (cur_room[b] > 30'd16) ? cur_room[b] - 30'd16 : 30'd0;
             plan_count[b] <= read_count[c] + 13'(need[b]);
-            plan_advance[b] <= (column_sum >= BANKS) && next_ok_now[c];
-            plan_column[b] <= ((column_sum >= BANKS) && next_ok_now[c]) ? column_sum - BANKS : column_sum;
+            plan_advance[b] <= (column_sum >= BANKS) && next_ok[c];
+            plan_column[b] <= ((column_sum >= BANKS) && next_ok[c]) ? column_sum - BANKS : column_sum;
             plan_bank[b] <= (bank_sum >= BANKS) ? 5'(bank_sum - BANKS) : bank_sum[4:0];
         end
     end
@@ -272,11 +286,12 @@ module sob_drain_sequencer #(
         for (int b = 0; b < 4; b++) begin
             plan_need[b] <= need[b];
             plan_last[b] <= last[b];
-            plan_dwords[b] <= dwords[b];
+            plan_dwords[b] <= flush[b] ? 5'd1 : dwords[b];
             plan_kept[b] <= kept[b];
             plan_first[b] <= first[b];
             plan_finishes[b] <= finishes[b];
         end
+        plan_known <= cur_known;
     end
 
     // Pick the next stream round robin
@@ -284,7 +299,7 @@ module sob_drain_sequencer #(
     logic       select;
     logic [1:0] pick;
     logic       sel_valid;
-    logic       flip;
+    logic       finish_picked;
 
     always_comb begin
         logic found;
@@ -301,40 +316,39 @@ module sob_drain_sequencer #(
         select = even && !sel_valid && found;
     end
 
-    // A draw without lines finishes only once no line is on its way, so
-    // that drain_ptr passes draws in order
-    logic line_on_way;
+    // A stream whose line finishes the draw is the only one left, so the
+    // pick need not be known to flip
+    always_comb begin
+        finish_picked = 1'b0;
+        for (int b = 0; b < 4; b++) begin
+            finish_picked = finish_picked || (plan_eligible[b] && plan_finishes[b]);
+        end
+        finish_picked = even && !sel_valid && finish_picked;
+    end
 
-    assign flip = even && (select ? plan_finishes[pick] : (plan_draw_done && !line_on_way));
+    // A draw that is found finished after its last line was picked hands its
+    // end to the youngest line on its way, so that drain_ptr still passes
+    // the draw when that line lands. A draw without lines finishes once no
+    // line of an older draw is on its way.
+    logic end_now;
+    logic end_later;
+    logic mark;
+
+    assign end_now = !(sel_valid || nl_valid || issued_valid) && !(landing_valid && !cur_lines);
+    assign end_later = !end_now && cur_lines;
+    assign mark = even && plan_draw_done && end_later;
+    assign flip = finish_picked || (even && plan_draw_done && (end_now || end_later));
 
     // Advance the picked chain
+    logic [2:0] select_chain;
     logic [3:0] pick_need;
     logic       advance;
+    logic       select_crosses;
 
-    assign select_chain = {engine[current], pick};
+    assign select_chain = {engine, pick};
     assign pick_need = plan_need[pick];
     assign advance = plan_advance[pick];
     assign select_crosses = select && advance;
-
-    // Refresh the crossing chain first, then the others in turn
-    logic [2:0] refresh_following;
-
-    always_comb begin
-        logic found;
-        found = 1'b0;
-        refresh_following = refresh_chain;
-        for (int i = 1; i <= CHAINS; i++) begin
-            logic [2:0] c;
-            c = refresh_chain + 3'(i);
-            if (!found && !next_ok[c] && !(refresh_hit && (c == refresh_chain))) begin
-                found = 1'b1;
-                refresh_following = c;
-            end
-        end
-        if (select_crosses) begin
-            refresh_following = select_chain;
-        end
-    end
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -349,13 +363,70 @@ module sob_drain_sequencer #(
         picked_need <= pick_need;
     end
 
+    // Refresh the links in two steps, two rows ahead of each chain's read
+    // position: the row's address is registered, and the allocator's answer
+    // is taken in the next cycle unless the chain moved on meanwhile. The
+    // crossing chain goes first, then the others in turn.
+    logic [2:0] refresh_chain;
+    logic [2:0] asked_chain;
+    logic       asked;
+    logic       asked_later;
+    logic       refresh_hit;
+    logic [2:0] refresh_following;
+    logic       wants [CHAINS];
+
+    // The current draw's engine goes before the other
+    always_comb begin
+        logic found;
+        for (int c = 0; c < CHAINS; c++) begin
+            wants[c] = !next_ok[c] || !later_ok[c];
+        end
+        found = 1'b0;
+        refresh_following = refresh_chain;
+        for (int i = 1; i <= CHAINS; i++) begin
+            logic [2:0] c;
+            c = refresh_chain + 3'(i);
+            if (!found && wants[c]) begin
+                found = 1'b1;
+                refresh_following = c;
+            end
+        end
+        found = 1'b0;
+        for (int i = 1; i <= 4; i++) begin
+            logic [1:0] b;
+            b = refresh_chain[1:0] + 2'(i);
+            if (!found && wants[{engine, b}]) begin
+                found = 1'b1;
+                refresh_following = {engine, b};
+            end
+        end
+        if (select_crosses) begin
+            refresh_following = select_chain;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (reset) begin
             refresh_chain <= 3'd0;
+            asked <= 1'b0;
         end else begin
             refresh_chain <= refresh_following;
+            asked <= wants[refresh_chain] && !(select_crosses && (select_chain == refresh_chain));
         end
     end
+
+    always_ff @(posedge clk) begin
+        link_row <= next_ok[refresh_chain] ? next_row[refresh_chain] : read_row_of[refresh_chain];
+        asked_later <= next_ok[refresh_chain];
+        asked_chain <= refresh_chain;
+    end
+
+    // An answer for the row after next that meets the chain's advance is
+    // the new next row
+    logic refresh_moves;
+
+    assign refresh_hit = asked && link_valid && !(select_crosses && (select_chain == asked_chain));
+    assign refresh_moves = asked && link_valid && asked_later && select_crosses && (select_chain == asked_chain);
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -365,10 +436,15 @@ module sob_drain_sequencer #(
                 read_bank[c] <= 5'((2 * c) % N_BANKS);
                 read_row_of[c] <= 8'(c);
                 next_ok[c] <= 1'b0;
+                later_ok[c] <= 1'b0;
             end
         end else begin
             if (refresh_hit) begin
-                next_ok[refresh_chain] <= 1'b1;
+                if (asked_later) begin
+                    later_ok[asked_chain] <= 1'b1;
+                end else begin
+                    next_ok[asked_chain] <= 1'b1;
+                end
             end
             if (select) begin
                 read_count[select_chain] <= plan_count[pick];
@@ -376,15 +452,23 @@ module sob_drain_sequencer #(
                 read_column[select_chain] <= plan_column[pick];
                 if (advance) begin
                     read_row_of[select_chain] <= next_row[select_chain];
-                    next_ok[select_chain] <= 1'b0;
+                    next_ok[select_chain] <= later_ok[select_chain] || refresh_moves;
+                    later_ok[select_chain] <= 1'b0;
                 end
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (refresh_hit) begin
-            next_row[refresh_chain] <= link_next;
+        for (int c = 0; c < CHAINS; c++) begin
+            if (select_crosses && (select_chain == 3'(c))) begin
+                next_row[c] <= refresh_moves ? link_next : later_row[c];
+            end else if (refresh_hit && !asked_later && (asked_chain == 3'(c))) begin
+                next_row[c] <= link_next;
+            end
+            if (refresh_hit && asked_later && (asked_chain == 3'(c))) begin
+                later_row[c] <= link_next;
+            end
         end
     end
 
@@ -417,7 +501,7 @@ module sob_drain_sequencer #(
             sel_line.first <= plan_first[pick];
             sel_line.last <= plan_last[pick];
             sel_line.dwords <= plan_dwords[pick];
-            sel_line.address <= address[current][pick];
+            sel_line.address <= cur_address[pick];
             sel_line.kept <= plan_kept[pick];
             sel_column <= read_column[select_chain];
             sel_bank <= read_bank[select_chain];
@@ -427,27 +511,39 @@ module sob_drain_sequencer #(
             sel_free <= advance;
             sel_free_row <= read_row_of[select_chain];
             sel_free_chain <= select_chain;
-            sel_ends <= plan_finishes[pick];
         end
     end
 
-    // Spread the line over the banks
+    // Spread the line over the banks: masks by the word's place in the
+    // line, turned to the line's first bank
+    function automatic logic [N_BANKS-1:0] turn(input logic [N_BANKS-1:0] mask, input logic [4:0] amount);
+        turn = mask;
+        for (int j = 0; j < 5; j++) begin
+            if (amount[j]) begin
+                for (int k = 0; k < N_BANKS; k++) begin
+                    mask[(k + (1 << j)) % N_BANKS] = turn[k];
+                end
+                turn = mask;
+            end
+        end
+    endfunction
+
     logic [N_BANKS-1:0] first_banks;
     logic [N_BANKS-1:0] second_banks;
-    logic [7:0]         bank_rows [N_BANKS];
+    logic [N_BANKS-1:0] next_banks;
 
     always_comb begin
-        for (int k = 0; k < N_BANKS; k++) begin
-            logic [5:0] offset;
-            if (6'(k) >= 6'(sel_bank)) begin
-                offset = 6'(k) - 6'(sel_bank);
-            end else begin
-                offset = 6'(k) + BANKS - 6'(sel_bank);
-            end
-            first_banks[k] = (offset < 6'(sel_need)) && (offset < 6'd4);
-            second_banks[k] = (offset < 6'(sel_need)) && (offset >= 6'd4);
-            bank_rows[k] = (sel_column + offset >= BANKS) ? sel_next_row : sel_row;
+        logic [N_BANKS-1:0] first_mask;
+        logic [N_BANKS-1:0] second_mask;
+        logic [N_BANKS-1:0] next_mask;
+        for (int i = 0; i < N_BANKS; i++) begin
+            first_mask[i] = (i < 4) && (5'(i) < 5'(sel_need));
+            second_mask[i] = (i >= 4) && (5'(i) < 5'(sel_need));
+            next_mask[i] = 6'(i) + sel_column >= BANKS;
         end
+        first_banks = turn(first_mask, sel_bank);
+        second_banks = turn(second_mask, sel_bank);
+        next_banks = turn(next_mask, sel_bank);
     end
 
     // Next line, ready to issue
@@ -485,14 +581,13 @@ module sob_drain_sequencer #(
             nl_first_banks <= first_banks;
             nl_second_banks <= second_banks;
             for (int k = 0; k < N_BANKS; k++) begin
-                nl_rows[8*k +: 8] <= bank_rows[k];
+                nl_rows[8*k +: 8] <= next_banks[k] ? sel_next_row : sel_row;
             end
             nl_first <= sel_bank;
             nl_second <= (second >= BANKS) ? 5'(second - BANKS) : second[4:0];
             nl_free <= sel_free;
             nl_free_row <= sel_free_row;
             nl_free_chain <= sel_free_chain;
-            nl_ends <= sel_ends;
         end
     end
 
@@ -521,9 +616,10 @@ module sob_drain_sequencer #(
         end
     end
 
-    // Hold each bank's row for both reads
+    // Hold each bank's row for both reads; the rows load whether or not the
+    // line issues, since only the enables depend on the drain
     always_ff @(posedge clk) begin
-        if (issue) begin
+        if (even && nl_valid) begin
             read_row <= nl_rows;
             read_first <= nl_first;
             pending_first <= nl_second;
@@ -560,9 +656,25 @@ module sob_drain_sequencer #(
         if (even) begin
             issued_line <= nl_line;
             landing_line <= issued_line;
-            issued_ends <= nl_ends;
-            landing_ends <= issued_ends;
             line_info[52:1] <= landing_line;
+        end
+    end
+
+    // Mark the line that ends its draw; a late end goes to the youngest line
+    always_ff @(posedge clk) begin
+        if (select) begin
+            sel_ends <= plan_finishes[pick];
+        end else if (mark && sel_valid) begin
+            sel_ends <= 1'b1;
+        end
+        if (compute) begin
+            nl_ends <= sel_ends;
+        end else if (mark && !sel_valid && nl_valid && !issue) begin
+            nl_ends <= 1'b1;
+        end
+        if (even) begin
+            issued_ends <= nl_ends || (mark && !sel_valid && nl_valid);
+            landing_ends <= issued_ends || (mark && !sel_valid && !nl_valid);
         end
     end
 
@@ -576,27 +688,12 @@ module sob_drain_sequencer #(
     end
 
     assign line_data = {line_high, line_low};
-    assign line_on_way = sel_valid || nl_valid || issued_valid || landing_valid;
 
-    // Draw pointers, contexts and their inputs
-    logic [6:0] dest_draw;
-    logic [4:0] seq_count_draw;
-    logic [3:0] dest_hold_ok;
-    logic [127:0] dest_hold_offset;
-    logic [6:0] dest_hold_draw;
-    logic [3:0] dest_low_ok;
-    logic [6:0] dest_low_draw;
-    logic [3:0] dest_sum_ok;
-    logic [6:0] dest_sum_draw;
-    logic [37:0] dest_sum_address [4];
-    logic [29:0] dest_sum_room [4];
-    logic       count_target;
-
-    // Count a draw drained when its last line reaches the core read register
+    // Draw pointers
     always_ff @(posedge clk) begin
         if (full_reset) begin
             drain_ptr <= 7'd0;
-        end else if (!reset && ((even && landing_valid && landing_ends) || (flip && !select))) begin
+        end else if (!reset && ((even && landing_valid && landing_ends) || (flip && end_now && !finish_picked))) begin
             drain_ptr <= drain_ptr + 7'd1;
         end
     end
@@ -605,99 +702,35 @@ module sob_drain_sequencer #(
     always_ff @(posedge clk) begin
         if (full_reset) begin
             select_ptr <= 7'd0;
+            next_draw <= 7'd1;
         end else if (reset) begin
             select_ptr <= drain_ptr;
+            next_draw <= drain_ptr + 7'd1;
         end else if (flip) begin
-            select_ptr <= select_ptr + 7'd1;
+            select_ptr <= next_draw;
+            next_draw <= next_draw + 7'd1;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            current <= 1'b0;
-            round <= 2'd3;
-            for (int x = 0; x < 2; x++) begin
-                counts_known[x] <= 1'b0;
-                for (int b = 0; b < 4; b++) begin
-                    dest_known[x][b] <= 1'b0;
-                    done_dwords[x][b] <= 28'd0;
-                end
-            end
-        end else begin
-            if (select) begin
-                round <= pick;
-                done_dwords[current][pick] <= plan_done[pick];
-            end
+    // Destinations, final once the token engine says so; they are taken
+    // only for a draw that has started, so that the settings are those of
+    // the enabled block
+    logic [6:0]   dest_slot_draw;
+    logic [3:0]   dest_hold_ok;
+    logic [127:0] dest_hold_offset;
+    logic [6:0]   dest_hold_draw;
+    logic [3:0]   dest_sum_ok;
+    logic [6:0]   dest_sum_draw;
+    logic [37:0]  dest_sum_address [4];
+    logic [29:0]  dest_sum_room [4];
+    logic         dest_pending;
 
-            // Store counts of the requested draw
-            if (seq_count_ack) begin
-                counts_known[count_target] <= 1'b1;
-            end
-
-            // Store destinations as they become final
-            for (int x = 0; x < 2; x++) begin
-                if (context_draw[x] == dest_sum_draw) begin
-                    for (int b = 0; b < 4; b++) begin
-                        if (dest_sum_ok[b]) begin
-                            dest_known[x][b] <= 1'b1;
-                        end
-                    end
-                end
-            end
-
-            // Clear the finished context for the draw after next
-            if (flip) begin
-                current <= !current;
-                round <= 2'd3;
-                counts_known[current] <= 1'b0;
-                for (int b = 0; b < 4; b++) begin
-                    dest_known[current][b] <= 1'b0;
-                    done_dwords[current][b] <= 28'd0;
-                end
-            end
-        end
-    end
-
-    // Stream addresses and room before the limit, data behind dest_known
-    always_ff @(posedge clk) begin
-        for (int x = 0; x < 2; x++) begin
-            for (int b = 0; b < 4; b++) begin
-                if ((context_draw[x] == dest_sum_draw) && dest_sum_ok[b] && !dest_known[x][b]) begin
-                    address[x][b] <= dest_sum_address[b];
-                    room[x][b] <= dest_sum_room[b];
-                end else if (select && (x == 32'(current)) && (b == 32'(pick))) begin
-                    address[x][b] <= plan_address[b];
-                    room[x][b] <= plan_room[b];
-                end
-            end
-        end
-    end
-
-    // Counts arrive only for closed draws, which no pick touches while open
-    always_ff @(posedge clk) begin
-        for (int x = 0; x < 2; x++) begin
-            for (int b = 0; b < 4; b++) begin
-                if (seq_count_ack && (count_target == 1'(x))) begin
-                    remain[x][b] <= seq_count_data[28*b +: 28] - done_dwords[x][b];
-                end else if (select && (x == 32'(current)) && (b == 32'(pick))) begin
-                    remain[x][b] <= plan_remain[b];
-                end
-            end
-        end
-    end
-
-    // Ask the token engine for the draw that still lacks a destination; its
-    // answer holds only the draws in the 32 from drain_ptr
     always_comb begin
-        logic pending;
-        pending = 1'b0;
+        dest_pending = 1'b0;
         for (int b = 0; b < 4; b++) begin
-            pending = pending || !dest_known[current][b];
+            dest_pending = dest_pending || !cur_dest[b];
         end
-        dest_draw = pending ? context_draw[current] : context_draw[!current];
     end
-
-    logic [6:0] dest_slot_draw;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -705,7 +738,7 @@ module sob_drain_sequencer #(
             dest_hold_ok <= 4'd0;
             dest_hold_draw <= 7'd0;
         end else begin
-            dest_slot_draw <= dest_draw;
+            dest_slot_draw <= dest_pending ? select_ptr : next_draw;
             dest_hold_ok <= dest_ok;
             dest_hold_draw <= dest_slot_draw;
         end
@@ -715,81 +748,176 @@ module sob_drain_sequencer #(
         dest_hold_offset <= dest_offset;
     end
 
+    assign dest_slot = dest_slot_draw[4:0];
+
     // Add each offset to its base and measure the room before the limit
     always_ff @(posedge clk) begin
         if (reset) begin
             dest_sum_ok <= 4'd0;
             dest_sum_draw <= 7'd0;
         end else begin
-            dest_sum_ok <= dest_low_ok;
-            dest_sum_draw <= dest_low_draw;
-        end
-    end
-
-    // Add in two halves over two cycles; the low half's carry goes on
-    logic [19:0] dest_low_sum [4];
-    logic        dest_low_carry [4];
-    logic [17:0] dest_low_base [4];
-    logic [9:0]  dest_low_offset [4];
-    logic [29:0] dest_low_room [4];
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            dest_low_ok <= 4'd0;
-            dest_low_draw <= 7'd0;
-        end else begin
-            dest_low_ok <= dest_hold_ok;
-            dest_low_draw <= dest_hold_draw;
+            dest_sum_ok <= dest_hold_ok;
+            dest_sum_draw <= dest_hold_draw;
         end
     end
 
     always_ff @(posedge clk) begin
         for (int b = 0; b < 4; b++) begin
             logic [30:0] difference;
-            logic [20:0] low;
             difference = {1'b0, limit[32*b + 2 +: 30]} - {1'b0, dest_hold_offset[32*b + 2 +: 30]};
-            low = {1'b0, base[40*b + 2 +: 20]} + {1'b0, dest_hold_offset[32*b + 2 +: 20]};
-            dest_low_sum[b] <= low[19:0];
-            dest_low_carry[b] <= low[20];
-            dest_low_base[b] <= base[40*b + 22 +: 18];
-            dest_low_offset[b] <= dest_hold_offset[32*b + 22 +: 10];
-            dest_low_room[b] <= difference[30] ? 30'd0 : difference[29:0];
+            dest_sum_address[b] <= base[40*b + 2 +: 38] + 38'(dest_hold_offset[32*b + 2 +: 30]);
+            dest_sum_room[b] <= difference[30] ? 30'd0 : difference[29:0];
+        end
+    end
+
+    // Watch the first context that lacks its counts. The count table answers
+    // with a close of the watched slot while it writes it, and reads the
+    // macros for a draw already seen closing; an answer belongs to the
+    // draw watched or asked in the cycle before it.
+    logic       cur_needs;
+    logic       nxt_needs;
+    logic       watch_next;
+    logic       watch_ended;
+    logic [6:0] count_draw;
+    logic [6:0] answer_draw;
+
+    assign cur_needs = cur_started && !cur_lost && !cur_known;
+    assign nxt_needs = nxt_started && !nxt_lost && !nxt_known;
+    assign watch_next = !cur_needs;
+    assign watch_ended = watch_next ? (nxt_state[2:1] == 2'b01) : (cur_entry.state[2:1] == 2'b01);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            seq_count_req <= 1'b0;
+            count_draw <= 7'd0;
+        end else if (seq_count_req) begin
+            if (seq_count_ack) begin
+                seq_count_req <= 1'b0;
+            end
+        end else begin
+            seq_count_req <= (cur_needs || nxt_needs) && watch_ended && !seq_count_ack;
+            count_draw <= watch_next ? next_draw : select_ptr;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        answer_draw <= count_draw;
+    end
+
+    assign seq_count_slot = count_draw[4:0];
+
+    // Which context each arrival is for
+    logic dest_cur;
+    logic dest_nxt;
+    logic count_cur;
+    logic count_nxt;
+
+    assign dest_cur = (dest_sum_draw == select_ptr) && cur_started;
+    assign dest_nxt = (dest_sum_draw == next_draw) && nxt_started;
+    assign count_cur = seq_count_ack && (answer_draw == select_ptr);
+    assign count_nxt = seq_count_ack && (answer_draw == next_draw);
+
+    // Next context, taken over by the current one at a flip
+    always_ff @(posedge clk) begin
+        if (reset || flip) begin
+            nxt_known <= 1'b0;
+            for (int b = 0; b < 4; b++) begin
+                nxt_dest[b] <= 1'b0;
+            end
+        end else begin
+            if (count_nxt) begin
+                nxt_known <= 1'b1;
+            end
+            for (int b = 0; b < 4; b++) begin
+                if (dest_nxt && dest_sum_ok[b]) begin
+                    nxt_dest[b] <= 1'b1;
+                end
+            end
         end
     end
 
     always_ff @(posedge clk) begin
         for (int b = 0; b < 4; b++) begin
-            dest_sum_address[b] <= {dest_low_base[b] + 18'(dest_low_offset[b]) + 18'(dest_low_carry[b]), dest_low_sum[b]};
-            dest_sum_room[b] <= dest_low_room[b];
+            if (dest_nxt && dest_sum_ok[b] && !nxt_dest[b]) begin
+                nxt_address[b] <= dest_sum_address[b];
+                nxt_room[b] <= dest_sum_room[b];
+            end
+            if (count_nxt) begin
+                nxt_remain[b] <= seq_count_data[28*b +: 28];
+            end
         end
     end
 
-    assign dest_slot = dest_slot_draw[4:0];
-
-    // Read the counts of a closed draw, the current one first
-
-    // A context keeps its draw until the draw is drained, which needs the
-    // counts, so the answer goes to the context that asked
+    // Current context
     always_ff @(posedge clk) begin
         if (reset) begin
-            seq_count_req <= 1'b0;
-            seq_count_draw <= 5'd0;
-            count_target <= 1'b0;
-        end else if (seq_count_req) begin
-            if (seq_count_ack) begin
-                seq_count_req <= 1'b0;
+            round <= 2'd3;
+            cur_known <= 1'b0;
+            cur_lines <= 1'b0;
+            for (int b = 0; b < 4; b++) begin
+                cur_dest[b] <= 1'b0;
+                cur_tail[b] <= 1'b0;
+                cur_done[b] <= 28'd0;
             end
-        end else if (closed[current] && !counts_known[current]) begin
-            seq_count_req <= 1'b1;
-            seq_count_draw <= context_draw[current][4:0];
-            count_target <= current;
-        end else if (closed[!current] && !counts_known[!current]) begin
-            seq_count_req <= 1'b1;
-            seq_count_draw <= context_draw[!current][4:0];
-            count_target <= !current;
+        end else if (flip) begin
+            round <= 2'd3;
+            cur_known <= nxt_known || count_nxt;
+            cur_lines <= 1'b0;
+            for (int b = 0; b < 4; b++) begin
+                cur_dest[b] <= nxt_dest[b] || (dest_nxt && dest_sum_ok[b]);
+                cur_tail[b] <= 1'b0;
+                cur_done[b] <= 28'd0;
+            end
+        end else begin
+            if (select) begin
+                round <= pick;
+                cur_lines <= 1'b1;
+            end
+            if (count_cur) begin
+                cur_known <= 1'b1;
+            end
+            for (int b = 0; b < 4; b++) begin
+                if (select && (pick == 2'(b))) begin
+                    cur_done[b] <= plan_done[b];
+                    cur_tail[b] <= !plan_last[b];
+                end
+                if (dest_cur && dest_sum_ok[b]) begin
+                    cur_dest[b] <= 1'b1;
+                end
+            end
         end
     end
 
-    assign seq_count_slot = seq_count_draw;
+    // Stream addresses and room before the limit, data behind the flags;
+    // counts can arrive while a line of the draw is picked, and after a
+    // line was planned without them, which is then a whole line
+    always_ff @(posedge clk) begin
+        for (int b = 0; b < 4; b++) begin
+            logic        picked_here;
+            logic [27:0] count_left;
+            logic [27:0] count_after;
+            picked_here = select && (pick == 2'(b));
+            count_left = seq_count_data[28*b +: 28] - cur_done[b];
+            count_after = seq_count_data[28*b +: 28] - plan_done[b];
+            if (flip) begin
+                cur_address[b] <= (dest_nxt && dest_sum_ok[b] && !nxt_dest[b]) ? dest_sum_address[b] : nxt_address[b];
+                cur_room[b] <= (dest_nxt && dest_sum_ok[b] && !nxt_dest[b]) ? dest_sum_room[b] : nxt_room[b];
+                cur_remain[b] <= count_nxt ? seq_count_data[28*b +: 28] : nxt_remain[b];
+            end else begin
+                if (dest_cur && dest_sum_ok[b] && !cur_dest[b]) begin
+                    cur_address[b] <= dest_sum_address[b];
+                    cur_room[b] <= dest_sum_room[b];
+                end else if (picked_here) begin
+                    cur_address[b] <= plan_address[b];
+                    cur_room[b] <= plan_room[b];
+                end
+                if (count_cur) begin
+                    cur_remain[b] <= picked_here ? count_after : count_left;
+                end else if (picked_here) begin
+                    cur_remain[b] <= plan_known ? plan_remain[b] : cur_remain[b] - 28'd16;
+                end
+            end
+        end
+    end
 
 endmodule

@@ -28,13 +28,29 @@ module sob_storage_alloc (
     localparam int CHAINS = 8;
     localparam int RESERVE = 8;
 
+    // Rows that are free and not yet found for an engine
     logic [ROWS-1:0] free_map;
-    logic [8:0]      free_count;
-    logic [8:0]      held [CHAINS];
-    logic [7:0]      link [ROWS];
-    logic [ROWS-1:0] link_ok;
 
-    // Find the lowest and the highest free row, by groups of sixteen
+    // Search every second cycle, engine 0 from the bottom and engine 1 from
+    // the top, for an engine with room among its two found rows; a found row
+    // leaves the map in the cycle between searches
+    logic       search_turn;
+    logic [1:0] found_valid;
+    logic [7:0] found_row [2];
+    logic [1:0] spare_valid;
+    logic [7:0] spare_row [2];
+    logic [1:0] found_new;
+    logic [7:0] new_row [2];
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            search_turn <= 1'b0;
+        end else begin
+            search_turn <= !search_turn;
+        end
+    end
+
+    // Find the lowest and the highest row of the map, by groups of sixteen
     logic [15:0] group_any;
     logic [3:0]  group_low [16];
     logic [3:0]  group_high [16];
@@ -77,11 +93,56 @@ module sob_storage_alloc (
         highest = {high_group, group_high[high_group]};
     end
 
-    // Refill the offers, engine 0 from the bottom and engine 1 from the top
-    logic refill [2];
+    // Offer each engine its found row when its offer is empty or taken
+    logic [1:0] refill;
 
-    assign refill[0] = any_free && (!alloc_row_valid[0] || alloc_take[0]);
-    assign refill[1] = any_free && (!alloc_row_valid[1] || alloc_take[1]) && !(refill[0] && (lowest == highest));
+    always_comb begin
+        for (int e = 0; e < 2; e++) begin
+            refill[e] = found_valid[e] && (!alloc_row_valid[e] || alloc_take[e]);
+        end
+    end
+
+    // The found row goes to the offer first, the spare behind it
+    logic [1:0] search;
+
+    assign search[0] = search_turn && !spare_valid[0] && any_free;
+    assign search[1] = search_turn && !spare_valid[1] && any_free && !(search[0] && (lowest == highest));
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            found_valid <= 2'b00;
+            spare_valid <= 2'b00;
+            found_new <= 2'b00;
+        end else begin
+            found_new <= search;
+            for (int e = 0; e < 2; e++) begin
+                if (refill[e] || !found_valid[e]) begin
+                    found_valid[e] <= spare_valid[e] || search[e];
+                    spare_valid[e] <= spare_valid[e] && search[e];
+                end else begin
+                    spare_valid[e] <= spare_valid[e] || search[e];
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < 2; e++) begin
+            logic [7:0] result;
+            result = (e == 0) ? lowest : highest;
+            if (refill[e] || !found_valid[e]) begin
+                found_row[e] <= spare_valid[e] ? spare_row[e] : result;
+                if (spare_valid[e]) begin
+                    spare_row[e] <= result;
+                end
+            end else if (search[e]) begin
+                spare_row[e] <= result;
+            end
+            if (search[e]) begin
+                new_row[e] <= result;
+            end
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -98,11 +159,10 @@ module sob_storage_alloc (
     end
 
     always_ff @(posedge clk) begin
-        if (refill[0]) begin
-            alloc_row[7:0] <= lowest;
-        end
-        if (refill[1]) begin
-            alloc_row[15:8] <= highest;
+        for (int e = 0; e < 2; e++) begin
+            if (refill[e]) begin
+                alloc_row[8*e +: 8] <= found_row[e];
+            end
         end
     end
 
@@ -114,14 +174,37 @@ module sob_storage_alloc (
             for (int r = 0; r < ROWS; r++) begin
                 if (free_valid && (free_row == 8'(r))) begin
                     free_map[r] <= 1'b1;
-                end else if ((refill[0] && (lowest == 8'(r))) || (refill[1] && (highest == 8'(r)))) begin
+                end else if ((found_new[0] && (new_row[0] == 8'(r))) || (found_new[1] && (new_row[1] == 8'(r)))) begin
                     free_map[r] <= 1'b0;
                 end
             end
         end
     end
 
-    // Count free rows and the rows each chain holds
+    // Count free rows and the rows each chain holds, a cycle after each take
+    // and free
+    logic [1:0]  taken;
+    logic [5:0]  taken_chain;
+    logic        freed;
+    logic [2:0]  freed_chain;
+    logic [8:0]  free_count;
+    logic [8:0]  held [CHAINS];
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            taken <= 2'b00;
+            freed <= 1'b0;
+        end else begin
+            taken <= alloc_take;
+            freed <= free_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        taken_chain <= alloc_chain;
+        freed_chain <= free_chain;
+    end
+
     always_ff @(posedge clk) begin
         if (reset) begin
             free_count <= 9'(ROWS - CHAINS);
@@ -129,19 +212,20 @@ module sob_storage_alloc (
                 held[c] <= 9'd1;
             end
         end else begin
-            free_count <= free_count + 9'(free_valid) - 9'(alloc_take[0]) - 9'(alloc_take[1]);
+            free_count <= free_count + 9'(freed) - 9'(taken[0]) - 9'(taken[1]);
             for (int c = 0; c < CHAINS; c++) begin
                 held[c] <= held[c]
-                         + 9'(alloc_take[0] && (alloc_chain[2:0] == 3'(c)))
-                         + 9'(alloc_take[1] && (alloc_chain[5:3] == 3'(c)))
-                         - 9'(free_valid && (free_chain == 3'(c)));
+                         + 9'(taken[0] && (taken_chain[2:0] == 3'(c)))
+                         + 9'(taken[1] && (taken_chain[5:3] == 3'(c)))
+                         - 9'(freed && (freed_chain == 3'(c)));
             end
         end
     end
 
-    // Apply the reserve rule
-    assign rows_plenty[0] = free_count > 9'(RESERVE);
-    assign rows_plenty[1] = free_count > 9'(RESERVE + 1);
+    // Apply the reserve rule to counts that may miss the takes of the cycle
+    // before, so each engine's bound is two rows higher
+    assign rows_plenty[0] = free_count > 9'(RESERVE + 2);
+    assign rows_plenty[1] = free_count > 9'(RESERVE + 3);
 
     always_comb begin
         for (int c = 0; c < CHAINS; c++) begin
@@ -152,17 +236,10 @@ module sob_storage_alloc (
     // Link each new row behind the chain's previous row, one cycle after the
     // take; a reader asks for the link only once words beyond the row are
     // written, which is later
-    logic [1:0]  linked;
-    logic [15:0] linked_prev;
-    logic [15:0] linked_row;
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            linked <= 2'b00;
-        end else begin
-            linked <= alloc_take;
-        end
-    end
+    logic [15:0]     linked_prev;
+    logic [15:0]     linked_row;
+    logic [7:0]      link [ROWS];
+    logic [ROWS-1:0] link_ok;
 
     always_ff @(posedge clk) begin
         linked_prev <= alloc_prev_row;
@@ -174,9 +251,9 @@ module sob_storage_alloc (
             link_ok <= '0;
         end else begin
             for (int r = 0; r < ROWS; r++) begin
-                if ((linked[0] && (linked_prev[7:0] == 8'(r))) || (linked[1] && (linked_prev[15:8] == 8'(r)))) begin
+                if ((taken[0] && (linked_prev[7:0] == 8'(r))) || (taken[1] && (linked_prev[15:8] == 8'(r)))) begin
                     link_ok[r] <= 1'b1;
-                end else if ((linked[0] && (linked_row[7:0] == 8'(r))) || (linked[1] && (linked_row[15:8] == 8'(r)))) begin
+                end else if ((taken[0] && (linked_row[7:0] == 8'(r))) || (taken[1] && (linked_row[15:8] == 8'(r)))) begin
                     link_ok[r] <= 1'b0;
                 end
             end
@@ -185,7 +262,7 @@ module sob_storage_alloc (
 
     always_ff @(posedge clk) begin
         for (int e = 0; e < 2; e++) begin
-            if (linked[e]) begin
+            if (taken[e]) begin
                 link[linked_prev[8*e +: 8]] <= linked_row[8*e +: 8];
             end
         end
@@ -204,7 +281,9 @@ module sob_storage_alloc (
             end
             if (free_valid) begin
                 assert (!free_map[free_row]);
-                assert (held[free_chain] > 9'd1);
+            end
+            if (freed) begin
+                assert (held[freed_chain] > 9'd1);
             end
         end
     end
