@@ -195,7 +195,12 @@ Runs
 ----
 
 Each run starts with a full reset at its minimum length from the power-up
-state, with ``div_align`` pulsed inside it.
+state, with ``div_align`` pulsed inside it. Unless a run says otherwise,
+buffer ``b`` has its base at ``0x10_0000_0000 + b x 0x1_0154_0000`` and the
+largest limit, so the bases of buffers 1 to 3 set address bits 18 to 25 and
+32 to 33, and the address sums carry through the middle of the address. The
+random run draws a line-aligned base for each buffer instead, in its own
+4 GB region.
 
 .. list-table::
    :header-rows: 1
@@ -220,9 +225,11 @@ state, with ``div_align`` pulsed inside it.
      - tokens and announcements held back while both engines run at full rate;
        measures the core cycles until an engine stalls and requires at least
        90% of ``240 x N_BANKS / 4``, then lets the ring go and checks every
-       dword. After a full reset, engine 0 writes draw 0 one dword per beat
-       into all four buffers while engine 1 fills storage with draws 1 to 31;
-       draw 0 must close through the reserve rows
+       dword. Then twice, after a full reset, once for each engine: the
+       engine writes draw 0 through several rows of each buffer, waits while
+       the other engine fills storage with draws 2 to 32, partly of odd sizes,
+       and then writes draw 1 one dword per beat (104 dwords into buffer 0
+       and 40 into the others); draw 1 must close through the reserve rows
      - O3, R1
    * - ``+test=align``
      - back-to-back register reads and line writes against one credit, a
@@ -267,15 +274,18 @@ state, with ``div_align`` pulsed inside it.
        the first clk_qtr cycle after it
      - L3
    * - ``+test=random``
-     - random die, draws, gaps, limits, ring timing, credit pool and latency,
-       with back-pressure on both outgoing message ports and register reads
+     - random die, draws, gaps, limits, bases, ring timing, credit pool and
+       latency, with back-pressure on both outgoing message ports and register reads
        throughout; engine 1 takes a draw only when the step rule forces it, so
        its draws are 32 apart and share a slot
      - O2, R4
    * - ``+test=cases``
      - the directed cases of ``tests/cases/index.txt``, each after a full
-       reset: the review cases, and the seven cases that the protocol models
-       produced (``model_*.txt``, described in :doc:`token_protocol`)
+       reset: the review cases, the seven cases that the protocol models
+       produced (``model_*.txt``, described in :doc:`token_protocol`), and
+       three cases for the drain and the engines: a drain several draws
+       behind on one credit, both engines in short beats with odd sizes, and
+       tokens released together after 2,500 cycles behind a slow drain
      - O2, O6, clamps, the models' findings
 
 The four-state reset simulation uses one more run, ``+test=fourstate``, which
@@ -436,7 +446,16 @@ What is not checked
 * Count saturation (``STATUS.count_saturated``, review finding L6). A stream
   saturates at ``2^28 - 1`` dwords, 2^26 four-dword beats, which takes about 67
   million core cycles on one engine, and the interface gives no shorter way.
-  The runs only check that the bit stays clear.
+  The runs only check that the bit stays clear. No run writes more than a few
+  hundred dwords to one stream in one draw, so the upper bits of a stream's
+  dword count are always zero and a fault that only shows in them (such as a
+  count bit from 2^25 up) is not seen.
+* ``scan_out`` with ``scan_mode`` high. Every run checks that all eight bits
+  are 0 with ``scan_mode`` low, from the end of the first full reset. A fault
+  in the gating that shows only when the chains carry data is left to the
+  scan shift script.
+* Throughput lost by a few cycles at a draw boundary, such as a destination
+  taken one poll late. Only the workload run's figures would show it.
 * The individual conditions that hold ``capN_ready`` low (slot reuse, the
   reserve, full bank queues, the count table's close) and those that hold
   ``msg_ann_in_ready`` low. Their effect is measured by the workload and late

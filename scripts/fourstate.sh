@@ -14,7 +14,13 @@ bench_top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench
 for file in $rtl_files $bench_files; do
     test -f "$file" || { echo "fourstate: FAIL: missing source $file"; exit 1; }
 done
-printf '%s\n' $rtl_files $bench_files > "$out/files.f"
+# Add the macro models and the kit's models of the cells that the RTL names
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
+models="$(ls macros/*.sv) $cells/asap7sc7p5t_AO_RVT_TT_201020.v $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v $cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
+for file in $models; do
+    test -f "$file" || { echo "fourstate: FAIL: missing model $file"; exit 1; }
+done
+printf '%s\n' $models $rtl_files $bench_files > "$out/files.f"
 echo "fourstate: $(wc -l < "$out/files.f") sources, top $bench_top"
 
 # Check that the tools include gives the simulator's command

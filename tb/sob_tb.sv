@@ -732,11 +732,19 @@ module sob_tb;
   endtask
 
   // Regions far apart so that no two streams can meet
+  // Bases 1 to 3 also set bits 18 to 25, so that the address sum carries
+  // through the middle of the word and not only through its low bits.
   task automatic default_settings(logic [31:0] limit_bytes);
     for (int b = 0; b < 4; b++) begin
-      bases[b] = 40'h10_0000_0000 + 40'(b) * 40'h1_0000_0000 + 40'(b) * 40'h4_0000;
+      bases[b] = 40'h10_0000_0000 + 40'(b) * 40'h1_0154_0000;
       limits[b] = limit_bytes;
     end
+  endtask
+
+  // Pick random line-aligned bases, one 4 GB region per buffer
+  task automatic random_bases(bench_random rng);
+    for (int b = 0; b < 4; b++)
+      bases[b] = {8'(2 * b + 1), rng.next32()} & 40'hff_ffff_ffc0;
   endtask
 
   task automatic start_traffic(int die);
@@ -1033,23 +1041,34 @@ module sob_tb;
     run_until_done(40000);
     read_status();
 
-    // Storage full behind the oldest open draw
-    // Engine 0 writes draw 0 one dword per beat into all four buffers while
-    // engine 1 fills storage with draws 1 to 31, which cannot drain before
-    // draw 0. Draw 0 must go on through the reserve rows and close.
+    // Storage full behind the oldest open draw, on each engine
+    reserve_fill(0);
+    reserve_fill(1);
+  endtask
+
+  // Storage full behind the oldest open draw
+  // Draw 0 first runs every chain of the slow engine through several rows
+  // and back to one. The slow engine then waits while the other engine
+  // fills storage with draws 2 to 32, which cannot drain before draw 1.
+  // Draw 1 comes last, one dword per beat into all four buffers, and must go
+  // on through the reserve rows and close. Odd stream sizes leave padded
+  // words in the filling engine while it is held.
+  task automatic reserve_fill(int slow_engine);
+    longint unsigned give_up;
     full_reset(2, 0);
     default_settings(32'hffff_fffc);
     configure(3, 0);
     sizes.max_bytes = 64;
-    profile = base_profile(32);
+    profile = base_profile(33);
     profile.gap_percent = 0;
     drive = new(seed * 13 + 5 + epoch, profile);
-    drive.add_draw(0, '{600, 600, 600, 600}, 1, 0, 1);
-    for (int d = 1; d < 32; d++)
-      drive.add_draw(1, '{64, 64, 64, 64}, 4, 0);
-    model.planned_draws = 32;
+    drive.add_draw(slow_engine, '{160, 160, 160, 160}, 4, 3000);
+    drive.add_draw(slow_engine, '{104, 40, 40, 40}, 1, 0, 1);
+    for (int d = 2; d < 33; d++)
+      drive.add_draw(1 - slow_engine, '{96 - d % 4, 93 + d % 3, 95, 96}, 4, 0);
+    model.planned_draws = 33;
     ring = new(seed * 17 + 11 + epoch, sizes, 3, limits);
-    ring.end_position = 4 * 32;
+    ring.end_position = 4 * 33;
     ring.link_cycles = 4;
     ring.die_cycles = 4;
     ring.ann_link_cycles = 2;
@@ -1058,13 +1077,17 @@ module sob_tb;
     start_fabric(32, 4, 10);
     set_enable(1);
     held_behind = 0;
-    while (!model.is_closed(0) && edge_index < stall_edge + 20000) begin
+    give_up = edge_index + 20000;
+    while (!model.is_closed(1) && edge_index < give_up) begin
       @(stepped);
-      if (drive.valid[1] && cap1_ready !== 1'b1)
+      if (drive.valid[1 - slow_engine] && (slow_engine == 0 ? cap1_ready : cap0_ready) !== 1'b1)
         held_behind++;
     end
-    note($sformatf("draw 0 closed at edge %0d; engine 1 was held %0d cycles behind it",
-                   model.get(0).close_edge, held_behind));
+    if (!model.is_closed(1))
+      fail("interface: Capture", $sformatf("draw 1 on engine %0d never closed with storage full behind it", slow_engine));
+    else
+      note($sformatf("draw 1 on engine %0d closed at edge %0d; engine %0d was held %0d cycles behind it",
+                     slow_engine, model.get(1).close_edge, 1 - slow_engine, held_behind));
     if (held_behind == 0)
       fail("bench", "storage never filled behind the oldest open draw");
     run_until_done(20000);
@@ -1493,6 +1516,7 @@ module sob_tb;
     profile.gap_percent = rng.range(0, 30);
     profile.separate_last_percent = 30;
     default_settings(32'hffff_fffc);
+    random_bases(rng);
     limits[rng.range(0, 3)] = 32'h0000_4000;
     configure(die, 1);
     sizes.max_bytes = 600;
