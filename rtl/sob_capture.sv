@@ -91,9 +91,18 @@ module sob_capture #(
     logic [31:0] flush_busy [2];
     logic [5:0]  granted;
 
+    // Reset the draw tables a cycle after a full reset reaches the unit; the
+    // port's own registers take full_reset at once, so that the first beat
+    // after the reset is kept
+    logic full_reset_late;
+
+    always_ff @(posedge clk) begin
+        full_reset_late <= full_reset;
+    end
+
     // Take the pointer that is behind as the oldest draw in use
     always_ff @(posedge clk) begin
-        if (full_reset) begin
+        if (full_reset_late) begin
             oldest <= 7'd0;
         end else begin
             oldest <= ((fwd_ptr - drain_ptr) >= 7'd64) ? fwd_ptr : drain_ptr;
@@ -109,6 +118,7 @@ module sob_capture #(
         .reset            (reset),
         .quiesce          (quiesce),
         .full_reset       (full_reset),
+        .full_reset_late  (full_reset_late),
         .enable           (enable),
         .cap_valid        (cap0_valid),
         .cap_ready        (cap0_ready),
@@ -154,6 +164,7 @@ module sob_capture #(
         .reset            (reset),
         .quiesce          (quiesce),
         .full_reset       (full_reset),
+        .full_reset_late  (full_reset_late),
         .enable           (enable),
         .cap_valid        (cap1_valid),
         .cap_ready        (cap1_ready),
@@ -241,7 +252,7 @@ module sob_capture #(
     logic [6:0] event_number [2];
 
     always_ff @(posedge clk) begin
-        if (full_reset) begin
+        if (full_reset_late) begin
             for (int e = 0; e < 2; e++) begin
                 start_event[e] <= 1'b0;
                 finish_event[e] <= 1'b0;
@@ -261,15 +272,13 @@ module sob_capture #(
         end
     end
 
-    // A lost draw stays LOST_OPEN until its counts are written
+    // A lost draw stays LOST_OPEN until its counts are written; the engine,
+    // epoch and written flag of a slot are data behind its state
     always_ff @(posedge clk) begin
-        if (full_reset) begin
+        if (full_reset_late) begin
             for (int s = 0; s < 32; s++) begin
                 state[s] <= FREE;
             end
-            counts_written <= 32'd0;
-            draw_engine <= 32'd0;
-            draw_epoch <= 32'd0;
         end else begin
             for (int s = 0; s < 32; s++) begin
                 if (reset && lose[s]) begin
@@ -307,7 +316,7 @@ module sob_capture #(
 
     // Advance past closed draws to find the oldest unclosed one
     always_ff @(posedge clk) begin
-        if (full_reset) begin
+        if (full_reset_late) begin
             close_ptr <= 7'd0;
         end else if (state[close_ptr[4:0]][0] && state[close_ptr[4:0]][1] && (draw_epoch[close_ptr[4:0]] == close_ptr[5])) begin
             close_ptr <= close_ptr + 7'd1;
@@ -316,7 +325,7 @@ module sob_capture #(
 
     // Show the token engine the slots of its window from fwd_ptr
     always_ff @(posedge clk) begin
-        if (full_reset) begin
+        if (full_reset_late) begin
             slot_closed <= 32'd0;
         end else begin
             for (int s = 0; s < 32; s++) begin
@@ -332,7 +341,7 @@ module sob_capture #(
     logic core_loss;
 
     always_ff @(posedge clk) begin
-        if (full_reset) begin
+        if (full_reset_late) begin
             count_saturated <= 1'b0;
             core_loss <= 1'b0;
         end else begin

@@ -8,6 +8,7 @@ module sob_capture_engine #(
     input  logic         reset,
     input  logic         quiesce,
     input  logic         full_reset,
+    input  logic         full_reset_late,
     input  logic         enable,
 
     // Engine port
@@ -214,7 +215,7 @@ module sob_capture_engine #(
     assign head_lost = lasts_to_drop != 2'd0;
 
     always_ff @(posedge clk) begin
-        if (full_reset) begin
+        if (full_reset_late) begin
             lasts_to_drop <= 2'd0;
         end else if (reset) begin
             lasts_to_drop <= lasts_held;
@@ -231,14 +232,18 @@ module sob_capture_engine #(
     logic [2:0]  kept;
     logic        overflow;
 
-    // Add the beat to all four counters, then pick the beat's buffer
+    // Add the beat to all four counters, then pick the beat's buffer; a
+    // draw's first beat counts from zero, so the counters need no reset
+    logic [27:0] count_base [4];
+
     always_comb begin
         for (int b = 0; b < 4; b++) begin
             logic [28:0] sum;
-            sum = {1'b0, count[b]} + 29'(head_control.dwords);
+            count_base[b] = open ? count[b] : 28'd0;
+            sum = {1'b0, count_base[b]} + 29'(head_control.dwords);
             overflow_of[b] = sum > {1'b0, COUNT_MAX};
             counted[b] = overflow_of[b] ? COUNT_MAX : sum[27:0];
-            kept_of[b] = overflow_of[b] ? 3'(COUNT_MAX - count[b]) : head_control.dwords;
+            kept_of[b] = overflow_of[b] ? 3'(COUNT_MAX - count_base[b]) : head_control.dwords;
         end
     end
 
@@ -258,7 +263,7 @@ module sob_capture_engine #(
     assign saturated = pop && overflow;
 
     always_ff @(posedge clk) begin
-        if (full_reset) begin
+        if (full_reset_late) begin
             open <= 1'b0;
             draw <= 7'd127;
         end else if (pop) begin
@@ -269,16 +274,14 @@ module sob_capture_engine #(
 
     // Count lost draws too, so that they keep their true sizes
     always_ff @(posedge clk) begin
-        if (full_reset) begin
-            for (int b = 0; b < 4; b++) begin
-                count[b] <= 28'd0;
-            end
-        end else if (pop) begin
+        if (pop) begin
             for (int b = 0; b < 4; b++) begin
                 if (head_control.last) begin
                     count[b] <= 28'd0;
                 end else if (head_control.buffer == 2'(b)) begin
                     count[b] <= counted[b];
+                end else if (!open) begin
+                    count[b] <= 28'd0;
                 end
             end
         end
@@ -298,12 +301,12 @@ module sob_capture_engine #(
 
     always_comb begin
         for (int b = 0; b < 4; b++) begin
-            closing_counts[28*b +: 28] = (head_control.buffer == 2'(b)) ? counted[b] : count[b];
+            closing_counts[28*b +: 28] = (head_control.buffer == 2'(b)) ? counted[b] : count_base[b];
         end
     end
 
     always_ff @(posedge clk) begin
-        if (full_reset) begin
+        if (full_reset_late) begin
             close_valid <= 1'b0;
             wait_valid <= 1'b0;
         end else if (!close_busy) begin
@@ -485,17 +488,21 @@ module sob_capture_engine #(
     logic       pad_ahead;
     logic [1:0] pad_ahead_chain;
 
-    function automatic logic pad_free(input logic [1:0] chain);
-        pad_free = !(b1_valid && (b1_buffer == chain))
-                && !(b2_valid && (b2.chain == chain))
-                && !(bw_valid && (bw.chain == chain));
-    endfunction
+    logic [3:0] pad_clear;
+
+    always_comb begin
+        for (int x = 0; x < 4; x++) begin
+            pad_clear[x] = !(b1_valid && (b1_buffer == 2'(x)))
+                        && !(b2_valid && (b2.chain == 2'(x)))
+                        && !(bw_valid && (bw.chain == 2'(x)));
+        end
+    end
 
     always_comb begin
         pad_ahead = 1'b0;
         pad_ahead_chain = 2'd0;
         for (int x = 3; x >= 0; x--) begin
-            if (held_valid[x] && held_pad[x] && pad_free(2'(x))) begin
+            if (held_valid[x] && held_pad[x] && pad_clear[x]) begin
                 pad_ahead = 1'b1;
                 pad_ahead_chain = 2'(x);
             end
@@ -516,7 +523,7 @@ module sob_capture_engine #(
         pad_chain <= pad_ahead_chain;
     end
 
-    assign pad_pick = pad_chosen && held_valid[pad_chain] && held_pad[pad_chain] && pad_free(pad_chain);
+    assign pad_pick = pad_chosen && held_valid[pad_chain] && held_pad[pad_chain] && pad_clear[pad_chain];
 
     // Look up rows for the beat's words and the padded word
     localparam int DEPTH = 8;

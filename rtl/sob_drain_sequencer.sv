@@ -121,11 +121,11 @@ module sob_drain_sequencer #(
         lookup.engine = draw_engine[slot];
     endfunction
 
-    entry_t cur_entry;
+    entry_t     cur_entry;
     logic [2:1] nxt_state;
     logic       nxt_begun;
-    logic   cur_fresh;
-    logic   nxt_fresh;
+    logic       cur_fresh;
+    logic       nxt_fresh;
 
     always_ff @(posedge clk) begin
         cur_entry <= flip ? lookup(next_draw[5:0]) : lookup(select_ptr[5:0]);
@@ -293,6 +293,11 @@ module sob_drain_sequencer #(
         end
         plan_known <= cur_known;
     end
+
+    // Lines on their way to the core read register
+    logic nl_valid;
+    logic issued_valid;
+    logic landing_valid;
 
     // Pick the next stream round robin
     logic [1:0] round;
@@ -483,7 +488,6 @@ module sob_drain_sequencer #(
     logic [7:0] sel_free_row;
     logic [2:0] sel_free_chain;
     logic       sel_ends;
-    logic       nl_valid;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -633,8 +637,6 @@ module sob_drain_sequencer #(
     // Follow the line to the core read register
     line_t issued_line;
     line_t landing_line;
-    logic  issued_valid;
-    logic  landing_valid;
     logic  issued_ends;
     logic  landing_ends;
     logic [255:0] line_low;
@@ -689,9 +691,15 @@ module sob_drain_sequencer #(
 
     assign line_data = {line_high, line_low};
 
-    // Draw pointers
+    // Draw pointers, reset a cycle after a full reset reaches the unit
+    logic full_reset_late;
+
     always_ff @(posedge clk) begin
-        if (full_reset) begin
+        full_reset_late <= full_reset;
+    end
+
+    always_ff @(posedge clk) begin
+        if (full_reset_late) begin
             drain_ptr <= 7'd0;
         end else if (!reset && ((even && landing_valid && landing_ends) || (flip && end_now && !finish_picked))) begin
             drain_ptr <= drain_ptr + 7'd1;
@@ -700,7 +708,7 @@ module sob_drain_sequencer #(
 
     // Restart after a core reset from the first draw not fully drained
     always_ff @(posedge clk) begin
-        if (full_reset) begin
+        if (full_reset_late) begin
             select_ptr <= 7'd0;
             next_draw <= 7'd1;
         end else if (reset) begin
