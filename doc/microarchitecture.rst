@@ -278,8 +278,13 @@ Write pipeline
    the beat's dwords.
 3. Row lookup: the chain's write position gives each word its bank and row;
    a word that starts a row takes a row from the allocator.
-4. Write lane register: four lanes (two per engine) and two tail lanes, each
-   with bank, row and data.
+4. Word queue and lanes: each engine has an eight-word queue behind three
+   write lanes (its two data lanes and a lane for padded words), so that a
+   bank queue that is full for one cycle does not cost an input cycle. Words
+   may leave the queue out of order and are counted in order. Each engine
+   holds two close records, so an empty draw right after a close does not
+   wait for the count table; ready falls only when a third close meets two
+   pending. The count table forwards a pending close to the sequencer.
 5. Bank slice: grant and macro address settled in one cycle. A read has
    priority. Writes that lose go into the bank's two-entry queue; engine 0's
    lane goes before engine 1's. A read that hits a queued word returns the
@@ -293,8 +298,9 @@ Reserve rule
 ------------
 
 Chain ``c`` starts in row ``c`` at bank ``2c mod N_BANKS``, so rows 0 to 7 are
-taken from reset. Engine 0 may take a new row while more than eight rows are
-free and engine 1 while more than nine, so that both taking one in the same
+taken from reset. The free count is one cycle old when it is compared, so
+engine 0 may take a new row while more than ten rows are free and engine 1
+while more than eleven, so that both taking one in the same
 cycle never reaches the reserve. A word of the oldest unclosed draw may also
 take one of the last eight rows if its chain holds fewer than two rows. Eight rows,
 two for each of that draw's four streams, are thus kept for the draw whose
@@ -324,6 +330,13 @@ on their way when ``drain_room`` falls; the drain keeps room for three. The
 descriptor ``line_info[52:0]`` is, from bit 0: valid, buffer (2 bits), first,
 last, source dwords (5 bits), destination byte address bits 39:2 (38 bits),
 dwords kept before the limit (5 bits).
+
+A stream of an open draw drains each line as soon as its eight words are
+written. A stream at an unaligned destination that ends on such a line gets a
+flush line of one source dword, none kept, marked last. The sequencer follows
+the row links two rows ahead, and takes a destination only once its draw has
+started, so that a destination never comes from settings written while the
+block was disabled.
 
 A line takes two reads of four consecutive words. The first read's data loads
 the low half of the core read register at the edge that ends a phase 1 or
