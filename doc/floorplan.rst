@@ -1,8 +1,8 @@
 Floorplan
 =========
 
-``sob`` is a rectangle of 330 by 207 um with its long edges north and south.
-The sixteen bank SRAMs fill the middle as a field of two rows of four pairs,
+``sob`` is a rectangle of 310 by 196 um with its long edges north and south.
+The twelve bank SRAMs fill the middle as a field of two rows of three pairs,
 with a horizontal spine between the rows. The units sit round the field next
 to the ports that they serve: capture along the south edge, the count SRAMs on
 the west side, the token engine and the register port along the north edge,
@@ -21,7 +21,8 @@ The die and core sizes are the variables at the top of ``flow/floorplan.tcl``.
 The core is inset by 2.16 um (eight rows) on every side. The utilization
 target of 53% (cells, taps and macros over the core) holds for the routed
 design, so the outline is sized from the netlist's cell area with the growth
-that scan, the clock tree, hold buffers and timing repair add to it.
+that scan, the clock tree, hold buffers and timing repair add to it. The
+figures below are for ``N_BANKS = 12`` and the netlist of 115,194 cells.
 
 .. list-table::
    :header-rows: 1
@@ -31,41 +32,48 @@ that scan, the clock tree, hold buffers and timing repair add to it.
      - value
      - origin
    * - synthesized cells
-     - 17,813 um2
-     - synthesis report (121,857 cells, 27,236 registers), less the macros
+     - 16,996 um2
+     - synthesis report (115,194 cells, 26,414 registers), less the macros
    * - macros
-     - 11,411 um2
-     - 16 x 16.72 x 42.0 plus 2 x 14.63 x 6.0 um
-   * - after the scan swap and taps
-     - 20,528 um2
-     - floorplan stages of the first placement run
+     - 8,602 um2
+     - 12 x 16.72 x 42.0 plus 2 x 14.63 x 6.0 um
+   * - scan netlist
+     - 19,198 um2
+     - global placement of this netlist on the earlier outline
    * - routed estimate
-     - 23,607 um2
-     - 15% over the scan netlist, for the tree, hold buffers and repair
+     - 22,078 um2
+     - 15% over the scan netlist; the first full pass measured 10.5%, and
+       the rest is left for closure
+   * - taps
+     - 0.41% of the core
+     - ``flow/tapcell.tcl`` at a 25 um distance
    * - core for 53%
-     - 66,072 um2
-     - (23,607 + 11,411) / 0.53
+     - 58,339 um2
+     - (22,078 + 8,602) / (0.53 - 0.0041)
    * - core at 1.6 to 1
-     - 325.1 x 203.2 um
+     - 305.5 x 190.9 um
      -
    * - die
-     - 330.0 x 207.0 um
+     - 310.0 x 196.0 um
      - core plus 2 x 2.16 um, rounded up
    * - core
-     - 325.674 x 202.5 um
-     - 65,949 um2, snapped to sites and rows
+     - 305.64 x 191.43 um
+     - 58,509 um2, snapped to sites and rows
    * - macro share of the core
-     - 17.3%
+     - 14.7%
      -
    * - cell budget at 53%
-     - 23,542 um2
-     - 0.53 x core area less macro area
+     - 22,168 um2
+     - 0.53 x core area less macro and tap area
 
 The plan's first estimate of 242 by 151 um assumed about 50,000 cells. The
-synthesized RTL has 121,857, and on that outline the placed design took 94.1%
-of the core. The outline above replaces it. It is derived again from the routed
-area of the first full pass and frozen at RTL freeze. You change it in
-``flow/floorplan.tcl`` alone: the field, pins and grid follow the core.
+first synthesized RTL had 121,857 cells at 16 banks, and on that outline the
+placed design took 94.1% of the core. A 330 by 207 um outline served the 16
+bank netlist; the outline above replaced it when ``N_BANKS`` became 12. On it
+the routed design of the first full pass takes 51.2% of the core, which leaves
+about 1,050 um2 (5% of the cells) for closure before 53%. The outline is frozen
+at RTL freeze. You change it in ``flow/floorplan.tcl`` alone: the field, pins
+and grid follow the core.
 
 Bank field
 ----------
@@ -97,8 +105,8 @@ two edges as wide metal, which must stand 0.072 um apart.
      - 45.522 um
      - 2 x 16.72 + channel + gap
    * - field width
-     - 182.01 um
-     - 4 pairs less the last gap
+     - 136.49 um
+     - 3 pairs less the last gap
    * - spine
      - 14.16 um
      - 14 um, rounded up so that each row of macros starts on the 2.16 um grid
@@ -106,27 +114,29 @@ two edges as wide metal, which must stand 0.072 um apart.
      - 98.16 um
      - 2 x 42.0 + spine
    * - field origin
-     - (59.67, 49.68) um
+     - (69.82, 45.36) um
      - 40% of the free width to the west, 45% of the free height to the
        south, rounded up to the grids
 
 Macro ``k`` of the bank array goes to pair ``k / 2``, west for even ``k`` and
-east for odd ``k``. Pairs 0 to 3 form the south row from west to east, pairs
-4 to 7 the north row. Every bank can feed every lane of the read crossbar,
+east for odd ``k``. Pairs 0 to 2 form the south row from west to east, pairs
+3 to 5 the north row. Every bank can feed every lane of the read crossbar,
 since chain ``c`` starts at bank ``2c``, so no order of the banks shortens a
 crossbar wire, and this one keeps the index of a macro easy to read from its
 place. ``flow/macros.tcl`` sorts the macros by the index in their instance
-name, so the field takes 12 or 20 banks too (three or five pairs a row); at
-20 banks the field is 227 um wide and the outline must grow.
+name, so the field takes 16 or 20 banks too (four or five pairs a row); at
+16 and 20 banks the field is 182 and 227 um wide and the outline must grow.
 
 Each macro's origin stands on the site grid across and on a 2.16 um grid up.
 The 2.16 um grid is the common multiple of the row height (0.27 um) and the
 M4 track pitch (0.048 um), so the macro's M4 pins lie on M4 tracks.
 
 The spine between the rows carries the read crossbar and the core read
-register. The clock hub (the divider flops, the three clock muxes and their
-select inverters) is held in an 8.0 by 2.7 um region in the middle of the
-spine, at (146.72, 97.47) um, from which the three clock trees start.
+register. The clock hub is held in an 8.0 by 2.7 um region in the middle of
+the spine, at (134.14, 93.15) um, from which the three clock trees start. Its
+18 cells are the two-flop count and the two clock gates that make clk_half and
+clk_qtr, the divided domains' reset copies on the ``clk_core`` pin, and the
+three clock muxes with their select inverters.
 
 Units round the field
 ---------------------
@@ -140,20 +150,20 @@ Units round the field
      - room
    * - capture
      - south band, under the field
-     - 47.5 um tall, next to the ``cap0_`` and ``cap1_`` pins
+     - 43.2 um tall, next to the ``cap0_`` and ``cap1_`` pins
    * - count table
      - west band, about the spine
      - two ``fakeram7_64x28`` flush with the core's west edge, pins east;
-       the band is 57.5 um wide
+       the band is 67.7 um wide
    * - token engine
      - north band, west half
-     - 56.8 um tall, under the ``msg_`` pins
+     - 50.3 um tall, under the ``msg_`` pins
    * - register port
      - north band, east half
      - under the ``reg_`` pins
    * - drain
      - east strip
-     - 86.2 um wide, beside the ``fab_`` pins
+     - 101.5 um wide, beside the ``fab_`` pins
    * - storage allocator, drain sequencer
      - free
      - they have no pins, and land where their connections pull them
@@ -165,7 +175,7 @@ leave no short rows behind them.
 
 The units are not fenced. With the pins and macros fixed, timing-driven
 placement puts each unit with pins next to them. Only the clock hub has a
-region, since its eight cells are named. The synthesized netlist names its
+region, since its cells are named. The synthesized netlist names its
 registers by unit but not its gates, so a fence round a unit would shut its
 own gates out.
 
@@ -206,7 +216,7 @@ logic is, and the data buses run out under the field.
      - north
      - 0.010 to 0.040
      - 5
-     - 2.448 um
+     - 2.304 um
      - chip clock and resets
    * - ``msg_*``
      - north
@@ -218,31 +228,31 @@ logic is, and the data buses run out under the field.
      - north
      - 0.550 to 0.800
      - 75
-     - 1.104 um
+     - 1.008 um
      - register master
    * - ``cap0_*``
      - south
      - 0.445 to 0.190
      - 141
-     - 0.576 um
+     - 0.528 um
      - geometry engine 0
    * - ``cap1_*``
      - south
      - 0.475 to 0.730
      - 141
-     - 0.576 um
+     - 0.528 um
      - geometry engine 1
    * - ``fab_*``
      - east
      - 0.030 to 0.970
      - 564
-     - 0.336 um
+     - 0.288 um
      - memory fabric
    * - ``scan_*``
      - west
      - 0.300 to 0.700
      - 19
-     - 4.560 um
+     - 4.320 um
      - tester
 
 The flow writes the order as ``build/flow/sob_pin_order.csv``, one line per
@@ -335,8 +345,9 @@ the pin to the hub, and each domain has its own tree from its mux there.
        against the core registers. ``flow/cts_post.tcl`` puts the divider back
        on the trunk's end.
    * - buffers
-     - SLVT ``BUFx4`` to ``BUFx24``, with the clock slew held to 60 ps, the sign-off limit at the clock pins
-       (``CLOCK_SLEW``). Clock wires are estimated with the resistance of M5
+     - SLVT ``BUFx4`` to ``BUFx24``, with the clock slew held to 60 ps
+       (``CLOCK_SLEW``), the sign-off limit at the clock pins. Clock wires
+       are estimated with the resistance of M5
        (``set_wire_rc -clock -layer M5`` in ``flow/rc.tcl``) in place of the
        platform's average.
    * - SRAMs
@@ -365,11 +376,8 @@ between each hub mux and its registers, and exits with 1 on a miss.
 and must see it fail.
 
 The plan builds the divided trees one buffer level shallower than the core
-tree. The tree builder chooses its own levels, and on the first full pass the
-clk_half tree came out two cells deeper than the core tree (seven against
-five), because the drain's nine clock gates add a level to every clk_half
-branch and the drain strip lies 100 um from the hub. The clk_qtr tree has as
-many levels as the core tree.
+tree. The tree builder chooses its own levels, and the clk_half tree comes out
+deeper than the core tree (see the first full passes below).
 
 Scan
 ----
@@ -575,88 +583,123 @@ own to hold them, and they moved between the west, north and east bands from
 one run to the next.
 
 
-First full pass
----------------
+First full passes
+-----------------
 
-These figures come from ``make -o build/synth/sob.v gds`` and the reports
-after it, on the synthesized netlist of 119,902 cells with ``N_BANKS = 16``
-and the flip-flop divider, on the 330 by 207 um outline. Insertion and skew
-are from ``make clock-report``, the slack per clock from ``make cts-report``
-and ``make grt-report``. The earlier tree is the one described in the clock
-plan of the first placement, whose latencies are the late arrivals that
+Two passes ran to GDS with ``make -o build/synth/sob.v gds`` and the reports
+after it: one on the 16-bank netlist with the flip-flop divider (119,902 cells,
+330 by 207 um), and one on the 12-bank netlist whose divided clocks come from
+clock gates (115,194 cells, 310 by 196 um). Insertion and skew are from ``make
+clock-report``, the slack per clock from ``make cts-report`` and ``make
+grt-report``, all at SS unless named. The earlier tree is the one that the
+first placement got, and its latencies are the late arrivals that
 ``report_clock_latency`` gave.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
-   * - figure (SS unless named)
-     - earlier tree
-     - trunk and hub trees
+   * - figure
+     - earlier tree, 16 banks
+     - trunk and hub, 16 banks
+     - trunk and hub, 12 banks
    * - clk_core insertion, skew
      - 437 ps (an SRAM pin), 118 ps
      - 316.6 ps, 14.5 ps
-   * - clk_half insertion
-     - 797 ps
-     - 412.2 ps
-   * - clk_qtr insertion
-     - 747 ps
-     - 359.4 ps
+     - 324.4 ps, 14.7 ps
+   * - clk_half insertion, skew
+     - 797 ps, 108 ps
+     - 412.2 ps, 13.1 ps
+     - 380.0 ps, 4.8 ps
+   * - clk_qtr insertion, skew
+     - 747 ps, 97 ps
+     - 359.4 ps, 2.2 ps
+     - 321.1 ps, 2.9 ps
    * - skew clk_core to clk_half, SS and FF
      - about 360 ps
      - 103.5 ps, 66.7 ps
+     - 67.1 ps, 44.5 ps
    * - skew clk_core to clk_qtr, SS and FF
      - about 300 ps
      - 53.8 ps, 33.8 ps
+     - 8.2 ps, 11.0 ps
+   * - tree levels below the hub: core, half, qtr
+     - not counted
+     - 5, 6 to 7, 5
+     - 5, 7 to 8, 5
    * - hold ends before repair, worst
-     - 3,499, -379.4 ps at ``u_drain/gather_data``
-     - 2,614, -62.1 ps at ``u_drain/gather_data``
+     - 3,499, -379.4 ps
+     - 2,614, -62.1 ps
+     - 3,279, -55.6 ps
    * - hold buffers after the tree
      - 19,848
      - 5,329
-   * - setup worst after the tree: clk_core, clk_half, clk_qtr
+     - 4,243
+   * - setup worst after the tree: core, half, qtr
      - -184.4 ps (clk_core)
      - -1.9, +260.3, +151.3 ps
+     - +2.6, +300.4, +130.2 ps
    * - setup worst at global route
      - not run
      - +21.4, +240.4, +127.3 ps
+     - +17.2, +288.6, +123.2 ps
    * - hold buffers at global route
      - not run
      - 2,937 more, 8,266 in all
+     - 2,718 more, 6,961 in all
+   * - global route over the adjusted capacity
+     - not run
+     - 345 tracks on 339 gcell edges
+     - 242 tracks on 242 gcell edges
+   * - utilization, SLVT share of the routed design
+     - not run
+     - 50.7%, 4.9%
+     - 51.2%, 5.7%
 
-The hold buffers had one cause. The tree builder treated the divider flops as
-sinks of the ``clk_core`` tree and balanced them against the core registers,
-so they were clocked at about 350 ps, and the divided trees started only
-behind them. Every path from a core register to a divided register then saw
-a capture clock about 360 ps late, which hold repair paid for on the 512-bit
-handoff and every other crossing. The SRAM pins and the scan paths were not a
-cause: no SRAM pin and one scan input were among the hold misses. The fix is
-the trunk and the hub trees of the clock plan: the divider now runs on the
-trunk's end at about 100 ps, and its SLVT cells add about 60 ps before the
-divided muxes.
+The hold buffers of the earlier tree had one cause. The tree builder treated
+the divider flops as sinks of the ``clk_core`` tree and balanced them against
+the core registers, so they were clocked at about 350 ps, and the divided
+trees started only behind them. Every path from a core register to a divided
+register then saw a capture clock about 360 ps late, which hold repair paid
+for on the 512-bit handoff (``u_drain/gather_data``, -379.4 ps) and every other
+crossing. The SRAM pins and the scan paths were not a cause: no SRAM pin and
+one scan input were among the hold misses. The fix is the trunk and the hub
+trees of the clock plan. The divider now runs on the trunk's end at about
+100 ps, and with the clock gates of the 12-bank netlist the divided muxes lag
+the core mux by one gate.
 
-What is left of the hold repair is in three groups: the capture and message
-ports, whose minimum input delay of 0 counts from the mean clock arrival, the
-crossings from clk_core into clk_half, where the clk_half tree is still
-about 100 ps later, and, at global route, ends that met hold by less than the
-10 ps margin.
+On the 12-bank pass, before repair, the ends within 10 ps of a hold miss at FF
+fall in these groups: 1,697 shift paths into the drain's scan inputs, which
+meet hold but not the 10 ps margin; 554 crossings from clk_core into clk_half
+(worst -27.0 ps); 509 capture and 382 message port inputs, whose minimum input
+delay of 0 counts from the mean clock arrival (worst -21.2 and -17.8 ps); 118
+clk_core shift paths; and the core phase register, which reads
+``align_allowed`` from the hub's reset copies on the trunk's end
+(-55.6 ps). Global route then adds buffers where the wires take an end back
+under the margin.
 
-The pass went on to GDS. Global route left 345 tracks over the adjusted
-capacity on 339 gcell edges, all with free tracks, and detailed route ended
-with no violation. On ``6_final.odb`` with the extracted parasitics the
-design takes 50.7% of the core with 4.9% SLVT cells, every layout check
-passes (``make layout-check-final``), and the stock final report shows no
-setup, hold, slew, capacitance or fanout violation. Every cross-ratio group
-meets setup and hold at both corners (``make slack-table``); the least slack is
-+49.9 ps for setup from clk_qtr to clk_core at SS and +21.7 ps for hold from
-clk_core to clk_qtr at FF. The sign-off command was not run on this pass.
+Both passes went on to GDS. Global route left no gcell edge short of tracks,
+and detailed route ended with no violation. On ``6_final.odb`` of the 12-bank
+pass, with the extracted parasitics, every layout check passes (``make
+layout-check-final``), and the stock final report shows no setup or hold
+violation, with two tree pins 0.5 ps over the flow's own 60 ps clock slew
+limit. The clock report passes at both corners: insertion 316.5, 361.2 and
+307.9 ps at SS, skew between clk_core and clk_half 62.9 ps at SS and 41.5 ps at
+FF. Every cross-ratio group meets setup and hold at both corners (``make
+slack-table``); the least slack is +42.8 ps for setup from clk_qtr to clk_core
+at SS and +13.8 ps for hold from clk_core to clk_half at FF. The sign-off
+command was not run on either pass.
 
-Two targets are missed. The skew between clk_core and clk_half is 102.5 ps
-at SS on the final database, against 80 ps, because the clk_half tree is two
-cells deeper than the core tree instead of one shallower. The path from
-``div_align`` to the divider failed setup by 22.5 ps in one run and by 1.9 ps
-in the next: its 425 ps input delay counts from the mean core arrival of
-about 320 ps, while the divider at the hub is clocked at about 100 ps and
-stands 250 um from the pin, so the path keeps less than 300 ps for that wire.
-Placement before repair, with ideal clocks, misses clk_core by 106.7 ps at
-104 ends, which repair after the tree closes.
+The divided trees are not one level shallower than the core tree. The drain's
+nine clock gates add a level to every clk_half branch, and the drain strip lies
+100 um from the hub. With the clock gates in the hub the clocks still arrive
+within the skew target where data crosses. On the 16-bank pass, with the
+flip-flop divider, the skew between clk_core and clk_half was 102.5 ps on the
+final database and missed the target. The path from ``div_align`` to the
+count failed setup by 22.5 ps on one 16-bank run: its 425 ps input delay
+counts from the mean core arrival of about 320 ps, while the count at the hub
+is clocked at about 100 ps and stands 250 um from the pin. On the 12-bank
+pass the same path into the clk_qtr gate's enable is the worst of clk_core
+after the tree, with 2.6 ps to spare. Placement before repair, with ideal clocks,
+misses clk_core by 89.7 ps at 21 ends on the 12-bank pass, which repair after
+the tree closes.

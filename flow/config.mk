@@ -37,16 +37,26 @@ export MAX_ROUTING_LAYER   = M7
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_HOOKS)/scan_stitch.tcl
 
-# Clock tree
+# Clock tree; times in ps
 export PRE_CTS_TCL            = $(FLOW_HOOKS)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_HOOKS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
-export HOLD_SLACK_MARGIN      = 10   # ps
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CLOCK_SLEW             = 60
+export HOLD_SLACK_MARGIN      = 10
 export SOB_SDC                = $(sob_results)/1_2_yosys.sdc
+
+# Global route; clock nets that reach no register, the trunk among them, stay on M6 and M7
+export MIN_CLK_ROUTING_LAYER  = M6
+
+# Detailed route
+export OR_SEED                = 1
+
+# Reports; flow.mk turns the stock metrics on for the final report alone
+export SKIP_REPORT_METRICS    = 1
 
 # Rerun a stage when a hook that the flow does not list changes
 $(sob_results)/1_synth.odb: $(FLOW_HOOKS)/config.mk $(FLOW_HOOKS)/rc.tcl
 $(sob_results)/2_1_floorplan.odb: $(FLOW_HOOKS)/floorplan.tcl $(FLOW_HOOKS)/scan_swap.tcl $(FLOW_HOOKS)/scan_domains.tcl
 $(sob_results)/3_3_place_gp.odb: $(FLOW_HOOKS)/scan_stitch.tcl $(FLOW_HOOKS)/scan_domains.tcl
-$(sob_results)/4_1_cts.odb: $(FLOW_HOOKS)/cts_pre.tcl $(FLOW_HOOKS)/cts_post.tcl
+$(sob_results)/4_1_cts.odb: $(FLOW_HOOKS)/cts_pre.tcl $(FLOW_HOOKS)/cts_post.tcl $(FLOW_HOOKS)/scan_domains.tcl

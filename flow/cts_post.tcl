@@ -3,6 +3,13 @@
 source [file join [file dirname [info script]] scan_domains.tcl]
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Put the divider cells back on the end of the trunk, beside the core mux
+foreach iterm $::hub_pins {
+  $iterm connect [$::hub_input getNet]
+}
+puts "Clock tree: [llength $::hub_pins] divider pins back on [[$::hub_input getNet] getName]"
 
 # Follow a clock net up through the tree's buffers to the net that the tree was built on
 proc tree_root {net} {
@@ -20,8 +27,8 @@ proc tree_root {net} {
   }
 }
 
-# Find the leaf nets of the register trees, with the place of their buffer. A leaf behind a clock gate never
-# qualifies, since its root is the gate's output.
+# Find the leaf buffers of the register trees. A leaf behind a clock gate never qualifies, since its root is the
+# gate's output.
 set leaves [dict create]
 foreach net [$block getNets] {
   set driver ""
@@ -37,18 +44,17 @@ foreach net [$block getNets] {
     continue
   }
   lassign [$driver getLocation] x y
-  dict lappend leaves [[tree_root $net] getName] [list $x $y $net]
+  dict lappend leaves [[tree_root $net] getName] [list $x $y $driver]
 }
 
-# Hang each SRAM clock pin on the nearest leaf of the tree of its own net, so that the macro and the bank
-# registers that trade data with it share a leaf buffer
+# Give each SRAM a leaf buffer of its own beside its clock pin, driven from the same branch as the nearest register
+# leaf, so that the macro is clocked with the bank registers that trade data with it. The macro's 25 fF pin would
+# slow a shared leaf and every register on it.
 foreach entry $::sram_clock_pins {
   lassign $entry inst root
   set iterm [$inst findITerm clk]
   if {![dict exists $leaves [$root getName]]} {
-    utl::warn FLW 940 "no leaf buffer below [$root getName] for [$inst getName]; its clock pin goes back on that net"
-    $iterm connect $root
-    continue
+    utl::error FLW 940 "no leaf buffer below [$root getName] for [$inst getName]"
   }
   set pin [$iterm getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
@@ -56,22 +62,36 @@ foreach entry $::sram_clock_pins {
   set best ""
   set best_distance 0
   foreach leaf [dict get $leaves [$root getName]] {
-    lassign $leaf x y net
+    lassign $leaf x y buffer
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best == "" || $distance < $best_distance} {
-      set best $net
+      set best $buffer
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "Clock tree: %s on %s, %.1f um from its buffer" [$inst getName] [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  $iterm connect [[$best findITerm A] getNet]
+  set name [string map {\\ {} / _ . _ [ _ ] _} [$inst getName]]
+  insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [list [get_pins [$inst getName]/clk]] \
+    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name clkbuf_sram_$name -net_name clknet_sram_$name
+  puts [format "Clock tree: %s on its own %s beside %s, %.1f um away" [$inst getName] [[$best getMaster] getName] \
+    [$best getName] [expr {$best_distance / double($dbu)}]]
 }
+detailed_placement
 
 # Read the constraints again with the tree built, so that port delays count from the mean clock arrival
 set ::clock_tree_built 1
 read_sdc $::env(SOB_SDC)
 set_propagated_clock [all_clocks]
+
+# Leave scan_en free, so that hold repair also covers the shift paths into the scan inputs; the sign-off modes hold
+# it by case analysis
+unset_case_analysis [get_ports scan_en]
+
+# Time the hold of the scan inputs against clk_core, as the shift mode times them against scan_clk, so that hold
+# repair covers the first stage of each chain; the functional constraints leave them out of hold
+unset_path_exceptions -hold -from [get_ports scan_in*]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_in*]
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners, then legalize

@@ -2,8 +2,8 @@
 
 # Die and core in um, derived from the synthesized netlist for 53% in the routed design; derive them again from
 # the routed area before the outline is frozen
-set die_width 330.0
-set die_height 207.0
+set die_width 310.0
+set die_height 196.0
 set core_inset 2.16
 
 # Hand the outline to the floorplan step

@@ -2,13 +2,19 @@
 
 FLOW_WORK      := build/flow
 FLOW_RESULTS   := $(FLOW_WORK)/results/asap7/sob/base
+FLOW_LOGS      := $(FLOW_WORK)/logs/asap7/sob/base
 FLOW_HOOKS     := $(FLOW_WORK)/hooks
 FLOW_THREADS   := 6
 PLACED_DEF     := $(FLOW_WORK)/sob_placed.def
 PLACED_NETLIST := $(FLOW_WORK)/sob_placed.v
-PLACED_REPORT  := $(FLOW_WORK)/sob_placed_report.log
 PIN_ORDER      := $(FLOW_WORK)/sob_pin_order.csv
+CTS_ODB        := $(FLOW_RESULTS)/4_cts.odb
+GRT_ODB        := $(FLOW_RESULTS)/5_1_grt.odb
+ROUTE_ODB      := $(FLOW_RESULTS)/5_2_route.odb
+FILL_ODB       := $(FLOW_RESULTS)/6_1_fill.odb
+FINAL_ODB      := $(FLOW_RESULTS)/6_final.odb
 FINAL_DEF      := $(FLOW_RESULTS)/6_final.def
+FINAL_SPEF     := $(FLOW_RESULTS)/6_final.spef
 FINAL_GDS      := $(FLOW_RESULTS)/6_final.gds
 LAYOUT_VIEWER  ?= openroad
 
@@ -16,6 +22,16 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 FLOW_LEFS    := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
                 $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                 $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram7_64x28.lef
+
+# Libraries of one corner (SS or FF) for the project's timing scripts, every flavour that layout may use
+PLATFORM_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+corner_libs = $(foreach vt,RVT LVT SLVT, \
+    $(PLATFORM_NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(PLATFORM_NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(PLATFORM_NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(PLATFORM_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(PLATFORM_NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+    $(PLATFORM_NLDM)/fakeram_256x64.lib $(PLATFORM_NLDM)/fakeram7_64x28.lib
 
 # The platform sets its own list, so it is extended here; DFFHQx4 has no scan twin
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -27,10 +43,16 @@ flow_make = $(ORFS_MAKE) --no-print-directory \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(SYNTH_SDC)) \
   -o $(abspath $(FLOW_RESULTS))/1_1_yosys_canonicalize.rtlil
 
+# Run one of the project's scripts on a layout: $(call layout_script,script,odb,corner,extra settings)
+layout_script = LIB_FILES='$(call corner_libs,$(if $(filter fast,$(3)),FF,SS))' LAYOUT_CORNER=$(3) \
+  LAYOUT_ODB=$(2) LAYOUT_SDC=constraints/func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(4) \
+  $(PNR_EXE) -threads $(FLOW_THREADS) -exit $(1)
+
 check_layout = LEF_FILES='$(FLOW_LEFS)' LAYOUT_DEF=$(1) FLOW_CONFIG=flow/config.mk \
   $(PNR_EXE) -threads $(FLOW_THREADS) -exit scripts/check_layout.tcl
 
-.PHONY: flow-inputs floorplan place place-report cts layout-check layout-check-fails layout-picture
+.PHONY: flow-inputs floorplan place place-report cts cts-report grt grt-report route fill final gds \
+  clock-report clock-report-fails slack-table layout-check layout-check-fails layout-check-final layout-picture
 
 # Copy the netlist, constraints and hooks to where the flow reads them, only when their content changed, so
 # that a stage reruns for a real change and never for a date alone
@@ -46,13 +68,22 @@ flow-inputs:
 	@cmp -s $(SYNTH_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc \
 	  || { echo "flow: constraints changed"; cp $(SYNTH_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc; }
 
-# Run the flow's stages up to one database
-$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/4_cts.odb: flow-inputs
+# Run the flow's stages up to one database; each stage saves its own
+$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_place.odb $(CTS_ODB): flow-inputs
 	$(flow_make) $(abspath $@) $(abspath $(@:.odb=.sdc))
+
+$(GRT_ODB) $(ROUTE_ODB) $(FILL_ODB): flow-inputs
+	$(flow_make) $(abspath $@)
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-cts: $(FLOW_RESULTS)/4_cts.odb
+cts: $(CTS_ODB)
+
+grt: $(GRT_ODB)
+
+route: $(ROUTE_ODB)
+
+fill: $(FILL_ODB)
 
 # Write the placed design as DEF and Verilog for the open tools, the early sign-off and equivalence
 $(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOW_RESULTS)/3_place.odb
@@ -62,21 +93,68 @@ $(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOW_RESULTS)/3_place.odb
 
 place: $(PLACED_DEF)
 
-# Report timing per clock, the worst paths, area and a congestion estimate of the placed design
-$(PLACED_REPORT): $(FLOW_RESULTS)/3_place.odb flow/report_place.tcl
-	$(flow_make) run RUN_SCRIPT=$(abspath flow/report_place.tcl) RUN_LOG_NAME_STEM=3_place_report > /dev/null
-	cp $(FLOW_WORK)/logs/asap7/sob/base/3_place_report.log $@
-	@sed -n '/^Setup at the slow corner/,/^clk_qtr/p' $@
+# Report timing per clock, area and, for the placement, a congestion estimate of one stage
+stage_report = $(flow_make) run RUN_SCRIPT=$(abspath flow/report_stage.tcl) REPORT_STAGE=$(1) \
+  RUN_LOG_NAME_STEM=$(1)_report > /dev/null && cp $(FLOW_LOGS)/$(1)_report.log $(FLOW_WORK)/sob_$(1)_report.log \
+  && sed -n '/^Setup at the slow corner/,/^Design area/p' $(FLOW_WORK)/sob_$(1)_report.log
 
-place-report: $(PLACED_REPORT)
+$(FLOW_WORK)/sob_3_place_report.log: $(FLOW_RESULTS)/3_place.odb flow/report_stage.tcl
+	$(call stage_report,3_place)
 
-# Route and write the final layout
-$(FINAL_DEF) $(FINAL_GDS) &: flow-inputs
-	$(flow_make) $(abspath $(FINAL_DEF)) $(abspath $(FINAL_GDS))
+$(FLOW_WORK)/sob_4_cts_report.log: $(CTS_ODB) flow/report_stage.tcl
+	$(call stage_report,4_cts)
+
+$(FLOW_WORK)/sob_5_1_grt_report.log: $(GRT_ODB) flow/report_stage.tcl
+	$(call stage_report,5_1_grt)
+
+place-report: $(FLOW_WORK)/sob_3_place_report.log
+
+cts-report: $(FLOW_WORK)/sob_4_cts_report.log
+
+grt-report: $(FLOW_WORK)/sob_5_1_grt_report.log
+
+# Final report, with extraction, and the GDS
+$(FINAL_DEF) $(FINAL_ODB) $(FINAL_SPEF) &: $(FILL_ODB)
+	$(flow_make) SKIP_REPORT_METRICS=0 $(abspath $(FINAL_DEF))
+
+$(FINAL_GDS): $(FINAL_DEF)
+	$(flow_make) $(abspath $@)
+
+final: $(FINAL_DEF)
+
+gds: $(FINAL_GDS)
+
+# Measure insertion and skew at both corners on the database after the tree, or on CLOCK_ODB
+CLOCK_ODB ?= $(CTS_ODB)
+clock_settings = $(if $(filter %6_final.odb,$(CLOCK_ODB)),LAYOUT_SPEF=$(FINAL_SPEF),$(if $(findstring /5_,$(CLOCK_ODB)),LAYOUT_ROUTED=1))
+
+clock_run = $(call layout_script,scripts/clock_report.tcl,$(CLOCK_ODB),$(1),$(clock_settings)) \
+  > $(FLOW_WORK)/sob_clock_$(1).log || status=1; sed -n '/^Clock report/,$$p' $(FLOW_WORK)/sob_clock_$(1).log
+
+clock-report: $(CLOCK_ODB)
+	@status=0; $(call clock_run,slow); $(call clock_run,fast); exit $$status
+
+# Show the clock report failing on the placed design, which has no tree
+clock-report-fails: $(FLOW_RESULTS)/3_place.odb
+	@if $(call layout_script,scripts/clock_report.tcl,$<,slow,) > $(FLOW_WORK)/sob_clock_untreed.log; then \
+	  echo "clock report: passed a design without a tree"; exit 1; \
+	else grep -E "FAIL|Clock report" $(FLOW_WORK)/sob_clock_untreed.log; echo "clock report: failed on the design without a tree, as it must"; fi
+
+# Tabulate the cross-ratio slack at both corners, one session each, on CLOCK_ODB
+SLACK_TABLE := $(FLOW_WORK)/sob_slack_table.rst
+slack-table: $(CLOCK_ODB)
+	$(call layout_script,scripts/slack_table.tcl,$(CLOCK_ODB),slow,$(clock_settings) SLACK_ROWS=$(FLOW_WORK)/sob_slack_slow.tsv)
+	$(call layout_script,scripts/slack_table.tcl,$(CLOCK_ODB),fast,$(clock_settings) SLACK_ROWS=$(FLOW_WORK)/sob_slack_fast.tsv \
+	  SLACK_TABLE=$(SLACK_TABLE) SLACK_INPUTS='$(FLOW_WORK)/sob_slack_slow.tsv $(FLOW_WORK)/sob_slack_fast.tsv')
+	cat $(SLACK_TABLE)
 
 # Hold the placed design to the floorplan and scan targets
 layout-check: $(PLACED_DEF)
 	$(call check_layout,$(PLACED_DEF))
+
+# The same checks on the routed design, with the SLVT share
+layout-check-final: $(FINAL_DEF)
+	$(call check_layout,$(FINAL_DEF))
 
 # Show the check failing on a copy of the layout with one R0 bank macro turned to MY
 layout-check-fails: $(PLACED_DEF)

@@ -8,6 +8,7 @@ set utilization_most 53.0
 set keepout_least 1.0
 set channel_least 10.0
 set channel_most 14.0
+set slvt_most 32.0
 set chains_by_domain {core 6 half 1 qtr 1}
 set top_layer M7
 set supply_pin_layer M7
@@ -90,6 +91,23 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $used_area / $core_area}]
 report utilization [expr {$utilization >= $utilization_least && $utilization <= $utilization_most}] \
   [format "%.1f%% of %.0f um2 (target %.0f to %.0f%%)" $utilization $core_area $utilization_least $utilization_most]
+
+# Check the SLVT share of the cells, taps, fill and decap aside
+set logic_cells 0
+set slvt_cells 0
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+    continue
+  }
+  incr logic_cells
+  if {[string match *_ASAP7_75t_SL $master]} {
+    incr slvt_cells
+  }
+}
+set slvt_share [expr {$logic_cells ? 100.0 * $slvt_cells / $logic_cells : 100.0}]
+report slvt-share [expr {$logic_cells && $slvt_share <= $slvt_most}] \
+  [format "%d of %d cells, %.1f%% (at most %.0f%%)" $slvt_cells $logic_cells $slvt_share $slvt_most]
 
 # Check the keep-out round every macro: no cell other than a tap or end cap may come nearer than the least keep-out
 set cell_boxes {}
@@ -226,8 +244,9 @@ foreach bterm [$block getBTerms] {
 report pin-sides [expr {![llength $misplaced] && ![llength $unmatched]}] \
   "$pin_count pins; [llength $misplaced] misplaced [lrange $misplaced 0 2]; [llength $unmatched] in no group [lrange $unmatched 0 2]"
 
-# Trace the scan chains from scan_in[i] to scan_out[i], through buffers that repair may have added
-proc next_scan_stage {net} {
+# Trace the scan chains from scan_in[i] to scan_out[i], through the buffers and inverters that repair may have added.
+# Only a scan input or a scan_out port ends a stage, so the functional loads of a flop's output are passed by.
+proc next_scan_stage {net {depth 0}} {
   set stages {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -238,17 +257,19 @@ proc next_scan_stage {net} {
     set pin [[$iterm getMTerm] getName]
     if {[string match SDF* $master] && $pin == "SI"} {
       lappend stages [list flop $inst]
-    } elseif {[regexp {^(BUF|HB)} $master]} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && $depth < 8} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
-          lappend stages {*}[next_scan_stage [$output getNet]]
+          lappend stages {*}[next_scan_stage [$output getNet] [expr {$depth + 1}]]
         }
       }
     } elseif {[string match AND2* $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
           foreach bterm [[$output getNet] getBTerms] {
-            lappend stages [list port [$bterm getName]]
+            if {[string match scan_out* [$bterm getName]]} {
+              lappend stages [list port [$bterm getName]]
+            }
           }
         }
       }
