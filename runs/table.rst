@@ -84,3 +84,12 @@ below the table.
      - n/a
      - n/a
      - :doc:`bench-1`
+   * - cts-2
+     - clock tree and global route, 12 banks
+     - -116
+     - -1,533
+     - 3,272 endpoints within 10 ps at FF
+     - 255
+     - not run
+     - not read
+     - :doc:`cts-2`
