@@ -19,24 +19,25 @@ edge, the token engine and register port along the north edge, the drain in
 the east strip, and the M7 supply straps.
 
 **The design is not signed off.** It has been synthesized, placed, and taken
-through the clock tree once; no whole sign-off run has been made yet. Every
+through the clock tree and global route; no whole sign-off run has been made
+yet, and the RTL is not frozen. Every
 open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period | 943 ps | placed WNS -214.6 ps at SS before repair (16 banks, before the RTL's path fixes) | place-c |
+| clk_core period | 943 ps | WNS -116 ps, TNS -1,533 ps at SS after the clock tree (12 banks) | cts-2 |
 | clk_half, clk_qtr | 1,886 ps, 3,772 ps | clk_half met, clk_qtr -15.4 ps, placed at SS | place-c |
 | input throughput | 256 bits per core cycle | 256.0 | bench `+test=workload` on the RTL |
-| output throughput | 256 bits per core cycle | 255.5 (open: one missing write in 512 at draw changes) | bench `+test=workload` on the RTL |
+| output throughput | 256 bits per core cycle | 255.5 (open: four lines lost in the window waiting for a destination at a draw change) | bench `+test=workload` on the RTL |
 | token forwarding | within 4 clk_qtr cycles | 2 to 4 | bench `+test=workload` on the RTL |
 | token delay hidden by storage | about 64 core cycles per bank | 737 core cycles to full storage at 12 banks (720 derived) | bench `+test=late` |
 | cells | about 50,000 (ceiling 100,000) | 109,275 at 12 banks, 121,875 at 16 | synth-1 |
 | SLVT share | at most 32% | 5.3% (synthesis, 12 banks) | synth-1 |
 | utilization | 53% routed | 49.4% placed (16 banks, 330 x 207 um) | place-c |
-| insertion delay | 350 ps core, 420 ps divided | 437 ps and about 800 ps (first tree, before the gated clocks) | cts-1 |
-| skew | 80 ps | not measured yet | |
+| insertion delay | 350 ps core, 420 ps divided | 299 to 307 ps core, 175 to 237 ps divided | cts-2 |
+| skew | 80 ps | 8.2, 4.3 and 2.8 ps within the domains; 70 to 130 ps between clk_core and the divided clocks | cts-2 |
 | static IR drop | 3% per rail | not measured yet | |
 | setup and hold, both modes, SS and FF | no negative slack | not measured on a routed design yet | |
 | DRC, LVS | clean | not run yet | |
