@@ -359,9 +359,12 @@ the pin to the hub, and each domain has its own tree from its mux there.
 
 ``flow/cts_post.tcl`` then reads the constraints again with
 ``::clock_tree_built`` set, so that port delays count from the mean clock
-arrival, leaves ``scan_en`` free so that hold repair also covers the shift
-paths into the scan inputs, and repairs setup and hold at both corners. The
-sign-off modes hold ``scan_en`` by case analysis again.
+arrival, and repairs setup and hold at both corners. For the repair alone it
+leaves ``scan_en`` free, and times the hold of ``scan_in`` and the reset pins
+against ``clk_core`` at the mean arrival, so that the shift paths into the
+scan inputs and the first stages of the chains and synchronizers get hold
+cells too. The sign-off modes hold ``scan_en`` by case analysis again and
+time the shift paths against ``scan_clk``.
 
 ``scripts/clock_report.tcl`` measures the trees at one corner in a session of
 its own (``make clock-report`` runs it at SS and FF). A latency is the clock
@@ -634,7 +637,7 @@ first placement got, and its latencies are the late arrivals that
    * - hold buffers after the tree
      - 19,848
      - 5,329
-     - 4,243
+     - 4,252
    * - setup worst after the tree: core, half, qtr
      - -184.4 ps (clk_core)
      - -1.9, +260.3, +151.3 ps
@@ -642,19 +645,19 @@ first placement got, and its latencies are the late arrivals that
    * - setup worst at global route
      - not run
      - +21.4, +240.4, +127.3 ps
-     - +17.2, +288.6, +123.2 ps
+     - +16.0, +288.1, +125.6 ps
    * - hold buffers at global route
      - not run
      - 2,937 more, 8,266 in all
-     - 2,718 more, 6,961 in all
+     - 2,704 more, 6,956 in all
    * - global route over the adjusted capacity
      - not run
      - 345 tracks on 339 gcell edges
-     - 242 tracks on 242 gcell edges
+     - 256 tracks on 252 gcell edges
    * - utilization, SLVT share of the routed design
      - not run
      - 50.7%, 4.9%
-     - 51.2%, 5.7%
+     - 51.2%, 4.7%
 
 The hold buffers of the earlier tree had one cause. The tree builder treated
 the divider flops as sinks of the ``clk_core`` tree and balanced them against
@@ -662,33 +665,78 @@ the core registers, so they were clocked at about 350 ps, and the divided
 trees started only behind them. Every path from a core register to a divided
 register then saw a capture clock about 360 ps late, which hold repair paid
 for on the 512-bit handoff (``u_drain/gather_data``, -379.4 ps) and every other
-crossing. The SRAM pins and the scan paths were not a cause: no SRAM pin and
-one scan input were among the hold misses. The fix is the trunk and the hub
-trees of the clock plan. The divider now runs on the trunk's end at about
-100 ps, and with the clock gates of the 12-bank netlist the divided muxes lag
-the core mux by one gate.
+crossing. The fix is the trunk and the hub trees of the clock plan. The
+divider now runs on the trunk's end at about 100 ps, and with the clock gates
+of the 12-bank netlist the divided muxes lag the core mux by one gate.
 
-On the 12-bank pass, before repair, the ends within 10 ps of a hold miss at FF
-fall in these groups: 1,697 shift paths into the drain's scan inputs, which
-meet hold but not the 10 ps margin; 554 crossings from clk_core into clk_half
-(worst -27.0 ps); 509 capture and 382 message port inputs, whose minimum input
-delay of 0 counts from the mean clock arrival (worst -21.2 and -17.8 ps); 118
-clk_core shift paths; and the core phase register, which reads
-``align_allowed`` from the hub's reset copies on the trunk's end
-(-55.6 ps). Global route then adds buffers where the wires take an end back
-under the margin.
+The ends left for hold repair were read in sessions that ran the tree stage's
+hooks without the repair and sorted the ends within 10 ps of a miss by
+clock pair and pin. With the first trunk and hub tree on the 16-bank netlist,
+the SRAM inputs (45 ends, worst -16.1 ps at FF) and the scan inputs (2 ends)
+were a small share against 562 crossings into clk_half (-94.2 ps). On the
+12-bank pass at FF they fall in these groups:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - ends
+     - count
+     - worst (ps)
+     - cause
+   * - shift paths into the drain's scan inputs
+     - 1,697
+     - +1.2
+     - the 10 ps margin
+   * - crossings from clk_core into clk_half
+     - 554
+     - -27.0
+     - skew
+   * - capture port inputs
+     - 509
+     - -21.2
+     - port budget
+   * - message port inputs
+     - 382
+     - -17.8
+     - port budget
+   * - clk_core shift paths
+     - 118
+     - -4.8
+     - margin
+   * - core phase register from the hub's reset copies
+     - 3
+     - -55.6
+     - skew
+
+A port input's minimum delay of 0 counts from the mean clock arrival, so a
+register later than the mean needs hold cells. The core phase register reads
+``align_allowed`` from the hub's reset copies, which run on the trunk's end
+about 210 ps before the core registers. Global route then adds buffers where
+the wires take an end back under the margin.
+
+The sign-off command's slack check (``signoff run signoff/sob.toml --only slack
+--out build/flow/signoff-slack``) on the 12-bank pass found the shift-mode hold
+of the first stage of chain 0 missed by 47 ps at SS, and after the first fix
+that of the first stage of the core reset synchronizer by 11 ps. The
+functional constraints keep the scan inputs and the resets out of hold, so the
+flow never repaired those paths. ``flow/cts_post.tcl`` now times their hold
+against ``clk_core`` at the mean arrival, as the shift mode times every input
+against ``scan_clk``. On the run after that change, which gives the 12-bank
+column, the check passes every mode and corner, with +41.3 ps of setup and
++1.5 ps of hold slack at worst. Its only failure is the pending row of
+``sob:slack``, which nothing fails under any more.
 
 Both passes went on to GDS. Global route left no gcell edge short of tracks,
 and detailed route ended with no violation. On ``6_final.odb`` of the 12-bank
 pass, with the extracted parasitics, every layout check passes (``make
 layout-check-final``), and the stock final report shows no setup or hold
-violation, with two tree pins 0.5 ps over the flow's own 60 ps clock slew
-limit. The clock report passes at both corners: insertion 316.5, 361.2 and
-307.9 ps at SS, skew between clk_core and clk_half 62.9 ps at SS and 41.5 ps at
+violation, with four tree pins just over the flow's own 60 ps clock slew
+limit. The clock report passes at both corners: insertion 318.3, 362.5 and
+307.9 ps at SS, skew between clk_core and clk_half 62.4 ps at SS and 41.7 ps at
 FF. Every cross-ratio group meets setup and hold at both corners (``make
-slack-table``); the least slack is +42.8 ps for setup from clk_qtr to clk_core
-at SS and +13.8 ps for hold from clk_core to clk_half at FF. The sign-off
-command was not run on either pass.
+slack-table``); the least slack is +39.2 ps for setup from clk_qtr to clk_core
+at SS and +20.0 ps for hold from clk_core to clk_half at FF.
 
 The divided trees are not one level shallower than the core tree. The drain's
 nine clock gates add a level to every clk_half branch, and the drain strip lies

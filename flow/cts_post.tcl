@@ -88,10 +88,12 @@ set_propagated_clock [all_clocks]
 # it by case analysis
 unset_case_analysis [get_ports scan_en]
 
-# Time the hold of the scan inputs against clk_core, as the shift mode times them against scan_clk, so that hold
-# repair covers the first stage of each chain; the functional constraints leave them out of hold
-unset_path_exceptions -hold -from [get_ports scan_in*]
-set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_in*]
+# Time the hold of the scan inputs and the resets against clk_core, as the shift mode times every input against
+# scan_clk, so that hold repair covers the first stage of each chain and synchronizer; the functional constraints
+# leave these inputs out of hold
+set shift_inputs [get_ports {scan_in* rst_core_n rst_half_n rst_qtr_n}]
+unset_path_exceptions -hold -from $shift_inputs
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 $shift_inputs
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners, then legalize
