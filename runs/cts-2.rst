@@ -28,12 +28,14 @@ route log in ``build/flow/logs/``:
      - not run
      - 255 tracks on 247 gcell edges
 
-Gating the divided clocks from clk_core removed the deep divided trees that
-had made several hundred picoseconds of skew at every crossing. The divided
-trees now arrive 70 to 130 ps before the core tree, which is the wrong way for
-the plan (the divided trees were meant to be one level shallower only to match
-a divider's delay that the gates no longer add): the next tree must balance
-the three clocks at the crossings, within the 80 ps skew limit, and the
-clk_core setup miss (-116 ps, against the 47 ps of the placement target) must
-come down before detailed routing is judged. A detailed route of this
-database was started; its result is not recorded here.
+The latencies in this table are the tree builder's per-tree figures,
+measured from each clock mux, not from the clk_core pin; they are not the
+insertion delays of the specification. From the pin, ``make clock-report`` on
+the final database (run route-1) gives the figures to use.
+
+The 19,848 hold buffers of cts-1 came from the divider flops, which the tree
+builder balanced as ordinary clk_core sinks to about 350 ps, so every divided
+tree started late and each core-to-divided crossing was about 360 ps late on
+the capture side (worst ``u_drain/gather_data``, -379 ps). The fix is a trunk
+of SLVT buffers from the pin to the hub on M6 and M7 with double width and
+spacing, with the hub's cells taken off the trunk while the trees are built.

@@ -93,3 +93,12 @@ below the table.
      - not run
      - not read
      - :doc:`cts-2`
+   * - route-1
+     - GDS, 12 banks
+     - +2.6 (after the tree)
+     - 0 (sign-off slack check passes)
+     - +1.5 (sign-off)
+     - 256
+     - 0
+     - 51.2% utilization
+     - :doc:`route-1`

@@ -19,15 +19,15 @@ edge, the token engine and register port along the north edge, the drain in
 the east strip, and the M7 supply straps.
 
 **The design is not signed off.** It has been synthesized, placed, and taken
-through the clock tree and global route; no whole sign-off run has been made
-yet, and the RTL is not frozen. Every
+routed to GDS once (run route-1), where the sign-off slack check passes; no
+whole sign-off run has been made yet, and the RTL is not frozen. Every
 open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period | 943 ps | WNS -116 ps, TNS -1,533 ps at SS after the clock tree (12 banks) | cts-2 |
+| clk_core period | 943 ps | sign-off slack check passes in both modes at SS and FF: worst +41.3 ps setup, +1.5 ps hold (12 banks, routed) | route-1 |
 | clk_half, clk_qtr | 1,886 ps, 3,772 ps | clk_half met, clk_qtr -15.4 ps, placed at SS | place-c |
 | input throughput | 256 bits per core cycle | 256.0 | bench `+test=workload` on the RTL |
 | output throughput | 256 bits per core cycle | 255.5 (open: four lines lost in the window waiting for a destination at a draw change) | bench `+test=workload` on the RTL |
@@ -35,12 +35,13 @@ open item stands in `signoff/pending` with its figure.
 | token delay hidden by storage | about 64 core cycles per bank | 737 core cycles to full storage at 12 banks (720 derived) | bench `+test=late` |
 | cells | about 50,000 (ceiling 100,000) | 109,275 at 12 banks, 121,875 at 16 | synth-1 |
 | SLVT share | at most 32% | 5.3% (synthesis, 12 banks) | synth-1 |
-| utilization | 53% routed | 49.4% placed (16 banks, 330 x 207 um) | place-c |
-| insertion delay | 350 ps core, 420 ps divided | 299 to 307 ps core, 175 to 237 ps divided | cts-2 |
-| skew | 80 ps | 8.2, 4.3 and 2.8 ps within the domains; 70 to 130 ps between clk_core and the divided clocks | cts-2 |
+| utilization | 53% routed | 51.2% routed (12 banks, 310 x 196 um) | route-1 |
+| insertion delay | 350 ps core, 420 ps divided | 318.3 ps core, 362.5 and 307.9 ps divided, SS | route-1 |
+| skew | 80 ps | at most 14.7 ps within a domain; 62.4 ps (SS) and 41.7 ps (FF) between clk_core and clk_half | route-1 |
 | static IR drop | 3% per rail | not measured yet | |
-| setup and hold, both modes, SS and FF | no negative slack | not measured on a routed design yet | |
-| DRC, LVS | clean | not run yet | |
+| setup and hold, both modes, SS and FF | no negative slack | met; cross-ratio table in `doc/reports/slack_table.rst` | route-1 |
+| router violations | 0 | 0 | route-1 |
+| DRC, LVS, IR drop | clean, 3% | not run yet (no whole sign-off run) | |
 
 ## Using it
 
