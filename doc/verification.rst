@@ -283,9 +283,11 @@ random run draws a line-aligned base for each buffer instead, in its own
      - the directed cases of ``tests/cases/index.txt``, each after a full
        reset: the review cases, the seven cases that the protocol models
        produced (``model_*.txt``, described in :doc:`token_protocol`), and
-       three cases for the drain and the engines: a drain several draws
-       behind on one credit, both engines in short beats with odd sizes, and
-       tokens released together after 2,500 cycles behind a slow drain
+       five cases for the drain and the engines: a drain several draws
+       behind on one credit, both engines in short beats with odd sizes,
+       tokens released together after 2,500 cycles behind a slow drain, a
+       stream that waits for its token beside one that drains close behind
+       its writer, and both engines in bursts of odd-length streams
      - O2, O6, clamps, the models' findings
 
 The four-state reset simulation uses one more run, ``+test=fourstate``, which
@@ -467,3 +469,25 @@ What is not checked
 * The data of a draw whose early sum was wrong beyond its two possible places,
   and any draw after it: the runs end at such a draw.
 * Scan shift, which a script of its own covers.
+
+Known misses
+------------
+
+Two weaknesses were found by runs outside the bench's index and are listed in
+``signoff/pending``.
+
+* A token that arrives just before its draw closes can be sent 29 core cycles
+  after the last beat, one more than the bound that the bench holds it to. A
+  search over random bursts of odd-length streams found it in about 7% of
+  them. The close reaches the token engine only once the draw's padded words
+  are queued, and the close's count write goes ahead of the token's count
+  read. ``tests/findings/`` holds one such case. To play it, run the bench's
+  ``cases`` run from a folder whose ``tests/cases`` holds the files of
+  ``tests/findings``.
+* The bench does not time the first token after a full reset, because the
+  reset leaves the flag that marks a token sent inside a timing window set.
+  With the flag cleared at the end of the reset, the cases
+  ``model_slot_epoch``, ``model_entry_epoch`` and ``model_late_group`` send
+  tokens 30 to 41 core cycles after the close, so the line is not yet in the
+  bench.
+
