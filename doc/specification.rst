@@ -96,6 +96,26 @@ full rate and a ring loop of at least 64 core cycles, early sums taken only
 from the previous real token start one draw per loop and halve the output.
 Chained, they run as far ahead as the other dies' announcements.
 
+Draw changes
+~~~~~~~~~~~~
+
+The output rate holds while the next draw's offsets are known before the drain
+needs them. One case costs lines even with tokens on time. A draw on one
+engine closes while the next draw, from the other engine, already waits whole
+in storage. That next draw's offsets depend on the closing draw's own sizes,
+which the token engine reads from the count table in the clk_qtr domain and
+chains into the next early sum. The early sum is written about 17 core cycles
+after the closing draw's last beat, and the sequencer's destination registers
+take 4 more, while the drain finishes the closing draw about 13 core cycles
+after its last beat. The fabric port then misses up to 4 or 5 lines. In the
+workload run this happens once in the 4,096-cycle window, which gives 2,044 of
+2,048 lines (255.5 bits per core cycle). Later windows of the same traffic
+lose 1 to 10 lines each (``runs/bench-2.rst``), so the loss of 0.1 to 0.25% is
+steady and not a start-up transient. To meet 256 bits per cycle here, the
+closing draw's sizes would have to reach the early-sum chain without the
+count-table read and the clk_qtr steps, which the architecture does not
+provide.
+
 Reserve
 ~~~~~~~
 
@@ -115,8 +135,15 @@ it, to come nearest to the planned 50,000 cells; no other unit is padded or cut
 for size. The first synthesis gave about 120,000 cells at 16 banks and 109,000
 at 12, so ``N_BANKS`` is 12 (14 macros). The sizes table gives 16 banks, the
 plan's figure, with 12 and 20 beside it; the counts are recorded in
-``runs/``. The testbench's workload and late-token runs give the same input
-and output rates at 12 banks as at 16.
+``runs/``.
+
+Outline
+~~~~~~~
+
+The die is 310.0 by 196.0 um and the core 305.64 by 191.43 um, inset by
+2.16 um on every side, with the long edges north and south. The outline is
+derived from the routed area of the full pass at 53% utilization and is frozen
+with the RTL (see :doc:`floorplan`).
 
 Clocks
 ------
