@@ -10,6 +10,8 @@ include tools/tools.mk
 N_BANKS ?= 12
 PYTHON ?= python3
 SIGNOFF ?= signoff
+# Cores of the whole sign-off run, which needs about 35 GB at four
+SIGNOFF_JOBS ?= 4
 CONFIG := signoff/sob.toml
 
 # RTL as design.json lists it
@@ -86,7 +88,7 @@ fourstate:
 	scripts/fourstate.sh
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 # Protocol models, outside CI
 model:
@@ -103,7 +105,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS)
 	@test -n "$(FINAL_DEF)" -a -n "$(FINAL_GDS)" || { echo "signoff: flow/flow.mk names no FINAL_DEF and FINAL_GDS"; exit 1; }
 	$(PYTHON) scripts/cell_count.py $(FINAL_DEF)
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff || status=1; \
 	scripts/fourstate.sh || status=1; \
 	scripts/scan_shift.sh $(FLOW_RESULTS)/6_final.v || status=1; \
 	$(MAKE) clock-report slack-table layout-check-final || status=1; \
