@@ -20,9 +20,10 @@ Outline
 The die and core sizes are the variables at the top of ``flow/floorplan.tcl``.
 The core is inset by 2.16 um (eight rows) on every side. The utilization
 target of 53% (cells, taps and macros over the core) holds for the routed
-design, so the outline is sized from the netlist's cell area with the growth
-that scan, the clock tree, hold buffers and timing repair add to it. The
-figures below are for ``N_BANKS = 12`` and the netlist of 115,194 cells.
+design. The outline was first sized from the synthesized netlist with the
+growth that scan, the clock tree, hold buffers and repair add. At RTL freeze
+it is derived again from the routed area of the full pass (``runs/route-2.rst``,
+``N_BANKS = 12``, 116,955 synthesized cells), and frozen.
 
 .. list-table::
    :header-rows: 1
@@ -31,49 +32,41 @@ figures below are for ``N_BANKS = 12`` and the netlist of 115,194 cells.
    * - quantity
      - value
      - origin
-   * - synthesized cells
-     - 16,996 um2
-     - synthesis report (115,194 cells, 26,414 registers), less the macros
+   * - routed cells and taps
+     - 21,641 um2
+     - final report of the full pass (cells 21,427, taps 214)
    * - macros
      - 8,602 um2
      - 12 x 16.72 x 42.0 plus 2 x 14.63 x 6.0 um
-   * - scan netlist
-     - 19,198 um2
-     - global placement of this netlist on the earlier outline
-   * - routed estimate
-     - 22,078 um2
-     - 15% over the scan netlist; the first full pass measured 10.5%, and
-       the rest is left for closure
-   * - taps
-     - 0.41% of the core
-     - ``flow/tapcell.tcl`` at a 25 um distance
+   * - closure growth
+     - 430 um2
+     - 2% of the routed cells, for the ECO hold and setup fixes that the sign-off
+       runs may still call for; timing already meets in the full pass
    * - core for 53%
-     - 58,339 um2
-     - (22,078 + 8,602) / (0.53 - 0.0041)
+     - 57,874 um2
+     - (21,641 + 8,602 + 430) / 0.53
    * - core at 1.6 to 1
-     - 305.5 x 190.9 um
+     - 304.3 x 190.2 um
      -
-   * - die
-     - 310.0 x 196.0 um
-     - core plus 2 x 2.16 um, rounded up
-   * - core
+   * - core as frozen
      - 305.64 x 191.43 um
-     - 58,509 um2, snapped to sites and rows
+     - 58,509 um2, snapped to sites and rows; 1.1% over the derived core
+   * - die as frozen
+     - 310.0 x 196.0 um
+     - core plus 2 x 2.16 um
+   * - utilization of the full pass
+     - 51.7%
+     - 30,243 um2 over the core
    * - macro share of the core
      - 14.7%
      -
-   * - cell budget at 53%
-     - 22,168 um2
-     - 0.53 x core area less macro and tap area
 
+The derived core is within 1.1% of the outline that the first full pass used,
+so the outline stays at 310 by 196 um and the field, pins and grid do not move.
 The plan's first estimate of 242 by 151 um assumed about 50,000 cells. The
 first synthesized RTL had 121,857 cells at 16 banks, and on that outline the
 placed design took 94.1% of the core. A 330 by 207 um outline served the 16
-bank netlist; the outline above replaced it when ``N_BANKS`` became 12. On it
-the routed design of the first full pass takes 51.2% of the core, which leaves
-about 1,050 um2 (5% of the cells) for closure before 53%. The outline is frozen
-at RTL freeze. You change it in ``flow/floorplan.tcl`` alone: the field, pins
-and grid follow the core.
+bank netlist, and the present one replaced it when ``N_BANKS`` became 12.
 
 Bank field
 ----------
@@ -299,18 +292,23 @@ on M2 to M7.
      - 10.8 um
      - M6
 
-Each SRAM has its own grid of M5 straps (0.12 um at 5.4 um) that cross its
-horizontal M4 supply bars, with vias up to M6. The core grid's M6 and M7 straps run
-over the macros and join there as elsewhere. The M6 straps are at the M5
-pitch so that every count SRAM, only 6 um tall, is crossed by at least one of
-them, and two M7 straps cross each count SRAM. The V6 cuts between M6 and M7
-are set 0.34 um apart across and 0.08 um along
+Each bank SRAM has its own grid of M5 straps (0.12 um at 5.4 um) that cross
+its horizontal M4 supply bars, with vias up to M6. The count SRAMs have a grid
+of their own with M5 straps at 1.8 um. The core grid's M6 and M7 straps run
+over the macros and join there as elsewhere. The M6 straps are at the M5 pitch
+so that every count SRAM, only 6 um tall, is crossed by at least one of them
+of each supply, and two M7 straps cross each count SRAM. The V6 cuts between
+M6 and M7 are set 0.34 um apart across and 0.08 um along
 (``add_pdn_connect -cut_pitch``), which leaves the 45 nm between cuts that the
 layout rules ask; the generator's own arrays leave 34 nm.
 
-The specification's static drop limit is 3% per rail with 1.2 mW for each
-``fakeram_256x64`` and 0.3 mW for each ``fakeram7_64x28``. The drop is judged
-by the sign-off run on the routed design.
+The specification's static drop limit is 3% per rail. The power run gives
+each count SRAM about 3.0 mW from its timing view, as much as a bank on a
+seventh of the height. With the bank pitch over them, the count SRAMs dropped
+3.44% of VDD (``runs/signoff-1.rst``), while the next worst node was at 0.8%.
+The denser straps over them took the drop to 2.37% of VDD and 2.02% of VSS
+(``signoff run --only ir`` on the next layout, before the whole run that the
+README quotes).
 
 Clock plan
 ----------

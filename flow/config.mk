@@ -36,6 +36,7 @@ export MAX_ROUTING_LAYER   = M7
 # Placement
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_HOOKS)/scan_stitch.tcl
+export POST_RESIZE_TCL       = $(FLOW_HOOKS)/place_repair.tcl
 
 # Clock tree; times in ps
 export PRE_CTS_TCL            = $(FLOW_HOOKS)/cts_pre.tcl
@@ -59,4 +60,5 @@ export SKIP_REPORT_METRICS    = 1
 $(sob_results)/1_synth.odb: $(FLOW_HOOKS)/config.mk $(FLOW_HOOKS)/rc.tcl
 $(sob_results)/2_1_floorplan.odb: $(FLOW_HOOKS)/floorplan.tcl $(FLOW_HOOKS)/scan_swap.tcl $(FLOW_HOOKS)/scan_domains.tcl
 $(sob_results)/3_3_place_gp.odb: $(FLOW_HOOKS)/scan_stitch.tcl $(FLOW_HOOKS)/scan_domains.tcl
+$(sob_results)/3_4_place_resized.odb: $(FLOW_HOOKS)/place_repair.tcl
 $(sob_results)/4_1_cts.odb: $(FLOW_HOOKS)/cts_pre.tcl $(FLOW_HOOKS)/cts_post.tcl $(FLOW_HOOKS)/scan_domains.tcl

@@ -21,17 +21,34 @@ add_pdn_connect -grid core -layers {M5 M6}
 # cuts that the layout deck asks; the generator's own arrays leave 34 nm
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# SRAM grid: M5 straps over each macro reach its M4 supply bars. Its keep-out is narrower than that of the rows,
+# SRAM grids: M5 straps over each macro reach its M4 supply bars. Their keep-out is narrower than that of the rows,
 # so that the core's M5 straps still reach the rails next to a macro. The core grid joins M6 and M7 over the
 # macros too; a second M6 to M7 connect here would put cuts of both grids side by side.
-set sram_masters {}
+set bank_masters {}
+set count_masters {}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] == "BLOCK" && [lsearch $sram_masters [$master getName]] < 0} {
-    lappend sram_masters [$master getName]
+  set name [$master getName]
+  if {[$master getType] != "BLOCK" || [lsearch [concat $bank_masters $count_masters] $name] >= 0} {
+    continue
+  }
+  if {[$master getHeight] > 20 * $dbu} {
+    lappend bank_masters $name
+  } else {
+    lappend count_masters $name
   }
 }
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo 0.5
+puts "Supply grid: bank SRAMs $bank_masters, count SRAMs $count_masters"
+
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $bank_masters -halo 0.5
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# The count SRAMs draw as much as a bank on a seventh of its height, which only one M6 strap of each supply
+# crosses, so their M5 straps stand three times as dense
+define_pdn_grid -name count -voltage_domains CORE -macro -cells $count_masters -halo 0.5
+add_pdn_stripe -grid count -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.4
+add_pdn_connect -grid count -layers {M4 M5}
+add_pdn_connect -grid count -layers {M5 M6}
