@@ -49,6 +49,11 @@ names = ["msg_ann_out_size[0]", "msg_ann_out_size[1]", "msg_ann_out_size[30]", "
          "msg_ann_out_size[96]", "msg_ann_out_size[97]", "msg_ann_out_size[126]", "msg_ann_out_size[127]"]
 reason = "each announced byte size is a 28-bit dword count times 4, so its two low and two high bits are always 0"
 
+# Clocking
+[[timing.offset]]
+name = ["u_clock_hub/u_divider/*"]
+reason = "the divider's two count flops make the enables of the hub's clock gates, so they are clocked from the end of the trunk, ahead of the core tree, and never from it; div_align, which they load, is timed against their real clock arrival at every corner"
+
 # Power
 [power]
 mode = "func"
