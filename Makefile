@@ -20,7 +20,7 @@ ifeq ($(strip $(RTL_FILES)),)
 $(error design.json lists no RTL files)
 endif
 
-.PHONY: all synth eq place early early-synth bench model ci signoff clean FORCE
+.PHONY: all synth eq place early early-synth bench model ci signoff signoff-excerpt clean FORCE
 .DEFAULT_GOAL := all
 all: synth
 
@@ -108,8 +108,12 @@ signoff: $(FINAL_DEF) $(FINAL_GDS)
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff || status=1; \
 	scripts/fourstate.sh || status=1; \
 	scripts/scan_shift.sh $(FLOW_RESULTS)/6_final.v || status=1; \
-	$(MAKE) clock-report slack-table layout-check-final || status=1; \
+	$(MAKE) clock-report slack-table layout-check-final signoff-excerpt || status=1; \
 	exit $$status
+
+# Short excerpt of the whole run's report, committed beside the slack table
+signoff-excerpt:
+	$(PYTHON) scripts/signoff_excerpt.py build/signoff/report.json doc/reports/signoff.rst
 
 clean:
 	rm -rf build/*
