@@ -52,7 +52,8 @@ check_layout = LEF_FILES='$(FLOW_LEFS)' LAYOUT_DEF=$(1) FLOW_CONFIG=flow/config.
   $(PNR_EXE) -threads $(FLOW_THREADS) -exit scripts/check_layout.tcl
 
 .PHONY: flow-inputs floorplan place place-report cts cts-report grt grt-report route fill final gds \
-  clock-report clock-report-fails slack-table layout-check layout-check-fails layout-check-final layout-picture
+  clock-report clock-report-fails slack-table layout-check layout-check-fails layout-check-final layout-picture \
+  layout-picture-final
 
 # Copy the netlist, constraints and hooks to where the flow reads them, only when their content changed, so
 # that a stage reruns for a real change and never for a date alone
@@ -166,3 +167,9 @@ layout-check-fails: $(PLACED_DEF)
 layout-picture: $(PLACED_DEF)
 	LEF_FILES='$(FLOW_LEFS)' LAYOUT_DEF=$(PLACED_DEF) PICTURE=$(FLOW_WORK)/sob_placed.png QT_QPA_PLATFORM=offscreen \
 	  $(LAYOUT_VIEWER) -threads $(FLOW_THREADS) -gui -no_splash scripts/picture.tcl
+
+# Picture of the routed design, and the README's 600-pixel copy of it
+layout-picture-final: $(FINAL_DEF)
+	LEF_FILES='$(FLOW_LEFS)' LAYOUT_DEF=$(FINAL_DEF) PICTURE=$(FLOW_WORK)/sob_final.png QT_QPA_PLATFORM=offscreen \
+	  $(LAYOUT_VIEWER) -threads $(FLOW_THREADS) -gui -no_splash scripts/picture.tcl
+	convert $(FLOW_WORK)/sob_final.png -resize 600x doc/layout.png

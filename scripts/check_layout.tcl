@@ -246,6 +246,27 @@ report pin-sides [expr {![llength $misplaced] && ![llength $unmatched]}] \
 
 # Trace the scan chains from scan_in[i] to scan_out[i], through the buffers and inverters that repair may have added.
 # Only a scan input or a scan_out port ends a stage, so the functional loads of a flop's output are passed by.
+proc scan_out_ports {net {depth 0}} {
+  set ports {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend ports [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || $depth >= 4} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+        lappend ports {*}[scan_out_ports [$output getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $ports
+}
+
 proc next_scan_stage {net {depth 0}} {
   set stages {}
   foreach iterm [$net getITerms] {
@@ -266,10 +287,8 @@ proc next_scan_stage {net {depth 0}} {
     } elseif {[string match AND2* $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
-          foreach bterm [[$output getNet] getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} {
-              lappend stages [list port [$bterm getName]]
-            }
+          foreach port [scan_out_ports [$output getNet]] {
+            lappend stages [list port $port]
           }
         }
       }
