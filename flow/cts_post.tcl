@@ -79,6 +79,23 @@ foreach entry $::sram_clock_pins {
 }
 detailed_placement
 
+# Pad the core tree at its root by two buffers beside the core mux. The clk_half tree has two or three more levels
+# below the hub than the core tree, for the drain's clock gates, and arrives about 70 ps later at the slow corner,
+# while the core tree's latest register stays about 40 ps inside its insertion target.
+set core_mux [$block findInst {u_clock_hub/u_mux_core/u_cell}]
+if {$core_mux == "NULL"} {
+  utl::error FLW 943 "no core clock mux u_clock_hub/u_mux_core/u_cell"
+}
+lassign [$core_mux getLocation] mux_x mux_y
+set core_root [[$core_mux findITerm Y] getNet]
+for {set stage 0} {$stage < 2} {incr stage} {
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [$core_root getName] \
+    -location [list [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu) + 1.0}]] \
+    -buffer_name clk_core_pad_$stage -net_name clk_core_pad_$stage
+}
+puts "Clock tree: core tree padded by two buffers at [$core_root getName]"
+detailed_placement
+
 # Read the constraints again with the tree built, so that port delays count from the mean clock arrival
 set ::clock_tree_built 1
 read_sdc $::env(SOB_SDC)
