@@ -3,16 +3,16 @@ sob,bench_in_bits_per_cycle,256
 sob,bench_out_bits_per_cycle,255.5
 sob,bench_storage_fill_cycles,735
 sob,bench_token_forward_qtr_cycles,3
-sob,cell_area_um2,21446.5
+sob,cell_area_um2,21361.6
 sob,core_area_um2,58508.7
 sob,die_area_um2,60760
 sob,excepted_endpoints,28
 sob,exceptions,14
-sob,hold_slack_ns,0.007735
+sob,hold_slack_ns,0.006757
 sob,max_delays_ns,6.601
 sob,period_ns,0.943
-sob,power_mw,101.453
-sob,setup_slack_ns,0.038699
+sob,power_mw,101.91
+sob,setup_slack_ns,0.017323
 sob,synth_cells,116955
 sob,timed_endpoints,112602
-sob,wire_length_um,1.16863e+06
+sob,wire_length_um,1.16054e+06

@@ -102,3 +102,48 @@ below the table.
      - 0
      - 51.2% utilization
      - :doc:`route-1`
+   * - bench-2
+     - RTL testbench, output-rate probe
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`bench-2`
+   * - signoff-1
+     - whole sign-off run, word-queue RTL
+     - +32.9 (sign-off, every mode and corner)
+     - 0
+     - +9.6 (sign-off)
+     - not read
+     - 0
+     - 21,427 (51.7% utilization)
+     - :doc:`signoff-1`
+   * - place-d
+     - detailed placement with setup repair
+     - -39.1
+     - -70.1
+     - not timed
+     - not read
+     - not run
+     - 20,731
+     - :doc:`signoff-1`
+   * - signoff-2
+     - make signoff from a clean checkout
+     - +38.7 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - not read
+     - 0
+     - 21,446 (51.7% utilization)
+     - :doc:`signoff-2`
+   * - signoff-3
+     - make signoff from a clean checkout, core tree padded
+     - +17.3 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - not read
+     - 0
+     - 21,362 (51.6% utilization)
+     - :doc:`signoff-3`
