@@ -113,22 +113,27 @@ second round.
      - serious
      - Padding the core branch by the divider's delay gives about 395 ps of
        insertion at the southwest capture registers against 350 ps.
-     - The core branch is not padded; the divided trees are one buffer level
-       shallower; SLVT clock buffers.
-     - the insertion and skew script on the first tree
+     - The core branch is not padded by the divider's delay; the divided trees
+       are built shallower; SLVT clock buffers. The routed clk_half tree came
+       out deeper for the drain's clock gates, so the core root carries two
+       buffers (about 28 ps), which keeps the core inside 350 ps.
+     - ``make clock-report`` on the routed design (runs route-1 and
+       signoff-3): 335.8 ps core insertion at SS
    * - B2
      - serious
      - An outline from the first synthesis at 53% ends at 54.6 to 55.4% once
        scan, hold cells at the SRAM pins and the trees are added.
      - The outline comes from the routed area of the first full pass, with
        closure growth, and is frozen at RTL freeze.
-     - the utilization script on the first full pass
+     - the utilization of the full pass (``runs/signoff-1.rst``: 51.7%) and
+       the frozen outline in :doc:`floorplan`
    * - B4
      - minor
      - Core logic that reads the hub's counter sees a clock about 315 ps
        early and misses hold at the fast corner by about 140 ps.
      - Core logic reads its own phase register on the core tree.
-     - the skew script; hold at the fast corner
+     - ``make clock-report`` (clk_core to clk_qtr skew); sign-off hold at the
+       fast corner (runs signoff-1 and signoff-3)
    * - R1
      - serious
      - With four reserve rows, a draw that writes one word per stream takes

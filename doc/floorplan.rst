@@ -354,6 +354,11 @@ the pin to the hub, and each domain has its own tree from its mux there.
        a leaf buffer of its own beside its clock pin, of the size of the
        nearest register leaf and driven from the same branch. The 25 fF
        macro pin would slow a shared leaf and every register on it.
+   * - core pad
+     - two SLVT ``BUFx12f`` at the core mux's output, inserted once the SRAMs
+       hang on the tree, delay the whole core tree by about 28 ps at SS, so
+       that it meets the clk_half tree, which the drain's clock gates make
+       deeper, within the 80 ps skew target.
 
 ``flow/cts_post.tcl`` then reads the constraints again with
 ``::clock_tree_built`` set, so that port delays count from the mean clock
@@ -749,3 +754,13 @@ pass the same path into the clk_qtr gate's enable is the worst of clk_core
 after the tree, with 2.6 ps to spare. Placement before repair, with ideal clocks,
 misses clk_core by 89.7 ps at 21 ends on the 12-bank pass, which repair after
 the tree closes.
+
+On the frozen RTL with the word queue, placement before repair missed
+clk_core by 181.3 ps at 43 ends in engine 1's word-queue write. Setup repair
+at placement (``flow/place_repair.tcl``) takes that to 39.1 ps at 2 ends. That
+placement moved the clk_half tree, and on the routed design the skew from
+clk_half to clk_core was 80.8 ps at SS (run signoff-2). Two buffers at the
+core root, about 28 ps, took it to 50.3 ps, with the core's latest register at
+335.8 ps (run signoff-3). ``div_align`` into the clk_qtr gate's enable is then
+the worst path of the block, with 17.3 ps to spare, since its budget counts
+from the later core mean.

@@ -215,10 +215,16 @@ double-width rule runs from the pin to the hub in the middle of the spine and
 is shared by the three functional clocks. Each domain has its own tree from
 the hub. The divided trees have fewer sinks and are built one buffer level
 shallower than the core tree, so that the clock gate's delay is matched by the
-core tree's extra level and the clocks arrive together where
-data crosses ratios. The core branch is not padded: padding it by the
-gate's delay would push the capture registers in the southwest corner past
-350 ps. Clock buffers are SLVT. The SRAM clock pins hang on the register tree.
+core tree's extra level and the clocks arrive together where data crosses
+ratios. The drain's clock gates put the clk_half tree two or three levels
+deeper than planned, and it arrived about 70 ps after the core tree at the
+slow corner (80.8 ps of skew from clk_half to clk_core, against 80). The core
+tree is therefore padded at its root by two SLVT buffers beside the core mux,
+about 28 ps at the slow corner, which leaves the core tree's latest register
+inside its 350 ps target (335.8 ps). Padding it by the whole gate delay, as
+first planned, would have pushed the capture registers in the southwest corner
+past 350 ps. Clock buffers are SLVT. The SRAM clock pins hang on the register
+tree.
 
 The widest crossing is the 512-bit handoff from the clk_core read register to
 the clk_half gather register, which runs along the spine across the east part
