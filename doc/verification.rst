@@ -470,6 +470,43 @@ What is not checked
   and any draw after it: the runs end at such a draw.
 * Scan shift, which a script of its own covers.
 
+Coverage and mutants
+--------------------
+
+The sign-off command measures line and branch coverage over the twelve runs
+and draws 30 mutants over all modules and 20 more in control logic. In the
+release run (``runs/signoff-3.rst``) the runs cover 99.5% of lines and 98.6% of
+branches, and catch 26 of 30 mutants and 19 of 20 in control logic. The lines
+and branches left are count saturation, two bypass branches of the bank write
+queue that no traffic tried reached, the waiting-beat pad branch (storage
+full only), two late-end marks in the drain sequencer, early-sum saturation,
+and announcements that lag tokens.
+
+Five mutants survive. Each was aimed at with a directed case, and none of
+these changed a port:
+
+* Engine 1's pad flag of a waiting beat, inverted. The flag feeds its own
+  hold path, so it toggles every cycle while the beat waits, which happens
+  only with storage full. In a storage-full case aimed at it, the draw still
+  closed in a cycle in which the flag was clear.
+* ``want_ann`` without its ``!ann_out_valid_q`` term. The token engine then
+  repeats count-table reads while an announcement waits at the port, but never
+  takes their answers. A token's read goes first, and at worst waits for one
+  read in flight, as it can without the mutant. Announcement back-pressure
+  from 30% to 100% left the token timing unchanged.
+* ``scan_out`` with ``scan_mode`` inverted at its gate. The chain tails are
+  tied low in the RTL, so nothing shows at the ports; the scan shift script
+  covers the stitched chains.
+* Count-table write bit 25 stuck at 0, which needs a stream of 2^25 dwords.
+* The sequencer's ``dest_nxt`` stuck at 0 (control). The destination lookup
+  polls the next draw until the switch to it, so the switch always picks the
+  destination up directly. The flag matters only if the next draw's
+  destination changed meanwhile, where the interface accepts either place.
+
+The case ``engines_odd_streams`` catches three mutants through one or two
+events at an exact cycle, and the player's idle cycles depend on the case's
+place in the index, so it stays at position 17.
+
 Known misses
 ------------
 
