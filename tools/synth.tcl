@@ -27,6 +27,13 @@ set_design_rules -same_polarity
 set_flatten_separator /
 set_thread_count $env(SYNTH_THREADS)
 
+# Keep the unit boundaries for the size table only
+# The layout reads the flat netlist; this run gives cells by unit.
+set keep_units [expr {[info exists env(SYNTH_KEEP_UNITS)] && $env(SYNTH_KEEP_UNITS) eq "1"}]
+if {$keep_units} {
+    set_keep_hierarchy sob_capture sob_storage_alloc sob_bank_array sob_count_table sob_drain_sequencer sob_drain sob_token_engine sob_reg_port
+}
+
 # Read the RTL
 puts "synth: reading [llength $env(SYNTH_RTL)] RTL files, N_BANKS = $env(SYNTH_N_BANKS)"
 read_rtl -top $top -parameter N_BANKS=$env(SYNTH_N_BANKS) {*}$env(SYNTH_RTL)
@@ -55,5 +62,9 @@ report_self_check > $out_dir/self_check.rpt
 write_register_record -flat $out_dir/registers.tsv
 
 # Write the netlist
-write_netlist -flat $out_dir/$top.v
+if {$keep_units} {
+    write_netlist $out_dir/$top.v
+} else {
+    write_netlist -flat $out_dir/$top.v
+}
 puts "synth: wrote $out_dir/$top.v"
