@@ -20,7 +20,7 @@ ifeq ($(strip $(RTL_FILES)),)
 $(error design.json lists no RTL files)
 endif
 
-.PHONY: all synth eq place early early-synth bench model ci signoff signoff-excerpt clean FORCE
+.PHONY: all synth synth-units eq place early early-synth bench model ci signoff signoff-excerpt clean FORCE
 .DEFAULT_GOAL := all
 all: synth
 
@@ -49,6 +49,20 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(PYTHON) scripts/cell_count.py $@ | tee $(SYNTH_DIR)/cell_count.txt
 
 synth: $(SYNTH_NETLIST)
+
+# Cells by unit, from a synthesis that keeps the unit boundaries
+UNITS_DIR := build/synth-units
+
+$(UNITS_DIR)/inputs.sha: FORCE
+	$(call content_stamp,$@,$(SYNTH_INPUTS) scripts/unit_cells.py,N_BANKS=$(N_BANKS))
+
+$(UNITS_DIR)/sob.v: $(UNITS_DIR)/inputs.sha
+	@echo "synth-units: N_BANKS = $(N_BANKS), log in $(UNITS_DIR)/synth.log"
+	@SYNTH_KEEP_UNITS=1 $(call synth_run,$(UNITS_DIR),$(RTL_FILES),$(N_BANKS),constraints/func.sdc) > $(UNITS_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(UNITS_DIR)/synth.log; exit 1; }
+
+synth-units: $(UNITS_DIR)/sob.v
+	$(PYTHON) scripts/unit_cells.py $< --rst doc/reports/cells_by_unit.rst
 
 # Equivalence of a netlist with the RTL
 EQ_NETLIST ?= $(SYNTH_NETLIST)

@@ -131,11 +131,37 @@ Sizing parameter
 ~~~~~~~~~~~~~~~~
 
 ``N_BANKS`` may be 12, 16 or 20. The cell count of the first synthesis sets
-it, to come nearest to the planned 50,000 cells; no other unit is padded or cut
-for size. The first synthesis gave about 120,000 cells at 16 banks and 109,000
-at 12, so ``N_BANKS`` is 12 (14 macros). The sizes table gives 16 banks, the
+it, to come nearest to the planned size; no other unit is padded or cut for
+size. The first synthesis gave about 120,000 cells at 16 banks and 109,000 at
+12, so ``N_BANKS`` is 12 (14 macros). The sizes table gives 16 banks, the
 plan's figure, with 12 and 20 beside it; the counts are recorded in
 ``runs/``.
+
+Planned size
+~~~~~~~~~~~~
+
+The planned size is 117,000 cells at 12 banks, corrected from the first
+estimate of about 50,000. The flat synthesis of the frozen RTL gave 116,955
+cells with 27,248 registers (``scripts/cell_count.py``, run signoff-1). The table below comes from a synthesis that keeps
+the unit boundaries (``make synth-units``), which gives 122,470 cells because
+logic is not shared across units.
+
+.. include:: reports/cells_by_unit.rst
+
+The first estimate counted storage and counts as macros and took the control
+around them to be small. Three structures that the architecture needs are
+flip-flops and cells instead:
+
+* the early-sum table in the token engine (32 slots of four 33-bit sums, 4,224
+  bits, with its chain adders and read multiplexers),
+* the row-link table in the allocator (256 links of 8 bits and their valid
+  bits, with the free map and the row search),
+* the crossbars between the lanes and the banks (the write lanes of both
+  engines into every bank slice, each with a two-entry queue of 64-bit words,
+  and the read path of four words into the 512-bit core read register).
+
+Together with the packers, word queues and close records of capture, they make
+the 27,248 registers, and each register brings three to four logic cells.
 
 Outline
 ~~~~~~~
