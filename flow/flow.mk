@@ -52,7 +52,7 @@ check_layout = LEF_FILES='$(FLOW_LEFS)' LAYOUT_DEF=$(1) FLOW_CONFIG=flow/config.
   $(PNR_EXE) -threads $(FLOW_THREADS) -exit scripts/check_layout.tcl
 
 .PHONY: flow-inputs floorplan place place-report cts cts-report grt grt-report route fill final gds \
-  clock-report clock-report-fails slack-table layout-check layout-check-fails layout-check-final layout-picture \
+  clock-report clock-report-fails slack-table hold-causes layout-check layout-check-fails layout-check-final layout-picture \
   layout-picture-final
 
 # Copy the netlist, constraints and hooks to where the flow reads them, only when their content changed, so
@@ -148,6 +148,17 @@ slack-table: $(CLOCK_ODB)
 	$(call layout_script,scripts/slack_table.tcl,$(CLOCK_ODB),fast,$(clock_settings) SLACK_ROWS=$(FLOW_WORK)/sob_slack_fast.tsv \
 	  SLACK_TABLE=$(SLACK_TABLE) SLACK_INPUTS='$(FLOW_WORK)/sob_slack_slow.tsv $(FLOW_WORK)/sob_slack_fast.tsv')
 	cat $(SLACK_TABLE)
+
+# Sort the hold buffers of HOLD_ODB by the class of path that each serves, one session a corner; HOLD_SPEF_slow and
+# HOLD_SPEF_fast name extracted parasitics of each corner, where there are any
+HOLD_ODB ?= $(FINAL_ODB)
+hold_settings = HOLD_ROWS=$(FLOW_WORK)/sob_hold_$(1).tsv $(if $(HOLD_SPEF_$(1)),LAYOUT_SPEF=$(HOLD_SPEF_$(1)),LAYOUT_ROUTED=1)
+hold_run = $(call layout_script,scripts/hold_causes.tcl,$(HOLD_ODB),$(1),$(call hold_settings,$(1))) \
+  > $(FLOW_WORK)/sob_hold_$(1).log && sed -n '/^Hold buffers by class/,$$p' $(FLOW_WORK)/sob_hold_$(1).log
+
+hold-causes: $(HOLD_ODB)
+	$(call hold_run,slow)
+	$(call hold_run,fast)
 
 # Hold the placed design to the floorplan and scan targets
 layout-check: $(PLACED_DEF)

@@ -46,6 +46,44 @@ proc serpentine {members strip_height} {
   return [lmap item $keyed {lindex $item 2}]
 }
 
+# Take the flops of one clock gate together, gated groups first in the order that the serpentine meets them, and the
+# flops on the domain's own tree last. A gate adds a level to its branch, so a chain that steps between gated and free
+# branches at every few flops needs a hold buffer at most of those steps; grouped, it steps between branches once per
+# gate, and the last step goes from the later, gated branch to the earlier one.
+proc clock_grouped {members strip_height} {
+  set rank [dict create]
+  set position 0
+  foreach inst [serpentine $members $strip_height] {
+    dict set rank $inst [incr position]
+  }
+  set groups [dict create]
+  foreach member $members {
+    set net [[[lindex $member 2] findITerm CLK] getNet]
+    dict lappend groups [$net getName] $member
+  }
+  set gated {}
+  set free {}
+  dict for {name group} $groups {
+    set first [tcl::mathfunc::min {*}[lmap member $group {dict get $rank [lindex $member 2]}]]
+    set driver ""
+    foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getMaster]
+      }
+    }
+    if {$driver != "" && [string match ICG* [$driver getName]]} {
+      lappend gated [list $first $group]
+    } else {
+      lappend free [list $first $group]
+    }
+  }
+  set order {}
+  foreach entry [concat [lsort -integer -index 0 $gated] [lsort -integer -index 0 $free]] {
+    lappend order {*}[serpentine [lindex $entry 1] $strip_height]
+  }
+  return [list $order [llength $gated] [llength $free]]
+}
+
 # Find the net on an output, or make one for a pin that has none
 proc output_net {iterm block} {
   set net [$iterm getNet]
@@ -96,7 +134,7 @@ foreach chain $chains {
   if {![llength $members]} {
     utl::error FLW 932 "chain $index of $domain has no flops"
   }
-  set order [serpentine $members $strip_height]
+  lassign [clock_grouped $members $strip_height] order gated free
   set previous [port_net "scan_in\[$index\]" $block]
   foreach inst $order {
     [$inst findITerm SI] connect $previous
@@ -126,6 +164,7 @@ foreach chain $chains {
   remove_unloaded $tie_net
   set first [lindex $order 0]
   set last [lindex $order end]
-  puts [format "Scan chain %d: %-4s %5d flops, from %s to %s" $index $domain [llength $order] [$first getName] [$last getName]]
+  puts [format "Scan chain %d: %-4s %5d flops in %d gated and %d free groups, from %s to %s" $index $domain \
+    [llength $order] $gated $free [$first getName] [$last getName]]
   incr index
 }
