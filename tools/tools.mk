@@ -76,3 +76,6 @@ sim_fourstate = $(SIM_EXE) sim -f $(1) --top $(2) --seed 1 --threads 2 --build-t
 
 # Zero-delay simulation of a netlist with the kit's cell models, with extra plusargs
 sim_netlist = $(SIM_EXE) sim -f $(1) --top $(2) --seed 1 --threads 3 --build-threads 3 -nospecify $(3)
+
+# Run a Tcl script of OpenROAD commands on the router: $(call pnr_run,script,threads)
+pnr_run = $(PNR_EXE) -threads $(2) -exit $(1)
