@@ -128,8 +128,15 @@ Checks
      - Tokens and announcements
    * - token out within four clk_qtr cycles of the edge that took the token,
        for draws closed at least eight core cycles before; otherwise within
-       20 core cycles of that point
+       20 core cycles of that point. This holds from the first token after
+       every full reset, since the qtr domain's leaving a full reset clears
+       the mark of a reset inside the token's window
      - Tokens and announcements (Timing)
+   * - where a case names a draw change (``expect_back_to_back``), a line in
+       every clk_half cycle from the one after draw D's last line up to
+       draw D+1's last line, counting only cycles in which the block held a
+       credit; draw D+1 must have closed before draw D
+     - Throughput
    * - announcements in draw order with die, slot and sizes, each after its
        draw and every older draw closed
      - Tokens and announcements
@@ -277,7 +284,11 @@ random run draws a line-aligned base for each buffer instead, in its own
      - random die, draws, gaps, limits, bases, ring timing, credit pool and
        latency, with back-pressure on both outgoing message ports and register reads
        throughout; engine 1 takes a draw only when the step rule forces it, so
-       its draws are 32 apart and share a slot
+       its draws are 32 apart and share a slot. Then six epochs of odd
+       bursts from the fixed seeds 1000 to 1005, each after a full reset:
+       die 3, other dies empty, both engines in turn with streams of 5 to 39
+       odd dwords in four-dword beats, 24 draws a burst and 600 idle cycles
+       between bursts, eight bursts an epoch
      - O2, R4
    * - ``+test=cases``
      - the directed cases of ``tests/cases/index.txt``, each after a full
@@ -287,7 +298,11 @@ random run draws a line-aligned base for each buffer instead, in its own
        behind on one credit, both engines in short beats with odd sizes,
        tokens released together after 2,500 cycles behind a slow drain, a
        stream that waits for its token beside one that drains close behind
-       its writer, and both engines in bursts of odd-length streams
+       its writer, and both engines in bursts of odd-length streams. Three
+       cases follow from later findings: the odd burst that first showed the
+       held token late, four draw changes in which a long draw closes while
+       the other engine's next draw waits whole in storage, and draw changes
+       at full rate with this die's announcements held at the port
      - O2, O6, clamps, the models' findings
 
 The four-state reset simulation uses one more run, ``+test=fourstate``, which
@@ -380,6 +395,8 @@ starts a comment. Numbers are decimal, except the hexadecimal mask of
      - offer no announcement until this die has taken its token of draw D
    * - ``hold_credits N``
      - return no fabric credit for N core cycles from the start
+   * - ``hold_announcements_out N``
+     - keep ``msg_ann_out_ready`` low for N core cycles from the start
    * - ``pause_draw D N``
      - stop draw D's engine once it has sent N dwords of the draw, until the
        lone core reset of ``reset_core_after`` has ended
@@ -396,6 +413,9 @@ starts a comment. Numbers are decimal, except the hexadecimal mask of
      - number of dwords of draw D, buffer B, that the fabric receives
    * - ``expect_early``
      - at least one line goes out before its draw's token
+   * - ``expect_back_to_back D``
+     - draw D+1 closes before draw D, and a line goes out in every clk_half
+       cycle with a credit from draw D's last line to draw D+1's last line
 
 A line that the player cannot read fails the run, as does a missing file.
 
@@ -441,6 +461,12 @@ The bench takes the following readings where :doc:`interface` leaves a choice.
   drain's position may be missing, and ``STATUS.half_loss`` may be set.
 * Credits returned while the half domain is in reset are counted.
 * ``STATUS`` is read at least 40 core cycles after the event that sets a bit.
+* A line in every clk_half cycle (Throughput) is held where the port shows
+  that the block has lines to write and their place: at a draw change where
+  the next draw closed before the closing one, from the clk_half cycle after
+  the closing draw's last line up to the next draw's last line, in every
+  cycle in which the block held a credit. Before the closing draw's last line
+  the drain may wait for the engine that writes it.
 
 What is not checked
 -------------------
@@ -456,8 +482,9 @@ What is not checked
   are 0 with ``scan_mode`` low, from the end of the first full reset. A fault
   in the gating that shows only when the chains carry data is left to the
   scan shift script.
-* Throughput lost by a few cycles at a draw boundary, such as a destination
-  taken one poll late. Only the workload run's figures would show it.
+* Throughput lost by a few cycles at a draw boundary other than the ones
+  that a case names with ``expect_back_to_back``. Only the workload run's
+  figures would show it.
 * The individual conditions that hold ``capN_ready`` low (slot reuse, the
   reserve, full bank queues, the count table's close) and those that hold
   ``msg_ann_in_ready`` low. Their effect is measured by the workload and late
@@ -482,49 +509,92 @@ queue that no traffic tried reached, the waiting-beat pad branch (storage
 full only), two late-end marks in the drain sequencer, early-sum saturation,
 and announcements that lag tokens.
 
-Five mutants survive. Each was aimed at with a directed case, and none of
-these changed a port:
+The release run left five survivors. The table gives each with the test
+that now answers it, or the reason that none can. The figures come from
+the mutated netlist of that run with the present bench, built in Verilator
+under ``build/h_bench2/`` and run with each mutant switched on. The present
+RTL fails the new checks of `Known misses`_ in every build, so a mutant
+counts as caught here where it adds failures to those.
 
-* Engine 1's pad flag of a waiting beat, inverted. The flag feeds its own
-  hold path, so it toggles every cycle while the beat waits, which happens
-  only with storage full. In a storage-full case aimed at it, the draw still
-  closed in a cycle in which the flag was clear.
-* ``want_ann`` without its ``!ann_out_valid_q`` term. The token engine then
-  repeats count-table reads while an announcement waits at the port, but never
-  takes their answers. A token's read goes first, and at worst waits for one
-  read in flight, as it can without the mutant. Announcement back-pressure
-  from 30% to 100% left the token timing unchanged.
-* ``scan_out`` with ``scan_mode`` inverted at its gate. The chain tails are
-  tied low in the RTL, so nothing shows at the ports; the scan shift script
-  covers the stitched chains.
-* Count-table write bit 25 stuck at 0, which needs a stream of 2^25 dwords.
-* The sequencer's ``dest_nxt`` stuck at 0 (control). The destination lookup
-  polls the next draw until the switch to it, so the switch always picks the
-  destination up directly. The flag matters only if the next draw's
-  destination changed meanwhile, where the interface accepts either place.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - mutant
+     - change
+     - answer
+   * - 1
+     - engine 1's pad flag of a waiting beat, inverted
+     - Not answered. The flag feeds its own hold path, so it toggles every
+       cycle while the beat waits, which happens only with the engine's
+       packer stalled (storage or its word queue full). It then changes only
+       the reserve admission of a beat and the mark that delays a draw's
+       close until its padded word is queued. A storage-full case aimed at
+       it, and the new cases and bursts, gave the same failures as the
+       unmutated design.
+   * - 3
+     - ``want_ann`` without its ``!ann_out_valid_q`` term
+     - Caught by ``draw_changes_announcements_held``. While an announcement
+       waits at the port, the token engine repeats count-table reads, which
+       go ahead of the sequencer's, so draw changes lose line slots. With the
+       mutant the changes after draws 2 and 8 miss 10 of 30 and 6 of 22
+       slots, and without it none (``cases`` run).
+   * - 13
+     - ``scan_out`` with ``scan_mode`` inverted at its gate
+     - No input sequence at the ports tells it apart. The chain tails are
+       tied low in the RTL, so the gate's output is 0 whatever ``scan_mode``
+       is. The scan shift script covers the stitched chains.
+   * - 21
+     - count-table write bit 25 stuck at 0
+     - Only a stream of at least 2^25 dwords sets the bit. That takes 2^23
+       four-dword beats, over 8 million core cycles on one engine, and the
+       interface gives no way to preload a count. It is beyond the bench's
+       time budget, and the scoreboard would hold 2^25 expected dwords.
+   * - 97
+     - the sequencer's ``dest_nxt`` stuck at 0 (control)
+     - Not answered. The destination lookup polls the next draw until the
+       switch to it, so the switch always picks the destination up directly.
+       Both draw-change cases count the same missed slots with and without
+       the mutant. The flag matters only if the next draw's destination
+       changed meanwhile, where the interface accepts either place.
 
 The case ``engines_odd_streams`` catches three mutants through one or two
 events at an exact cycle, and the player's idle cycles depend on the case's
-place in the index, so it stays at position 17.
+place in the index, so it stays at position 17. New cases are added after
+it.
 
 Known misses
 ------------
 
-Two weaknesses were found by runs outside the bench's index and are listed in
-``signoff/pending``.
+The present RTL fails three checks, each listed in ``signoff/pending``. The
+failures below come from ``signoff run signoff/sob.toml --only
+lock,design,bench --out build/h_bench2/bench``, in which every other run
+passes.
 
-* A token that arrives just before its draw closes can be sent 29 core cycles
-  after the last beat, one more than the bound that the bench holds it to. A
-  search over random bursts of odd-length streams found it in about 7% of
-  them. The close reaches the token engine only once the draw's padded words
-  are queued, and the close's count write goes ahead of the token's count
-  read. ``tests/findings/`` holds one such case. To play it, run the bench's
-  ``cases`` run from a folder whose ``tests/cases`` holds the files of
-  ``tests/findings``.
-* The bench does not time the first token after a full reset, because the
-  reset leaves the flag that marks a token sent inside a timing window set.
-  With the flag cleared at the end of the reset, the cases
-  ``model_slot_epoch``, ``model_entry_epoch`` and ``model_late_group`` send
-  tokens 30 to 41 core cycles after the close, so the line is not yet in the
-  bench.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
 
+   * - miss
+     - test
+     - result on the present RTL
+   * - output rate at draw changes
+     - ``draw_change_behind_whole_draw`` (``cases``)
+     - 5 of 13, 5 of 13, 4 of 12 and 5 of 13 clk_half cycles without a line
+       at the four changes
+   * - held token
+     - ``held_token_after_odd_close`` (``cases``) and the odd bursts of the
+       ``random`` run
+     - the case sends the token of draw 24 at edge 69,528, 29 core cycles
+       after the close at 69,499; the bursts of seed 1001 send draw 121's
+       29 cycles after its close; the other 47 bursts pass
+   * - first token after a full reset
+     - every run, from the first token after each full reset
+     - ``model_slot_epoch``, ``model_entry_epoch`` and ``model_late_group``
+       send the token of draw 0 41, 30 and 31 core cycles after its close,
+       against 28; the other runs pass
+
+The held token is late because the close reaches the token engine only once
+the draw's padded words are queued, and the close's count write goes ahead
+of the token's count read. The draw change is derived in
+:doc:`specification` (Draw changes).

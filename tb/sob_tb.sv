@@ -148,6 +148,14 @@ module sob_tb;
   // Enable as the core domain sees it
   longint unsigned enable_changed_edge = 0;
 
+  // Line slots at the fabric port since the last full reset
+  typedef struct {
+    longint unsigned edge_index;
+    bit line;
+    bit credit;
+  } line_slot_t;
+  line_slot_t line_slots[$];
+
   // Other counters
   longint unsigned lines_total = 0;
   longint unsigned beats_total = 0;
@@ -202,6 +210,7 @@ module sob_tb;
   // decided from the values that the next rising edge of its domain sees.
   int ann_out_ready_percent = 100;
   int tok_out_ready_percent = 100;
+  longint unsigned ann_out_hold_until = 0;
   bench_random adapter_rng;
 
   always @(negedge clk_core) begin
@@ -259,8 +268,18 @@ module sob_tb;
   // The model learns of a lone reset at the step after which its domain
   // can take no transfer, so every transfer before that counts as taken.
   bit forbidden_before[3];
+  bit in_full_reset = 0;
 
   task automatic notice_lone_resets();
+    // Clear the token window as the qtr domain leaves a full reset, so
+    // that the first token after every full reset is timed
+    if (forbidden[0] && forbidden[1] && forbidden[2])
+      in_full_reset = 1;
+    if (in_full_reset && !forbidden[2]) begin
+      in_full_reset = 0;
+      tok_out_window_hit = 0;
+    end
+
     if (model != null && aligned) begin
       if (forbidden[0] && !forbidden_before[0] && !(forbidden[1] && forbidden[2])) begin
         note("core domain in reset");
@@ -395,6 +414,8 @@ module sob_tb;
     write = fab_valid === 1'b1;
     if (write && forbidden[1])
       fail("interface: Resets", "fab_valid high while the half domain is in reset");
+    if (model != null)
+      line_slots.push_back('{edge_index + 2, write, fabric.block_credits != 0});
     void'(fabric.step(edge_index, write));
     fab_credit = fabric.credit_drive;
     if (fab_credit && forbidden[1] && !forbidden[0])
@@ -499,6 +520,8 @@ module sob_tb;
 
     msg_ann_out_ready = adapter_rng.chance(ann_out_ready_percent);
     msg_tok_out_ready = adapter_rng.chance(tok_out_ready_percent);
+    if (edge_index < ann_out_hold_until)
+      msg_ann_out_ready = 0;
     if (model == null)
       return;
 
@@ -566,6 +589,58 @@ module sob_tb;
              $sformatf("token of draw %0d held for its close at edge %0d sent at edge %0d",
                        record.number, record.close_edge, tok_out_rise));
     end
+  endtask
+
+  // Line slots across a draw change
+  // Draw D+1 closed before draw D, so from the slot after D's last line up
+  // to D+1's last line every clk_half cycle in which the block held a
+  // credit must carry a line.
+  task automatic check_back_to_back(string label, int draw);
+    draw_record closing;
+    draw_record waiting;
+    longint unsigned closing_end;
+    longint unsigned waiting_end;
+    longint unsigned first_miss;
+    int slots;
+    int lines;
+    closing = model.get(draw);
+    waiting = model.get(draw + 1);
+    if (!closing.closed || !waiting.closed || waiting.close_edge >= closing.close_edge) begin
+      fail("bench", $sformatf("%s: draw %0d did not close before draw %0d", label, draw + 1, draw));
+      return;
+    end
+    closing_end = 0;
+    waiting_end = 0;
+    foreach (model.board.log[i]) begin
+      if (model.board.log[i].draw == draw && model.board.log[i].edge_index > closing_end)
+        closing_end = model.board.log[i].edge_index;
+      if (model.board.log[i].draw == draw + 1 && model.board.log[i].edge_index > waiting_end)
+        waiting_end = model.board.log[i].edge_index;
+    end
+    if (closing_end == 0 || waiting_end <= closing_end) begin
+      fail("bench", $sformatf("%s: draws %0d and %0d have no lines to compare", label, draw, draw + 1));
+      return;
+    end
+
+    // Count the slots between the two last lines
+    slots = 0;
+    lines = 0;
+    first_miss = 0;
+    foreach (line_slots[i])
+      if (line_slots[i].edge_index > closing_end && line_slots[i].edge_index <= waiting_end
+          && line_slots[i].credit) begin
+        slots++;
+        if (line_slots[i].line)
+          lines++;
+        else if (first_miss == 0)
+          first_miss = line_slots[i].edge_index;
+      end
+    note($sformatf("%s: draw %0d ends at edge %0d, draw %0d at edge %0d: %0d lines in %0d slots",
+                   label, draw, closing_end, draw + 1, waiting_end, lines, slots));
+    if (lines < slots)
+      fail("interface: Throughput",
+           $sformatf("%s: %0d of %0d clk_half cycles without a line after draw %0d closed behind whole draw %0d, first at edge %0d",
+                     label, slots - lines, slots, draw, draw + 1, first_miss));
   endtask
 
   // Reset sequences
@@ -675,6 +750,7 @@ module sob_tb;
     tok_out_seen = 0;
     tok_out_was_valid = 0;
     ann_out_was_valid = 0;
+    line_slots.delete();
   endtask
 
   task automatic wait_out_of_reset();
@@ -1548,6 +1624,49 @@ module sob_tb;
       fail("bench", "no engine stepped 32 draws");
     check_idle_registers();
     read_status();
+
+    // Then bursts of odd-length streams from fixed seeds
+    for (int k = 0; k < 6; k++)
+      odd_bursts(1000 + k, 8);
+  endtask
+
+  // Bursts of odd-length streams on both engines
+  // The engines alternate draws of 5 to 39 odd dwords per buffer in
+  // four-dword beats, in bursts of 24 draws with 600 idle cycles between
+  // them. Tokens then often arrive just before their draw closes, which
+  // times the held token's path.
+  task automatic odd_bursts(longint unsigned burst_seed, int bursts);
+    bench_random rng;
+    int draws;
+    rng = new(burst_seed);
+    draws = 24 * bursts;
+    full_reset(int'(burst_seed % 4), 0);
+    note($sformatf("odd bursts, seed %0d: %0d draws", burst_seed, draws));
+    default_settings(32'hffff_fffc);
+    configure(3, 0);
+    sizes.empty_percent = 100;
+    profile = base_profile(draws);
+    drive = new(burst_seed, profile);
+    for (int d = 0; d < draws; d++) begin
+      int unsigned shape[4];
+      for (int b = 0; b < 4; b++)
+        shape[b] = 2 * rng.range(2, 19) + 1;
+      drive.add_draw(d % 2, shape, 4, d % 24 >= 22 ? 600 : 0);
+    end
+    model.planned_draws = draws;
+    ring = new(burst_seed * 3 + 1, sizes, 3, limits);
+    ring.end_position = 4 * draws;
+    ring.link_cycles = 2;
+    ring.die_cycles = 2;
+    ring.ann_link_cycles = 2;
+    ring.ahead_draws = 1;
+    ring.lag_cycles = 0;
+    ring.lag_jitter = 0;
+    ring.start(edge_index);
+    start_fabric(32, 2, 8);
+    set_enable(1);
+    run_until_done(20000 + 1000 * bursts);
+    read_status();
   endtask
 
   // Directed cases
@@ -1583,6 +1702,8 @@ module sob_tb;
     longint unsigned hold_credits;
     int pause[2];
     int reset_after[3];
+    int back_to_back[$];
+    longint unsigned hold_ann_out;
 
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -1596,6 +1717,7 @@ module sob_tb;
     hold_turn = '{-1, 0};
     ann_wait_token_draw = -1;
     hold_credits = 0;
+    hold_ann_out = 0;
     pause = '{-1, 0};
     reset_after = '{-1, 0, 0};
     expect_bits = 0;
@@ -1653,6 +1775,8 @@ module sob_tb;
           count = $sscanf(line, "hold_announcements_until_token %d", ann_wait_token_draw);
         "hold_credits":
           count = $sscanf(line, "hold_credits %d", hold_credits);
+        "hold_announcements_out":
+          count = $sscanf(line, "hold_announcements_out %d", hold_ann_out);
         "pause_draw":
           count = $sscanf(line, "pause_draw %d %d", pause[0], pause[1]) == 2;
         "reset_core_after":
@@ -1667,6 +1791,11 @@ module sob_tb;
         "expect_early": begin
           expect_early = 1;
           count = 1;
+        end
+        "expect_back_to_back": begin
+          int check;
+          count = $sscanf(line, "expect_back_to_back %d", check);
+          back_to_back.push_back(check);
         end
         "expect_token": begin
           int check[5];
@@ -1728,6 +1857,7 @@ module sob_tb;
     drive.pause_after_dwords = pause[1];
     start_fabric(fabric_setting[0], fabric_setting[1], fabric_setting[2]);
     fabric.hold_until = edge_index + hold_credits;
+    ann_out_hold_until = edge_index + hold_ann_out;
     set_enable(1);
 
     // A lone core reset once the fabric has a given part of a stream
@@ -1773,6 +1903,8 @@ module sob_tb;
         fail("bench", $sformatf("%s: draw %0d buffer %0d wrote %0d dwords, the case gives %0d", path,
                                 written_checks[k][0], written_checks[k][1], got, written_checks[k][2]));
     end
+    foreach (back_to_back[k])
+      check_back_to_back(path, back_to_back[k]);
     for (int k = 0; k < 8; k++)
       if (expect_bits[k])
         model.status_must[k] = 1;
