@@ -83,6 +83,9 @@ ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
 
+# Hand-off views, pin order and the divider-align simulation
+include flow/handoff.mk
+
 place early ci signoff: | flow/flow.mk
 
 flow-inputs: $(SYNTH_NETLIST)

@@ -1,0 +1,273 @@
+Integration
+===========
+
+``sob`` is a flat hard block of 310.0 by 196.0 um with its long edges north
+and south. You place it with its clock pin at the north-west corner, next to
+the end of the die's clock spine and the die-to-die adapter. Signals use M1 to
+M7, and M8 and M9 belong to the chip grid. The figures on this page come from
+the release run signoff-3 in ``runs/`` and will be brought up to date from the
+next release run.
+
+Views
+-----
+
+You build the views with ``make handoff`` from the routed database of the
+flow. They are written into ``build/handoff`` and none of them is committed.
+The parasitics are copied from the sign-off's extraction (``HANDOFF_SPEF_DIR``,
+by default ``build/signoff/parasitics``), so run ``make signoff`` first. The
+target stops with a message if a corner's SPEF is missing. To build the views
+of another run, name its results and sign-off folders::
+
+    make handoff FLOW_RESULTS=RUN/flow/results/asap7/sob/base \
+        HANDOFF_SPEF_DIR=RUN/signoff/parasitics HANDOFF_SIGNOFF_TIMING=RUN/signoff/timing
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``sob.gds``
+   * - abstract, with every layer up to M7 blocked over the die
+     - ``sob.lef``
+   * - timing models, functional mode
+     - ``sob_ss.lib``, ``sob_ff.lib``
+   * - netlist
+     - ``sob.v``
+   * - parasitics
+     - ``sob_ss.spef``, ``sob_ff.spef``
+   * - constraints by mode and corner
+     - ``sob_func_ss.sdc``, ``sob_func_ff.sdc``, ``sob_shift_ss.sdc``, ``sob_shift_ff.sdc``
+
+Every view of a corner is written in a session with only that corner loaded.
+Each timing model comes from constraints without ``set_driving_cell``, so
+that its arcs start at the port and the chip's own driver is not counted
+twice.
+
+The hand-off constraints source nothing. The block's own constraints count
+each port delay from the clock arrival at a reference register near the mean
+of its domain. In the hand-off copy that arrival is written as a number, taken
+from the clock's root to the reference register: the late arrival for
+``-max`` delays and the early arrival for ``-min`` delays. The root is the
+``clk_core`` pin for ``clk_core`` and ``scan_clk``, and the hub's clock mux
+for clk_half and clk_qtr, because the timer already adds the arrival at a
+generated clock's own source. Read them with clocks propagated and the SPEF of
+the same corner.
+
+Note that the ASAP7 clock-gate cells condition their clock arc on the
+enable. OpenSTA then passes no clock edge through a gate whose enable is
+held, and the registers behind it go untimed. The hand-off sessions read a
+run-time copy of each sequential library with that condition removed, and
+your timer must do the same to reproduce the block's slacks.
+
+Read-back checks
+----------------
+
+``make handoff`` reads every view back, and fails if one can't be read or
+disagrees with the layout. The logs are kept in ``build/handoff/checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - read into
+     - check
+   * - ``sob.lef``
+     - OpenROAD, with the technology LEF
+     - macro ``sob`` is 310 x 196 um and has as many pins as the routed DEF
+   * - ``sob_ss.lib``, ``sob_ff.lib``
+     - OpenSTA
+     - cell ``sob`` has every signal pin of the DEF (the DEF's pins less
+       ``VDD`` and ``VSS``), and the nominal voltage is 0.63 V at SS and
+       0.77 V at FF
+   * - ``sob.gds``
+     - KLayout
+     - the only top cell is ``sob``, and its box is 310 x 196 um from the
+       origin
+   * - each SDC
+     - OpenSTA, with ``sob.v`` and the corner's SPEF
+     - the worst setup and hold slack, and the slack at every endpoint that
+       the timer reaches from a port or at an output, are within 2 ps of the
+       sign-off's for that mode and corner (``HANDOFF_TOLERANCE``)
+
+The slack comparison covers about 114,000 endpoint slacks a mode and corner,
+and every path that starts or ends at a port must be among them.
+``make handoff-fails`` shows each kind of read-back failing on a broken copy:
+an abstract of the wrong width, a GDS cut short, and func constraints whose
+``clk_core`` port delays count from 25 ps earlier, as from the mean arrival.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - neighbour
+     - table
+   * - ``cap0_*``, ``cap1_*``
+     - south
+     - M5
+     - geometry engines 0 and 1
+     - :doc:`reports/pins_south`
+   * - ``fab_*``
+     - east
+     - M4
+     - memory fabric
+     - :doc:`reports/pins_east`
+   * - ``msg_*`` (west half), ``reg_*`` (east half)
+     - north
+     - M5
+     - die-to-die adapter, register master
+     - :doc:`reports/pins_north`
+   * - ``clk_core``, ``div_align``, ``rst_*``
+     - north, west end
+     - M5
+     - chip clock and resets
+     - :doc:`reports/pins_clock_scan`
+   * - ``scan_*``
+     - west
+     - M4
+     - tester
+     - :doc:`reports/pins_clock_scan`
+
+The tables are written from the routed DEF by ``make pin-order``, each pin in
+order along its edge with its layer and centre.
+
+Clock
+-----
+
+``clk_core`` (943 ps) enters 3.3 um from the north-west corner. The block
+divides it into clk_half and clk_qtr in its hub, so you deliver only
+``clk_core``. Balance the chip's tree against these insertion delays, measured
+from the pin at the registers (signoff-3, extracted parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - FF
+     - target
+   * - clk_core
+     - 335.8 ps
+     - 229.8 ps
+     - 350 ps
+   * - clk_half
+     - 377.4 ps
+     - 251.9 ps
+     - 420 ps
+   * - clk_qtr
+     - 287.7 ps
+     - 195.1 ps
+     - 420 ps
+
+Divider alignment
+-----------------
+
+``div_align`` is sampled on ``clk_core``. If it is high at edge ``A`` while
+both divided domains are held in reset, clk_half and clk_qtr rise together at
+``A + 1``, clk_half on every second edge after that and clk_qtr on every
+fourth. Your neighbours on clk_half and clk_qtr must count their phase from
+the same edge. Pulse ``div_align`` for one core cycle during the full reset,
+at least 24 core cycles after the later of ``rst_half_n`` and ``rst_qtr_n``
+falls and 24 before the earlier rises. A pulse while either divided domain
+runs is ignored and sets ``STATUS.align_phase``, unless it falls in the
+present phase. The divider alignment simulation (``make divider-align``,
+:doc:`reports/divider_align`) checks this on the RTL and the routed netlist.
+
+Resets
+------
+
+Each reset is asynchronous, active low and synchronized inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - alone, it clears
+     - minimum low time
+   * - ``rst_core_n``
+     - capture, storage and the drain sequencer; stored stream data is dropped
+     - 16 clk_core cycles
+   * - ``rst_half_n``
+     - the drain and the fabric port's pipeline
+     - 16 clk_half cycles
+   * - ``rst_qtr_n``
+     - the token engine's pipeline and the register port's request
+     - 16 clk_qtr cycles
+   * - all three
+     - everything, settings included
+     - 64 clk_core cycles together
+
+Release the three together after a full reset. A port can take a transfer
+three edges of its clock after its reset pin is seen high, so you need no
+order between the resets of a lone domain.
+
+Port budgets
+------------
+
+Every port is timed against the clock of the logic behind it, from the
+arrival of that clock at a register near the mean of its domain. A port on a divided clock is timed on
+that clock's real edges (``-edges {1 2 5}`` and ``{1 2 9}`` of clk_core).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - delay outside the block
+   * - ``cap0_*``, ``cap1_*``, ``div_align``
+     - clk_core
+     - 425 ps in and out
+   * - ``fab_*``
+     - clk_half
+     - 945 ps out, 755 ps in
+   * - ``msg_*``
+     - clk_qtr
+     - 1,700 ps in and out
+   * - ``reg_*``
+     - clk_qtr
+     - 1,320 ps in and out
+   * - ``scan_*``
+     - scan_clk
+     - 3 ns in and out, shift mode
+
+Scan
+----
+
+The block has eight muxed-D chains from ``scan_in[i]`` to ``scan_out[i]``:
+chains 0 to 5 on clk_core, chain 6 on clk_half and chain 7 on clk_qtr, 27,231
+flops in all (signoff-3). For shift, hold ``scan_mode`` and ``scan_en`` high,
+hold ``clk_core`` low and clock ``scan_clk`` at 10 ns or slower. Change
+``scan_mode`` only while both ``clk_core`` and ``scan_clk`` are low. Chains
+invert, since the scan flops have only an inverted output, and the chain
+lengths come from the scan shift simulation of the netlist you receive.
+
+Supply
+------
+
+The block's supply pins are its M7 straps, 0.544 um wide at a 10.8 um pitch
+per net, listed in :doc:`reports/pins_supply`. Your M8 and M9 grid must
+connect to every strap. The block's static drop is held to 3% per rail at the
+slow corner (2.37% on VDD and 2.02% on VSS in signoff-3). That is the block's
+share of the drop, and the chip grid above M7 has its own share, which adds
+to it.
+
+Keep-outs
+---------
+
+The abstract blocks M1 to M7 over the whole die apart from the pins. Route
+nothing of the chip's own on those layers over the block, and keep the chip's
+cells outside the outline.
+
+What the block does not check
+-----------------------------
+
+The block does not check the order or timing of its reset pins, the width of
+the ``div_align`` pulse, the phase of its neighbours' divided clocks, or the
+chip grid's share of the drop. Hold across the boundary is checked only
+against the port budgets above, so you must time the boundary flat or with
+the timing models.
