@@ -79,3 +79,7 @@ sim_netlist = $(SIM_EXE) sim -f $(1) --top $(2) --seed 1 --threads 3 --build-thr
 
 # Run a Tcl script of OpenROAD commands on the router: $(call pnr_run,script,threads)
 pnr_run = $(PNR_EXE) -threads $(2) -exit $(1)
+
+# Hold repair of the timing ECO: only endpoints that miss, so that a few misses
+# cost a few buffers and not a repair of every path near the margin
+PNR_HOLD_OPTIONS := -hold_missed_only
