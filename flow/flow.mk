@@ -11,6 +11,7 @@ PIN_ORDER      := $(FLOW_WORK)/sob_pin_order.csv
 CTS_ODB        := $(FLOW_RESULTS)/4_cts.odb
 GRT_ODB        := $(FLOW_RESULTS)/5_1_grt.odb
 ROUTE_ODB      := $(FLOW_RESULTS)/5_2_route.odb
+ROUTED_ODB     := $(FLOW_RESULTS)/5_route.odb
 FILL_ODB       := $(FLOW_RESULTS)/6_1_fill.odb
 FINAL_ODB      := $(FLOW_RESULTS)/6_final.odb
 FINAL_DEF      := $(FLOW_RESULTS)/6_final.def
@@ -51,7 +52,7 @@ layout_script = LIB_FILES='$(call corner_libs,$(if $(filter fast,$(3)),FF,SS))' 
 check_layout = LEF_FILES='$(FLOW_LEFS)' LAYOUT_DEF=$(1) FLOW_CONFIG=flow/config.mk \
   $(PNR_EXE) -threads $(FLOW_THREADS) -exit scripts/check_layout.tcl
 
-.PHONY: flow-inputs floorplan place place-report cts cts-report grt grt-report route fill final gds \
+.PHONY: flow-inputs floorplan place place-report cts cts-report grt grt-report route fill eco-copy final gds \
   clock-report clock-report-fails slack-table hold-causes layout-check layout-check-fails layout-check-final layout-picture \
   layout-picture-final
 
@@ -73,8 +74,44 @@ flow-inputs:
 $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_place.odb $(CTS_ODB): flow-inputs
 	$(flow_make) $(abspath $@) $(abspath $(@:.odb=.sdc))
 
-$(GRT_ODB) $(ROUTE_ODB) $(FILL_ODB): flow-inputs
+$(GRT_ODB) $(ROUTE_ODB): flow-inputs
 	$(flow_make) $(abspath $@)
+
+# Timing ECO between routing and the final report: $(call eco_run,routed odb,output odb,work folder,extra settings).
+# Its output takes the place of the flow's fill stage, which copies the routed design unchanged without USE_FILL.
+# PNR_HOLD_OPTIONS, where the tools' make include sets it, adds the router's own options to the hold repair.
+config_value = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
+eco_run = ECO_IN=$(1) ECO_OUT=$(2) ECO_WORK=$(3) ECO_SDC_DIR=constraints \
+  ECO_SLOW_LIBS='$(call corner_libs,SS)' ECO_FAST_LIBS='$(call corner_libs,FF)' \
+  ECO_HOLD_MARGIN=$(call config_value,HOLD_SLACK_MARGIN) OR_SEED=$(call config_value,OR_SEED) \
+  MIN_ROUTING_LAYER=$(call config_value,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call config_value,MAX_ROUTING_LAYER) \
+  MIN_CLK_ROUTING_LAYER=$(call config_value,MIN_CLK_ROUTING_LAYER) ECO_HOLD_OPTIONS='$(PNR_HOLD_OPTIONS)' \
+  FILL_CELLS='$(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))' \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(4) $(PNR_EXE) -threads $(FLOW_THREADS) -exit flow/eco.tcl
+
+# The flow's own stages are always asked, so the ECO hashes its inputs itself and reruns only on new content
+ECO_WORK := $(FLOW_WORK)/eco
+ECO_INPUTS := flow/eco.tcl flow/rc.tcl constraints/func.sdc constraints/shift.sdc flow/config.mk tools/tools.mk
+$(FILL_ODB): flow-inputs
+	$(flow_make) $(abspath $(ROUTED_ODB)) $(abspath $(ROUTED_ODB:.odb=.sdc))
+	@mkdir -p $(ECO_WORK); sum=$$(sha256sum $(ROUTED_ODB) $(ECO_INPUTS) | sha256sum); \
+	if [ -e $@ ] && [ "$$sum" = "$$(cat $(ECO_WORK)/inputs.sha 2>/dev/null)" ]; then \
+	  echo "eco: $@ is up to date"; \
+	else \
+	  rm -f $@ $(ECO_WORK)/inputs.sha; \
+	  $(call eco_run,$(ROUTED_ODB),$@,$(ECO_WORK),) > $(ECO_WORK)/eco.log 2>&1 || { grep "^eco:" $(ECO_WORK)/eco.log; exit 1; }; \
+	  sed -n '/^eco:/p; /^scene /,/^$$/p' $(ECO_WORK)/eco.log; \
+	  cp $(ROUTED_ODB:.odb=.sdc) $(@:.odb=.sdc); \
+	  echo "$$sum" > $(ECO_WORK)/inputs.sha; \
+	fi
+
+# Run the ECO on a copy of a routed design in ECO_COPY (5_route.odb there), with ECO_HOLD_EXTRA ps more hold margin
+ECO_COPY ?= build/eco-dev
+ECO_HOLD_EXTRA ?= 0
+eco-copy:
+	@test -s $(ECO_COPY)/5_route.odb || { echo "eco: no $(ECO_COPY)/5_route.odb"; exit 1; }
+	$(call eco_run,$(ECO_COPY)/5_route.odb,$(ECO_COPY)/6_1_fill.odb,$(ECO_COPY)/eco,ECO_HOLD_EXTRA=$(ECO_HOLD_EXTRA)) \
+	  2>&1 | tee $(ECO_COPY)/eco.log
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
