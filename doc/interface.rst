@@ -235,8 +235,7 @@ Ready is a register, and a beat offered while it is high is always taken: the
 engine's two-beat skid register holds what arrives while ready falls, so ready
 falls one or two cycles after the beat that meets one of these conditions.
 Ready is never low for any other reason, and the two engines' readies are
-independent. With tokens on time and draws of 256 bytes or more on each
-engine, both readies stay high (see `Throughput`_).
+independent. Under the conditions of `Throughput`_ both readies stay high.
 
 A dword count is 28 bits per draw, buffer and die. A stream of more than
 ``2^28 - 1`` dwords keeps the count at ``2^28 - 1`` (the size it announces and
@@ -277,12 +276,13 @@ Token
   After a full reset, die 0's first token (draw 0) carries zero offsets and
   comes from the adapter.
 Timing
-  A token whose draw has closed is sent within four clk_qtr cycles of its
+  A token that arrives 8 or more core cycles after the clk_core edge that
+  took its draw's ``last`` beat is sent within four clk_qtr cycles of its
   arrival: ``msg_tok_out_valid`` rises no later than the fourth clk_qtr edge
-  after the edge that took the token. A token is never delayed by
-  announcements. A token that arrives before its draw closes is held, and sent
-  within four clk_qtr cycles of the count table's answer for its draw, which
-  comes one or two clk_qtr cycles after the close.
+  after the edge that took the token. Any other token is held, and
+  ``msg_tok_out_valid`` rises no later than 28 core cycles after the edge that
+  took the ``last`` beat (derived in :doc:`microarchitecture`). A token is
+  never delayed by announcements.
 ``msg_tok_in_ready``
   High at all times except while the qtr domain is in reset or quiescing. At
   most one token is outstanding at a die.
@@ -415,12 +415,15 @@ When requests meet
    * - a drain read and a capture write on one bank
      - the read goes first; the write waits in the bank's queue, and a read of
        a word still in the queue returns the youngest queued data for it
-   * - both engines close draws in one cycle
-     - engine 0's counts are written first and engine 1's two cycles later;
-       engine 1's ready falls only if it closes again in that time
+   * - both engines have a close waiting for the count table
+     - the two engines take turns: the engine whose close was not written
+       last goes first, and the other's counts are written two core cycles
+       later; either engine's ready can fall if it closes again in that time
    * - a capture close and a count read by the token engine or the drain
-     - the closes write first (engine 0, then engine 1), then the token
-       engine reads, then the drain sequencer
+     - closes go first, then the token engine's read, then the drain
+       sequencer's; a token engine read is not held off by closes for more
+       than one close write, so a stream of back-to-back closes cannot starve
+       it
    * - a token and an announcement on one draw slot
      - the token is computed first and never waits; the announcement waits
        one clk_qtr cycle
@@ -535,10 +538,26 @@ domain holds, and keeps the architectural state:
 Throughput
 ----------
 
-While tokens are on time, beats carry four dwords and each draw brings 256
-bytes or more to the engine that sends it, the block takes a beat on each
-engine in every core cycle (256 bits per core cycle) and writes one line in every clk_half cycle (512 bits per two core
-cycles, also 256 bits per core cycle). The testbench measures both over a
+The block takes a beat on each engine in every core cycle (256 bits per core
+cycle) and writes one line in every clk_half cycle (512 bits per two core
+cycles, also 256 bits per core cycle) while all of the following hold:
+
+* tokens are on time and beats carry four dwords;
+* each draw brings 256 bytes or more to the engine that sends it;
+* this die's draws carry on average at least ``32 x T`` bytes, all buffers
+  together, where ``T`` is the ring loop in core cycles (the time from this
+  die forwarding a token to its next token arriving). A slot is freed only
+  after its token has been forwarded and only one token is in the ring, so
+  the die frees at most one draw per loop, and the 32 slots only cover a
+  burst. At a 64-cycle loop this is 2 KB per draw;
+* the last announcement of the group of turn ``d + 1`` reaches this die at
+  least 12 core cycles before the last beat of draw ``d``, at each draw change
+  where the next draw waits whole in storage;
+* when the drain reaches a draw that is still open, at least as much of it is
+  stored as is still to arrive.
+
+The last two conditions, and their cost when they fail, are derived in the
+specification's Draw changes section. The testbench measures both over a
 window of at least 4,096 core cycles in steady state, counting 128 bits for
 each accepted beat and 512 bits for each line write.
 

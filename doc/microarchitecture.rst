@@ -165,8 +165,9 @@ Architectural state, reset only by ``full_reset``:
        (the four counts of a draw whose ``last`` was taken, until written);
        the draw table
        (per slot: FREE, OPEN, CLOSING, CLOSED, LOST_OPEN, LOST_CLOSED, and the
-       engine); the drain pointer ``drain_ptr[6:0]``; the ``count_saturated``
-       and ``core_loss`` status bits
+       engine); the record of the token draw's counts; the drain pointer
+       ``drain_ptr[6:0]``; the ``count_saturated`` and ``core_loss`` status
+       bits
    * - half
      - the credit count; ``half_loss``
    * - qtr
@@ -199,6 +200,11 @@ of 32 reads the same as none. The oldest draw in use is whichever pointer is
 behind, and capture takes a new draw ``n`` only if ``n`` is less than 32 past
 it. While the announcements lag 32 draws behind, capture therefore waits.
 
+The token engine counts a draw as closed once its counts are written, from
+the record or from ``slot_closed``. A token and the draw's announcement can
+therefore pass a draw that is still CLOSING because padded words wait for a
+row. The slot stays taken, since ``drain_ptr`` has not passed it.
+
 Signals between units
 ---------------------
 
@@ -217,6 +223,8 @@ Signals between units
        buffer ``b`` in bits ``28b+27:28b``), level handshake
    * - ``core_status[1:0]``
      - ``count_saturated``, ``core_loss``
+   * - ``record_valid``, ``record_draw[6:0]``, ``record_counts[111:0]``
+     - capture's record of the counts of the token draw, see `Token engine`_
 
 .. list-table:: Qtr domain to core domain
    :header-rows: 1
@@ -230,6 +238,8 @@ Signals between units
      - settings (40-bit bases, 32-bit limits, buffer ``b`` at index ``b``)
    * - ``fwd_ptr[6:0]``
      - next draw whose token this die forwards
+   * - ``token_draw[6:0]``
+     - draw whose token the token engine expects next (``tok_ptr``)
    * - ``count_req``, ``count_slot[4:0]``
      - request for one slot's four counts; held until ``count_ack``, dropped
        after; the table drops ``count_ack`` after ``count_req`` falls
@@ -238,6 +248,9 @@ Signals between units
        (driven by the sequencer): combinational read of the early-sum table,
        ``dest_ok[b]`` when the offset is final (an exact early sum, or the
        real token)
+   * - ``dest_partial[3:0]``
+     - the entry in ``dest_slot`` is a partial entry of the drain window's
+       epoch, early sums are on, and bit 32 of the buffer's sum is clear
    * - ``status_clear[7:0]``
      - held for one clk_qtr cycle after a ``STATUS`` write
 
@@ -285,6 +298,10 @@ Write pipeline
    holds two close records, so an empty draw right after a close does not
    wait for the count table; ready falls only when a third close meets two
    pending. The count table forwards a pending close to the sequencer.
+   When both engines have a close waiting, the table writes them in turn
+   (one flag, ``engine_1_next``), so that the close of the token's draw waits
+   for at most one write of the other engine. A waiting token engine read is
+   let in after at most one close write.
 5. Bank slice: grant and macro address settled in one cycle. A read has
    priority. Writes that lose go into the bank's two-entry queue; engine 0's
    lane goes before engine 1's. A read that hits a queued word returns the
@@ -322,6 +339,32 @@ its count is known. Lines of the draw's streams are taken round robin. A line
 is eight words of one stream (64 bytes of source data, counted from the
 stream's start). Lost draws and empty streams are passed over. The draw is
 finished when every stream is drained; ``drain_ptr`` then advances.
+
+The sequencer looks up the destination of the next draw ahead of its lines.
+The lookup runs through ``dest_slot``, ``dest_hold``, ``dest_own`` and
+``dest_sum``, one core cycle each, and loads ``nxt_dest``. The ``dest_own``
+stage completes a partial entry from the counts that the sequencer holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - register
+     - contents
+   * - ``cur_size[4]``
+     - whole dword counts of the current draw, from the count table's answer
+       (valid with ``cur_known``)
+   * - ``prev_size[4]``, ``prev_known``
+     - ``cur_size`` and ``cur_known`` of the draw before, loaded at the flip,
+       for a current draw whose destination is still pending
+   * - ``dest_own_ok[3:0]``, ``dest_own_offset``
+     - ``dest_ok``, or for a partial buffer ``P + 4 S`` of the previous draw
+       when it is within the limit
+
+For the next draw the own sizes are ``cur_size``, for the current draw
+``prev_size``. Every destination takes one core cycle more than before the
+stage was added. The offset is exact because the sequencer's counts are the
+count table's, so ``P + 4 S`` is the value that the chain step later writes.
 
 A line is decided in a core cycle of phase 0 or 2, on ``drain_room`` sampled
 there, and its first read runs in the next cycle. It reaches the gather
@@ -364,9 +407,11 @@ Token path (clk_qtr):
    storage can then drain while it is written, which a clamped or late buffer
    needs (a write at T2 instead deadlocks the ring, because the draw cannot
    close until it drains).
-2. ``T1``: once the turn's own sizes are in the sizes register (read from the
-   count table ahead of time) and the draw is closed, add ``in[b] + 4 S[b]``
-   (33 bits).
+2. ``T1``: once the turn's own sizes are in ``tok_count``, add
+   ``in[b] + 4 S[b]`` (33 bits). ``tok_count`` is loaded from capture's
+   record when ``record_draw`` equals ``tok_ptr``, and otherwise from a count
+   table read of the token's slot, read ahead of time. The record load wins
+   when both come at one clk_qtr edge.
 3. ``T2``: clamp to ``limit[b]``, compare ``in[b]`` with each early sum that
    was used, set ``early_mismatch``, and load the output register
    (``msg_tok_out_valid``). A token whose draw has closed thus leaves at the
@@ -374,7 +419,59 @@ Token path (clk_qtr):
    token pointer and clears the held token.
 
 A mismatch turns early sums off until a full reset, as ``ann_order`` does,
-since every entry chained after it carries the same error.
+since every entry chained after it carries the same error. The compare sees
+the chain step's entry and not the value that the sequencer built from a
+partial entry, so it does not check the fast path.
+
+Capture keeps one record of the counts of the draw whose token the token
+engine expects (``token_draw``), so that a held token does not wait for a
+count table read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - register
+     - contents
+   * - ``record_valid``
+     - the record holds counts of ``token_draw``
+   * - ``record_draw[6:0]``
+     - draw number, carried with each close as ``close_draw``
+   * - ``record_counts[111:0]``
+     - the four counts of that draw's close
+
+The record loads at an engine's ``close_done`` whose draw equals
+``token_draw``. It clears when ``record_draw`` differs from ``token_draw``,
+and a load in the same cycle wins. It is architectural, so a lone core reset
+keeps it.
+
+A token held for its close leaves by the following edges, counted from the
+clk_core edge that takes the ``last`` beat:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - edge
+     - event
+   * - 1
+     - close pending at the count table
+   * - 3 to 6
+     - ``close_done`` and the record loaded; 3 with a free table, one more
+       for an operation in its second cycle, two more for one write of the
+       other engine. Older closes of the same engine were written before
+       the previous token left, so none waits.
+   * - Q
+     - first clk_qtr edge after the record, at most 10: ``tok_count_valid``
+   * - Q + 4
+     - ``t1_valid``
+   * - Q + 8
+     - ``msg_tok_out_valid``, at most edge 18
+
+The interface allows 28 core cycles, which is 8 cycles for the close to
+become visible plus five clk_qtr cycles. A token that arrives later than
+edge 7 finds its counts already loaded, since ``tok_ptr`` stood at its draw
+from the previous token's departure on.
 
 Announcement path:
 
@@ -392,9 +489,35 @@ Announcement path:
    turn once all three terms are known, writes it into the entry and sets
    ``dest_ok[b]`` where ``E(t)[b] <= limit[b]``. Where the real token of the
    previous turn has arrived, its ``in`` is the base instead.
+4. When ``U(t)`` is in but the own sizes of ``d - 1`` are not, the partial
+   step writes ``P = E(t - 4) + U(t)`` into the entry as PARTIAL with
+   ``dest_ok`` clear, keeps it in ``chain_base`` and sets
+   ``chain_upstream_added``. The chain step then adds only the own sizes.
+   The partial step has every blocking term of the chain step (``enable``,
+   no ``early_off``, no rebase, no ``t1_valid`` and no ``arrival_write``),
+   because the table's shared read port serves the token path in those
+   cycles.
+
+The chain registers are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - register
+     - contents
+   * - ``chain_draw``
+     - turn that the chain works on
+   * - ``chain_base``
+     - ``E(t - 4)`` or the real base, plus what has been added of this turn
+   * - ``chain_own_added``
+     - the own sizes of ``d - 1`` are in ``chain_base``
+   * - ``chain_upstream_added``
+     - ``U(t)`` is in ``chain_base`` and the entry is PARTIAL
 
 The table has 32 entries by draw slot, each with four 33-bit sums, a state
-(empty, upstream sum, early sum, real) and ``dest_ok[3:0]``. The token path's
+in three bits (empty 0, upstream sum 1, early sum 2, real 3, partial 4) and
+``dest_ok[3:0]``. The token path's
 write has priority over the chain step, and the chain step over the
 announcement write, which then holds ``msg_ann_in_ready`` low for one cycle.
 An entry is reused only after both ``fwd_ptr`` and ``drain_ptr`` have passed

@@ -100,21 +100,84 @@ Draw changes
 ~~~~~~~~~~~~
 
 The output rate holds while the next draw's offsets are known before the drain
-needs them. One case costs lines even with tokens on time. A draw on one
-engine closes while the next draw, from the other engine, already waits whole
-in storage. That next draw's offsets depend on the closing draw's own sizes,
-which the token engine reads from the count table in the clk_qtr domain and
-chains into the next early sum. The early sum is written about 17 core cycles
-after the closing draw's last beat, and the sequencer's destination registers
-take 4 more, while the drain finishes the closing draw about 13 core cycles
-after its last beat. The fabric port then misses up to 4 or 5 lines. In the
-workload run this happens once in the 4,096-cycle window, which gives 2,044 of
-2,048 lines (255.5 bits per core cycle). Later windows of the same traffic
-lose 1 to 10 lines each (``runs/bench-2.rst``), so the loss of 0.1 to 0.25% is
-steady and not a start-up transient. To meet 256 bits per cycle here, the
-closing draw's sizes would have to reach the early-sum chain without the
-count-table read and the clk_qtr steps, which the architecture does not
-provide.
+needs them. The hard case is a draw on one engine that closes while the next
+draw, from the other engine, already waits whole in storage. The next draw's
+early sum needs the closing draw's own sizes, and the token engine reads them
+from the count table only after the close reaches the clk_qtr domain, which
+puts the early sum about 17 core cycles after the closing draw's last beat.
+
+The drain sequencer therefore completes the early sum itself. The token engine
+writes the part that does not depend on the closing draw, ``P = E(t - 4) +
+U(t)``, into the table as a partial entry as soon as the group is in. The
+sequencer already holds the closing draw's counts, because the count table
+forwards them to it as it writes them, and adds ``4 S`` to ``P`` in a stage of
+its own. With edge 0 the clk_core edge that takes the last beat of draw ``d``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - event
+   * - 0
+     - last beat of ``d`` taken into the skid register
+   * - 1
+     - counters final, close of ``d`` pending at the count table
+   * - 2
+     - count table starts the write and forwards the counts of ``d`` to the
+       sequencer
+   * - 3
+     - sequencer holds the sizes of ``d`` and requests the counts of ``d + 1``
+   * - 4
+     - own-size stage: ``P(d + 1) + 4 S(d)``, compared with the limit
+   * - 5
+     - base added and room measured; the count read of ``d + 1`` starts
+   * - 6
+     - destination of ``d + 1`` loaded
+   * - 7
+     - count table answers the read of ``d + 1``
+   * - 8
+     - counts of ``d + 1`` loaded, so its lines can be issued
+   * - about 13
+     - drain has issued the last line of ``d``
+
+The drain still has about 13 core cycles of work on ``d`` after edge 0, so
+the margin is about 5 cycles with a free count table. A close write of the
+other engine (two cycles) or a token engine read, which goes before the
+sequencer's read, takes part of it, which leaves 1 to 5 cycles.
+
+The fast path needs ``P(d + 1)`` in the table by edge 2. The last announcement
+of the group of turn ``d + 1`` must therefore reach this die at least 12 core
+cycles before its last beat of ``d`` (the input register, the group write and
+the partial step each take a clk_qtr cycle). The other dies must be ahead of
+this one by that much. When all four dies close draw ``d`` at about the same
+time, the group arrives after edge 20, neither path sets the destination
+before the drain runs dry, and the die loses 4 or 5 line slots at each such
+draw change, as before the change.
+
+A second cause of lost line slots remains. While a long draw of one engine is
+open, the drain must drain it in draw order at that engine's arrival rate of
+one line per four core cycles, which is half the output rate, and the next
+draw cannot start before it closes. Once the drain has caught up with the open
+draw it runs dry. This is not lost when, at the moment the drain reaches the
+open draw, at least as much of that draw is stored as is still to arrive
+(``B >= R`` lines), because the drain then stays busy until the draw closes.
+With the workload's traffic one such draw falls in the measured window, which
+loses about 5 lines: the workload run of the changed RTL gives 255.4 bits per
+core cycle out and 255.9 in (``runs/bench-3.rst``).
+
+A third, smaller loss shows at the change itself. After the flip, the next
+draw's first stream can be issued at once, but its other streams become
+eligible one after another over five to seven core cycles, most likely while
+each chain's row link is looked up, one chain at a time. In the directed case
+of ``tests/findings`` this leaves one or two clk_half slots empty at some
+changes (``runs/bench-3.rst``).
+
+The fast value is not compared with anything in the hardware. The token's
+mismatch compare sees the entry that the token engine's own chain step writes
+later, which is computed from the same counts but separately. The fast value
+is checked only by the pipeline model and by the testbench, which checks the
+address of every line against its reference.
 
 Reserve
 ~~~~~~~

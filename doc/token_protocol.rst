@@ -89,6 +89,35 @@ The rules that keep slots apart are as follows:
 * ``slot_closed`` carries the epoch bit too (``slot_epoch[31:0]``), so the
   engine never takes a closed slot of draw ``d - 32`` for draw ``d``.
 
+Partial entries
+~~~~~~~~~~~~~~~
+
+The chain step needs three terms, and the own sizes of draw ``d - 1`` are
+usually the last to arrive, because the token engine reads them from the
+count table after the close. When the group is in first, the engine writes
+``P(t) = E(t - 4) + U(t)`` into the entry as a partial entry with no stream
+usable, and the chain step adds ``4 S(d - 1)`` to it later. The drain
+sequencer, which holds the counts of ``d - 1`` as soon as they are written,
+may take ``P(t) + 4 S(d - 1)`` from a partial entry of its next draw. The
+rule for usable sums is the same: the value is exact when it is within the
+limit, since it is the sum that the chain step will write.
+
+A token that arrives while its entry is still partial overwrites the entry
+with real offsets, and the mismatch compare is skipped for that turn. The
+offsets are exact either way. The compare never checks the value that the
+sequencer built, which is checked only by the pipeline model and the
+testbench.
+
+The token's own counts
+~~~~~~~~~~~~~~~~~~~~~~
+
+Capture records the counts of the draw whose token the engine expects when
+that draw's close is written. A held token takes its counts from the record
+and does not wait for ``slot_closed`` or a count table read. A token and its
+announcement can therefore pass a draw whose counts are written but which is
+still CLOSING. Invariants that spoke of a closed draw now speak of a draw
+whose counts are written.
+
 A late token and late announcements
 -----------------------------------
 
@@ -114,7 +143,7 @@ Core reset
   was open or closed but not fully drained is lost: its data that is still in
   storage is never written. The dword counters and a pending count write
   survive the reset, and a draw that was open keeps counting the beats that it
-  then drops. A lost draw is therefore announced and forwarded with the sizes
+  then drops. The record of the token draw's counts survives too. A lost draw is therefore announced and forwarded with the sizes
   that its beats add up to, exactly as without the reset. The die may already
   have written part of a lost draw at its exact offset, and those bytes lie
   inside its own segment. The rest of the segment is left unwritten, and
@@ -137,9 +166,9 @@ Models
 Two Murphi models check the protocol and the engine. ``make -C model`` builds
 them with the model checker (Debian package ``rumur``), compiles the verifiers
 with ``-O2 -mcx16``, runs each for at most five minutes on two threads, and
-fails on any error or time-out. ``make -C model faults`` runs the models with
-each rule as it stood before the models and fails unless every run finds its
-error.
+fails on any error or time-out. It then runs the models with each rule as it stood before the models, and
+fails unless every one of these runs finds its error
+(``make -C model faults`` runs only these).
 
 .. list-table:: Model runs (``make -C model``)
    :header-rows: 1
@@ -150,16 +179,50 @@ error.
      - result
    * - ``ring_plain``
      - ``ring.m``, no reset
-     - pass, 326,389 states, 9 s
+     - pass, 326,389 states, 11 s
    * - ``ring_core``
      - ``ring.m``, one lone core reset of die 1 at any point
-     - pass, 2,241,277 states, 66 s
+     - pass, 2,241,277 states, 70 s
    * - ``ring_qtr``
      - ``ring.m``, one lone qtr reset of die 2 at any point
-     - pass, 3,191,028 states, 101 s
+     - pass, 3,191,028 states, 102 s
    * - ``token_engine``
-     - ``token_engine.m``, die 1
-     - pass, 2,993,322 states, 118 s
+     - ``token_engine.m``, die 1, with partial entries and the fast read
+     - pass, 4,831,488 states, 183 s
+   * - ``token_engine_record``
+     - ``token_engine.m``, die 1, with the record of the token draw's counts
+     - pass, 6,194,784 states, 257 s
+
+.. list-table:: Fault runs (``make -C model``), each described below
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - result
+   * - ``ring_lost_zero``
+     - error found, 12,474 states, 0 s
+   * - ``ring_lost_fixed``
+     - error found, 9,931 states, 0 s
+   * - ``ring_group_after_token``
+     - error found, 134 states, 0 s
+   * - ``ring_lost_unannounced``
+     - error found, 226,055 states, 6 s
+   * - ``token_engine_slot_epoch``
+     - error found, 2,077,580 states, 70 s
+   * - ``token_engine_entry_epoch``
+     - error found, 1,696,961 states, 54 s
+   * - ``token_engine_own_reuse``
+     - error found, 2,789,436 states, 94 s
+   * - ``token_engine_late_group``
+     - error found, 4,160,076 states, 166 s
+   * - ``token_engine_chain_stall``
+     - error found, 2,631,706 states, 102 s
+   * - ``token_engine_fast_unknown``
+     - error found, 2,135,807 states, 77 s
+   * - ``token_engine_record_any``
+     - error found, 16,311 states, 0 s
+   * - ``token_engine_partial_twice``
+     - error found, 1,412,681 states, 40 s
 
 The message model (``ring.m``) has four dies, two draws per die, one buffer,
 sizes of 0 or 1 dword and a limit of 2 dwords, so that early sums exceed the
@@ -184,9 +247,12 @@ The pipeline model (``token_engine.m``) is one die, cycle by cycle at
 clk_qtr, with the held token, T1 to T3, the size fetch over the count port
 (a level handshake whose answer comes one or two cycles after the request),
 the own-size records, the own announcement register, the announcement input
-register, the accumulator and the group write register, the chain step, and
-the table with the write priorities of the plan (token path, then chain step,
-then group write). Two slots stand in for 32, which is the smallest number at
+register, the accumulator and the group write register, the chain step and
+the partial step, and the table with the write priorities of the plan (token
+path, then chain or partial step, then group write). It also has the drain
+sequencer's counts of its current and previous draw with the fast read from
+partial entries, and capture's record of the token draw's counts, loaded at
+the close and cleared when the token pointer moves. Two slots stand in for 32, which is the smallest number at
 which draw 2 reuses the slot of draw 0. The environment chooses every
 upstream size, when the adapter raises valid, when the token arrives, when
 ``msg_ann_out_ready`` is high, the count table's answer latency, when capture
@@ -194,11 +260,13 @@ opens and closes draws on two engines within the slot rule, and when the drain
 finishes a draw. The model checks:
 
 * a token leaves no later than the fourth clk_qtr edge after the later of its
-  arrival and the fetch of its draw's sizes;
+  arrival and the fetch or record of its draw's sizes, and takes exactly its
+  own draw's counts;
 * no table entry, own-size record or count slot is overwritten while a draw
   still needs it, and no reader takes another draw's data;
 * every usable early sum equals the real offset, the token and the drain use
-  the real offset, and every announced size equals the count;
+  the real offset (also where the drain took it from a partial entry), and
+  every announced size equals the count;
 * deadlock: the verifier flags a state whose every transition leads back to
   itself, and the finished state is the only one that is left.
 
@@ -225,6 +293,13 @@ What the models leave out
   short only writes less, so no checked ordering is lost.
 * Resets in the pipeline model, a lone half reset, resets that overlap, more
   than one reset in a run, and the settings and register port.
+* The fast read and the record are checked in separate runs of the pipeline
+  model, because with both the run takes more than five minutes. They meet
+  only through the token's timing, which the record run checks.
+* In the pipeline model, the delay of CLOSED behind the count write for
+  padded words, the shared read port of the table, the count table's
+  arbitration, and stale counts in the sequencer (the model undefines them).
+  The sequencer takes a draw's counts at the edge after its close.
 * ``STATUS.ann_order`` and ``tok_order``: a wrong message is an error in the
   models, not a status bit.
 
@@ -290,6 +365,34 @@ decided. Each has a directed case in ``tests/cases/``.
        ``fwd_ptr`` and ``drain_ptr`` alone, as the plan states.
        ``model_group_after_token.txt``
 
+The runs below restore a rule that the draw change had to avoid. Their traces
+are not replayed as cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - fault run
+     - trace
+     - decision
+   * - ``token_engine_fast_unknown``: fast read without checking that the
+       sequencer holds the previous draw's counts
+     - Draw 1's group arrives while draw 0 is still open, so draw 1's entry
+       is partial. The sequencer adds the zero that its count register held
+       to it, draw 0 has one dword, and the drain writes draw 1 one dword
+       low.
+     - The fast read waits for ``cur_known`` or ``prev_known``.
+   * - ``token_engine_record_any``: record loaded at any close
+     - The token of draw 0 is held and draw 1 closes first. The record
+       takes draw 1's counts, and the token leaves with them.
+     - The record loads only for ``token_draw``.
+   * - ``token_engine_partial_twice``: the chain step reads a partial entry
+       as the group and adds it to the partial sum again
+     - Draw 1's entry goes partial before draw 0's counts are fetched. The
+       chain step then adds the partial sum twice, and the usable early sum
+       differs from the real offset.
+     - ``chain_upstream_added`` keeps the group out of the chain step.
+
 Besides these, the pipeline model's own check showed that an early sum
 chained from a clamped real offset equals the limit rather than the unclamped
 sum, and is still exact (``model_clamped_base.txt``).
@@ -349,5 +452,5 @@ statements beyond that format:
    * - ``expect_announce D S0 S1 S2 S3``
      - byte sizes that this die announces for draw D
 
-The figures in the table of model runs come from one run of
-``make -C model``.
+The figures in the tables of model runs come from runs of each target of
+``make -C model`` on two threads, not from a single invocation.

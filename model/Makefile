@@ -8,7 +8,7 @@ THREADS := 2
 TIME_LIMIT := 300
 
 # Model runs: name, source, constant settings, deadlock check
-RUNS := ring_plain ring_core ring_qtr token_engine
+RUNS := ring_plain ring_core ring_qtr token_engine token_engine_record
 
 ring_plain_SOURCE := ring.m
 ring_plain_SET := CORE_RESET=false QTR_RESET=false
@@ -23,13 +23,18 @@ ring_qtr_SET := CORE_RESET=false QTR_RESET=true
 ring_qtr_DEADLOCK := stuck
 
 token_engine_SOURCE := token_engine.m
-token_engine_SET :=
+token_engine_SET := COUNT_RECORD=false
 token_engine_DEADLOCK := stuttering
+
+token_engine_record_SOURCE := token_engine.m
+token_engine_record_SET := FAST_READ=false
+token_engine_record_DEADLOCK := stuttering
 
 # Rules as they stood before the models. Each run must find its error.
 FAULTS := ring_lost_zero ring_lost_fixed ring_group_after_token ring_lost_unannounced \
           token_engine_slot_epoch token_engine_entry_epoch token_engine_own_reuse \
-          token_engine_late_group token_engine_chain_stall
+          token_engine_late_group token_engine_chain_stall \
+          token_engine_fast_unknown token_engine_record_any token_engine_partial_twice
 
 ring_lost_zero_SOURCE := ring.m
 ring_lost_zero_SET := CORE_RESET=true QTR_RESET=false VARIANT=1
@@ -48,28 +53,43 @@ ring_lost_unannounced_SET := CORE_RESET=true QTR_RESET=false VARIANT=4
 ring_lost_unannounced_DEADLOCK := stuck
 
 token_engine_slot_epoch_SOURCE := token_engine.m
-token_engine_slot_epoch_SET := VARIANT=1
+token_engine_slot_epoch_SET := COUNT_RECORD=false VARIANT=1
 token_engine_slot_epoch_DEADLOCK := stuttering
 
 token_engine_entry_epoch_SOURCE := token_engine.m
-token_engine_entry_epoch_SET := VARIANT=2
+token_engine_entry_epoch_SET := COUNT_RECORD=false VARIANT=2
 token_engine_entry_epoch_DEADLOCK := stuttering
 
 token_engine_own_reuse_SOURCE := token_engine.m
-token_engine_own_reuse_SET := VARIANT=3
+token_engine_own_reuse_SET := COUNT_RECORD=false VARIANT=3
 token_engine_own_reuse_DEADLOCK := stuttering
 
 token_engine_late_group_SOURCE := token_engine.m
-token_engine_late_group_SET := VARIANT=4
+token_engine_late_group_SET := COUNT_RECORD=false VARIANT=4
 token_engine_late_group_DEADLOCK := stuttering
 
 token_engine_chain_stall_SOURCE := token_engine.m
-token_engine_chain_stall_SET := VARIANT=5
+token_engine_chain_stall_SET := COUNT_RECORD=false VARIANT=5
 token_engine_chain_stall_DEADLOCK := stuttering
 
-.PHONY: all faults check-tools clean $(RUNS) $(FAULTS)
+token_engine_fast_unknown_SOURCE := token_engine.m
+token_engine_fast_unknown_SET := COUNT_RECORD=false VARIANT=6
+token_engine_fast_unknown_DEADLOCK := stuttering
 
-all: $(RUNS)
+token_engine_record_any_SOURCE := token_engine.m
+token_engine_record_any_SET := FAST_READ=false VARIANT=7
+token_engine_record_any_DEADLOCK := stuttering
+
+token_engine_partial_twice_SOURCE := token_engine.m
+token_engine_partial_twice_SET := COUNT_RECORD=false VARIANT=8
+token_engine_partial_twice_DEADLOCK := stuttering
+
+.PHONY: all runs faults check-tools clean $(RUNS) $(FAULTS)
+
+all: $(RUNS) $(FAULTS)
+	@echo "model: all $(words $(RUNS)) runs passed and all $(words $(FAULTS)) fault runs found their error"
+
+runs: $(RUNS)
 	@echo "model: all $(words $(RUNS)) runs passed"
 
 faults: $(FAULTS)

@@ -23,13 +23,23 @@ const
   -- are zero: only a group's sum reaches the table.
   SIZE_CHOICES: 128;
 
+  -- The partial entries with the sequencer's fast read, and capture's
+  -- record of the token draw's counts, are checked in separate runs: with
+  -- both, the check takes more than five minutes.
+  FAST_READ: true;
+  COUNT_RECORD: true;
+
   -- 0 is the pipeline as decided. The others restore a rule as it stood
   -- before the model, so that each counterexample can be replayed:
   -- 1 slot_closed without the draw's epoch bit, 2 table entries without
   -- the epoch bit, 3 own-size record reuse before the chain step that
   -- reads it, 4 a late group written into an entry that a newer draw took
   -- over, 5 a chain step that waits for the group of a turn whose token
-  -- came first, with entries freed only behind the chain step.
+  -- came first, with entries freed only behind the chain step, 6 a fast
+  -- read that does not check that the sequencer holds the counts of the
+  -- partial entry's previous draw, 7 a record loaded at any close without
+  -- the compare with the token's draw, 8 a chain step that reads the
+  -- partial entry as the group and adds it to the partial sum again.
   VARIANT: 0;
 
 type
@@ -45,7 +55,7 @@ type
   pos_t: 0..DRAWS * 4;
   age_t: 0..7;
   latency_t: 0..COUNT_LATENCY_MAX;
-  entry_state_t: enum { EMPTY, UPSTREAM_SUM, EARLY, REAL_OFFSET };
+  entry_state_t: enum { EMPTY, UPSTREAM_SUM, PARTIAL, EARLY, REAL_OFFSET };
 
 var
   -- Environment: upstream dies and adapter
@@ -64,6 +74,22 @@ var
   count_data: size_t;
   count_data_tag: draw_t;
   drain_ptr: dptr_t;
+
+  -- Drain sequencer: counts of the current draw and of the one before,
+  -- and destinations taken from partial entries
+  cur_known: boolean;
+  cur_size: size_t;
+  prev_known: boolean;
+  prev_size: size_t;
+  cur_fast: boolean;
+  cur_off: off_t;
+  nxt_fast: boolean;
+  nxt_off: off_t;
+
+  -- Capture's record of the token draw's counts
+  record_valid: boolean;
+  record_draw: draw_t;
+  record_size: size_t;
 
   -- Token path
   held: boolean;
@@ -293,6 +319,23 @@ begin
   undefine count_data_tag;
   drain_ptr := 0;
 
+  cur_known := false;
+  if VARIANT = 6 then
+    cur_size := 0;
+  else
+    undefine cur_size;
+  endif;
+  prev_known := false;
+  undefine prev_size;
+  cur_fast := false;
+  undefine cur_off;
+  nxt_fast := false;
+  undefine nxt_off;
+
+  record_valid := false;
+  undefine record_draw;
+  undefine record_size;
+
   held := false;
   undefine held_in;
   fwd_ptr := 0;
@@ -341,14 +384,19 @@ rule "clk_qtr edge"
                (opened < 2 | closed[opened - 2]))) &
   (cap >= 2 -> (exists n: draw_t do n < opened & !closed[n] endexists)) &
   (drain_go -> (drain_ptr < DRAWS & opened > drain_ptr & closed[drain_ptr] &
-                holds(drain_ptr) & entry_ok[slot(drain_ptr)]))
+                (cur_fast | (holds(drain_ptr) & entry_ok[slot(drain_ptr)]))))
 ==>
 var
   tok_xfer: boolean;
   t1_load: boolean;
   token_write: boolean;
   chain_write: boolean;
+  chain_partial: boolean;
   chain_skip: boolean;
+  record_hit: boolean;
+  record_load: boolean;
+  own: size_t;
+  fast: wide_t;
   chain_value: sum_t;
   w_write: boolean;
   a_consume: boolean;
@@ -368,16 +416,22 @@ begin
 
   req_before := count_req;
   ack_before := count_ack;
-  if drain_go then
+  if drain_go & cur_fast then
+    assert cur_off = clamp(ref_sum(drain_ptr)) "drain offset from a partial entry differs from the reference";
+  elsif drain_go then
     assert entry_tag[slot(drain_ptr)] = drain_ptr "drain read another draw's offset";
     assert entry_sum[slot(drain_ptr)] = clamp(ref_sum(drain_ptr)) "drain offset differs from the reference";
   endif;
 
   tok_xfer := t3_valid;
   token_write := t1_valid;
-  t1_load := held & !t1_valid & !t2_valid & !t3_valid & fetch_ptr > fwd_ptr;
+  record_hit := record_valid & (record_draw = fwd_ptr | VARIANT = 7);
+  t1_load := held & !t1_valid & !t2_valid & !t3_valid & (record_hit | fetch_ptr > fwd_ptr);
 
+  -- Chain step, or the partial step while the previous draw's own sizes
+  -- are still unknown
   chain_write := false;
+  chain_partial := false;
   chain_skip := false;
   if chain_ptr < DRAWS then
     c := chain_ptr;
@@ -388,16 +442,28 @@ begin
         chain_write := true;
         chain_value := entry_sum[slot(c)];
       elsif holds(c - 1) &
-            (entry[slot(c - 1)] = EARLY | entry[slot(c - 1)] = REAL_OFFSET) &
-            fetch_ptr > c - 1 then
-        assert own_tag[slot(c - 1)] = c - 1 "chain read another draw's own sizes";
-        chain_write := true;
-        chain_value := sat(entry_sum[slot(c)] + entry_sum[slot(c - 1)] + own_size[slot(c - 1)]);
+            (entry[slot(c - 1)] = EARLY | entry[slot(c - 1)] = REAL_OFFSET) then
+        if fetch_ptr > c - 1 then
+          assert own_tag[slot(c - 1)] = c - 1 "chain read another draw's own sizes";
+          chain_write := true;
+          chain_value := sat(entry_sum[slot(c)] + entry_sum[slot(c - 1)] + own_size[slot(c - 1)]);
+        else
+          chain_partial := FAST_READ;
+          chain_value := sat(entry_sum[slot(c)] + entry_sum[slot(c - 1)]);
+        endif;
+      endif;
+    elsif holds(c) & entry[slot(c)] = PARTIAL & !token_write & fetch_ptr > c - 1 then
+      assert own_tag[slot(c - 1)] = c - 1 "chain read another draw's own sizes";
+      chain_write := true;
+      if VARIANT = 8 then
+        chain_value := sat(entry_sum[slot(c)] + entry_sum[slot(c)] + own_size[slot(c - 1)]);
+      else
+        chain_value := sat(entry_sum[slot(c)] + own_size[slot(c - 1)]);
       endif;
     endif;
   endif;
 
-  w_write := w_valid & !token_write & !chain_write;
+  w_write := w_valid & !token_write & !chain_write & !chain_partial;
   a_consume := a_valid & (!group_last(a_idx) | !w_valid | w_write);
   a_load := ain_ready & present_valid;
   assert !a_load | !a_valid | a_consume "announcement register overwritten";
@@ -443,11 +509,18 @@ begin
     undefine t1_in;
   endif;
 
+  -- The record wins over the fetched sizes, as the RTL's load does
   if t1_load then
     d := fwd_ptr;
-    assert own_tag[slot(d)] = d "token used another draw's own sizes";
+    if record_hit then
+      own := record_size;
+    else
+      assert own_tag[slot(d)] = d "token used another draw's own sizes";
+      own := own_size[slot(d)];
+    endif;
+    assert own = count_ref[d] "token used another draw's counts";
     t1_valid := true;
-    t1_sum := held_in + own_size[slot(d)];
+    t1_sum := held_in + own;
     t1_in := held_in;
   endif;
 
@@ -463,6 +536,8 @@ begin
     endif;
     write_entry(c, EARLY, chain_value, chain_value <= LIMIT);
     chain_ptr := chain_ptr + 1;
+  elsif chain_partial then
+    write_entry(c, PARTIAL, chain_value, false);
   elsif chain_skip then
     chain_ptr := chain_ptr + 1;
   endif;
@@ -589,9 +664,78 @@ begin
     count_tag[slot(n)] := n;
   endif;
 
-  -- Environment: drain finishes the draw at drain_ptr
+  -- Environment: capture records the counts of the token's draw at its
+  -- close, and drops them once the token pointer has moved on; the load
+  -- wins over the clear
+  record_load := false;
+  if cap >= 2 & COUNT_RECORD then
+    record_load := n = fwd_ptr | VARIANT = 7;
+  endif;
+  if record_load then
+    record_valid := true;
+    record_draw := n;
+    record_size := count_ref[n];
+  elsif record_valid & record_draw != fwd_ptr then
+    record_valid := false;
+    undefine record_draw;
+    undefine record_size;
+  endif;
+  if record_valid & held & isundefined(tok_age) & !t1_valid & !t2_valid & !t3_valid then
+    if record_draw = fwd_ptr | VARIANT = 7 then
+      tok_age := 0;
+    endif;
+  endif;
+
+  -- Drain sequencer: take the counts of the current draw at its close,
+  -- and complete a partial entry of the next draw with them, or one of
+  -- the current draw with the counts of the draw before
   if drain_go then
     drain_ptr := drain_ptr + 1;
+    -- Stale counts stay in the RTL's registers, but only the fault run
+    -- reads them, so the model drops them to keep the states down
+    prev_known := cur_known;
+    if cur_known then
+      prev_size := cur_size;
+    else
+      undefine prev_size;
+    endif;
+    cur_known := false;
+    if VARIANT != 6 then
+      undefine cur_size;
+    endif;
+    cur_fast := nxt_fast;
+    if nxt_fast then
+      cur_off := nxt_off;
+    else
+      undefine cur_off;
+    endif;
+    nxt_fast := false;
+    undefine nxt_off;
+  else
+    if FAST_READ & !cur_known & drain_ptr < DRAWS & opened > drain_ptr & closed[drain_ptr] then
+      assert count_tag[slot(drain_ptr)] = drain_ptr "sequencer read another draw's counts";
+      cur_known := true;
+      cur_size := count_slot[slot(drain_ptr)];
+    endif;
+    if !nxt_fast & drain_ptr + 1 < DRAWS & (cur_known | VARIANT = 6) then
+      nd := drain_ptr + 1;
+      if holds(nd) & entry[slot(nd)] = PARTIAL then
+        fast := entry_sum[slot(nd)] + cur_size;
+        if fast <= LIMIT then
+          nxt_fast := true;
+          nxt_off := fast;
+        endif;
+      endif;
+    endif;
+    if !cur_fast & drain_ptr < DRAWS & drain_ptr > 0 & prev_known then
+      if holds(drain_ptr) & entry[slot(drain_ptr)] = PARTIAL then
+        fast := entry_sum[slot(drain_ptr)] + prev_size;
+        if fast <= LIMIT then
+          cur_fast := true;
+          cur_off := fast;
+        endif;
+      endif;
+    endif;
   endif;
 
   -- Ready for the next announcement, registered

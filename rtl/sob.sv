@@ -148,10 +148,15 @@ module sob #(
     logic [4:0]           seq_count_slot;
     logic                 seq_count_ack;
     logic [111:0]         seq_count_data;
+    logic [6:0]           token_draw;
+    logic                 record_valid;
+    logic [6:0]           record_draw;
+    logic [111:0]         record_counts;
 
     // Destinations and lines
     logic [4:0]           dest_slot;
     logic [3:0]           dest_ok;
+    logic [3:0]           dest_partial;
     logic [127:0]         dest_offset;
     logic [511:0]         line_data;
     logic [52:0]          line_info;
@@ -235,6 +240,7 @@ module sob #(
         .cap1_last(cap1_last),
         .enable(enable),
         .fwd_ptr(fwd_ptr),
+        .token_draw(token_draw),
         .drain_ptr(drain_ptr),
         .status_clear(status_clear),
         .core_status(core_status),
@@ -260,7 +266,10 @@ module sob #(
         .close_valid(close_valid),
         .close_slot(close_slot),
         .close_counts(close_counts),
-        .close_done(close_done)
+        .close_done(close_done),
+        .record_valid(record_valid),
+        .record_draw(record_draw),
+        .record_counts(record_counts)
     );
 
     sob_storage_alloc u_storage_alloc (
@@ -329,6 +338,7 @@ module sob #(
         .drain_ptr(drain_ptr),
         .dest_slot(dest_slot),
         .dest_ok(dest_ok),
+        .dest_partial(dest_partial),
         .dest_offset(dest_offset),
         .base(base),
         .limit(limit),
@@ -404,12 +414,17 @@ module sob #(
         .slot_closed(slot_closed),
         .drain_ptr(drain_ptr),
         .fwd_ptr(fwd_ptr),
+        .token_draw(token_draw),
+        .record_valid(record_valid),
+        .record_draw(record_draw),
+        .record_counts(record_counts),
         .count_req(count_req),
         .count_slot(count_slot),
         .count_ack(count_ack),
         .count_data(count_data),
         .dest_slot(dest_slot),
         .dest_ok(dest_ok),
+        .dest_partial(dest_partial),
         .dest_offset(dest_offset),
         .token_ptr(token_ptr),
         .token_status(token_status)

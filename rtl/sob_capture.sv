@@ -30,6 +30,7 @@ module sob_capture #(
     // Settings, pointers and status
     input  logic         enable,
     input  logic [6:0]   fwd_ptr,
+    input  logic [6:0]   token_draw,
     input  logic [6:0]   drain_ptr,
     // Bits 4 and 6 belong to this unit
     /* verilator lint_off UNUSEDSIGNAL */
@@ -68,7 +69,12 @@ module sob_capture #(
     output logic [1:0]   close_valid,
     output logic [9:0]   close_slot,
     output logic [223:0] close_counts,
-    input  logic [1:0]   close_done
+    input  logic [1:0]   close_done,
+
+    // Counts of the token's draw at its close
+    output logic         record_valid,
+    output logic [6:0]   record_draw,
+    output logic [111:0] record_counts
 );
 
     localparam logic [2:0] FREE = 3'd0;
@@ -90,6 +96,7 @@ module sob_capture #(
     logic        saturated [2];
     logic [31:0] flush_busy [2];
     logic [5:0]  granted;
+    logic [13:0] close_draw;
 
     // Reset the draw tables a cycle after a full reset reaches the unit; the
     // port's own registers take full_reset at once, so that the first beat
@@ -151,6 +158,7 @@ module sob_capture #(
         .chain_written    (chain_written[51:0]),
         .close_valid      (close_valid[0]),
         .close_slot       (close_slot[4:0]),
+        .close_draw       (close_draw[6:0]),
         .close_counts     (close_counts[111:0]),
         .close_done       (close_done[0])
     );
@@ -197,6 +205,7 @@ module sob_capture #(
         .chain_written    (chain_written[103:52]),
         .close_valid      (close_valid[1]),
         .close_slot       (close_slot[9:5]),
+        .close_draw       (close_draw[13:7]),
         .close_counts     (close_counts[223:112]),
         .close_done       (close_done[1])
     );
@@ -333,6 +342,48 @@ module sob_capture #(
                 in_window = draw_epoch[s] == (fwd_ptr[5] ^ (5'(s) < fwd_ptr[4:0]));
                 slot_closed[s] <= in_window && state[s][0] && state[s][1];
             end
+        end
+    end
+
+    // Record the token draw's counts
+    // A close is recorded as its count write completes. The draw after
+    // token_draw is taken too unless the record already holds token_draw,
+    // because token_draw moves on a clk_qtr edge and a close of the new draw
+    // in that core cycle still compares with the old value. Only a full
+    // reset clears the record, as it does the close records, so a held
+    // token keeps its counts through a lone core reset.
+    logic [6:0] token_next;
+    logic       record_keep;
+    logic [1:0] record_take;
+
+    assign token_next = token_draw + 7'd1;
+    assign record_keep = record_valid && (record_draw == token_draw);
+
+    always_comb begin
+        for (int e = 0; e < 2; e++) begin
+            logic [6:0] draw;
+            draw = close_draw[7*e +: 7];
+            record_take[e] = close_done[e] && ((draw == token_draw) || ((draw == token_next) && !record_keep));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (full_reset_late) begin
+            record_valid <= 1'b0;
+        end else if (record_take != 2'b00) begin
+            record_valid <= 1'b1;
+        end else if ((record_draw != token_draw) && (record_draw != token_next)) begin
+            record_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (record_take[0]) begin
+            record_draw <= close_draw[6:0];
+            record_counts <= close_counts[111:0];
+        end else if (record_take[1]) begin
+            record_draw <= close_draw[13:7];
+            record_counts <= close_counts[223:112];
         end
     end
 

@@ -51,6 +51,7 @@ module sob_capture_engine #(
     // Count write at draw close
     output logic         close_valid,
     output logic [4:0]   close_slot,
+    output logic [6:0]   close_draw,
     output logic [111:0] close_counts,
     input  logic         close_done
 );
@@ -294,6 +295,7 @@ module sob_capture_engine #(
     logic [4:0]   closing_slot;
     logic [111:0] closing_counts;
     logic [4:0]   wait_slot;
+    logic [6:0]   wait_draw;
     logic [111:0] wait_counts;
 
     assign closing = pop && head_control.last;
@@ -320,10 +322,12 @@ module sob_capture_engine #(
     always_ff @(posedge clk) begin
         if (!close_busy) begin
             close_slot <= wait_valid ? wait_slot : closing_slot;
+            close_draw <= wait_valid ? wait_draw : head_draw;
             close_counts <= wait_valid ? wait_counts : closing_counts;
         end
         if (closing && (close_busy || wait_valid)) begin
             wait_slot <= closing_slot;
+            wait_draw <= head_draw;
             wait_counts <= closing_counts;
         end
     end

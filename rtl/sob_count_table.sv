@@ -47,14 +47,25 @@ module sob_count_table (
     logic        capture_low;
     logic        capture_high;
     logic        capture_token;
+    logic        engine_1_next;
+    logic        token_ready;
+    logic        token_next;
 
-    // Pick the next operation: closes first, engine 0 first, then reads
+    // Pick the next operation: closes first, then reads
+    // Closes of the two engines alternate, so that the close of a held
+    // token's draw waits for at most one write of the other engine. A token
+    // read that waited through a write goes next, because back-to-back
+    // closes of small draws would otherwise starve it and delay the token.
+    assign token_ready = count_req && !count_ack && !(capture_high && capture_token);
+
     always_comb begin
-        if (close_valid[0]) begin
+        if (token_next && token_ready) begin
+            start = TOKEN_READ;
+        end else if (close_valid[0] && !(close_valid[1] && engine_1_next)) begin
             start = WRITE_0;
         end else if (close_valid[1]) begin
             start = WRITE_1;
-        end else if (count_req && !count_ack && !(capture_high && capture_token)) begin
+        end else if (token_ready) begin
             start = TOKEN_READ;
         end else if (seq_count_req && !seq_count_ack && !(capture_high && !capture_token)) begin
             start = SEQUENCER_READ;
@@ -74,6 +85,26 @@ module sob_count_table (
             second <= IDLE;
         end else begin
             second <= start;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            engine_1_next <= 1'b0;
+        end else if (start == WRITE_0) begin
+            engine_1_next <= 1'b1;
+        end else if (start == WRITE_1) begin
+            engine_1_next <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            token_next <= 1'b0;
+        end else if (start == TOKEN_READ) begin
+            token_next <= 1'b0;
+        end else if (((start == WRITE_0) || (start == WRITE_1)) && token_ready) begin
+            token_next <= 1'b1;
         end
     end
 

@@ -18,6 +18,7 @@ module sob_drain_sequencer #(
     // Destinations and settings
     output logic [4:0]             dest_slot,
     input  logic [3:0]             dest_ok,
+    input  logic [3:0]             dest_partial,
     input  logic [127:0]           dest_offset,
     input  logic [159:0]           base,
     input  logic [127:0]           limit,
@@ -104,6 +105,9 @@ module sob_drain_sequencer #(
     logic [29:0] cur_room [4];
     logic [27:0] cur_done [4];
     logic [27:0] cur_remain [4];
+    logic [27:0] cur_size [4];
+    logic        prev_known;
+    logic [27:0] prev_size [4];
 
     logic        nxt_known;
     logic        nxt_dest [4];
@@ -725,8 +729,12 @@ module sob_drain_sequencer #(
     // the enabled block
     logic [6:0]   dest_slot_draw;
     logic [3:0]   dest_hold_ok;
+    logic [3:0]   dest_hold_partial;
     logic [127:0] dest_hold_offset;
     logic [6:0]   dest_hold_draw;
+    logic [3:0]   dest_own_ok;
+    logic [127:0] dest_own_offset;
+    logic [6:0]   dest_own_draw;
     logic [3:0]   dest_sum_ok;
     logic [6:0]   dest_sum_draw;
     logic [37:0]  dest_sum_address [4];
@@ -744,10 +752,12 @@ module sob_drain_sequencer #(
         if (reset) begin
             dest_slot_draw <= 7'd0;
             dest_hold_ok <= 4'd0;
+            dest_hold_partial <= 4'd0;
             dest_hold_draw <= 7'd0;
         end else begin
             dest_slot_draw <= dest_pending ? select_ptr : next_draw;
             dest_hold_ok <= dest_ok;
+            dest_hold_partial <= dest_partial;
             dest_hold_draw <= dest_slot_draw;
         end
     end
@@ -758,22 +768,57 @@ module sob_drain_sequencer #(
 
     assign dest_slot = dest_slot_draw[4:0];
 
+    // Complete a partial early sum with the previous draw's own sizes, which
+    // this unit holds once that draw's counts are known; the token engine
+    // would add the same sizes only after reading them from the count table
+    logic        own_known;
+    logic        own_for_next;
+    logic [32:0] own_sum [4];
+    logic [3:0]  own_ok;
+
+    always_comb begin
+        own_for_next = dest_hold_draw == next_draw;
+        own_known = own_for_next ? cur_known : ((dest_hold_draw == select_ptr) && prev_known);
+        for (int b = 0; b < 4; b++) begin
+            logic [27:0] size;
+            size = own_for_next ? cur_size[b] : prev_size[b];
+            own_sum[b] = {1'b0, dest_hold_offset[32*b +: 32]} + {3'b000, size, 2'b00};
+            own_ok[b] = dest_hold_partial[b] && own_known && (own_sum[b] <= {1'b0, limit[32*b +: 32]});
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            dest_own_ok <= 4'd0;
+            dest_own_draw <= 7'd0;
+        end else begin
+            dest_own_ok <= dest_hold_ok | own_ok;
+            dest_own_draw <= dest_hold_draw;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int b = 0; b < 4; b++) begin
+            dest_own_offset[32*b +: 32] <= dest_hold_ok[b] ? dest_hold_offset[32*b +: 32] : own_sum[b][31:0];
+        end
+    end
+
     // Add each offset to its base and measure the room before the limit
     always_ff @(posedge clk) begin
         if (reset) begin
             dest_sum_ok <= 4'd0;
             dest_sum_draw <= 7'd0;
         end else begin
-            dest_sum_ok <= dest_hold_ok;
-            dest_sum_draw <= dest_hold_draw;
+            dest_sum_ok <= dest_own_ok;
+            dest_sum_draw <= dest_own_draw;
         end
     end
 
     always_ff @(posedge clk) begin
         for (int b = 0; b < 4; b++) begin
             logic [30:0] difference;
-            difference = {1'b0, limit[32*b + 2 +: 30]} - {1'b0, dest_hold_offset[32*b + 2 +: 30]};
-            dest_sum_address[b] <= base[40*b + 2 +: 38] + 38'(dest_hold_offset[32*b + 2 +: 30]);
+            difference = {1'b0, limit[32*b + 2 +: 30]} - {1'b0, dest_own_offset[32*b + 2 +: 30]};
+            dest_sum_address[b] <= base[40*b + 2 +: 38] + 38'(dest_own_offset[32*b + 2 +: 30]);
             dest_sum_room[b] <= difference[30] ? 30'd0 : difference[29:0];
         end
     end
@@ -861,6 +906,7 @@ module sob_drain_sequencer #(
         if (reset) begin
             round <= 2'd3;
             cur_known <= 1'b0;
+            prev_known <= 1'b0;
             cur_lines <= 1'b0;
             for (int b = 0; b < 4; b++) begin
                 cur_dest[b] <= 1'b0;
@@ -870,6 +916,7 @@ module sob_drain_sequencer #(
         end else if (flip) begin
             round <= 2'd3;
             cur_known <= nxt_known || count_nxt;
+            prev_known <= cur_known;
             cur_lines <= 1'b0;
             for (int b = 0; b < 4; b++) begin
                 cur_dest[b] <= nxt_dest[b] || (dest_nxt && dest_sum_ok[b]);
@@ -911,6 +958,8 @@ module sob_drain_sequencer #(
                 cur_address[b] <= (dest_nxt && dest_sum_ok[b] && !nxt_dest[b]) ? dest_sum_address[b] : nxt_address[b];
                 cur_room[b] <= (dest_nxt && dest_sum_ok[b] && !nxt_dest[b]) ? dest_sum_room[b] : nxt_room[b];
                 cur_remain[b] <= count_nxt ? seq_count_data[28*b +: 28] : nxt_remain[b];
+                cur_size[b] <= count_nxt ? seq_count_data[28*b +: 28] : nxt_remain[b];
+                prev_size[b] <= cur_size[b];
             end else begin
                 if (dest_cur && dest_sum_ok[b] && !cur_dest[b]) begin
                     cur_address[b] <= dest_sum_address[b];
@@ -921,6 +970,7 @@ module sob_drain_sequencer #(
                 end
                 if (count_cur) begin
                     cur_remain[b] <= picked_here ? count_after : count_left;
+                    cur_size[b] <= seq_count_data[28*b +: 28];
                 end else if (picked_here) begin
                     cur_remain[b] <= plan_known ? plan_remain[b] : cur_remain[b] - 28'd16;
                 end

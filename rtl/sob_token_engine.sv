@@ -37,6 +37,12 @@ module sob_token_engine (
     input  logic [31:0]  slot_closed,
     input  logic [6:0]   drain_ptr,
     output logic [6:0]   fwd_ptr,
+    output logic [6:0]   token_draw,
+
+    // Counts of the token's draw, recorded by capture at its close
+    input  logic         record_valid,
+    input  logic [6:0]   record_draw,
+    input  logic [111:0] record_counts,
 
     // Count table reads
     output logic         count_req,
@@ -47,6 +53,7 @@ module sob_token_engine (
     // Stream destinations for the drain sequencer
     input  logic [4:0]   dest_slot,
     output logic [3:0]   dest_ok,
+    output logic [3:0]   dest_partial,
     output logic [127:0] dest_offset,
 
     // Status to the register port
@@ -54,10 +61,11 @@ module sob_token_engine (
     output logic [2:0]   token_status
 );
 
-    localparam logic [1:0] ENTRY_EMPTY    = 2'd0;
-    localparam logic [1:0] ENTRY_UPSTREAM = 2'd1;
-    localparam logic [1:0] ENTRY_EARLY    = 2'd2;
-    localparam logic [1:0] ENTRY_REAL     = 2'd3;
+    localparam logic [2:0] ENTRY_EMPTY    = 3'd0;
+    localparam logic [2:0] ENTRY_UPSTREAM = 3'd1;
+    localparam logic [2:0] ENTRY_EARLY    = 3'd2;
+    localparam logic [2:0] ENTRY_REAL     = 3'd3;
+    localparam logic [2:0] ENTRY_PARTIAL  = 3'd4;
 
     // Add two sums, held at the top value
     function automatic logic [32:0] add_saturate(input logic [32:0] a, input logic [32:0] b);
@@ -113,7 +121,7 @@ module sob_token_engine (
     logic [6:0]   oldest_seen;
 
     // Early-sum table
-    logic [1:0]   entry_state [32];
+    logic [2:0]   entry_state [32];
     logic [3:0]   entry_ok [32];
     logic [31:0]  entry_tag;
     logic [4:0]   shared_slot;
@@ -122,7 +130,7 @@ module sob_token_engine (
     logic         table_write;
     logic [4:0]   table_slot;
     logic [131:0] table_sum;
-    logic [1:0]   table_state;
+    logic [2:0]   table_state;
     logic [3:0]   table_ok;
     logic         table_tag;
 
@@ -150,6 +158,9 @@ module sob_token_engine (
     logic         tok_waiting;
     logic [111:0] tok_count;
     logic         tok_count_valid;
+    logic         record_hit;
+    logic         tok_read;
+    logic         tok_written;
     logic         t1_start;
     logic         t1_valid;
     logic [131:0] t1_sum;
@@ -171,6 +182,9 @@ module sob_token_engine (
     logic [6:0]   chain_draw;
     logic [131:0] chain_base;
     logic         chain_own_added;
+    logic         chain_upstream_added;
+    logic         own_ready;
+    logic         chain_partial;
     logic         chain_first;
     logic         early_off;
     logic [6:0]   chain_previous;
@@ -248,6 +262,7 @@ module sob_token_engine (
     end
 
     assign fwd_ptr = oldest;
+    assign token_draw = tok_ptr;
     assign token_ptr = tok_ptr[5:0];
 
     // Judge slot reuse one cycle late, which gives the draw table a clk_qtr
@@ -271,6 +286,8 @@ module sob_token_engine (
         tok_closed = slot_closed[slot] && tok_free;
 
         // Next announcement
+        // A draw behind tok_ptr counts as closed, because its token took
+        // written counts, even if the draw still waits for padding
         slot = ann_ptr[4:0];
         ann_closed = is_before(ann_ptr, tok_ptr)
                      || (slot_closed[slot] && slot_free(ann_ptr, oldest_seen, drain_seen));
@@ -388,18 +405,27 @@ module sob_token_engine (
     end
 
     // Read the sizes of the next token's draw ahead of time
-    // They are read only once the draw has closed, so tok_count_valid also
-    // stands for the close, and T1 does not wait for slot_closed again.
+    // They are taken only once the draw's counts are written, from the
+    // count table after the close or from capture's record as the write
+    // completes, so T1 does not wait for slot_closed again. The record can
+    // come before slot_closed, while padding still holds the draw open.
+    assign record_hit = record_valid && (record_draw == tok_ptr);
+    assign tok_read = read_done && (count_slot_q == tok_ptr[4:0]) && want_tok;
+
+    // The record wins when both arrive on one edge, because the read may
+    // have answered for another slot
     always_ff @(posedge clk) begin
         if (reset || tok_send) begin
             tok_count_valid <= 1'b0;
-        end else if (read_done && (count_slot_q == tok_ptr[4:0]) && want_tok) begin
+        end else if (!tok_count_valid && (record_hit || tok_read)) begin
             tok_count_valid <= 1'b1;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (read_done && !tok_count_valid) begin
+        if (!tok_count_valid && record_hit) begin
+            tok_count <= record_counts;
+        end else if (!tok_count_valid && tok_read) begin
             tok_count <= count_data;
         end
     end
@@ -516,7 +542,7 @@ module sob_token_engine (
     // Drop the sum of a turn whose token has already arrived
     assign in_wants_write = in_group_end && !is_before(in_turn, tok_ptr)
                             && !(held_valid && (in_turn == tok_ptr));
-    assign in_write = in_valid && in_wants_write && !arrival_write && !chain_step && !reset;
+    assign in_write = in_valid && in_wants_write && !arrival_write && !chain_step && !chain_partial && !reset;
     assign in_done = in_valid && !reset && (!in_wants_write || in_write);
     assign in_free = !in_valid || in_done;
     assign skid_valid_next = skid_valid ? !in_free : (ann_take && !in_free);
@@ -604,6 +630,7 @@ module sob_token_engine (
     assign own_from_tok = (chain_previous == tok_ptr) && tok_count_valid;
     assign own_from_read = answer_valid && (count_slot_q == chain_previous[4:0]);
     assign chain_add_own = !chain_own_added && (own_from_tok || own_from_read) && !chain_rebase && !reset;
+    assign own_ready = chain_own_added || chain_add_own;
 
     always_comb begin
         logic [131:0] own;
@@ -611,6 +638,7 @@ module sob_token_engine (
         logic [4:0]   slot;
         logic         from_start;
         logic         upstream_ready;
+        logic         chain_free;
 
         // Own sizes of the previous draw
         own = byte_sizes(own_from_tok ? tok_count : answer_count);
@@ -620,17 +648,21 @@ module sob_token_engine (
 
         // Add them in the step itself when they arrive in its cycle, so that
         // the registered answer costs the chain no cycle
-        step_base = chain_own_added ? chain_base : chain_with_own;
+        step_base = (chain_own_added || !chain_add_own) ? chain_base : chain_with_own;
 
         // Upstream sizes of this turn; die 0's first turn has none
         slot = chain_draw[4:0];
         from_start = chain_first && (die == 2'd0);
         upstream_ready = from_start
                          || ((entry_tag[slot] == chain_draw[5]) && (entry_state[slot] == ENTRY_UPSTREAM));
-        chain_step = (chain_own_added || chain_add_own) && upstream_ready && enable && !early_off
-                     && !chain_rebase && !t1_valid && !arrival_write && !reset;
+        chain_free = enable && !early_off && !chain_rebase && !t1_valid && !arrival_write && !reset;
+        chain_step = own_ready && (chain_upstream_added || upstream_ready) && chain_free;
+
+        // Without the own sizes, write the upstream part alone, which the
+        // drain sequencer completes with the counts that it already holds
+        chain_partial = !own_ready && !chain_upstream_added && upstream_ready && !from_start && chain_free;
         for (int b = 0; b < 4; b++) begin
-            if (from_start) begin
+            if (from_start || chain_upstream_added) begin
                 chain_sum[33*b +: 33] = step_base[33*b +: 33];
             end else begin
                 chain_sum[33*b +: 33] = add_saturate(step_base[33*b +: 33], shared_entry_sum[33*b +: 33]);
@@ -644,6 +676,7 @@ module sob_token_engine (
             chain_draw <= '0;
             chain_base <= '0;
             chain_own_added <= 1'b1;
+            chain_upstream_added <= 1'b0;
             chain_first <= 1'b1;
         end else if (chain_rebase) begin
             chain_draw <= tok_ptr + 7'd1;
@@ -651,12 +684,17 @@ module sob_token_engine (
                 chain_base[33*b +: 33] <= {1'b0, held_offset[32*b +: 32]};
             end
             chain_own_added <= 1'b0;
+            chain_upstream_added <= 1'b0;
             chain_first <= 1'b0;
         end else if (chain_step) begin
             chain_draw <= chain_draw + 7'd1;
             chain_base <= chain_sum;
             chain_own_added <= 1'b0;
+            chain_upstream_added <= 1'b0;
             chain_first <= 1'b0;
+        end else if (chain_partial) begin
+            chain_base <= chain_sum;
+            chain_upstream_added <= 1'b1;
         end else if (chain_add_own) begin
             chain_base <= chain_with_own;
             chain_own_added <= 1'b1;
@@ -699,6 +737,12 @@ module sob_token_engine (
             table_state = ENTRY_EARLY;
             table_ok = chain_ok;
             table_tag = chain_draw[5];
+        end else if (chain_partial) begin
+            table_slot = chain_draw[4:0];
+            table_sum = chain_sum;
+            table_state = ENTRY_PARTIAL;
+            table_ok = 4'b0000;
+            table_tag = chain_draw[5];
         end else begin
             table_write = in_write;
             table_slot = in_turn[4:0];
@@ -740,10 +784,13 @@ module sob_token_engine (
     // Read for the drain sequencer; the slot's draw lies in the 32 draws from drain_ptr
     always_comb begin
         logic tag;
+        logic partial;
         tag = drain_ptr[5] ^ (dest_slot < drain_ptr[4:0]);
         dest_ok = (entry_tag[dest_slot] == tag) ? entry_ok[dest_slot] : 4'b0000;
+        partial = (entry_tag[dest_slot] == tag) && (entry_state[dest_slot] == ENTRY_PARTIAL) && !early_off;
         for (int b = 0; b < 4; b++) begin
             dest_offset[32*b +: 32] = dest_entry_sum[33*b +: 32];
+            dest_partial[b] = partial && !dest_entry_sum[33*b + 32];
         end
     end
 
@@ -774,6 +821,10 @@ module sob_token_engine (
     end
 
     // Invariants
+    // A draw's counts are written once its slot is closed or capture holds
+    // its record, which can be while the draw still waits for padding
+    assign tok_written = tok_closed || record_hit;
+
     always_ff @(posedge clk) begin
         if (invariants_on && !reset) begin
             assert (!(tok_take && held_valid));
@@ -781,8 +832,10 @@ module sob_token_engine (
             assert (!t1_start || held_written || arrival_write);
             assert (!is_before(chain_draw, tok_ptr));
             assert (chain_own_added || !is_before(chain_previous, tok_ptr));
-            assert (!tok_count_valid || tok_closed);
-            assert (!chain_add_own || own_closed);
+            assert (!tok_count_valid || tok_written);
+            assert (!(tok_count_valid && record_hit) || (tok_count == record_counts));
+            assert (!chain_add_own || (own_from_tok ? tok_written : own_closed));
+            assert (!(chain_partial && chain_step));
         end
     end
 
