@@ -107,6 +107,11 @@ fourstate:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
+# Known misses: the cases of tests/findings, each failing on the current design
+.PHONY: findings
+findings:
+	scripts/findings.sh
+
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model

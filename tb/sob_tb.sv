@@ -1923,10 +1923,13 @@ module sob_tb;
     int index;
     string line;
     string path;
+    string folder;
     int played;
-    index = $fopen("tests/cases/index.txt", "r");
+    folder = "tests/cases";
+    void'($value$plusargs("case_dir=%s", folder));
+    index = $fopen({folder, "/index.txt"}, "r");
     if (index == 0) begin
-      fail("bench", "cannot open tests/cases/index.txt");
+      fail("bench", {"cannot open ", folder, "/index.txt"});
       return;
     end
     played = 0;
@@ -1935,12 +1938,12 @@ module sob_tb;
         continue;
       if (played != 0)
         full_reset(played % 4, 0);
-      play_case({"tests/cases/", path});
+      play_case({folder, "/", path});
       played++;
     end
     $fclose(index);
     if (played == 0)
-      fail("bench", "tests/cases/index.txt names no case");
+      fail("bench", {folder, "/index.txt names no case"});
   endtask
 
   // Short run for the four-state reset check: traffic, then each reset

@@ -1,0 +1,43 @@
+#!/bin/bash
+# Known misses: directed cases that fail on the current design
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+tools_mk=${TOOLS_MK:-tools/tools.mk}
+folder=${FINDINGS_DIR:-tests/findings}
+out=build/tb/findings
+mkdir -p "$out"
+
+# Take the design and bench sources from design.json
+rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+bench_top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+test -f "$folder/index.txt" || { echo "findings: FAIL: no $folder/index.txt"; exit 1; }
+
+# Add the macro models and the kit's models of the cells that the RTL names
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
+models="$(ls macros/*.sv) $cells/asap7sc7p5t_AO_RVT_TT_201020.v $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v $cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
+for file in $models $rtl_files $bench_files; do
+    test -f "$file" || { echo "findings: FAIL: missing source $file"; exit 1; }
+done
+printf '%s\n' $models $rtl_files $bench_files > "$out/files.f"
+echo "findings: playing $(grep -cv '^#' "$folder/index.txt") cases of $folder, log in $out/run.log"
+
+# Play the cases
+status=0
+make -s --no-print-directory -f "$tools_mk" \
+    --eval "findings-run: ; \$(call sim_fourstate,$out/files.f,$bench_top,+test=cases +case_dir=$folder +period_ns=0.943)" \
+    findings-run > "$out/run.log" 2>&1 || status=$?
+
+# Report each miss; any failure, or a run that did not end, fails
+grep -E "^bench: .*(lines in|case )|^BENCH FAIL" "$out/run.log" || true
+last=$(grep -E "^BENCH (PASS|FAIL)" "$out/run.log" | tail -1 || true)
+if [ -z "$last" ]; then
+    echo "findings: FAIL: the run ended without a bench verdict (exit $status)"
+    exit 1
+fi
+if [ "$last" != "BENCH PASS" ] || [ "$status" -ne 0 ]; then
+    echo "findings: FAIL: known misses remain ($last)"
+    exit 1
+fi
+echo "findings: PASS, every case in $folder passes"
