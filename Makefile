@@ -132,6 +132,8 @@ signoff: $(FINAL_DEF) $(FINAL_GDS)
 	scripts/scan_shift.sh $(FLOW_RESULTS)/6_final.v || status=1; \
 	$(MAKE) clock-report slack-table CLOCK_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) layout-check-final signoff-excerpt || status=1; \
+	$(MAKE) divider-align pin-order handoff || status=1; \
+	scripts/findings.sh || status=1; \
 	exit $$status
 
 # Short excerpt of the whole run's report, committed beside the slack table

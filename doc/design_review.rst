@@ -6,11 +6,14 @@ area and pin counts against the floorplan, timing budgets across boundaries
 and corners, the clock and power plans, and the design's own hazards. Every
 finding below was shown with a failing case and the plan was changed. A second
 round of cases came later against the plan and the requirements (rows R1 to
-R5). Each row names the test or run that covers it. Bench runs are named by
+R5). The change at draw changes after the RTL freeze (partial early sums
+completed in the sequencer, the record of the token draw's counts, the count
+table's turn-taking) was reviewed the same way against the requirements (rows
+D1 to D13). Each row names the test or run that covers it. Bench runs are named by
 their plusargs (``test=NAME``); ``make model`` runs the protocol models.
 
 IDs: O ordinary operation, L limits, errors and mode changes, B budgets, R the
-second round.
+second round, D the review of the draw-change change.
 
 .. list-table::
    :header-rows: 1
@@ -171,3 +174,68 @@ second round.
      - Outgoing valids drop on the quiesce edge with the readies, and a
        transfer is recorded in architectural state.
      - ``test=reset_qtr``
+   * - D1
+     - serious
+     - The sequencer's own-size stage takes the closing draw's remaining count, not its whole count, when the draw was partly drained while open, and places the next draw low by the drained part.
+     - The own sizes are loaded from the count table's answer at both count reads and at the flip, never from the remaining count.
+     - ``test=workload``, ``test=random`` (line addresses against the reference); ``make model`` (token_engine, fault token_engine_fast_unknown)
+   * - D2
+     - serious
+     - A partial step in a cycle where the shared read port serves the token adds the token's entry in place of the group.
+     - The partial step carries every blocking term of the chain step (enable, early sums on, no rebase, no T1, no arrival write, no reset).
+     - ``test=early``, ``test=random``; ``make model`` (token_engine_partial_twice)
+   * - D3
+     - serious
+     - A count-table answer for another slot lands in the cycle that the record loads, and the token leaves with another draw's sizes.
+     - The record load wins, and an answer loads the token's counts only for the token's own slot; an assertion compares the two when both are valid.
+     - ``test=cases`` (held_token_after_odd_close, model cases); ``make model`` (token_engine_record_any)
+   * - D4
+     - serious
+     - 64-byte draws back to back on both engines keep the count table writing, and a token's count read waits for many clk_qtr cycles.
+     - A waiting token read goes ahead of the next close, so it waits for at most one write.
+     - Probe case of 64-byte draws with each token after its close (``runs/bench-3.rst``): 3 clk_qtr cycles after arrival, was up to 8
+   * - D5
+     - moderate
+     - The fast path needs the next turn's group before the closing draw's last beat; when all dies close a draw together the group is late and lines are lost as before.
+     - Stated as a condition of the rate in the interface (Throughput) and the specification (Draw changes).
+     - Open: not tested; ``sob:goals`` in ``signoff/pending``
+   * - D6
+     - moderate
+     - The early-mismatch compare sees the token engine's own later sum, not the fast value that the drain used.
+     - Stated in the specification; the fast value is checked by the pipeline model and by the bench's address check.
+     - ``make model`` (token_engine); ``test=random``, ``test=workload``
+   * - D7
+     - moderate
+     - The record lets a token leave while its draw is still CLOSING for padded words, and two invariants no longer hold.
+     - The invariants are written in terms of counts written (record or closed), and the documents say that a token and its announcement can pass a closing draw.
+     - Assertions in the token engine, in every bench run; ``test=cases`` (held_token_after_odd_close)
+   * - D8
+     - moderate
+     - The interface still gave engine 0's close first and the held-token bound from the count table's answer.
+     - The interface gives the turn-taking, the ready rule and the held-token bound from the last beat.
+     - ``test=cases`` (engines_odd_streams, held_token_after_odd_close)
+   * - D9
+     - minor
+     - A close of the next token draw in the cycle of the token pointer's move is not recorded.
+     - The record also takes a close of the token draw plus one, and a load wins over a clear.
+     - ``test=random`` (odd burst search, seeds 1000 to 1005)
+   * - D10
+     - minor
+     - A lone core reset clears the record before the token engine reads it.
+     - The record is cleared only by a full reset, as the close records are.
+     - ``test=reset_core``
+   * - D11
+     - minor
+     - The plan's derivations added the bound as 8 + 4 clk_qtr cycles and counted a close wait that cannot occur.
+     - Corrected in the interface and the microarchitecture.
+     - Document change only
+   * - D12
+     - minor
+     - The draw-change timeline left out the next draw's own count read.
+     - Added to the table in the specification; the margin is 1 to 5 core cycles.
+     - Case ``draw_change_behind_whole_draw`` in ``tests/findings`` (``make findings``): 1 or 2 slots still missed at some changes, listed in ``signoff/pending``
+   * - D13
+     - moderate
+     - With one token in the ring and a 32-draw window, small draws cannot keep full rate even with tokens on time.
+     - The interface states the least average draw size for full rate at a given ring loop.
+     - Document change; ``test=workload`` uses draws inside the condition
