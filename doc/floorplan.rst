@@ -419,8 +419,15 @@ to its hub mux.
      - clk_qtr
      - the whole domain
 
-Within a chain the flops are taken in 5.4 um strips from south to north,
-east and west in turn. Chain ``i`` starts at ``scan_in[i]`` and ends at the
+Within a chain the flops are grouped by the clock net that they hang on:
+the flops behind each clock gate first, in the order in which the strips meet
+them, and the flops on the domain's own tree last. Within a group they are
+taken in 5.4 um strips from south to north, east and west in turn. A gate adds
+a level to its branch, so a chain that stepped between gated and free branches
+every few flops needed a hold buffer at most steps; grouped, it changes branch
+once per gate, and its last change goes from the later, gated branch to the
+earlier one (``runs/hold-1.rst``: 4,341 scan-chain hold buffers at global
+route fell to 359). Only the clk_half chain holds gated flops. Chain ``i`` starts at ``scan_in[i]`` and ends at the
 free input of the AND with ``scan_mode`` that drives ``scan_out[i]`` in the
 RTL; the tie cell that held that input is removed. No chain crosses a domain,
 so no lockup latch is needed.

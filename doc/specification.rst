@@ -205,9 +205,12 @@ Planned size
 
 The planned size is 117,000 cells at 12 banks, corrected from the first
 estimate of about 50,000. The flat synthesis of the frozen RTL gave 116,955
-cells with 27,248 registers (``scripts/cell_count.py``, run signoff-1). The table below comes from a synthesis that keeps
-the unit boundaries (``make synth-units``), which gives 122,470 cells because
-logic is not shared across units.
+cells with 27,248 registers (``scripts/cell_count.py``, run signoff-1), and
+the RTL changed after the freeze for the draw change and the held token gives
+121,160 cells with 27,799 registers (run bench-3). The table below comes from
+a synthesis of the changed RTL that keeps the unit boundaries (``make
+synth-units``), which gives 121,463 cells because logic is not shared across
+units.
 
 .. include:: reports/cells_by_unit.rst
 
@@ -224,7 +227,7 @@ flip-flops and cells instead:
   and the read path of four words into the 512-bit core read register).
 
 Together with the packers, word queues and close records of capture, they make
-the 27,248 registers, and each register brings three to four logic cells.
+the 27,799 registers, and each register brings three to four logic cells.
 
 Outline
 ~~~~~~~

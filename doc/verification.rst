@@ -447,9 +447,10 @@ The bench takes the following readings where :doc:`interface` leaves a choice.
   offsets. A stream of 64 bytes at another offset needs two line writes, so
   the output port cannot keep up with two engines. The workload run therefore
   sizes every stream, on every die, in whole lines.
-* Both engines closing in one cycle holds engine 1's ready low for two cycles,
-  so the workload run starts engine 0's draws on edges 0 mod 4 and engine 1's
-  on edges 2 mod 4.
+* Both engines closing in one cycle holds the ready of the engine whose turn
+  it is not low for two cycles (the count table takes the two engines' closes
+  in turn), so the workload run starts engine 0's draws on edges 0 mod 4 and
+  engine 1's on edges 2 mod 4.
 * A lone core reset loses every draw that was open, or closed with dwords
   not yet written. The port cannot show which of those dwords were still in
   storage and which were already in the drain, so every unwritten dword of a
@@ -566,35 +567,39 @@ it.
 Known misses
 ------------
 
-The present RTL fails three checks, each listed in ``signoff/pending``. The
-failures below come from ``signoff run signoff/sob.toml --only
-lock,design,bench --out build/h_bench2/bench``, in which every other run
-passes.
+The three checks added for the draw change, the held token and the first token
+after a full reset failed on the frozen RTL (``signoff run signoff/sob.toml
+--only lock,design,bench --out build/h_bench2/bench``):
 
 .. list-table::
    :header-rows: 1
    :widths: 24 38 38
 
-   * - miss
+   * - check
      - test
-     - result on the present RTL
+     - frozen RTL
    * - output rate at draw changes
-     - ``draw_change_behind_whole_draw`` (``cases``)
+     - ``draw_change_behind_whole_draw``
      - 5 of 13, 5 of 13, 4 of 12 and 5 of 13 clk_half cycles without a line
        at the four changes
    * - held token
      - ``held_token_after_odd_close`` (``cases``) and the odd bursts of the
        ``random`` run
-     - the case sends the token of draw 24 at edge 69,528, 29 core cycles
-       after the close at 69,499; the bursts of seed 1001 send draw 121's
-       29 cycles after its close; the other 47 bursts pass
+     - the case sends the token of draw 24 29 core cycles after its close;
+       the bursts of seed 1001 send draw 121's 29 cycles after its close
    * - first token after a full reset
      - every run, from the first token after each full reset
      - ``model_slot_epoch``, ``model_entry_epoch`` and ``model_late_group``
        send the token of draw 0 41, 30 and 31 core cycles after its close,
-       against 28; the other runs pass
+       against 28
 
-The held token is late because the close reaches the token engine only once
-the draw's padded words are queued, and the close's count write goes ahead
-of the token's count read. The draw change is derived in
+On the changed RTL (``runs/bench-3.rst``) the held-token and first-token
+checks pass in every run, and the bench, coverage and mutant runs pass
+(``signoff run --only design,bench,coverage,mutants``). One miss is left. The
+draw-change case still leaves one or two clk_half slots without a line at
+some changes: 0, 0, 1 and 2 slots when it is played in the ``cases`` run, and
+0, 0, 2 and 0 when it is played alone after a reset. It is kept in
+``tests/findings`` and played by ``make findings`` (``scripts/findings.sh``),
+which fails while any case there fails, and it is listed in
+``signoff/pending`` as ``draw_change_slots``. The cause is given in
 :doc:`specification` (Draw changes).
