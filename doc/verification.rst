@@ -594,8 +594,10 @@ after a full reset failed on the frozen RTL (``signoff run signoff/sob.toml
        against 28
 
 On the changed RTL (``runs/bench-3.rst``) the held-token and first-token
-checks pass in every run, and the bench, coverage and mutant runs pass
-(``signoff run --only design,bench,coverage,mutants``). One miss is left. The
+checks pass in every run, and the bench and coverage runs pass (``signoff run
+--only design,bench,coverage,mutants``, build/mut-merge). The mutant run
+catches 24 of 30 mutants over all modules, short of 85%, and 18 of 20 in
+control logic. One miss of the bench is left. The
 draw-change case still leaves one or two clk_half slots without a line at
 some changes: 0, 0, 1 and 2 slots when it is played in the ``cases`` run, and
 0, 0, 2 and 0 when it is played alone after a reset. It is kept in
