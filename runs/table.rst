@@ -147,3 +147,30 @@ below the table.
      - 0
      - 21,362 (51.6% utilization)
      - :doc:`signoff-3`
+   * - hold-1
+     - global route, scan chains grouped by clock gate
+     - +7.2
+     - 0
+     - +10.0
+     - not read
+     - n/a
+     - 30,000 (51%)
+     - :doc:`hold-1`
+   * - eco-1
+     - timing ECO on the routed design of signoff-3, hold margin 10 ps
+     - +21.0 (own extraction)
+     - 0
+     - +12.7 (own extraction)
+     - n/a
+     - 0 (router)
+     - not read
+     - :doc:`eco-1`
+   * - bench-3
+     - testbench, coverage and mutants on the changed RTL; synthesis
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 121,160 cells synthesized
+     - :doc:`bench-3`
