@@ -238,13 +238,30 @@ that clock's real edges (``-edges {1 2 5}`` and ``{1 2 9}`` of clk_core).
 Scan
 ----
 
-The block has eight muxed-D chains from ``scan_in[i]`` to ``scan_out[i]``:
-chains 0 to 5 on clk_core, chain 6 on clk_half and chain 7 on clk_qtr, 27,231
-flops in all (signoff-3). For shift, hold ``scan_mode`` and ``scan_en`` high,
-hold ``clk_core`` low and clock ``scan_clk`` at 10 ns or slower. Change
-``scan_mode`` only while both ``clk_core`` and ``scan_clk`` are low. Chains
-invert, since the scan flops have only an inverted output, and the chain
-lengths come from the scan shift simulation of the netlist you receive.
+The block has eight muxed-D chains from ``scan_in[i]`` to ``scan_out[i]``,
+27,758 flops in all (release run release-1.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 0 to 5
+     - clk_core
+     - 2,619 each
+   * - 6
+     - clk_half
+     - 5,922
+   * - 7
+     - clk_qtr
+     - 6,146
+
+For shift, hold ``scan_mode`` and ``scan_en`` high, hold ``clk_core`` low
+and clock ``scan_clk`` at 10 ns or slower. Change ``scan_mode`` only while
+both ``clk_core`` and ``scan_clk`` are low. Chains invert, since the scan
+flops have only an inverted output. Chain 6 takes the flops behind each of the
+drain's clock gates together, so its order is not by location alone.
 
 Supply
 ------

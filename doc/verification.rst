@@ -535,11 +535,15 @@ counts as caught here where it adds failures to those.
        unmutated design.
    * - 3
      - ``want_ann`` without its ``!ann_out_valid_q`` term
-     - Caught by ``draw_changes_announcements_held``. While an announcement
-       waits at the port, the token engine repeats count-table reads, which
-       go ahead of the sequencer's, so draw changes lose line slots. With the
-       mutant the changes after draws 2 and 8 miss 10 of 30 and 6 of 22
-       slots, and without it none (``cases`` run).
+     - Caught on the frozen RTL by ``draw_changes_announcements_held``, whose
+       draw changes then lost line slots. On the changed RTL the draw change
+       no longer waits for the chain's count read, and that case passes with
+       the mutant. A case at full rate with this die's announcements held for
+       800 core cycles gave 503 lines in 662 clk_half cycles with a credit
+       with the mutant and 503 in 606 without it, with both readies high.
+       The interface gives no bound on the share of line slots while
+       announcements are held, so no check was added on that figure, and
+       the mutant is open.
    * - 13
      - ``scan_out`` with ``scan_mode`` inverted at its gate
      - No input sequence at the ports tells it apart. The chain tails are
