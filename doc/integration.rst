@@ -5,8 +5,7 @@ Integration
 and south. You place it with its clock pin at the north-west corner, next to
 the end of the die's clock spine and the die-to-die adapter. Signals use M1 to
 M7, and M8 and M9 belong to the chip grid. The figures on this page come from
-the release run signoff-3 in ``runs/`` and will be brought up to date from the
-next release run.
+the release run release-1.0 in ``runs/``.
 
 Views
 -----
@@ -142,7 +141,7 @@ Clock
 ``clk_core`` (943 ps) enters 3.3 um from the north-west corner. The block
 divides it into clk_half and clk_qtr in its hub, so you deliver only
 ``clk_core``. Balance the chip's tree against these insertion delays, measured
-from the pin at the registers (signoff-3, extracted parasitics):
+from the pin at the registers (release-1.0, extracted parasitics):
 
 .. list-table::
    :header-rows: 1
@@ -152,16 +151,16 @@ from the pin at the registers (signoff-3, extracted parasitics):
      - FF
      - target
    * - clk_core
-     - 335.8 ps
-     - 229.8 ps
+     - 344.8 ps
+     - 236.5 ps
      - 350 ps
    * - clk_half
-     - 377.4 ps
-     - 251.9 ps
+     - 371.1 ps
+     - 251.6 ps
      - 420 ps
    * - clk_qtr
-     - 287.7 ps
-     - 195.1 ps
+     - 309.4 ps
+     - 211.0 ps
      - 420 ps
 
 Divider alignment
@@ -239,7 +238,7 @@ Scan
 ----
 
 The block has eight muxed-D chains from ``scan_in[i]`` to ``scan_out[i]``,
-27,758 flops in all (release run release-1.0):
+27,782 flops in all (release run release-1.0):
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +268,7 @@ Supply
 The block's supply pins are its M7 straps, 0.544 um wide at a 10.8 um pitch
 per net, listed in :doc:`reports/pins_supply`. Your M8 and M9 grid must
 connect to every strap. The block's static drop is held to 3% per rail at the
-slow corner (2.37% on VDD and 2.02% on VSS in signoff-3). That is the block's
+slow corner (2.37% on the worst rail in release-1.0). That is the block's
 share of the drop, and the chip grid above M7 has its own share, which adds
 to it.
 

@@ -174,3 +174,12 @@ below the table.
      - n/a
      - 121,160 cells synthesized
      - :doc:`bench-3`
+   * - release-1.0
+     - make signoff from a clean checkout of the changed RTL, with the timing ECO
+     - +10.1 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - not read
+     - 0
+     - 21,780 (52.3% utilization)
+     - :doc:`release-1.0`
