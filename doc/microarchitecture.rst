@@ -291,9 +291,10 @@ Write pipeline
    the beat's dwords.
 3. Row lookup: the chain's write position gives each word its bank and row;
    a word that starts a row takes a row from the allocator.
-4. Word queue and lanes: each engine has an eight-word queue behind three
-   write lanes (its two data lanes and a lane for padded words), so that a
-   bank queue that is full for one cycle does not cost an input cycle. Words
+4. Word queue and lanes: each engine has a sixteen-word queue behind three
+   write lanes (its two data lanes and a lane for padded words), so that
+   banks whose queues stay full for a few cycles do not cost an input cycle
+   (sized in :doc:`specification`, Bank conflicts). Words
    may leave the queue out of order and are counted in order. Each engine
    holds two close records, so an empty draw right after a close does not
    wait for the count table; ready falls only when a third close meets two

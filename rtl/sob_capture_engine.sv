@@ -530,9 +530,9 @@ module sob_capture_engine #(
     assign pad_pick = pad_chosen && held_valid[pad_chain] && held_pad[pad_chain] && pad_clear[pad_chain];
 
     // Look up rows for the beat's words and the padded word
-    localparam int DEPTH = 8;
+    localparam int DEPTH = 16;
 
-    logic [3:0] fifo_count;
+    logic [4:0] fifo_count;
     logic       fifo_room;
     logic       beat_row_needed;
     logic       pad_row_needed;
@@ -541,7 +541,7 @@ module sob_capture_engine #(
     logic       pad_go;
     logic [5:0] beat_end;
 
-    assign fifo_room = fifo_count <= 4'(DEPTH - 3);
+    assign fifo_room = fifo_count <= 5'(DEPTH - 3);
     assign beat_end = write_column[b2.chain] + 6'(b2.count);
     assign beat_row_needed = beat_end > BANKS;
     assign pad_row_needed = write_column[pad_chain] == BANKS;
@@ -662,8 +662,8 @@ module sob_capture_engine #(
     // lane lets the queue catch up after a bank held a word back. The lanes
     // refill from the ring alone, so that only they wait on the grants.
     word_t      fifo [DEPTH];
-    logic [2:0] fifo_head;
-    logic [2:0] fifo_tail;
+    logic [3:0] fifo_head;
+    logic [3:0] fifo_tail;
     word_t      lane [3];
     logic [1:0] lane_count;
     word_t      source [3];
@@ -689,22 +689,22 @@ module sob_capture_engine #(
         free_lanes = 4'd3 - 4'(staying);
         moving = (fifo_count < free_lanes) ? 2'(fifo_count) : 2'(free_lanes);
         for (int j = 0; j < 3; j++) begin
-            source[j] = fifo[fifo_head + 3'(j)];
+            source[j] = fifo[fifo_head + 4'(j)];
         end
     end
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            fifo_count <= 4'd0;
-            fifo_head <= 3'd0;
-            fifo_tail <= 3'd0;
+            fifo_count <= 5'd0;
+            fifo_head <= 4'd0;
+            fifo_tail <= 4'd0;
             lane_count <= 2'd0;
             sent <= 3'd0;
             lane_valid <= 3'd0;
         end else begin
-            fifo_count <= fifo_count - 4'(moving) + 4'(bundle_count);
-            fifo_head <= fifo_head + 3'(moving);
-            fifo_tail <= fifo_tail + 3'(bundle_count);
+            fifo_count <= fifo_count - 5'(moving) + 5'(bundle_count);
+            fifo_head <= fifo_head + 4'(moving);
+            fifo_tail <= fifo_tail + 4'(bundle_count);
             lane_count <= staying + moving;
             for (int i = 0; i < 3; i++) begin
                 logic was_sent;
@@ -719,7 +719,7 @@ module sob_capture_engine #(
     always_ff @(posedge clk) begin
         for (int j = 0; j < 3; j++) begin
             if (2'(j) < bundle_count) begin
-                fifo[fifo_tail + 3'(j)] <= bundle[j];
+                fifo[fifo_tail + 4'(j)] <= bundle[j];
             end
         end
         for (int i = 0; i < 3; i++) begin
@@ -807,7 +807,7 @@ module sob_capture_engine #(
     // Check the pipeline
     always_ff @(posedge clk) begin
         if (!reset) begin
-            assert (fifo_count - 4'(moving) + 4'(bundle_count) <= 4'(DEPTH));
+            assert (fifo_count - 5'(moving) + 5'(bundle_count) <= 5'(DEPTH));
             assert (!(b1_valid && (b1_kept > 3'd4)));
         end
     end
