@@ -85,6 +85,7 @@ package sob_ref_pkg;
     int              draw;
     int              buffer;
     longint unsigned line;
+    int              dwords;
   } write_log_t;
 
   // One line write still waiting for its dwords to be expected
@@ -198,7 +199,7 @@ package sob_ref_pkg;
         end
       end
       if (draw >= 0)
-        log.push_back('{write.seq, write.edge_index, draw, buffer, write.line});
+        log.push_back('{write.seq, write.edge_index, draw, buffer, write.line, $countones(write.enables)});
       return 1;
     endfunction
 

@@ -159,6 +159,18 @@ module sob_tb;
   // Other counters
   longint unsigned lines_total = 0;
   longint unsigned beats_total = 0;
+
+  // Storage occupancy at the port, in dwords
+  longint unsigned dwords_in_total = 0;
+  longint unsigned dwords_out_total = 0;
+  longint signed stored_at_window_start = -1;
+  longint signed stored_at_window_end = -1;
+
+  // Edge at which each announcement position was taken
+  longint unsigned ann_in_edge[int];
+
+  // Edge at which each dword was taken, by draw and buffer
+  longint unsigned dword_arrival[string][$];
   longint unsigned tokens_in = 0;
   longint unsigned announcements_in = 0;
 
@@ -396,6 +408,9 @@ module sob_tb;
         model.beat_accepted(e, beat, edge_index + 1, forbidden[0]);
         drive.retire(e);
         beats_total++;
+        dwords_in_total += beat.dwords;
+        for (int k = 0; k < beat.dwords; k++)
+          dword_arrival[$sformatf("%0d/%0d", beat.draw, beat.buffer)].push_back(edge_index + 1);
         if (edge_index + 1 >= window_start && edge_index + 1 < window_end)
           window_beats++;
         if (first_transfer_after[0] <= release_edge[0])
@@ -414,6 +429,12 @@ module sob_tb;
     write = fab_valid === 1'b1;
     if (write && forbidden[1])
       fail("interface: Resets", "fab_valid high while the half domain is in reset");
+    if (stored_at_window_start < 0 && edge_index + 2 > window_start && window_end != 0)
+      stored_at_window_start = dwords_in_total - dwords_out_total;
+    if (stored_at_window_end < 0 && edge_index + 2 > window_end && window_end != 0)
+      stored_at_window_end = dwords_in_total - dwords_out_total;
+    if (write)
+      dwords_out_total += $countones(fab_dw_en);
     if (model != null)
       line_slots.push_back('{edge_index + 2, write, fabric.block_credits != 0});
     void'(fabric.step(edge_index, write));
@@ -472,6 +493,7 @@ module sob_tb;
           fail("interface: Resets", "announcement taken while the qtr domain is in reset");
         if (ring.ann_position == ring.ann_order_fault_position)
           model.status_must[ST_ANN_ORDER] = 1;
+        ann_in_edge[ring.ann_position] = edge_index + 4;
         ring.announcement_taken();
         announcements_in++;
         if (first_announcement_after <= release_edge[2])
@@ -933,6 +955,192 @@ module sob_tb;
   int partial_first_draw;
   longint unsigned close_stalls;
 
+  // Empty line slots of the window, by cause
+  // A slot is empty when it has a credit and no line. The draws written on
+  // either side of it give its cause. Within one draw the drain has caught
+  // up with data still arriving, through capture too after the last beat.
+  // At a draw change it waits for the next draw's place: after a draw under
+  // the 256 bytes of the Throughput conditions, behind an announcement group
+  // later than 12 core cycles before the close, or else for the change
+  // itself.
+  localparam int CAPTURE_LAG = 40;
+  localparam int GROUP_LEAD = 12;
+
+  task automatic report_line_losses();
+    write_log_t writes[$];
+    int causes[string];
+    int empty_slots;
+    int no_credit;
+    int lost;
+    int previous;
+    int ideal_lines;
+    int ideal_empty;
+    writes = model.board.log;
+    writes.sort() with (item.edge_index);
+    causes["drain caught up with a draw still arriving"] = 0;
+    causes["draw change after a draw under 256 bytes"] = 0;
+    causes["draw change behind a late announcement group"] = 0;
+    causes["draw change, place known in time"] = 0;
+    causes["within a draw whose data is in"] = 0;
+    empty_slots = 0;
+    no_credit = 0;
+    previous = 0;
+    foreach (line_slots[i]) begin
+      longint unsigned slot;
+      int earlier;
+      int later;
+      draw_record closing;
+      string cause;
+      slot = line_slots[i].edge_index;
+      if (slot <= window_start || slot > window_end || line_slots[i].line)
+        continue;
+      if (!line_slots[i].credit) begin
+        no_credit++;
+        continue;
+      end
+      empty_slots++;
+
+      // Find the writes on either side
+      while (previous + 1 < writes.size() && writes[previous + 1].edge_index < slot)
+        previous++;
+      earlier = writes[previous].draw;
+      later = earlier;
+      for (int k = previous + 1; k < writes.size(); k++)
+        if (writes[k].edge_index > slot) begin
+          later = writes[k].draw;
+          break;
+        end
+      closing = model.get(earlier);
+
+      // Name the cause
+      if (later == earlier) begin
+        if (!closing.closed || closing.close_edge + CAPTURE_LAG >= slot)
+          cause = "drain caught up with a draw still arriving";
+        else
+          cause = "within a draw whose data is in";
+      end else begin
+        int last_position;
+        last_position = 4 * later + model.die - 1;
+        if (4 * (closing.dwords[0] + closing.dwords[1] + closing.dwords[2] + closing.dwords[3]) < 256)
+          cause = "draw change after a draw under 256 bytes";
+        else if (closing.close_edge + CAPTURE_LAG >= slot && (!ann_in_edge.exists(last_position)
+                 || ann_in_edge[last_position] + GROUP_LEAD > closing.close_edge))
+          cause = "draw change behind a late announcement group";
+        else
+          cause = "draw change, place known in time";
+      end
+      causes[cause]++;
+      note($sformatf("empty slot at edge %0d between draws %0d and %0d (draw %0d: %0d bytes, last beat at edge %0d): %s",
+                     slot, earlier, later, earlier,
+                     4 * (closing.dwords[0] + closing.dwords[1] + closing.dwords[2] + closing.dwords[3]),
+                     closing.close_edge, cause));
+    end
+
+    // The causes add up to the loss
+    lost = int'((window_end - window_start) / 2 - window_lines);
+    foreach (causes[c])
+      note($sformatf("lost slots: %0d %s", causes[c], c));
+    note($sformatf("lost slots: %0d without a credit", no_credit));
+    note($sformatf("window: %0d line slots lost, %0d empty with a credit and %0d without",
+                   lost, empty_slots, no_credit));
+    note($sformatf("storage at the window's start %0d bytes, at its end %0d bytes",
+                   4 * stored_at_window_start, 4 * stored_at_window_end));
+    if (empty_slots + no_credit != lost)
+      fail("bench", $sformatf("lost slots by cause add up to %0d, the window lost %0d",
+                              empty_slots + no_credit, lost));
+
+    // Compare with an ideal drain
+    ideal_drain(writes, ideal_lines, ideal_empty);
+    $display("FIGURE ideal_out_bits_per_cycle %0.1f", 512.0 * ideal_lines / (window_end - window_start));
+    note($sformatf("ideal drain: %0d lines and %0d empty slots in the window, against %0d and %0d",
+                   ideal_lines, ideal_empty, window_lines, empty_slots + no_credit));
+  endtask
+
+  // Ideal drain
+  // It writes the same lines, each stream's in the same order and draws in
+  // draw order, in the first slot at which the line's last dword has been
+  // taken at the port and the draw's place can be known: the previous draw
+  // has closed and the announcement group of the turn is in, or the token
+  // has come. It has no latency of its own and a credit in every slot, so
+  // what it loses no design that writes a draw only once its place is known
+  // can avoid.
+  task automatic ideal_drain(write_log_t writes[$], output int lines, output int empty);
+    longint unsigned ready[int][4][$];
+    int filled[string];
+    int draws[$];
+    longint unsigned first_slot;
+    longint unsigned slot;
+    int current;
+    int taken[4];
+
+    // Ready edge of each line
+    foreach (writes[i]) begin
+      string key;
+      draw_record record;
+      longint unsigned at;
+      int position;
+      key = $sformatf("%0d/%0d", writes[i].draw, writes[i].buffer);
+      if (!filled.exists(key))
+        filled[key] = 0;
+      filled[key] += writes[i].dwords;
+      at = dword_arrival[key][filled[key] - 1];
+      record = model.get(writes[i].draw);
+      position = 4 * writes[i].draw + model.die - 1;
+      if (writes[i].draw > 0) begin
+        longint unsigned place;
+        place = model.get(writes[i].draw - 1).close_edge;
+        if (position >= 0 && ann_in_edge.exists(position) && ann_in_edge[position] > place)
+          place = ann_in_edge[position];
+        if (record.token_taken && record.token_edge < place)
+          place = record.token_edge;
+        if (place > at)
+          at = place;
+      end
+      if (!ready.exists(writes[i].draw))
+        draws.push_back(writes[i].draw);
+      ready[writes[i].draw][writes[i].buffer].push_back(at);
+    end
+    draws.sort();
+
+    // Write one line in each slot where one is ready
+    lines = 0;
+    empty = 0;
+    first_slot = line_slots[0].edge_index;
+    slot = first_slot;
+    current = 0;
+    for (int b = 0; b < 4; b++)
+      taken[b] = 0;
+    while (current < draws.size()) begin
+      int draw;
+      int pick;
+      bit left;
+      draw = draws[current];
+      pick = -1;
+      left = 0;
+      for (int b = 0; b < 4; b++)
+        if (taken[b] < ready[draw][b].size()) begin
+          left = 1;
+          if (pick < 0 && ready[draw][b][taken[b]] < slot)
+            pick = b;
+        end
+      if (!left) begin
+        current++;
+        for (int b = 0; b < 4; b++)
+          taken[b] = 0;
+        continue;
+      end
+      if (slot > window_start && slot <= window_end) begin
+        if (pick >= 0)
+          lines++;
+        else
+          empty++;
+      end
+      if (pick >= 0)
+        taken[pick]++;
+      slot += 2;
+    end
+  endtask
+
   task automatic test_workload();
     profile = base_profile(170);
     profile.stream_percent = 75;
@@ -1003,6 +1211,7 @@ module sob_tb;
                    window_start, window_end, window_beats, window_lines, token_forward_count));
     if (token_forward_count == 0)
       fail("bench", "no token was timed");
+    report_line_losses();
     read_status();
   endtask
 
