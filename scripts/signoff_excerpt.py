@@ -2,6 +2,7 @@
 """Sign-off excerpt"""
 
 import json
+import os
 import sys
 
 # Figures of the excerpt, in report order
@@ -24,6 +25,7 @@ FIGURES = [
     ("control_mutants_percent", "mutants caught, control logic", "%"),
     ("bench_in_bits_per_cycle", "input rate", "bits per core cycle"),
     ("bench_out_bits_per_cycle", "output rate", "bits per core cycle"),
+    ("bench_ideal_out_bits_per_cycle", "output rate of an ideal drain", "bits per core cycle"),
     ("bench_token_forward_qtr_cycles", "token forwarding", "clk_qtr cycles"),
 ]
 
@@ -39,6 +41,15 @@ def main():
     print(f"signoff_excerpt: reading {report_path}")
     with open(report_path) as handle:
         report = json.load(handle)
+
+    # Write paths inside the build folder and the checkout relative to the checkout
+    build_dir = os.path.dirname(os.path.dirname(report_path)) or "."
+    prefixes = [(os.path.realpath(build_dir) + "/", "build/"), (os.path.realpath(".") + "/", "")]
+
+    def relative(text):
+        for prefix, replacement in prefixes:
+            text = text.replace(prefix, replacement)
+        return text
 
     # Every check must have run or be marked not applicable
     lines = [
@@ -59,7 +70,7 @@ def main():
     for name, check in report["checks"].items():
         items = check.get("items", [])
         passed = sum(1 for item in items if item["status"] == "pass")
-        misses = [f"{item['name']}: {item['text']}".replace("*", "\\*") for item in items
+        misses = [relative(f"{item['name']}: {item['text']}").replace("*", "\\*") for item in items
                   if item["status"] not in ("pass", "n/a")]
         lines += [f"   * - {name}", f"     - {check['status']}", f"     - {passed} of {len(items)}",
                   "     - " + ("; ".join(misses) if misses else "none")]
