@@ -106,129 +106,142 @@ if {[misses $before] == 0} {
   exit 0
 }
 
-# Note every cell's master and place, so that new, resized and moved cells can be found after repair
+# Repair, route and time again on fresh parasitics, up to three passes, since wires of the new cells can leave a few
+# endpoints just under the margin
+set last $before
+set total_added 0
+set total_resized 0
 proc cell_state {inst} {
   list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
 }
-set states [dict create]
-foreach inst [$block getInsts] {
-  dict set states [$inst getName] [cell_state $inst]
-}
-
-# Take the fillers out and open an incremental global route
-remove_fillers
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
-
-# Repair setup first, then hold. ECO_HOLD_OPTIONS can carry the router's own options for hold repair.
-set setup_misses 0
-dict for {scene row} $before {
-  incr setup_misses [lindex $row 2]
-}
-if {$setup_misses} {
-  repair_timing -setup -setup_margin $setup_margin -verbose
-}
-set hold_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : ""}]
-repair_timing -hold -hold_margin $hold_margin -verbose {*}$hold_options
-
-# Buffer each hold endpoint that repair left (RSZ-0064) on its own pin. The delay cell is one that the flow bars
-# from repair, so it is named here only for these few pins.
-set hold_buffer HB1xp67_ASAP7_75t_R
-for {set round 0} {$round < 3} {incr round} {
-  set pins {}
-  foreach scene $scenes {
-    set_scene $scene
-    set pins [concat $pins [failing_ends $scene min $hold_margin]]
+for {set pass 0} {$pass < 3} {incr pass} {
+  # Note every cell's master and place, so that new, resized and moved cells can be found after repair
+  set states [dict create]
+  foreach inst [$block getInsts] {
+    dict set states [$inst getName] [cell_state $inst]
   }
-  set pins [lsort -unique $pins]
-  if {![llength $pins]} {
-    break
-  }
-  puts "eco: round $round, [llength $pins] hold endpoints left, each gets a $hold_buffer"
-  set index 0
-  foreach pin $pins {
-    insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] \
-      -buffer_name eco_hold_${round}_$index -net_name eco_hold_net_${round}_$index
-    incr index
-  }
-}
 
-# Find the cells that repair added, resized or moved
-set changed [dict create]
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $states $name]} {
-    dict set changed $name $inst
-    incr added
-  } elseif {[dict get $states $name] != [cell_state $inst]} {
-    dict set changed $name $inst
-    incr resized
-  }
-}
-puts "eco: $added cells added, $resized resized or moved"
+  # Take the fillers out and open an incremental global route
+  remove_fillers
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -start_incremental
 
-# Legalize only the changed cells; lock the rest where it stands
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] == "PLACED" && ![dict exists $changed [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  # Repair setup first, then hold. ECO_HOLD_OPTIONS can carry the router's own options for hold repair.
+  set setup_misses 0
+  dict for {scene row} $last {
+    incr setup_misses [lindex $row 2]
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+  if {$setup_misses} {
+    repair_timing -setup -setup_margin $setup_margin -verbose
+  }
+  set hold_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : ""}]
+  repair_timing -hold -hold_margin $hold_margin -verbose {*}$hold_options
 
-# Take the wires off every net that a changed cell touches, then route them again
-set nets [dict create]
-foreach inst [dict values $changed] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
+  # Buffer each hold endpoint that repair left (RSZ-0064) on its own pin. The delay cell is one that the flow bars
+  # from repair, so it is named here only for these few pins.
+  set hold_buffer HB1xp67_ASAP7_75t_R
+  for {set round 0} {$round < 3} {incr round} {
+    set pins {}
+    foreach scene $scenes {
+      set_scene $scene
+      set pins [concat $pins [failing_ends $scene min $hold_margin]]
+    }
+    set pins [lsort -unique $pins]
+    if {![llength $pins]} {
+      break
+    }
+    puts "eco: round $round, [llength $pins] hold endpoints left, each gets a $hold_buffer"
+    set index 0
+    foreach pin $pins {
+      insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] \
+        -buffer_name eco_hold_${pass}_${round}_$index -net_name eco_hold_net_${pass}_${round}_$index
+      incr index
     }
   }
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    odb::dbWire_destroy $wire
+
+  # Find the cells that repair added, resized or moved
+  set changed [dict create]
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $states $name]} {
+      dict set changed $name $inst
+      incr added
+    } elseif {[dict get $states $name] != [cell_state $inst]} {
+      dict set changed $name $inst
+      incr resized
+    }
+  }
+  puts "eco: pass $pass, $added cells added, $resized resized or moved"
+
+  # Legalize only the changed cells; lock the rest where it stands
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] == "PLACED" && ![dict exists $changed [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Take the wires off every net that a changed cell touches, then route them again
+  set nets [dict create]
+  foreach inst [dict values $changed] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $nets] nets to route again"
+  global_route -end_incremental
+
+  # Route the opened nets in detail and count what the router leaves
+  set drc_report [file join $work eco_drc.rpt]
+  detailed_route -output_drc $drc_report -or_seed $::env(OR_SEED) -verbose 1
+  set drc_count 0
+  if {[file exists $drc_report] && [file size $drc_report]} {
+    set file [open $drc_report]
+    set drc_count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    if {!$drc_count} {
+      puts "eco: FAIL, cannot count the violations in $drc_report"
+      exit 1
+    }
+  }
+  puts "eco: $drc_count routing violations left"
+
+  # Fill the rows again and join the new cells to the supplies
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+
+  # Time the result on fresh parasitics
+  extract $work after_$pass $scenes
+  foreach mode $modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set after [measure $scenes $setup_margin $hold_margin]
+  incr total_added $added
+  incr total_resized $resized
+  set last $after
+  if {![misses $after] && !$drc_count} {
+    break
   }
 }
-puts "eco: [dict size $nets] nets to route again"
-global_route -end_incremental
-
-# Route the opened nets in detail and count what the router leaves
-set drc_report [file join $work eco_drc.rpt]
-detailed_route -output_drc $drc_report -or_seed $::env(OR_SEED) -verbose 1
-set drc_count 0
-if {[file exists $drc_report] && [file size $drc_report]} {
-  set file [open $drc_report]
-  set drc_count [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-  if {!$drc_count} {
-    puts "eco: FAIL, cannot count the violations in $drc_report"
-    exit 1
-  }
-}
-puts "eco: $drc_count routing violations left"
-
-# Fill the rows again and join the new cells to the supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-# Time the result on fresh parasitics
-extract $work after $scenes
-foreach mode $modes {
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
-set after [measure $scenes $setup_margin $hold_margin]
 
 # Compare worst slack before and after
 puts ""
@@ -247,4 +260,4 @@ if {[misses $after] || $drc_count} {
   exit 1
 }
 write_db $::env(ECO_OUT)
-puts "eco: repaired, $added cells added and $resized resized or moved"
+puts "eco: repaired, $total_added cells added and $total_resized resized or moved"
