@@ -384,11 +384,26 @@ module sob_drain_sequencer #(
     logic [2:0] refresh_following;
     logic       wants [CHAINS];
 
+    // Ask for a row's link only once words beyond the row are written. The
+    // allocator links a row before any word in it counts as written, so no
+    // ask is wasted on a chain that has caught up with its writer.
+    logic       past_row [CHAINS];
+    logic       past_next [CHAINS];
+
+    always_comb begin
+        for (int c = 0; c < CHAINS; c++) begin
+            logic [6:0] reach;
+            reach = 7'(available[c][5:0]) + 7'(read_column[c]);
+            past_row[c] = (available[c][12:6] != 7'd0) || (reach > 7'(BANKS));
+            past_next[c] = (available[c][12:6] != 7'd0) || (reach > 7'(2 * BANKS));
+        end
+    end
+
     // The current draw's engine goes before the other
     always_comb begin
         logic found;
         for (int c = 0; c < CHAINS; c++) begin
-            wants[c] = !next_ok[c] || !later_ok[c];
+            wants[c] = (!next_ok[c] && past_row[c]) || (!later_ok[c] && past_next[c]);
         end
         found = 1'b0;
         refresh_following = refresh_chain;
