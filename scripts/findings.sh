@@ -14,6 +14,14 @@ bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.jso
 bench_top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 test -f "$folder/index.txt" || { echo "findings: FAIL: no $folder/index.txt"; exit 1; }
 
+# Pass at once when no known miss is listed, since the bench refuses an empty
+# case list
+cases=$(grep -cvE '^(#|[[:space:]]*$)' "$folder/index.txt" || true)
+if [ "$cases" -eq 0 ]; then
+    echo "findings: PASS, $folder/index.txt lists no known miss"
+    exit 0
+fi
+
 # Add the macro models and the kit's models of the cells that the RTL names
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 models="$(ls macros/*.sv) $cells/asap7sc7p5t_AO_RVT_TT_201020.v $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v $cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
@@ -21,7 +29,7 @@ for file in $models $rtl_files $bench_files; do
     test -f "$file" || { echo "findings: FAIL: missing source $file"; exit 1; }
 done
 printf '%s\n' $models $rtl_files $bench_files > "$out/files.f"
-echo "findings: playing $(grep -cv '^#' "$folder/index.txt") cases of $folder, log in $out/run.log"
+echo "findings: playing $cases cases of $folder, log in $out/run.log"
 
 # Play the cases
 status=0
