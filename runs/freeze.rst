@@ -21,6 +21,15 @@ for it, and each such change is listed here.
      - ``runs/bench-3.rst``: cases ``draw_change_behind_whole_draw``,
        ``held_token_after_odd_close``, the first-token check after every full
        reset, the odd burst search of the random run
+   * - ``0084fd9``
+     - after some draw changes behind a whole draw, the next draw's streams
+       became eligible one after another over 5 to 8 core cycles, because
+       chains that had caught up with their writer held the row-link port and
+       the next draw's chains took their links only after the flip; a chain
+       now asks for a link only once words beyond the row are written
+     - ``runs/flip-1.rst``: case ``draw_change_behind_whole_draw`` (then in
+       ``tests/findings``, played by ``make findings``), 2 of 10 clk_half
+       slots without a line at its third change
 
 The outline is frozen with it at 310.0 x 196.0 um (core 305.64 x 191.43 um),
 derived from the routed area of the full pass at 53% utilization with 2%
@@ -45,9 +54,9 @@ Runs on the frozen RTL:
      - the release run, with the core tree padded at its root; 27 checks
        pass, the output goal open, and every own script passes
 
-Open at the freeze, and still open after the changes above, each listed in
-``signoff/pending``: the output rate at draw changes (255.4 against 256 bits
-per core cycle) and one or two missed line slots after some draw changes in
-the directed case of ``tests/findings``. The held token and the first token
-after a full reset were fixed by the change above, and the cell count is
-within the corrected planned size.
+Open at the freeze, and still open after the changes above, is the output
+rate at draw changes (255.4 against 256 bits per core cycle), listed in
+``signoff/pending``. The held token and the first token after a full reset
+were fixed by ``23d62c2``, and the missed line slots after some draw changes
+in the directed case by ``0084fd9``. The cell count is within the corrected
+planned size. Layout and sign-off of ``0084fd9`` have not been run.

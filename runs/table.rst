@@ -183,3 +183,12 @@ below the table.
      - 0
      - 21,780 (52.3% utilization)
      - :doc:`release-1.0`
+   * - flip-1
+     - testbench, coverage and mutants on the row-link change; synthesis
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 120,626 cells synthesized
+     - :doc:`flip-1`
