@@ -233,7 +233,7 @@ second round, D the review of the draw-change change.
      - minor
      - The draw-change timeline left out the next draw's own count read.
      - Added to the table in the specification; the margin is 1 to 5 core cycles.
-     - Case ``draw_change_behind_whole_draw`` in ``tests/findings`` (``make findings``): 1 or 2 slots still missed at some changes, listed in ``signoff/pending``
+     - ``test=cases`` (draw_change_behind_whole_draw): a line in every slot at all four changes since the change of the link lookup (``runs/flip-1.rst``)
    * - D13
      - moderate
      - With one token in the ring and a 32-draw window, small draws cannot keep full rate even with tokens on time.

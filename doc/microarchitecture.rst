@@ -376,10 +376,50 @@ dwords kept before the limit (5 bits).
 
 A stream of an open draw drains each line as soon as its eight words are
 written. A stream at an unaligned destination that ends on such a line gets a
-flush line of one source dword, none kept, marked last. The sequencer follows
-the row links two rows ahead, and takes a destination only once its draw has
-started, so that a destination never comes from settings written while the
-block was disabled.
+flush line of one source dword, none kept, marked last. The sequencer takes a
+destination only once its draw has started, so that a destination never comes
+from settings written while the block was disabled.
+
+The sequencer follows each chain's row links two rows ahead of its read
+position. A line whose words run past the end of the read row needs the next
+row, and when the line is picked the later row moves up to be the next one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - register
+     - contents
+   * - ``next_row[c]``, ``next_ok[c]``
+     - the row after chain ``c``'s read row, and whether it is known
+   * - ``later_row[c]``, ``later_ok[c]``
+     - the row after ``next_row[c]``, and whether it is known
+   * - ``refresh_chain``
+     - the chain whose link is asked for in the next cycle
+   * - ``asked``, ``asked_chain``, ``asked_later``
+     - the ask on the link port, its chain, and whether it is for the later
+       row
+
+The allocator's link table has one read port: ``link_row`` is registered in
+the sequencer, and ``link_next`` and ``link_valid`` come back in the next
+cycle from the 256-entry table. The sequencer asks with the read row while
+``next_ok`` is clear and with ``next_row`` after that, and drops an answer for
+a chain that crossed into its next row meanwhile. A chain that crosses asks
+first, then the current draw's chains in turn, then all eight in turn.
+
+A chain asks for the next row's link only when words beyond its read row are
+written (``read_column`` plus the words written and not yet picked exceeds
+``N_BANKS``), and for the later row's link only when words beyond the next row
+are written (the same sum exceeds ``2 N_BANKS``). The allocator links a row one
+cycle after its chain takes it, and a word counts as written only after it has
+left its engine's word queue, so the link is always there when it is asked for.
+The count of words not yet picked misses the pick of the cycle before, so a
+chain can ask once for a link that is not there yet. The allocator then
+answers with ``link_valid`` low, and the chain asks again on its next turn.
+
+A chain that has caught up with its writer asks for nothing. The port is then
+free for the chains of the next draw, which take their links while the current
+draw is drained, so that they hold them at the flip.
 
 A line takes two reads of four consecutive words. The first read's data loads
 the low half of the core read register at the edge that ends a phase 1 or

@@ -164,14 +164,22 @@ open draw, at least as much of that draw is stored as is still to arrive
 (``B >= R`` lines), because the drain then stays busy until the draw closes.
 With the workload's traffic one such draw falls in the measured window, which
 loses about 5 lines: the workload run of the changed RTL gives 255.4 bits per
-core cycle out and 255.9 in (``runs/bench-3.rst``).
+core cycle out and 255.9 in (``runs/bench-3.rst``), and the same after the
+change of the link lookup (``runs/flip-1.rst``).
 
-A third, smaller loss shows at the change itself. After the flip, the next
-draw's first stream can be issued at once, but its other streams become
-eligible one after another over five to seven core cycles, most likely while
-each chain's row link is looked up, one chain at a time. In the directed case
-of ``tests/findings`` this leaves one or two clk_half slots empty at some
-changes (``runs/bench-3.rst``).
+At the change itself, the next draw's streams are normally ready together. Each
+stream's chain keeps the links of the two rows ahead of its read position,
+which the sequencer reads from the allocator's link table one chain per core
+cycle. A chain asks for a row's link only once words beyond that row are
+written, and by then the allocator has always linked the row. A chain that has
+caught up with its writer, as the streams of an open draw often have, asks
+for nothing. The chains of a next draw that waits whole in storage then take
+their links in the cycles that the closing draw leaves free, before the flip.
+In the directed case ``draw_change_behind_whole_draw`` they do so at all four
+changes, every stream of the next draw is eligible two core cycles after the
+flip, and every clk_half slot holds a line (``runs/flip-1.rst``). The current
+draw's chains still go first at the port, so a closing draw that keeps the
+port busy to its end can delay these links.
 
 The fast value is not compared with anything in the hardware. The token's
 mismatch compare sees the entry that the token engine's own chain step writes
@@ -207,10 +215,14 @@ The planned size is 117,000 cells at 12 banks, corrected from the first
 estimate of about 50,000. The flat synthesis of the frozen RTL gave 116,955
 cells with 27,248 registers (``scripts/cell_count.py``, run signoff-1), and
 the RTL changed after the freeze for the draw change and the held token gives
-121,160 cells with 27,799 registers (run bench-3). The table below comes from
-a synthesis of the changed RTL that keeps the unit boundaries (``make
-synth-units``), which gives 121,463 cells because logic is not shared across
-units.
+121,160 cells with 27,799 registers (run bench-3). The change of the row-link
+lookup gives 120,626 cells with the same registers (run flip-1). It adds a
+small sum and two compares per chain, and the lower count comes from other
+choices of synthesis (386 buffers against 471, and 5.8% SLVT cells against
+7.3%). The table below comes from a synthesis of the RTL of ``23d62c2`` that
+keeps the unit boundaries (``make synth-units``), which gives 121,463 cells
+because logic is not shared across units. It was not rerun for the link
+change.
 
 .. include:: reports/cells_by_unit.rst
 

@@ -601,11 +601,17 @@ On the changed RTL (``runs/bench-3.rst``) the held-token and first-token
 checks pass in every run, and the bench and coverage runs pass (``signoff run
 --only design,bench,coverage,mutants``, build/mut-merge). The mutant run
 catches 24 of 30 mutants over all modules, short of 85%, and 18 of 20 in
-control logic. One miss of the bench is left. The
-draw-change case still leaves one or two clk_half slots without a line at
-some changes: 0, 0, 1 and 2 slots when it is played in the ``cases`` run, and
-0, 0, 2 and 0 when it is played alone after a reset. It is kept in
-``tests/findings`` and played by ``make findings`` (``scripts/findings.sh``),
-which fails while any case there fails, and it is listed in
-``signoff/pending`` as ``draw_change_slots``. The cause is given in
-:doc:`specification` (Draw changes).
+control logic.
+
+The draw-change case still left one or two clk_half slots without a line at
+some changes on that RTL, because the next draw's chains took their row links
+only after the flip. The row-link lookup was changed for it
+(``runs/flip-1.rst``, :doc:`specification`, Draw changes), and the case now
+writes a line in every slot at all four changes, played alone and in the
+``cases`` run, where it now stands at the end of the index. No known miss is
+left, so ``tests/findings/index.txt`` lists no case, and ``make findings``
+(``scripts/findings.sh``) passes at once when none is listed. It fails while
+any case listed there fails. The mutant run on the changed lookup draws the
+same mutants and gives the same verdicts as before it. Mutant 111 (the
+lost-draw window of capture, ``'5'(s) < drain_ptr[4:0]`` stuck at 1), which
+survives in control logic on both, has no test yet.

@@ -35,8 +35,12 @@ listed in `signoff/pending` only after that commit. What stays open is listed
 there with its figure and cause.
 
 The RTL changed after the freeze at `4dd6b33` in commit `23d62c2` (draw change,
-held token, first token after reset); `runs/freeze.rst` lists the change with
-its reason. The outline is frozen at 310 x 196 um.
+held token, first token after reset), and after the release in commit
+`0084fd9` (row-link lookup, so that the next draw's streams are eligible at a
+draw change; `runs/flip-1.rst`). `runs/freeze.rst` lists each change with its
+reason. The draw-change case now passes in the testbench's cases run, and
+`make findings` lists no known miss. Layout and sign-off of `0084fd9` have not
+been run. The outline is frozen at 310 x 196 um.
 
 ## Targets and results
 
@@ -51,7 +55,7 @@ says otherwise.
 | output throughput | 256 bits per core cycle | **255.4, open**: the drain catches up with a long open draw of one engine (`runs/bench-3.rst`) | release-1.0 (bench `+test=workload`) |
 | token forwarding | within 4 clk_qtr cycles | 2; held tokens 13 to 15 core cycles after the close, against 28 | release-1.0, bench-3 |
 | token delay hidden by storage | about 64 core cycles per bank | 735 core cycles to full storage at 12 banks (720 derived) | release-1.0 (bench `+test=late`) |
-| cells | planned 117,000 | 121,160 synthesized at 12 banks; 140,208 placed with taps, scan, tree and repair | release-1.0 |
+| cells | planned 117,000 | 121,160 synthesized at 12 banks; 140,208 placed with taps, scan, tree and repair; 120,626 synthesized after `0084fd9` | release-1.0, flip-1 |
 | SLVT share | at most 32% | 4.4% routed | release-1.0 |
 | utilization | 53% | 52.3% on 310 x 196 um | release-1.0 |
 | insertion delay | 350 ps core, 420 ps divided | 344.8 ps core, 371.1 and 309.4 ps divided, SS | release-1.0 |
@@ -117,7 +121,7 @@ Other targets:
 | `make handoff` | the hand-off views in `build/handoff/`, each read back (needs `make signoff` first) |
 | `make divider-align` | the divider-align simulation on the RTL and the routed netlist, `doc/reports/divider_align.rst` |
 | `make pin-order` | the pin-order tables for the neighbors from the routed DEF, `doc/reports/pins_*.rst` |
-| `make findings` | the known misses in `tests/findings/`; fails while any case there fails |
+| `make findings` | the known misses in `tests/findings/`; fails while any case there fails, and passes when none is listed |
 | `make synth-units` | cells by unit, `doc/reports/cells_by_unit.rst` |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off run and the project's own scripts |
 
@@ -132,11 +136,11 @@ inputs changes.
 | `doc/` | the specification: `specification.rst` (plan, sizes, clocks, outline), `interface.rst` (ports, registers, order rules), `microarchitecture.rst`, `token_protocol.rst`, `floorplan.rst`, `verification.rst`, `design_review.rst`; `reports/` holds the slack table and the sign-off excerpt, each generated |
 | `rtl/` | the RTL, one module per file; `files.f` lists them in order |
 | `macros/` | simulation models of the two SRAM macros |
-| `tb/`, `tests/cases/` | the testbench, its reference model and the directed cases; `tests/findings/` holds the case that still fails, played by `make findings` |
+| `tb/`, `tests/cases/` | the testbench, its reference model, the draw-change probe and the directed cases; `tests/findings/` holds cases that still fail (none at present), played by `make findings` |
 | `model/` | Murphi models of the token ring and the token engine's pipeline |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | the layout flow's settings and hook scripts |
-| `scripts/` | the project's own checks (layout targets, clocks, slack table, four-state reset, scan shift, cell count, report excerpt) |
+| `scripts/` | the project's own checks (layout targets, clocks, slack table, four-state reset, scan shift, cell count, report excerpt) and the draw-change probe (`flip_probe.sh`) |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `tools/` | everything that names a tool, with the tool versions |
 | `runs/` | the run table, a record of each run that decided something, and `signoff.csv` |
