@@ -155,17 +155,58 @@ time, the group arrives after edge 20, neither path sets the destination
 before the drain runs dry, and the die loses 4 or 5 line slots at each such
 draw change, as before the change.
 
-A second cause of lost line slots remains. While a long draw of one engine is
-open, the drain must drain it in draw order at that engine's arrival rate of
-one line per four core cycles, which is half the output rate, and the next
-draw cannot start before it closes. Once the drain has caught up with the open
-draw it runs dry. This is not lost when, at the moment the drain reaches the
+A second cause of lost line slots cannot be removed by any design. While a
+long draw of one engine is open, the drain must write it in draw order at that
+engine's arrival rate of one line per four core cycles, which is half the
+output rate, and the next draw cannot start before it closes. Once the drain
+has caught up with the open draw it runs dry until the draw's last data has
+passed capture. This costs nothing when, at the moment the drain reaches the
 open draw, at least as much of that draw is stored as is still to arrive
 (``B >= R`` lines), because the drain then stays busy until the draw closes.
-With the workload's traffic one such draw falls in the measured window, which
-loses about 5 lines: the workload run of the changed RTL gives 255.4 bits per
-core cycle out and 255.9 in (``runs/bench-3.rst``), and the same after the
-change of the link lookup (``runs/flip-1.rst``).
+
+The testbench's workload run names the cause of every empty line slot in its
+window, and replays the same lines through an ideal drain. The ideal drain
+writes each stream's lines in the same order and the draws in draw order, each
+line in the first clk_half slot after its last dword was taken at the port and
+its draw's place could be known (the previous draw closed and the announcement
+group of the turn in, or the token taken). It has no latency and a credit in
+every slot, so a slot that it loses is lost by every design that writes a draw
+only once its place is known. On the RTL with the 16-word capture queue and
+the link lookup of ``runs/flip-1.rst`` (``runs/rate-1.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - cause of an empty slot in the window
+     - design
+     - ideal drain
+   * - drain caught up with draw 40 (2,816 bytes on engine 0) while it arrived
+     - 4
+     - 4
+   * - draw change after draw 70, of 128 bytes
+     - 1
+     - 0
+   * - announcement group late, or change latency, at other changes
+     - 0
+     - 0
+   * - no credit
+     - 0
+     - 0
+   * - lines written in the 2,048 slots
+     - 2,043 (255.4 bits per core cycle)
+     - 2,044 (255.5)
+
+So 256 bits per core cycle out cannot be reached over this window by any
+design. The one further slot follows a draw of two lines, under the 256 bytes
+that the Throughput conditions of :doc:`interface` ask for. The sequencer looks
+up the destination and counts of one draw ahead, and starts on the draw after
+next only when the next draw becomes current. That lookup takes about six core
+cycles, and a draw of two lines is issued in four, so the first line of the
+following draw comes one clk_half slot late. Keeping a second draw of lookahead
+would remove it at the cost of a second set of destination registers, and
+the interface does not ask for it. Storage held 3,232 bytes at the window's
+start and 3,552 bytes at its end.
 
 At the change itself, the next draw's streams are normally ready together. Each
 stream's chain keeps the links of the two rows ahead of its read position,
@@ -197,6 +238,35 @@ needs only older turns), so it can always drain as it is written, and two rows
 per stream let a stream open its next row before the old one is freed. Four
 rows, one per stream, are not enough: a stream that fills its row needs a
 second before the first can drain.
+
+Bank conflicts
+~~~~~~~~~~~~~~
+
+Each bank takes one access per core cycle: a drain read first, else a word
+from its two-entry write queue or from a lane, engine 0's before engine 1's.
+At full rate the drain reads four banks in each core cycle and the engines
+write four words, so the twelve banks are busy two cycles in three on
+average. Locally they can be busier. Word ``w`` of chain ``c`` is in bank
+``(w + 2c) mod N_BANKS``, so an engine that interleaves streams whose write
+positions fall on the same banks writes one bank pair in several cycles in a
+row, one cycle for each such stream, and a chain of the other engine can run
+in step on the same banks. A lane that finds its bank's queue full waits, and
+the words behind it wait with it in the engine's word queue.
+
+The word queue therefore holds the words of the cycles in which engine 1's
+lanes are refused. Its skid takes a beat only while the queue has room for
+three words (a beat and a padded word), and words arrive at two per core
+cycle. An engine holds one bank pair for at most four cycles, one per stream,
+and a line that the drain reads over two cycles reads each bank at most
+once, so engine 1's head word waits at most about five cycles, and its queue reaches 2 + 2 x 5 = 12 words. With
+room for three more this needs 15 words, so the queue holds 16. At 8 words
+ready fell after 2.5 cycles of waiting: in the workload run engine 0 wrote
+banks 6 and 7 from three streams in three cycles while the drain read them,
+engine 1's queue reached 7 words, and ready fell for one cycle. At 16 words
+the same run keeps both readies high and takes 8,192 beats in its window
+(``runs/rate-1.rst``). The estimate assumes the reads that the drain's lines
+make. The testbench's ready check names any cycle in which traffic that the
+Throughput conditions allow still lowers a ready.
 
 Sizing parameter
 ~~~~~~~~~~~~~~~~

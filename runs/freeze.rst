@@ -30,6 +30,16 @@ for it, and each such change is listed here.
      - ``runs/flip-1.rst``: case ``draw_change_behind_whole_draw`` (then in
        ``tests/findings``, played by ``make findings``), 2 of 10 clk_half
        slots without a line at its third change
+   * - ``497afbb``
+     - in the workload run engine 1's lanes were refused for three core
+       cycles while engine 0 and the drain used the same two banks; its
+       8-word queue reached 7 words, over the 5 that its room rule allows,
+       and ready fell for one cycle, which with the bench's close phase cost
+       4 beats; each engine's word queue now holds 16 words (derived in the
+       specification, Bank conflicts)
+     - ``runs/rate-1.rst``: a probe of the workload run at the capture
+       lanes, then the testbench's ready check, which fails the workload
+       window on the 8-word queue
 
 The outline is frozen with it at 310.0 x 196.0 um (core 305.64 x 191.43 um),
 derived from the routed area of the full pass at 53% utilization with 2%
@@ -57,6 +67,7 @@ Runs on the frozen RTL:
 Open at the freeze, and still open after the changes above, is the output
 rate at draw changes (255.4 against 256 bits per core cycle), listed in
 ``signoff/pending``. The held token and the first token after a full reset
-were fixed by ``23d62c2``, and the missed line slots after some draw changes
-in the directed case by ``0084fd9``. The cell count is within the corrected
-planned size. Layout and sign-off of ``0084fd9`` have not been run.
+were fixed by ``23d62c2``, the missed line slots after some draw changes
+in the directed case by ``0084fd9``, and the lost input beats by ``497afbb``.
+The cell count is within the corrected planned size. Layout and sign-off of
+these changes are in the run of release 1.1.
