@@ -256,17 +256,21 @@ the words behind it wait with it in the engine's word queue.
 The word queue therefore holds the words of the cycles in which engine 1's
 lanes are refused. Its skid takes a beat only while the queue has room for
 three words (a beat and a padded word), and words arrive at two per core
-cycle. An engine holds one bank pair for at most four cycles, one per stream,
-and a line that the drain reads over two cycles reads each bank at most
-once, so engine 1's head word waits at most about five cycles, and its queue reaches 2 + 2 x 5 = 12 words. With
-room for three more this needs 15 words, so the queue holds 16. At 8 words
-ready fell after 2.5 cycles of waiting: in the workload run engine 0 wrote
-banks 6 and 7 from three streams in three cycles while the drain read them,
-engine 1's queue reached 7 words, and ready fell for one cycle. At 16 words
-the same run keeps both readies high and takes 8,192 beats in its window
-(``runs/rate-1.rst``). The estimate assumes the reads that the drain's lines
-make. The testbench's ready check names any cycle in which traffic that the
-Throughput conditions allow still lowers a ready.
+cycle, so a queue of ``D`` words keeps ready high while the head word waits
+up to ``(D - 5) / 2`` core cycles from the usual two words. In the workload
+run engine 0 wrote banks 6 and 7 from three streams in three cycles while the
+drain read them, engine 1's queue reached 7 words, and at 8 words ready fell
+for one cycle. The queue holds 10 words, which rides through that wait.
+
+A longer wait is possible. An engine can hold one bank pair for up to four
+cycles, one per stream, and a line that the drain reads over two cycles reads
+each bank once, so engine 1's head word can wait about five cycles, which
+would need 2 + 2 x 5 + 3 = 15 words. A 16-word queue took utilization to
+54.5% on the frozen outline (``runs/rate-1.rst``), over its 53%, so the queue
+is sized to the traffic that the testbench measures. Traffic whose streams
+keep one engine on one bank pair for more than three cycles while the other
+engine writes the same banks can still lower a ready for a cycle. The
+testbench's ready check names any such cycle in its runs.
 
 Sizing parameter
 ~~~~~~~~~~~~~~~~

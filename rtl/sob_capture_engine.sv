@@ -530,7 +530,7 @@ module sob_capture_engine #(
     assign pad_pick = pad_chosen && held_valid[pad_chain] && held_pad[pad_chain] && pad_clear[pad_chain];
 
     // Look up rows for the beat's words and the padded word
-    localparam int DEPTH = 16;
+    localparam int DEPTH = 10;
 
     logic [4:0] fifo_count;
     logic       fifo_room;
@@ -673,6 +673,13 @@ module sob_capture_engine #(
     logic [1:0] staying;
     logic [1:0] moving;
 
+    // Step a place in the ring, which wraps at its depth
+    function automatic logic [3:0] ring_step(input logic [3:0] place, input logic [1:0] count);
+        logic [4:0] sum;
+        sum = 5'(place) + 5'(count);
+        return (sum >= 5'(DEPTH)) ? 4'(sum - 5'(DEPTH)) : sum[3:0];
+    endfunction
+
     always_comb begin
         logic [3:0] free_lanes;
         done = sent | (lane_valid & lane_taken);
@@ -689,7 +696,7 @@ module sob_capture_engine #(
         free_lanes = 4'd3 - 4'(staying);
         moving = (fifo_count < free_lanes) ? 2'(fifo_count) : 2'(free_lanes);
         for (int j = 0; j < 3; j++) begin
-            source[j] = fifo[fifo_head + 4'(j)];
+            source[j] = fifo[ring_step(fifo_head, 2'(j))];
         end
     end
 
@@ -703,8 +710,8 @@ module sob_capture_engine #(
             lane_valid <= 3'd0;
         end else begin
             fifo_count <= fifo_count - 5'(moving) + 5'(bundle_count);
-            fifo_head <= fifo_head + 4'(moving);
-            fifo_tail <= fifo_tail + 4'(bundle_count);
+            fifo_head <= ring_step(fifo_head, moving);
+            fifo_tail <= ring_step(fifo_tail, bundle_count);
             lane_count <= staying + moving;
             for (int i = 0; i < 3; i++) begin
                 logic was_sent;
@@ -719,7 +726,7 @@ module sob_capture_engine #(
     always_ff @(posedge clk) begin
         for (int j = 0; j < 3; j++) begin
             if (2'(j) < bundle_count) begin
-                fifo[fifo_tail + 4'(j)] <= bundle[j];
+                fifo[ring_step(fifo_tail, 2'(j))] <= bundle[j];
             end
         end
         for (int i = 0; i < 3; i++) begin
