@@ -557,7 +557,11 @@ cycles, also 256 bits per core cycle) while all of the following hold:
   stored as is still to arrive.
 
 The last two conditions, and their cost when they fail, are derived in the
-specification's Draw changes section. The testbench measures both over a
+specification's Draw changes section. The banks have room for the engines'
+words under all of them but one arrangement: when one engine's interleaved
+streams write the same pair of banks in more than three beats in a row while
+the other engine writes those banks too, a ready can fall for a cycle
+(specification, Bank conflicts). The testbench measures both over a
 window of at least 4,096 core cycles in steady state, counting 128 bits for
 each accepted beat and 512 bits for each line write.
 
