@@ -291,7 +291,7 @@ Write pipeline
    the beat's dwords.
 3. Row lookup: the chain's write position gives each word its bank and row;
    a word that starts a row takes a row from the allocator.
-4. Word queue and lanes: each engine has a ten-word queue behind three
+4. Word queue and lanes: each engine has a nine-word queue behind three
    write lanes (its two data lanes and a lane for padded words), so that
    banks whose queues stay full for a few cycles do not cost an input cycle
    (sized in :doc:`specification`, Bank conflicts). Words

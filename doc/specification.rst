@@ -254,18 +254,19 @@ in step on the same banks. A lane that finds its bank's queue full waits, and
 the words behind it wait with it in the engine's word queue.
 
 The word queue therefore holds the words of the cycles in which engine 1's
-lanes are refused. Its skid takes a beat only while the queue has room for
-three words (a beat and a padded word), and words arrive at two per core
-cycle, so a queue of ``D`` words keeps ready high while the head word waits
-up to ``(D - 5) / 2`` core cycles from the usual two words. In the workload
-run engine 0 wrote banks 6 and 7 from three streams in three cycles while the
-drain read them, engine 1's queue reached 7 words, and at 8 words ready fell
-for one cycle. The queue holds 10 words, which rides through that wait.
+lanes are refused. Words arrive at two per core cycle, and a beat is taken
+from the skid only while the queue has room for all of its words (a padded
+word of its own needs room for three), so a queue of ``D`` words keeps ready
+high while the head word waits up to ``(D - 4) / 2`` core cycles from the
+usual two words. In the workload run engine 0 wrote banks 6 and 7 from three
+streams in three cycles while the drain read them, engine 1's queue reached 7
+words, and at 8 words, with room kept for three, ready fell for one cycle. The
+queue holds 9 words, which rides through that wait.
 
 A longer wait is possible. An engine can hold one bank pair for up to four
 cycles, one per stream, and a line that the drain reads over two cycles reads
 each bank once, so engine 1's head word can wait about five cycles, which
-would need 2 + 2 x 5 + 3 = 15 words. A 16-word queue took utilization to
+would need 2 + 2 x 5 + 2 = 14 words. A 16-word queue took utilization to
 54.5% on the frozen outline (``runs/rate-1.rst``), over its 53%, so the queue
 is sized to the traffic that the testbench measures. Traffic whose streams
 keep one engine on one bank pair for more than three cycles while the other

@@ -530,10 +530,11 @@ module sob_capture_engine #(
     assign pad_pick = pad_chosen && held_valid[pad_chain] && held_pad[pad_chain] && pad_clear[pad_chain];
 
     // Look up rows for the beat's words and the padded word
-    localparam int DEPTH = 10;
+    localparam int DEPTH = 9;
 
     logic [4:0] fifo_count;
     logic       fifo_room;
+    logic       beat_room;
     logic       beat_row_needed;
     logic       pad_row_needed;
     logic       beat_allowed;
@@ -541,6 +542,8 @@ module sob_capture_engine #(
     logic       pad_go;
     logic [5:0] beat_end;
 
+    // A beat needs room for its own words, and a padded word for three
+    assign beat_room = fifo_count + 5'(b2.count) <= 5'(DEPTH);
     assign fifo_room = fifo_count <= 5'(DEPTH - 3);
     assign beat_end = write_column[b2.chain] + 6'(b2.count);
     assign beat_row_needed = beat_end > BANKS;
@@ -548,7 +551,7 @@ module sob_capture_engine #(
     assign beat_allowed = rows_plenty || (reserve_ok[b2.chain]
                        && ((b2.draw == close_ptr) || (b2.pad && (b2.pad_draw == close_ptr))));
     assign pad_allowed = rows_plenty || (reserve_ok[pad_chain] && (held_draw[pad_chain] == close_ptr));
-    assign beat_go = b2_valid && fifo_room && (!beat_row_needed || (row_valid && beat_allowed));
+    assign beat_go = b2_valid && beat_room && (!beat_row_needed || (row_valid && beat_allowed));
     assign pad_go = pad_pick && fifo_room && !(beat_go && (b2.count == 2'd3))
                  && (!pad_row_needed || (row_valid && pad_allowed && !(beat_go && beat_row_needed)));
 

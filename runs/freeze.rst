@@ -35,7 +35,8 @@ for it, and each such change is listed here.
        cycles while engine 0 and the drain used the same two banks; its
        8-word queue reached 7 words, over the 5 that its room rule allows,
        and ready fell for one cycle, which with the bench's close phase cost
-       4 beats; each engine's word queue now holds 10 words (specification,
+       4 beats; each engine's word queue now holds 9 words and a beat needs room
+       for its own words only (specification,
        Bank conflicts), in place of 16 in ``497afbb``, which took
        utilization to 54.5%
      - ``runs/rate-1.rst``: a probe of the workload run at the capture
@@ -70,6 +71,6 @@ rate at draw changes (255.4 against 256 bits per core cycle), listed in
 ``signoff/pending``. The held token and the first token after a full reset
 were fixed by ``23d62c2``, the missed line slots after some draw changes
 in the directed case by ``0084fd9``, and the lost input beats by
-``497afbb`` with the 10-word queue that follows it.
+``497afbb`` with the 9-word queue that follows it.
 The cell count is within the corrected planned size. Layout and sign-off of
 these changes are in the run of release 1.1.
