@@ -9,11 +9,14 @@ round of cases came later against the plan and the requirements (rows R1 to
 R5). The change at draw changes after the RTL freeze (partial early sums
 completed in the sequencer, the record of the token draw's counts, the count
 table's turn-taking) was reviewed the same way against the requirements (rows
-D1 to D13). Each row names the test or run that covers it. Bench runs are named by
+D1 to D13). The two RTL changes after the release, the sixteen-word queue of
+each capture engine and the row-link asks of the drain sequencer, were
+reviewed in turn against the documents and the RTL around them (rows D14 to
+D22). Rows that find no fault say what was checked. Each row names the test or run that covers it. Bench runs are named by
 their plusargs (``test=NAME``); ``make model`` runs the protocol models.
 
 IDs: O ordinary operation, L limits, errors and mode changes, B budgets, R the
-second round, D the review of the draw-change change.
+second round, D the reviews of the changes after the RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -239,3 +242,48 @@ second round, D the review of the draw-change change.
      - With one token in the ring and a 32-draw window, small draws cannot keep full rate even with tokens on time.
      - The interface states the least average draw size for full rate at a given ring loop.
      - Document change; ``test=workload`` uses draws inside the condition
+   * - D14
+     - serious
+     - The sixteen-word queue adds 1,382 registers. Flat synthesis at 12 banks gives 128,112 cells, 29,181 registers and 27,584 um2 of cells, against 120,626 cells, 27,799 registers and 26,417 um2 with eight words. On the frozen core of 58,508 um2 the extra 1,167 um2 takes the 52.3% of release-1.0 to about 54.3% (an estimate from synthesis area), above the 53% that the layout check allows.
+     - The changed RTL must be placed and routed on the frozen outline and its utilization recorded. If it misses, the queue must be sized to what the traffic uses (at most 7 words in every bench run, see D18), or the area found elsewhere.
+     - Open. ``make synth`` on the changed RTL and on the same tree with the eight-word queue of ``0084fd9``
+   * - D15
+     - moderate
+     - The latest path of synthesis's layout estimate now ends in the new queue entries (``u_storage_alloc/held[0]`` to ``u_capture/u_engine0/fifo[12]``, through the reserve rule, ``beat_go`` and the write enables) and meets the clock with 0 ps, against 1 ps with eight words. The word-queue write was already the worst path at placement of the frozen RTL (-181.3 ps at 43 ends before repair), and each word slot now enables twice as many entries.
+     - Placement, routing and sign-off timing of the changed RTL must be run and recorded before the change is taken as closed.
+     - Open. ``make synth`` as in D14
+   * - D16
+     - minor
+     - The queue change is not listed in ``runs/freeze.rst``, has no run record or row in the run table, and the specification's planned size still gives 120,626 cells and 27,799 registers. The microarchitecture says the queue is sized in the specification under Bank conflicts, a section that does not exist, so the depth of sixteen is derived nowhere.
+     - List the change with the workload run that called for it, record its bench and synthesis figures, and derive the depth in the specification or drop the reference.
+     - Document change only
+   * - D17
+     - none
+     - Queue pointers, count, room rule and assertion at sixteen words, and a lone core reset while words are queued.
+     - No fault. The 4-bit head and tail wrap at 16 because the depth is a power of two, the 5-bit count holds 0 to 16, and a bundle of at most three words is taken only at a count of 13 or less, so the count reaches 16 and no more. The assertion's sum fits 5 bits even when it fails (at most 19). A lone core reset clears count, pointers, lanes and ``sent`` on one edge, and the queued words belong to draws that the reset marks lost.
+     - ``signoff run ... --only lock,design,bench`` (16 of 16 pass, the assertion in every run); ``test=reset_core``; ``test=cases`` (model_lost_draw_partly_drained, core_reset_at_row_end)
+   * - D18
+     - minor
+     - No bench run fills the queue past 7 words. A probe run of the review (a second top that samples ``fifo_count`` each core cycle) gives at most 3 words in ``cases``, ``early``, ``reset_core``, ``reset_half`` and ``reset_full``, 5 in ``random`` and ``late``, and 7 in ``workload`` (engine 1, one cycle). The room rule at 13 words and the assertion's bound of 16 are never reached, so no test shows the queue's full behaviour.
+     - A test that holds the bank grants long enough to fill the queue past 13 words is needed, for example a case that keeps the drain on the banks of a writing chain.
+     - Open
+   * - D19
+     - none
+     - A chain that needs its next row's link to issue a line but never asks, at a stream's or draw's end or while ``available`` misses the pick of the cycle before.
+     - No fault. A line that crosses its row is eligible only with ``available`` at least ``need`` and ``read_column`` plus ``need`` above ``N_BANKS``, so ``past_row`` holds whenever the link is needed. The 7-bit sum of ``available[5:0]`` and ``read_column``, with ``available[12:6]`` for 64 words or more, is exact for 12 to 20 banks. A stale ``available`` only counts too many words, which can cost an ask in vain and never withholds one.
+     - Probe run of the review on ``cases``, ``workload``, ``random``, ``late``, ``early``, ``reset_core``, ``reset_half`` and ``reset_full``: no cycle in which a stream waited for its link without wanting an ask, every unanswered ask within four cycles of its chain's own pick, the longest wait for a link 7 core cycles
+   * - D20
+     - none
+     - A line that ends exactly at its row's end while no later word is written now leaves the chain at column ``N_BANKS`` without the link, even when the writer has already taken the next row and its words are still queued. The read row is freed only with the chain's next line, and the chain counts two rows meanwhile against the reserve.
+     - No fault. The writer is refused a third row only when its row holds at least ``N_BANKS`` - 2 words, which is a whole line, so the oldest unclosed draw can still drain that row and free the first (R1). The chain asks as soon as the next draw's first words are written.
+     - ``test=cases`` (rows_end_at_draw_ends, new: with core_reset_at_row_end 24 lines end a row exactly without the link, and chains rest there for about 6,000 chain-cycles); ``test=late``
+   * - D21
+     - none
+     - A lone core reset while chains rest at a row's end and a line has crossed into the next row, and a flush line at a row's end.
+     - No fault. ``available`` has no reset of its own but is recomputed from the cleared write and read counts, so it is zero within two edges of the 16-cycle minimum core reset. A flush line needs no word, issues without the link and does not move the chain.
+     - ``test=cases`` (core_reset_at_row_end, new; rows_end_at_draw_ends, whose flush line at a row end no earlier case reached)
+   * - D22
+     - none
+     - A longer path through the new sum into the ask order.
+     - No fault. The sum feeds only ``refresh_chain`` and ``asked`` (+126.1 ps at SS with ideal clocks in ``runs/flip-1.rst``), and synthesis of the current RTL puts its latest path in capture (D15).
+     - ``runs/flip-1.rst``; ``make synth``
