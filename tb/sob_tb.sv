@@ -99,6 +99,7 @@ module sob_tb;
   ring_model ring;
   fabric_model fabric;
   register_master regs;
+  ready_monitor readiness;
   traffic_profile profile;
   event stepped;
 
@@ -284,6 +285,7 @@ module sob_tb;
       if (forbidden[0] && !forbidden_before[0] && !(forbidden[1] && forbidden[2])) begin
         note("core domain in reset");
         model.core_reset(edge_index);
+        readiness.core_reset(edge_index);
       end
       if (forbidden[1] && !forbidden_before[1] && !(forbidden[0] && forbidden[2])) begin
         note("half domain in reset");
@@ -353,6 +355,8 @@ module sob_tb;
     bit ready[2];
     ready[0] = cap0_ready === 1'b1;
     ready[1] = cap1_ready === 1'b1;
+    if (checks_on && model != null)
+      readiness.observe(edge_index, ready, forbidden[0]);
     if (checks_on && model != null) begin
       bit disabled_long;
       disabled_long = !model.enabled && edge_index > enable_changed_edge + 16;
@@ -393,6 +397,7 @@ module sob_tb;
         if (!model.is_started(beat.draw))
           if (ring != null)
             ring.draw_started(beat.draw, edge_index + 1);
+        readiness.beat_taken(e, beat, edge_index + 1, model.get(beat.draw).drop_rest);
         model.beat_accepted(e, beat, edge_index + 1, forbidden[0]);
         drive.retire(e);
         beats_total++;
@@ -426,6 +431,7 @@ module sob_tb;
       if (old_model != null)
         target = old_model;
       lines_total++;
+      readiness.line_written(edge_index + 2);
       if (edge_index + 2 > window_start && edge_index + 2 <= window_end)
         window_lines++;
       if (first_transfer_after[1] <= release_edge[1])
@@ -643,6 +649,42 @@ module sob_tb;
                      label, slots - lines, slots, draw, draw + 1, first_miss));
   endtask
 
+  // Empty line slots at each draw change
+  // From the last line of draw D-1 to the last line of draw D, at most
+  // `allowed` clk_half cycles in which the block held a credit may pass
+  // without a line.
+  task automatic check_change_slots(string label, int first, int last, int allowed);
+    longint unsigned ends[int];
+    int worst;
+    int total;
+    foreach (model.board.log[i])
+      if (!ends.exists(model.board.log[i].draw) || model.board.log[i].edge_index > ends[model.board.log[i].draw])
+        ends[model.board.log[i].draw] = model.board.log[i].edge_index;
+    worst = 0;
+    total = 0;
+    for (int d = first + 1; d <= last; d++) begin
+      int empty;
+      if (!ends.exists(d - 1) || !ends.exists(d) || ends[d] <= ends[d - 1]) begin
+        fail("bench", $sformatf("%s: draws %0d and %0d have no lines to compare", label, d - 1, d));
+        return;
+      end
+      empty = 0;
+      foreach (line_slots[i])
+        if (line_slots[i].edge_index > ends[d - 1] && line_slots[i].edge_index <= ends[d]
+            && line_slots[i].credit && !line_slots[i].line)
+          empty++;
+      total += empty;
+      if (empty > worst)
+        worst = empty;
+      if (empty > allowed)
+        fail("interface: Throughput",
+             $sformatf("%s: %0d clk_half cycles with a credit and no line between the last lines of draws %0d and %0d (edges %0d and %0d), at most %0d allowed",
+                       label, empty, d - 1, d, ends[d - 1], ends[d], allowed));
+    end
+    note($sformatf("%s: draws %0d to %0d: %0d empty slots with a credit, at most %0d at one change",
+                   label, first, last, total, worst));
+  endtask
+
   // Reset sequences
   // A reset pin changes 30% of a core period after a rising edge, so the
   // domain's first synchronizer stage takes it at the next edge of its
@@ -746,6 +788,7 @@ module sob_tb;
     model = new($sformatf("epoch %0d", epoch), null);
     sizes = new(seed * 7 + 3 + epoch, 0);
     model.sizes = sizes;
+    readiness.start(model, edge_index);
     enable_changed_edge = edge_index;
     tok_out_seen = 0;
     tok_out_was_valid = 0;
@@ -886,6 +929,8 @@ module sob_tb;
     read_value(REG_INFO, value);
     if (!(value[4:0] inside {5'd12, 5'd16, 5'd20}) || value[31:14] != 0 || value[7:5] != 0)
       fail("interface: Register port (INFO)", $sformatf("INFO reads %h", value));
+    if (value[4:0] != 5'(readiness.n_banks))
+      fail("bench", $sformatf("INFO gives %0d banks, the ready monitor places words on %0d", value[4:0], readiness.n_banks));
     if (value[13:8] !== 6'(model.tok_next))
       fail("interface: Register port (INFO)", $sformatf("INFO gives next draw %0d, expected %0d",
                                                         value[13:8], model.tok_next % 64));
@@ -893,6 +938,9 @@ module sob_tb;
 
   // End of run
   task automatic finish_run();
+    readiness.flush(edge_index, 1);
+    note($sformatf("capture ready low for %0d and %0d cycles on engines 0 and 1: %s",
+                   readiness.low_cycles[0], readiness.low_cycles[1], readiness.summary()));
     if (model != null) begin
       model.finish(1);
       note($sformatf("%0d beats, %0d line writes, %0d dwords checked, %0d tokens in, %0d announcements in",
@@ -931,7 +979,7 @@ module sob_tb;
   // of four cycles so that the two engines never close in one cycle.
   traffic_profile partial_profile;
   int partial_first_draw;
-  longint unsigned close_stalls;
+  longint unsigned low_before_partial;
 
   task automatic test_workload();
     profile = base_profile(170);
@@ -962,9 +1010,16 @@ module sob_tb;
     ring.lag_cycles = 0;
     ring.lag_jitter = 4;
 
-    // Measure in steady state
+    // Measure in steady state, with no ready low allowed
     window_start = edge_index + 1500;
     window_end = window_start + 4096;
+    while (edge_index + 1 < window_start)
+      @(stepped);
+    readiness.strict = 1;
+    readiness.strict_label = "in the measured window";
+    while (edge_index + 1 < window_end)
+      @(stepped);
+    readiness.strict = 0;
     while (edge_index < window_end + 4)
       @(stepped);
 
@@ -982,19 +1037,15 @@ module sob_tb;
     drive.profile = partial_profile;
     profile = partial_profile;
     partial_first_draw = drive.next_draw;
-    close_stalls = 0;
-    while (!drive.done()) begin
+    low_before_partial = readiness.low_cycles[0] + readiness.low_cycles[1];
+    readiness.strict = 1;
+    readiness.strict_label = "while draws close with partial words";
+    while (!drive.done())
       @(stepped);
-      for (int e = 0; e < 2; e++)
-        if (drive.valid[e] && drive.current[e].draw >= partial_first_draw
-            && (e == 0 ? cap0_ready : cap1_ready) !== 1'b1)
-          close_stalls++;
-    end
-    note($sformatf("draws %0d to %0d end in partial beats: %0d cycles with an engine held",
-                   partial_first_draw, profile.draws - 1, close_stalls));
-    if (close_stalls != 0)
-      fail("interface: Capture", $sformatf("ready low in %0d cycles while draws closed with partial words, streams of 64 bytes or more and tokens on time",
-                                           close_stalls));
+    readiness.strict = 0;
+    note($sformatf("draws %0d to %0d end in partial beats: %0d cycles with a ready low",
+                   partial_first_draw, profile.draws - 1,
+                   readiness.low_cycles[0] + readiness.low_cycles[1] - low_before_partial));
     run_until_done(30000);
     $display("FIGURE in_bits_per_cycle %0.1f", 128.0 * window_beats / (window_end - window_start));
     $display("FIGURE out_bits_per_cycle %0.1f", 512.0 * window_lines / (window_end - window_start));
@@ -1703,7 +1754,10 @@ module sob_tb;
     int pause[2];
     int reset_after[3];
     int back_to_back[$];
+    int change_slots[$][3];
     longint unsigned hold_ann_out;
+    longint unsigned hold_ann_in;
+    int idle_percent;
 
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -1718,6 +1772,8 @@ module sob_tb;
     ann_wait_token_draw = -1;
     hold_credits = 0;
     hold_ann_out = 0;
+    hold_ann_in = 0;
+    idle_percent = -1;
     pause = '{-1, 0};
     reset_after = '{-1, 0, 0};
     expect_bits = 0;
@@ -1777,6 +1833,10 @@ module sob_tb;
           count = $sscanf(line, "hold_credits %d", hold_credits);
         "hold_announcements_out":
           count = $sscanf(line, "hold_announcements_out %d", hold_ann_out);
+        "hold_announcements_in":
+          count = $sscanf(line, "hold_announcements_in %d", hold_ann_in);
+        "idle_percent":
+          count = $sscanf(line, "idle_percent %d", idle_percent);
         "pause_draw":
           count = $sscanf(line, "pause_draw %d %d", pause[0], pause[1]) == 2;
         "reset_core_after":
@@ -1791,6 +1851,11 @@ module sob_tb;
         "expect_early": begin
           expect_early = 1;
           count = 1;
+        end
+        "expect_change_slots": begin
+          int check[3];
+          count = $sscanf(line, "expect_change_slots %d %d %d", check[0], check[1], check[2]) == 3;
+          change_slots.push_back(check);
         end
         "expect_back_to_back": begin
           int check;
@@ -1835,6 +1900,8 @@ module sob_tb;
       model.set_alternate(turn / 4, delta);
     end
     profile = base_profile(engines.size());
+    if (idle_percent >= 0)
+      profile.gap_percent = idle_percent;
     drive = new(seed * 13 + 5 + epoch, profile);
     foreach (engines[k])
       drive.add_draw(engines[k], shapes[k], beats[k], gaps[k]);
@@ -1850,6 +1917,8 @@ module sob_tb;
     ring.start(edge_index);
     if (hold_tokens != 0)
       ring.hold_tokens_until = edge_index + hold_tokens;
+    if (hold_ann_in != 0)
+      ring.hold_announcements_until = edge_index + hold_ann_in;
     ring.hold_turn_draw = hold_turn[0];
     ring.hold_turn_until = edge_index + hold_turn[1];
     ring.ann_wait_token_draw = ann_wait_token_draw;
@@ -1905,6 +1974,8 @@ module sob_tb;
     end
     foreach (back_to_back[k])
       check_back_to_back(path, back_to_back[k]);
+    foreach (change_slots[k])
+      check_change_slots(path, change_slots[k][0], change_slots[k][1], change_slots[k][2]);
     for (int k = 0; k < 8; k++)
       if (expect_bits[k])
         model.status_must[k] = 1;
@@ -1972,6 +2043,7 @@ module sob_tb;
     void'($value$plusargs("fail_limit=%d", fail_print_limit));
     adapter_rng = new(seed * 19 + 2);
     regs = new;
+    readiness = new;
     fabric = new(seed * 23 + 7);
     watchdog_cycles = 200000;
     note($sformatf("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns));

@@ -609,4 +609,465 @@ package sob_tb_env_pkg;
     endfunction
   endclass
 
+  // Causes of a low capture ready
+  typedef struct {
+    longint unsigned edge_index;
+    longint unsigned serial;
+    int              draw;
+    bit              last;
+    bit              starts;
+  } taken_beat_t;
+
+  typedef struct {
+    longint unsigned serial;
+    longint unsigned pop_bound;
+  } close_bound_t;
+
+  typedef struct {
+    int              draw;
+    longint unsigned end_word;
+    bit              closed;
+  } chain_stream_t;
+
+  typedef struct {
+    longint unsigned step;
+    int              engine;
+    int              stretch;
+    string           seen;
+  } ready_pending_t;
+
+  // Bounds of the causes, in core cycles and rows
+  // A row count at or below 13 may hold a beat, since engine 1 takes a new
+  // row only while more than 11 are free and the count is a cycle old. A
+  // close waits at most for one operation in progress, one token read and
+  // one close of the other engine, and is written in two cycles.
+  localparam longint unsigned NEVER = 64'hffff_ffff_ffff_ffff;
+  localparam int ROWS = 256;
+  localparam int STORAGE_FREE_LIMIT = 13;
+  localparam int SLOT_LAG = 24;
+  localparam int CLOSE_WRITE_BOUND = 12;
+  localparam int MEET_CYCLES = 4;
+  localparam int BANK_WINDOW = 40;
+  localparam int READ_BEFORE = 72;
+  localparam int READ_AFTER = 64;
+  localparam int RESET_LAG = 4;
+  localparam int ENABLE_LAG = 12;
+
+  // Capture ready monitor
+  // Every cycle with a ready low needs one of the interface's causes, seen
+  // from the ports. The bank queues depend on the drain's reads, which the
+  // ports do not show, so a low ready that only they can explain is judged
+  // 64 cycles later, once the line writes around it are known.
+  class ready_monitor;
+    int n_banks = 12;
+    sob_model model;
+    bit strict;
+    string strict_label;
+
+    // Beats and closes per engine
+    taken_beat_t taken[2][$];
+    close_bound_t closes[2][$];
+    longint unsigned taken_count[2];
+    bit open[2];
+
+    // Chains: words placed, odd dword held, words certainly read
+    longint unsigned chain_words[8];
+    bit chain_held[8];
+    longint unsigned chain_read[8];
+    longint unsigned stream_start[int];
+    chain_stream_t chain_streams[8][$];
+    longint unsigned word_edge[int];
+    longint unsigned meetings[$];
+    longint unsigned lines[$];
+    int log_seen;
+    int written_max_draw;
+
+    // Draw pointers
+    int drained_next;
+    int oldest_history[64];
+    int free_history[8];
+
+    // Ready stretches and judgments
+    longint unsigned last_reset_step;
+    longint unsigned last_disabled_step;
+    bit was_low[2];
+    int stretch[2];
+    int failed_stretch[2];
+    ready_pending_t pending[$];
+    longint unsigned low_cycles[2];
+    longint unsigned cause_cycles[6];
+
+    function new();
+      failed_stretch = '{-1, -1};
+      stretch = '{0, 0};
+    endfunction
+
+    // A new epoch after a full reset
+    function string summary();
+      return $sformatf("%0d cycles in reset, %0d disabled, %0d at the slot rule, %0d with storage full, %0d at a third close, %0d with bank queues possibly full",
+                       cause_cycles[0], cause_cycles[1], cause_cycles[2], cause_cycles[3], cause_cycles[4], cause_cycles[5]);
+    endfunction
+
+    function void start(sob_model epoch_model, longint unsigned now);
+      flush(now, 1);
+      model = epoch_model;
+      for (int e = 0; e < 2; e++) begin
+        taken[e].delete();
+        closes[e].delete();
+        taken_count[e] = 0;
+        open[e] = 0;
+        was_low[e] = 0;
+      end
+      clear_chains();
+      lines.delete();
+      log_seen = 0;
+      written_max_draw = -1;
+      drained_next = 0;
+      foreach (oldest_history[k])
+        oldest_history[k] = 0;
+      foreach (free_history[k])
+        free_history[k] = ROWS;
+      last_reset_step = now;
+      last_disabled_step = now;
+    endfunction
+
+    function void clear_chains();
+      for (int c = 0; c < 8; c++) begin
+        chain_words[c] = 0;
+        chain_held[c] = 0;
+        chain_read[c] = 0;
+        chain_streams[c].delete();
+      end
+      stream_start.delete();
+      word_edge.delete();
+      meetings.delete();
+    endfunction
+
+    // A lone core reset clears storage and restarts every chain
+    function void core_reset(longint unsigned now);
+      clear_chains();
+      last_reset_step = now;
+    endfunction
+
+    // Place one word of chain c at its bank and note a meeting with another
+    // chain's word on that bank
+    function void place_word(int c, longint unsigned edge_index);
+      int bank;
+      bank = int'((chain_words[c] + 2 * c) % n_banks);
+      for (int other = 0; other < 8; other++)
+        if (other != c && word_edge.exists(8 * bank + other)
+            && edge_index <= word_edge[8 * bank + other] + MEET_CYCLES)
+          if (meetings.size() == 0 || meetings[$] != edge_index)
+            meetings.push_back(edge_index);
+      word_edge[8 * bank + c] = edge_index;
+      chain_words[c]++;
+    endfunction
+
+    // A beat taken at the port; `dropped` for beats of a lost draw
+    function void beat_taken(int engine, beat_t beat, longint unsigned edge_index, bit dropped);
+      taken_beat_t record;
+      int c;
+      int total;
+      record.edge_index = edge_index;
+      record.serial = taken_count[engine];
+      record.draw = beat.draw;
+      record.last = beat.last;
+      record.starts = !open[engine];
+      taken[engine].push_back(record);
+      if (taken[engine].size() > 8)
+        void'(taken[engine].pop_front());
+      if (beat.last) begin
+        closes[engine].push_back('{taken_count[engine], NEVER});
+        if (closes[engine].size() > 8)
+          void'(closes[engine].pop_front());
+      end
+      taken_count[engine]++;
+      open[engine] = !beat.last;
+      if (dropped)
+        return;
+
+      // Words of the beat, packed per chain
+      c = 4 * engine + beat.buffer;
+      if (beat.dwords != 0 && !stream_start.exists(4 * beat.draw + beat.buffer)) begin
+        stream_start[4 * beat.draw + beat.buffer] = chain_words[c];
+        chain_streams[c].push_back('{beat.draw, 0, 0});
+      end
+      total = beat.dwords + chain_held[c];
+      for (int k = 0; k < total / 2 + ((beat.last && total % 2 == 1) ? 1 : 0); k++)
+        place_word(c, edge_index);
+      chain_held[c] = total % 2 == 1 && !beat.last;
+
+      // A close pads the odd dword of every other chain of the engine
+      if (beat.last)
+        for (int b = 0; b < 4; b++) begin
+          int chain;
+          chain = 4 * engine + b;
+          if (chain_held[chain]) begin
+            place_word(chain, edge_index);
+            chain_held[chain] = 0;
+          end
+          if (chain_streams[chain].size() != 0 && chain_streams[chain][$].draw == beat.draw) begin
+            chain_streams[chain][$].end_word = chain_words[chain];
+            chain_streams[chain][$].closed = 1;
+          end
+        end
+    endfunction
+
+    function void line_written(longint unsigned edge_index);
+      lines.push_back(edge_index);
+    endfunction
+
+    // Words certainly read, from the lines matched so far
+    function void follow_reads();
+      while (log_seen < model.board.log.size()) begin
+        write_log_t entry;
+        string stream;
+        entry = model.board.log[log_seen];
+        log_seen++;
+        if (entry.draw > written_max_draw)
+          written_max_draw = entry.draw;
+
+        // The drain takes draws in order, so every older stream was read
+        for (int c = 0; c < 8; c++)
+          while (chain_streams[c].size() != 0 && chain_streams[c][0].draw < entry.draw
+                 && chain_streams[c][0].closed) begin
+            if (chain_streams[c][0].end_word > chain_read[c])
+              chain_read[c] = chain_streams[c][0].end_word;
+            void'(chain_streams[c].pop_front());
+          end
+
+        // Words of this stream up to its highest dword written
+        stream = $sformatf("%0d/%0d", entry.draw, entry.buffer);
+        if (stream_start.exists(4 * entry.draw + entry.buffer) && model.board.written.exists(stream)
+            && model.draws.exists(entry.draw) && model.draws[entry.draw].engine >= 0) begin
+          int c;
+          longint unsigned upto;
+          c = 4 * model.draws[entry.draw].engine + entry.buffer;
+          upto = stream_start[4 * entry.draw + entry.buffer] + (model.board.written[stream] + 1) / 2;
+          if (upto > chain_read[c])
+            chain_read[c] = upto;
+        end
+      end
+    endfunction
+
+    // Rows in use, at most: each chain holds the rows from its oldest word
+    // not certainly read to its newest word placed
+    function int rows_free_at_least();
+      int used;
+      used = 0;
+      for (int c = 0; c < 8; c++) begin
+        longint unsigned write_row;
+        longint unsigned read_row;
+        write_row = chain_words[c] == 0 ? 0 : (chain_words[c] - 1) / n_banks;
+        read_row = chain_read[c] / n_banks;
+        if (read_row > write_row)
+          read_row = write_row;
+        used += int'(write_row - read_row + 1);
+      end
+      return ROWS - used;
+    endfunction
+
+    // Oldest draw in use: not yet announced, forwarded or drained
+    function bit drained(int draw);
+      draw_record record;
+      if (!model.draws.exists(draw))
+        return 0;
+      record = model.draws[draw];
+      if (!record.closed)
+        return 0;
+      if (record.lost || written_max_draw > draw)
+        return 1;
+      if (!record.offset_known)
+        return 0;
+      for (int b = 0; b < 4; b++) begin
+        longint unsigned expected;
+        string stream;
+        expected = record.kept[b];
+        if (record.offset[b] + 4 * expected > model.limit[b])
+          return 0;
+        stream = $sformatf("%0d/%0d", draw, b);
+        if (expected != 0 && (!model.board.written.exists(stream) || model.board.written[stream] < expected))
+          return 0;
+      end
+      return 1;
+    endfunction
+
+    function int oldest_now();
+      int oldest;
+      while (drained(drained_next))
+        drained_next++;
+      oldest = drained_next;
+      if (model.ann_next < oldest)
+        oldest = model.ann_next;
+      if (model.tok_next < oldest)
+        oldest = model.tok_next;
+      return oldest;
+    endfunction
+
+    // Latest time at which a close may still be written, from the edges by
+    // which the ready showed it popped; a close takes at most
+    // CLOSE_WRITE_BOUND cycles once it is the engine's oldest
+    function longint unsigned close_done_bound(int engine, int index);
+      longint unsigned done;
+      done = 0;
+      for (int k = 0; k <= index; k++) begin
+        longint unsigned start;
+        if (closes[engine][k].pop_bound == NEVER)
+          return NEVER;
+        start = closes[engine][k].pop_bound + 1;
+        if (done + 1 > start)
+          start = done + 1;
+        done = start + CLOSE_WRITE_BOUND;
+      end
+      return done;
+    endfunction
+
+    function bit any_between(ref longint unsigned times[$], input longint unsigned low, input longint unsigned high);
+      foreach (times[k])
+        if (times[k] >= low && times[k] <= high)
+          return 1;
+      return 0;
+    endfunction
+
+    function longint unsigned earlier(longint unsigned now, int cycles);
+      return now > cycles ? now - cycles : 0;
+    endfunction
+
+    // One step: ready as it stands after edge `now`
+    function void observe(longint unsigned now, bit ready[2], bit core_blocked);
+      int oldest;
+      int free_rows;
+      int free_least;
+      follow_reads();
+      oldest = oldest_now();
+      oldest_history[now % 64] = oldest;
+      free_rows = rows_free_at_least();
+      free_history[now % 8] = free_rows;
+      free_least = free_rows;
+      foreach (free_history[k])
+        if (free_history[k] < free_least)
+          free_least = free_history[k];
+      if (core_blocked)
+        last_reset_step = now;
+      if (!model.enabled)
+        last_disabled_step = now;
+
+      for (int e = 0; e < 2; e++) begin
+        // A high ready shows every beat but the newest out of the skid
+        if (ready[e])
+          foreach (closes[e][k])
+            if (closes[e][k].serial + 1 < taken_count[e] && closes[e][k].pop_bound > now)
+              closes[e][k].pop_bound = now;
+
+        if (!ready[e]) begin
+          string seen;
+          bit cause;
+          if (!was_low[e])
+            stretch[e]++;
+          low_cycles[e]++;
+          cause = causes(e, now, oldest, free_least, seen);
+          if (strict && failed_stretch[e] != stretch[e]) begin
+            failed_stretch[e] = stretch[e];
+            if (!cause)
+              seen = {"no listed condition (", seen, $sformatf("), bank words meeting %s, a line written in the last %0d cycles %s",
+                      any_between(meetings, earlier(now, BANK_WINDOW), now) ? "yes" : "no", READ_BEFORE,
+                      any_between(lines, earlier(now, READ_BEFORE), now) ? "yes" : "no")};
+            fail("interface: Throughput", $sformatf("cap%0d_ready low %s; the bench sees %s", e, strict_label, seen));
+          end else if (!cause) begin
+            pending.push_back('{now, e, stretch[e], seen});
+          end
+        end
+        was_low[e] = !ready[e];
+      end
+      flush(now, 0);
+    endfunction
+
+    // Causes that the bench can judge at once
+    function bit causes(int e, longint unsigned now, int oldest, int free_least, output string seen);
+      taken_beat_t head;
+      int lagged;
+      if (now <= last_reset_step + RESET_LAG) begin
+        seen = "the core domain in reset or quiescing";
+        cause_cycles[0]++;
+        return 1;
+      end
+      if (now <= last_disabled_step + ENABLE_LAG) begin
+        seen = "the block disabled";
+        cause_cycles[1]++;
+        return 1;
+      end
+      if (taken[e].size() < 2) begin
+        seen = $sformatf("fewer than two beats taken on engine %0d", e);
+        return 0;
+      end
+      head = taken[e][$ - 1];
+
+      // Slot of the head beat
+      lagged = oldest_history[(now - SLOT_LAG) % 64];
+      if (now < SLOT_LAG)
+        lagged = 0;
+      if (head.starts && head.draw - lagged >= 32) begin
+        seen = $sformatf("draw %0d starting 32 or more past the oldest draw in use (%0d)", head.draw, lagged);
+        cause_cycles[2]++;
+        return 1;
+      end
+
+      // Storage
+      if (free_least <= STORAGE_FREE_LIMIT) begin
+        seen = $sformatf("storage with at most %0d rows free", free_least);
+        cause_cycles[3]++;
+        return 1;
+      end
+
+      // Count table: a third close behind two pending ones
+      if (head.last) begin
+        int index;
+        index = -1;
+        foreach (closes[e][k])
+          if (closes[e][k].serial < head.serial)
+            index = k;
+        if (index >= 1 && close_done_bound(e, index - 1) + 2 >= now) begin
+          seen = $sformatf("the close of draw %0d behind two pending closes", head.draw);
+          cause_cycles[4]++;
+          return 1;
+        end
+      end
+
+      seen = $sformatf("head beat of draw %0d", head.draw);
+      if (head.starts)
+        seen = {seen, " (its first)"};
+      if (head.last)
+        seen = {seen, " (its last)"};
+      seen = {seen, $sformatf(", oldest draw in use %0d, at least %0d rows free", lagged, free_least)};
+      return 0;
+    endfunction
+
+    // Judge the bank cause once the line writes after the low cycle are known
+    function void flush(longint unsigned now, bit all);
+      while (pending.size() != 0 && (all || pending[0].step + READ_AFTER <= now)) begin
+        ready_pending_t item;
+        bit meeting;
+        bit reading;
+        item = pending.pop_front();
+        meeting = any_between(meetings, earlier(item.step, BANK_WINDOW), item.step);
+        reading = any_between(lines, earlier(item.step, READ_BEFORE), item.step + READ_AFTER);
+        if (meeting || reading) begin
+          cause_cycles[5]++;
+        end else if (failed_stretch[item.engine] != item.stretch) begin
+          failed_stretch[item.engine] = item.stretch;
+          fail("interface: Capture",
+               $sformatf("cap%0d_ready low at cycle %0d with no listed condition: %s, no two words on one bank within %0d cycles of each other since cycle %0d, no line write from cycle %0d to %0d",
+                         item.engine, item.step, item.seen, MEET_CYCLES, earlier(item.step, BANK_WINDOW),
+                         earlier(item.step, READ_BEFORE), item.step + READ_AFTER));
+        end
+      end
+
+      // Keep only the times that later judgments can still ask for
+      while (meetings.size() != 0 && meetings[0] + 400 < now)
+        void'(meetings.pop_front());
+      while (lines.size() != 0 && lines[0] + 400 < now)
+        void'(lines.pop_front());
+    endfunction
+  endclass
+
 endpackage
