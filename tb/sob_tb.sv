@@ -1753,10 +1753,15 @@ module sob_tb;
     longint unsigned hold_credits;
     int pause[2];
     int reset_after[3];
+    longint unsigned reset_at;
+    int engine_wait[2];
+    int credits_after[2];
+    longint unsigned case_dwords;
     int back_to_back[$];
     int change_slots[$][3];
     longint unsigned hold_ann_out;
     longint unsigned hold_ann_in;
+    longint unsigned case_start;
     int idle_percent;
 
     file = $fopen(path, "r");
@@ -1776,6 +1781,10 @@ module sob_tb;
     idle_percent = -1;
     pause = '{-1, 0};
     reset_after = '{-1, 0, 0};
+    reset_at = 0;
+    engine_wait = '{0, 0};
+    credits_after = '{-1, 0};
+    case_dwords = 0;
     expect_bits = 0;
     expect_early = 0;
     default_settings(32'hffff_fffc);
@@ -1820,6 +1829,7 @@ module sob_tb;
             shape[b] = values[b + 1];
           engines.push_back(values[0]);
           shapes.push_back(shape);
+          case_dwords += values[1] + values[2] + values[3] + values[4];
           beats.push_back(values[5]);
           gaps.push_back(values[6]);
         end
@@ -1839,6 +1849,17 @@ module sob_tb;
           count = $sscanf(line, "idle_percent %d", idle_percent);
         "pause_draw":
           count = $sscanf(line, "pause_draw %d %d", pause[0], pause[1]) == 2;
+        "engine_wait": begin
+          count = $sscanf(line, "engine_wait %d %d", values[0], values[1]) == 2;
+          if (count == 1 && values[0] >= 0 && values[0] < 2)
+            engine_wait[values[0]] = values[1];
+          else
+            count = 0;
+        end
+        "hold_credits_until_taken":
+          count = $sscanf(line, "hold_credits_until_taken %d %d", credits_after[0], credits_after[1]) == 2;
+        "reset_core_at":
+          count = $sscanf(line, "reset_core_at %d", reset_at);
         "reset_core_after":
           count = $sscanf(line, "reset_core_after %d %d %d", reset_after[0], reset_after[1], reset_after[2]) == 3;
         "expect_announce": begin
@@ -1905,6 +1926,8 @@ module sob_tb;
     drive = new(seed * 13 + 5 + epoch, profile);
     foreach (engines[k])
       drive.add_draw(engines[k], shapes[k], beats[k], gaps[k]);
+    drive.gap_left[0] = engine_wait[0];
+    drive.gap_left[1] = engine_wait[1];
     model.planned_draws = engines.size();
     ring = new(seed * 17 + 11 + epoch, sizes, die, limits);
     ring.end_position = 4 * engines.size();
@@ -1926,7 +1949,10 @@ module sob_tb;
     drive.pause_after_dwords = pause[1];
     start_fabric(fabric_setting[0], fabric_setting[1], fabric_setting[2]);
     fabric.hold_until = edge_index + hold_credits;
+    if (credits_after[0] >= 0)
+      fabric.hold_until = '1;
     ann_out_hold_until = edge_index + hold_ann_out;
+    case_start = edge_index;
     set_enable(1);
 
     // A lone core reset once the fabric has a given part of a stream
@@ -1943,8 +1969,20 @@ module sob_tb;
                                 reset_after[0], reset_after[1], reset_after[2]));
       lone_reset(0, 0);
     end
+    if (reset_at != 0) begin
+      while (edge_index < case_start + reset_at)
+        @(stepped);
+      lone_reset(0, 0);
+    end
     drive.resume = 1;
-    run_until_done(40000);
+
+    // Return credits once the engines have sent part of a draw
+    if (credits_after[0] >= 0) begin
+      while (!drive.dwords_sent.exists(credits_after[0]) || drive.dwords_sent[credits_after[0]] < credits_after[1])
+        @(stepped);
+      fabric.hold_until = edge_index;
+    end
+    run_until_done(40000 + case_dwords / 4);
 
     // Outcome
     foreach (token_checks[k]) begin
