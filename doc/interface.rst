@@ -561,6 +561,19 @@ specification's Draw changes section. The testbench measures both over a
 window of at least 4,096 core cycles in steady state, counting 128 bits for
 each accepted beat and 512 bits for each line write.
 
+Holding this die's announcements (``msg_ann_out_ready`` low) does not lower
+the line rate. The announcement that waits at the port took its sizes from
+one count-table read, and the announcement path asks for no other read until
+it is sent. The count table therefore serves the token path, the chain of
+early sums and the drain sequencer exactly as it does with announcements
+flowing, and the early sums of later draws keep running ahead of the tokens.
+While announcements are held and the conditions above hold, at most two
+clk_half cycles with a credit pass without a line from the last line of one
+draw to the last line of the next. This covers the loss at the change itself
+that the specification's Draw changes section describes. Held announcements
+act on capture only through the slot rule of `Capture`_: the oldest draw not
+yet announced stays in use, so no draw 32 or more past it can start.
+
 Smaller draws cost count-table time rather than storage: every draw takes six
 cycles of the count table (its close writes two entries in each macro, and the
 token engine and the drain sequencer each read them back), so draws of one
