@@ -151,6 +151,16 @@ Checks
      - Register port
    * - ``capN_ready`` low while the block is disabled
      - Capture
+   * - every cycle with ``capN_ready`` low has one of the listed causes, by
+       the rules of `Capture ready`_
+     - Capture
+   * - no ``capN_ready`` low in the workload's measured window, or while its
+       draws close with partial words
+     - Throughput
+   * - where a case names a range of draws (``expect_change_slots``), at most
+       the given number of clk_half cycles with a credit and no line from the
+       last line of each draw to the last line of the next
+     - Throughput
    * - no transfer on any port of a domain from the third edge after its reset
        pin falls to the third edge after it rises; the first held access taken
        in the first cycle after that
@@ -164,6 +174,77 @@ Checks
    * - ``STATUS`` bits that must be set are set, and no bit that may not be
        set is set
      - Register port (``STATUS``)
+
+Capture ready
+~~~~~~~~~~~~~
+
+Ready is a register, and the interface lets it fall one or two cycles after
+the beat that meets a condition. When ``capN_ready`` is low after a clk_core
+edge, the engine's skid holds the last two beats taken, and the older of the
+two (the head beat) did not leave it at that edge. The bench judges every low
+cycle by that head beat and by what it models from the ports. A low cycle
+passes when one of these causes holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - cause
+     - what the bench takes as a sign of it
+   * - reset or disabled
+     - the core domain is in reset or quiescing by the bench's synchronizer
+       copy, or was in the last 4 cycles; or ``CTRL.enable`` was 0 in the
+       bench's settings in the last 12 cycles
+   * - slot rule
+     - the head beat starts a draw 32 or more past the oldest draw in use as
+       it stood 24 cycles before. That is the lowest of the next draw to
+       announce, the next draw to forward and the oldest draw not yet
+       drained. A draw counts as drained once all its expected dwords are
+       written, once a line of a later draw is written, or, for a lost
+       draw, once it is closed.
+   * - storage
+     - at most 13 rows free in one of the last 8 cycles, from an upper bound
+       on the rows in use. Each chain holds the rows from its oldest word
+       not certainly read to its newest word. A word counts as placed when
+       its beat is taken, and as read only once a line with its dword, or a
+       line of a later draw, is written.
+   * - count table
+     - the head beat is a ``last`` beat and the engine's close two before it
+       may still be unwritten. A close is taken as written at most 12 cycles
+       after it became the engine's oldest pending close. It leaves the skid
+       no later than the first edge after the next beat at which ready is
+       high.
+   * - bank queues
+     - in the 40 cycles before, words of two chains landed on one bank from
+       beats taken at most 4 cycles apart, or a line was written from 72
+       cycles before to 64 cycles after. Word ``w`` of chain ``c`` lands on
+       bank ``(w + 2c) mod N_BANKS`` in the cycle in which its beat is
+       taken, with the dwords packed and padded as in the specification's
+       Data flow section.
+
+A low cycle with no cause fails as ``interface: Capture``, once for each
+stretch of low cycles, with the cycle, the engine and what the bench sees.
+A drain read can land on any bank, so the bank cause is judged 64 cycles
+after the low cycle, once the line writes around it are known. In the
+workload's measured window and while its draws close with partial words,
+every low ready fails as ``interface: Throughput``, and the message gives the
+cause that the bench sees or says that it sees none. Every run ends with a
+line that gives the low cycles of each engine and the causes that covered
+them.
+
+The causes are bounds, so some faults pass them:
+
+* While lines are being written, the bank cause accepts every low ready that
+  no other cause explains, because the ports do not show which banks the
+  drain reads. A wrong room at a bank queue is seen only while nothing
+  drains (the case ``bank_queues_at_capacity``) or under the conditions of
+  Throughput.
+* A ready that falls a few cycles too early at the slot rule, with storage
+  nearly full or at a third close is not seen. The lags are wider than the
+  interface's one or two cycles because the pointers, the enable and the
+  freed rows cross clock domains before they reach capture.
+* A ready that stays high when a cause holds is not a fault at the ports,
+  and is not checked.
 
 Drivers and models
 ------------------
@@ -302,7 +383,12 @@ random run draws a line-aligned base for each buffer instead, in its own
        cases follow from later findings: the odd burst that first showed the
        held token late, four draw changes in which a long draw closes while
        the other engine's next draw waits whole in storage, and draw changes
-       at full rate with this die's announcements held at the port
+       at full rate with this die's announcements held at the port. Four
+       cases answer mutants of the RTL: both engines filling two bank queues
+       while nothing drains, 24 draws at full rate with this die's
+       announcements held, a closed draw in slot 14 lost at a lone core
+       reset, and a lost draw of 2^18 dwords whose count reaches the drain
+       just before the switch to it
      - O2, O6, clamps, the models' findings
 
 The four-state reset simulation uses one more run, ``+test=fourstate``, which
@@ -397,6 +483,17 @@ starts a comment. Numbers are decimal, except the hexadecimal mask of
      - return no fabric credit for N core cycles from the start
    * - ``hold_announcements_out N``
      - keep ``msg_ann_out_ready`` low for N core cycles from the start
+   * - ``hold_announcements_in N``
+     - offer no announcement for N core cycles from the start
+   * - ``idle_percent P``
+     - chance in percent of an idle cycle before each beat (default 10)
+   * - ``engine_wait E N``
+     - engine E sends nothing for N core cycles from the start
+   * - ``hold_credits_until_taken D N``
+     - return no fabric credit until the engines have sent N dwords of draw D
+   * - ``reset_core_at N``
+     - reset the core domain alone, at its minimum length, N core cycles
+       after the start
    * - ``pause_draw D N``
      - stop draw D's engine once it has sent N dwords of the draw, until the
        lone core reset of ``reset_core_after`` has ended
@@ -416,6 +513,9 @@ starts a comment. Numbers are decimal, except the hexadecimal mask of
    * - ``expect_back_to_back D``
      - draw D+1 closes before draw D, and a line goes out in every clk_half
        cycle with a credit from draw D's last line to draw D+1's last line
+   * - ``expect_change_slots D0 D1 N``
+     - for each draw D from D0+1 to D1, at most N clk_half cycles with a
+       credit and no line from draw D-1's last line to draw D's last line
 
 A line that the player cannot read fails the run, as does a missing file.
 
@@ -484,12 +584,10 @@ What is not checked
   in the gating that shows only when the chains carry data is left to the
   scan shift script.
 * Throughput lost by a few cycles at a draw boundary other than the ones
-  that a case names with ``expect_back_to_back``. Only the workload run's
-  figures would show it.
-* The individual conditions that hold ``capN_ready`` low (slot reuse, the
-  reserve, full bank queues, the count table's close) and those that hold
-  ``msg_ann_in_ready`` low. Their effect is measured by the workload and late
-  runs.
+  that a case names with ``expect_back_to_back`` or
+  ``expect_change_slots``. Only the workload run's figures would show it.
+* The conditions that hold ``msg_ann_in_ready`` low. Those of
+  ``capN_ready`` are checked only as far as `Capture ready`_ says.
 * A ``STATUS`` clear in the same cycle as a new error.
 * Register bits that the register table does not define, such as ``CTRL``
   bits 31:3 and ``BASE_HI`` bits 31:8.
@@ -503,19 +601,18 @@ Coverage and mutants
 
 The sign-off command measures line and branch coverage over the twelve runs
 and draws 30 mutants over all modules and 20 more in control logic. In the
-release run (``runs/signoff-3.rst``) the runs cover 99.5% of lines and 98.6% of
-branches, and catch 26 of 30 mutants and 19 of 20 in control logic. The lines
-and branches left are count saturation, two bypass branches of the bank write
-queue that no traffic tried reached, the waiting-beat pad branch (storage
-full only), two late-end marks in the drain sequencer, early-sum saturation,
-and announcements that lag tokens.
+run of ``runs/bench-4.rst`` (``signoff run signoff/sob.toml --only
+lock,design,bench,coverage,mutants -j 4 --out build/signoff-mut``) the runs
+cover 99.55% of lines and 98.83% of branches, and catch 26 of 30 mutants and
+19 of 20 in control logic. The lines and branches left are count saturation,
+two bypass branches of the bank write queue that no traffic tried reached,
+the waiting-beat pad branch (storage full only), two late-end marks in the
+drain sequencer and early-sum saturation.
 
-The release run left five survivors. The table gives each with the test
-that now answers it, or the reason that none can. The figures come from
-the mutated netlist of that run with the present bench, built in Verilator
-under ``build/h_bench2/`` and run with each mutant switched on. The present
-RTL fails the new checks of `Known misses`_ in every build, so a mutant
-counts as caught here where it adds failures to those.
+Mutants 3, 29 and 111, which survived the run before, are caught by the
+cases ``announcements_held_full_rate``, ``lost_draw_count_to_next_draw`` and
+``closed_draw_lost_at_core_reset``. The table gives every survivor of the
+run with the test that answers it, or the reason that none does.
 
 .. list-table::
    :header-rows: 1
@@ -526,24 +623,31 @@ counts as caught here where it adds failures to those.
      - answer
    * - 1
      - engine 1's pad flag of a waiting beat, inverted
-     - Not answered. The flag feeds its own hold path, so it toggles every
-       cycle while the beat waits, which happens only with the engine's
-       packer stalled (storage or its word queue full). It then changes only
-       the reserve admission of a beat and the mark that delays a draw's
-       close until its padded word is queued. A storage-full case aimed at
-       it, and the new cases and bursts, gave the same failures as the
-       unmutated design.
-   * - 3
-     - ``want_ann`` without its ``!ann_out_valid_q`` term
-     - Caught on the frozen RTL by ``draw_changes_announcements_held``, whose
-       draw changes then lost line slots. On the changed RTL the draw change
-       no longer waits for the chain's count read, and that case passes with
-       the mutant. A case at full rate with this die's announcements held for
-       800 core cycles gave 503 lines in 662 clk_half cycles with a credit
-       with the mutant and 503 in 606 without it, with both readies high.
-       The interface gives no bound on the share of line slots while
-       announcements are held, so no check was added on that figure, and
-       the mutant is open.
+     - Not answered. The flag is read only for a beat that waited in engine
+       1's bundle stage behind a held beat, which happens only while the
+       engine waits for a row or for room in its word queue. It changes a
+       row decision in two ways only: a waiting beat that carries the oldest
+       draw's padded word loses its claim to a reserve row, or a beat whose
+       chain last held a dword of the oldest draw gains one. In the twelve
+       runs a waiting beat of engine 1 moved on 5 times, all in the ``late``
+       run, and never in either way (a probe of a scratch build). No input
+       sequence found here brings either about.
+   * - 6
+     - bit 1 of a bank's room stuck at 0, as engine 0's second lane sees
+       bank 4
+     - Not answered by a test. ``bank_queues_at_capacity`` catches the fault
+       on any lane and bank that it uses (a scratch copy with the bit stuck
+       for every lane fails the ready check), but the drawn mutant sits on
+       one lane at bank 4 alone. There the bank still takes the word that
+       the lane is refused, and the word moves to the first lane in the next
+       cycle, where its room is right, and is written again with the same
+       row and data. Each event costs engine 0 one lane cycle and bank 4 one
+       queued write. At most one word in twelve of a chain goes to bank 4,
+       and the three lanes take up to three words a cycle against at most
+       two arriving, so the word queue makes up the cycle at once. Ready can
+       differ only while the queue is within a word or two of the 13 words at
+       which a beat is held. It reached 5 at most in every run, and only full
+       bank queues, a listed cause, take it further.
    * - 13
      - ``scan_out`` with ``scan_mode`` inverted at its gate
      - No input sequence at the ports tells it apart. The chain tails are
@@ -554,14 +658,19 @@ counts as caught here where it adds failures to those.
      - Only a stream of at least 2^25 dwords sets the bit. That takes 2^23
        four-dword beats, over 8 million core cycles on one engine, and the
        interface gives no way to preload a count. It is beyond the bench's
-       time budget, and the scoreboard would hold 2^25 expected dwords.
+       time budget.
    * - 97
      - the sequencer's ``dest_nxt`` stuck at 0 (control)
-     - Not answered. The destination lookup polls the next draw until the
-       switch to it, so the switch always picks the destination up directly.
-       Both draw-change cases count the same missed slots with and without
-       the mutant. The flag matters only if the next draw's destination
-       changed meanwhile, where the interface accepts either place.
+     - Not answered, and no test can be. The flag keeps a destination that a
+       lookup found for the next draw before the switch to it. Without it,
+       the switch takes the destination from the lookup that arrives at the
+       switch, which polls the next draw up to then. The two differ only when
+       the lookup at the switch no longer finds the early sum that an
+       earlier one found, which happens only after ``STATUS.ann_order`` or
+       ``early_mismatch`` has stopped early sums in between. The draw then
+       waits for its real token, which the interface asks for once early
+       sums have stopped. Its lines go to the same place, later, and the
+       interface gives no bound on that time.
 
 The case ``engines_odd_streams`` catches three mutants through one or two
 events at an exact cycle, and the player's idle cycles depend on the case's
@@ -599,9 +708,10 @@ after a full reset failed on the frozen RTL (``signoff run signoff/sob.toml
 
 On the changed RTL (``runs/bench-3.rst``) the held-token and first-token
 checks pass in every run, and the bench and coverage runs pass (``signoff run
---only design,bench,coverage,mutants``, build/mut-merge). The mutant run
-catches 24 of 30 mutants over all modules, short of 85%, and 18 of 20 in
-control logic. One miss of the bench is left. The
+--only design,bench,coverage,mutants``, build/mut-merge). That mutant run
+caught 24 of 30 mutants over all modules, short of 85%, and 18 of 20 in
+control logic, and with the cases of ``runs/bench-4.rst`` it catches 26 of 30
+and 19 of 20. One miss of the bench is left. The
 draw-change case still leaves one or two clk_half slots without a line at
 some changes: 0, 0, 1 and 2 slots when it is played in the ``cases`` run, and
 0, 0, 2 and 0 when it is played alone after a reset. It is kept in
