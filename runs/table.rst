@@ -183,3 +183,12 @@ below the table.
      - 0
      - 21,780 (52.3% utilization)
      - :doc:`release-1.0`
+   * - bench-4
+     - testbench ready checks and cases for the mutant survivors, RTL unchanged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`bench-4`
