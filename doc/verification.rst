@@ -32,7 +32,7 @@ Testbench
      - the other dies' sizes, the reference model and the scoreboard
    * - ``tb/sob_tb_env.sv``
      - draw planner and engine drivers, ring model and adapter, fabric model,
-       register master
+       register master, capture ready monitor
    * - ``tb/sob_tb.sv``
      - top level: clocks, the block, the bench step, port monitors, the runs and
        the case player

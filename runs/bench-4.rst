@@ -80,8 +80,9 @@ at a draw change. The RTL leaves one such cycle in 22 changes. With the
 mutant, the announcement path reads the count table again every second
 clk_qtr cycle and takes the port ahead of the chain's read, so the early sums
 stop running ahead and every change from draw 7 on waits for its token. A
-probe case of the same shape gave 384 lines in 400 clk_half cycles with a
-credit on the RTL and 384 in 502 with the mutant.
+probe of the same traffic, counted from the first line to the last, gave 384
+lines in 400 clk_half cycles with a credit on the RTL and 384 in 502 on a
+scratch copy with the mutant applied.
 
 ``bank_queues_at_capacity`` (mutant 6) holds tokens and announcements, so
 nothing drains, and starts both engines on chains that share banks 0 to 3.
@@ -156,6 +157,9 @@ control logic, with two control mutants proved equivalent and replaced), so
 the ``sob:mutants`` row was taken off ``signoff/pending``. The run that gave
 these figures still had the row and failed only on it: ``fail pending/*:
 nothing fails under the pending row sob:mutants: remove the row``.
+The same command without the row (``--out build/signoff-mut2``) gives the
+same figures and ``PASS  mutants      2 of 2 items passed``, with SIGNOFF
+PARTIAL for the checks that ``--only`` leaves out.
 
 What was not run
 ----------------
