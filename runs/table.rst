@@ -192,3 +192,12 @@ below the table.
      - n/a
      - 120,626 cells synthesized
      - :doc:`flip-1`
+   * - bench-4
+     - testbench ready checks and cases for the mutant survivors, RTL unchanged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`bench-4`
