@@ -244,29 +244,29 @@ second round, D the reviews of the changes after the RTL freeze.
      - Document change; ``test=workload`` uses draws inside the condition
    * - D14
      - serious
-     - The sixteen-word queue adds 1,382 registers. Flat synthesis at 12 banks gives 128,112 cells, 29,181 registers and 27,584 um2 of cells, against 120,626 cells, 27,799 registers and 26,417 um2 with eight words. On the frozen core of 58,508 um2 the extra 1,167 um2 takes the 52.3% of release-1.0 to about 54.3% (an estimate from synthesis area), above the 53% that the layout check allows.
-     - The changed RTL must be placed and routed on the frozen outline and its utilization recorded. If it misses, the queue must be sized to what the traffic uses (at most 7 words in every bench run, see D18), or the area found elsewhere.
-     - Open. ``make synth`` on the changed RTL and on the same tree with the eight-word queue of ``0084fd9``
+     - The sixteen-word queue of ``497afbb`` adds 1,382 registers: 128,112 cells and 27,584 um2 of cells in flat synthesis at 12 banks, against 120,626 cells and 26,417 um2 with eight words. Routed on the frozen core it gave 54.5% utilization, over the 53% of the layout check (``make layout-check-final`` on the flow run of ``ef96fe3``).
+     - The queue was sized to the wait that the traffic shows: 9 words, and a beat is taken whenever the queue has room for its own words (``a97283c``, specification, Bank conflicts). Synthesis gives 124,128 cells and 26,789 um2, and the routed design 52.7%.
+     - ``make layout-check-final`` on the flow run of ``a97283c`` (52.7%); the release run
    * - D15
      - moderate
-     - The latest path of synthesis's layout estimate now ends in the new queue entries (``u_storage_alloc/held[0]`` to ``u_capture/u_engine0/fifo[12]``, through the reserve rule, ``beat_go`` and the write enables) and meets the clock with 0 ps, against 1 ps with eight words. The word-queue write was already the worst path at placement of the frozen RTL (-181.3 ps at 43 ends before repair), and each word slot now enables twice as many entries.
-     - Placement, routing and sign-off timing of the changed RTL must be run and recorded before the change is taken as closed.
-     - Open. ``make synth`` as in D14
+     - The latest path of synthesis's layout estimate ended in the new queue entries (``u_storage_alloc/held[0]`` to ``u_capture/u_engine0/fifo[12]``, through the reserve rule, ``beat_go`` and the write enables) and met the clock with 0 ps, against 1 ps with eight words. The word-queue write was already the worst path at placement of the frozen RTL.
+     - At 9 words the estimate meets the clock with 2 ps, its latest path ``pad_chain`` to ``fifo[3]``. The routed design must meet timing at every corner.
+     - The flow run of ``a97283c`` (ECO stage: setup +11.8 ps func SS, hold +10.6 ps at FF); the release run
    * - D16
      - minor
-     - The queue change is not listed in ``runs/freeze.rst``, has no run record or row in the run table, and the specification's planned size still gives 120,626 cells and 27,799 registers. The microarchitecture says the queue is sized in the specification under Bank conflicts, a section that does not exist, so the depth of sixteen is derived nowhere.
-     - List the change with the workload run that called for it, record its bench and synthesis figures, and derive the depth in the specification or drop the reference.
+     - The queue change was not listed in ``runs/freeze.rst`` and had no run record, the specification's planned size gave the cells of the eight-word queue, and the microarchitecture pointed to a Bank conflicts section that did not exist.
+     - The change is listed with the workload run that called for it, recorded in ``runs/rate-1.rst``, and derived in the specification (Bank conflicts). The planned size follows the release run's synthesis.
      - Document change only
    * - D17
      - none
-     - Queue pointers, count, room rule and assertion at sixteen words, and a lone core reset while words are queued.
-     - No fault. The 4-bit head and tail wrap at 16 because the depth is a power of two, the 5-bit count holds 0 to 16, and a bundle of at most three words is taken only at a count of 13 or less, so the count reaches 16 and no more. The assertion's sum fits 5 bits even when it fails (at most 19). A lone core reset clears count, pointers, lanes and ``sent`` on one edge, and the queued words belong to draws that the reset marks lost.
-     - ``signoff run ... --only lock,design,bench`` (16 of 16 pass, the assertion in every run); ``test=reset_core``; ``test=cases`` (model_lost_draw_partly_drained, core_reset_at_row_end)
+     - Queue places, count, room rules and assertion at 9 words, and a lone core reset while words are queued.
+     - No fault at sixteen words (power-of-two places). At 9 words the head and tail step through ``ring_step``, which wraps a 4-bit place at the depth for steps of 0 to 3, the 5-bit count holds 0 to 9, a beat is taken only while the count plus its words is 9 or less, and a padded word only at a count of 6 or less, so the count never passes 9, which the assertion checks in every run. A lone core reset clears count, places, lanes and ``sent`` on one edge.
+     - ``signoff run ... --only lock,design,bench`` on ``f39bd85`` (16 of 16 pass, the assertion in every run); ``test=reset_core``; ``test=cases`` (model_lost_draw_partly_drained, core_reset_at_row_end)
    * - D18
      - minor
-     - No bench run fills the queue past 7 words. A probe run of the review (a second top that samples ``fifo_count`` each core cycle) gives at most 3 words in ``cases``, ``early``, ``reset_core``, ``reset_half`` and ``reset_full``, 5 in ``random`` and ``late``, and 7 in ``workload`` (engine 1, one cycle). The room rule at 13 words and the assertion's bound of 16 are never reached, so no test shows the queue's full behaviour.
-     - A test that holds the bank grants long enough to fill the queue past 13 words is needed, for example a case that keeps the drain on the banks of a writing chain.
-     - Open
+     - At sixteen words no bench run filled the queue past 7 words, so its full behaviour was never seen. At 9 words the workload run's peak of 7 words meets the room rule of a two-word beat.
+     - The case ``bank_queues_at_capacity`` fills two bank queues to their two words, and its word queues peak at 2 words. No case drives the word queue past 7 words, so the refusal of a third beat at a full queue is seen only through the rule and the assertion.
+     - Open as a test gap; ``test=workload`` reaches the room rule
    * - D19
      - none
      - A chain that needs its next row's link to issue a line but never asks, at a stream's or draw's end or while ``available`` misses the pick of the cycle before.
@@ -287,3 +287,8 @@ second round, D the reviews of the changes after the RTL freeze.
      - A longer path through the new sum into the ask order.
      - No fault. The sum feeds only ``refresh_chain`` and ``asked`` (+126.1 ps at SS with ideal clocks in ``runs/flip-1.rst``), and synthesis of the current RTL puts its latest path in capture (D15).
      - ``runs/flip-1.rst``; ``make synth``
+   * - D23
+     - moderate
+     - Seen in the RTL, not shown in a run: the sequencer appears to keep an early-sum destination that it looked up before a draw change even when ``STATUS.ann_order`` is set between the lookup and the change, while the interface says that early sums are no longer used once that bit is set.
+     - Not decided. A case must set ``ann_order`` between the next draw's lookup and its change and check where the draw's lines go.
+     - Open, no test
