@@ -34,11 +34,49 @@ cycles for its phase. One cycle of low ready cost 4 beats.
 
 The interface says that both readies stay high under the Throughput
 conditions, which this traffic meets, so the design was at fault. Commit
-``497afbb`` deepens each engine's word queue to 16 words, derived in the
-specification (Bank conflicts). The same run then takes 8,192 beats in its
-window, 256.0 bits per core cycle, and the deepest queue reaches 7 words.
-The testbench's ready check (``runs/bench-4.rst``) now fails the workload
-window on the 8-word queue and passes on the 16-word one.
+``497afbb`` deepened each engine's word queue to 16 words. The same run then
+took 8,192 beats in its window, and the deepest queue reached 7 words. Routed
+on the frozen outline, the 16-word queue gave 54.5% utilization against the
+53% of the layout check:
+
+.. code-block:: text
+
+   check utilization            FAIL  54.5% of 58509 um2 (target 45 to 53%)
+
+Commit ``a97283c`` holds the queue at 9 words and takes a beat whenever the
+queue has room for its own words, keeping room for three words only for a
+padded word, so a two-word beat is refused only above 7 words, as with 10
+words and the old rule. A 9-word queue with the old rule lost the beats
+again (255.9), and one that kept bank numbers in place of one-hot banks grew
+by 2,900 cells. The specification (Bank conflicts) gives the wait that 9 words
+cover and the longer one that they do not. With it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word queue
+     - beats in the window
+     - input, bits per core cycle
+     - synthesis, cells and um2
+     - routed utilization
+   * - 8 words (``fa7d67f``)
+     - 8,188
+     - 255.9
+     - 120,626 and 26,417 (with ``0084fd9``)
+     - 52.3% (release-1.0)
+   * - 16 words (``ef96fe3``)
+     - 8,192
+     - 256.0
+     - 128,130 and 27,583
+     - 54.5%
+   * - 9 words, room for the beat's words (``a97283c``)
+     - 8,192
+     - 256.0
+     - 124,128 and 26,789
+     - 52.7%
+
+The testbench's ready check (``runs/bench-4.rst``) fails the workload window
+on the 8-word queue and passes on the 9-word one.
 
 Output: the lost line slots by cause
 ------------------------------------
@@ -48,7 +86,7 @@ The workload run now names the cause of each empty line slot in its window
 window's start and end, and replays the same lines through an ideal drain
 that writes each line as soon as its data is in and its draw's place can be
 known. On the RTL of ``ef96fe3`` (16-word queue, link lookup of
-``runs/flip-1.rst``):
+``runs/flip-1.rst``), and the same on ``f39bd85`` (9-word queue):
 
 .. code-block:: text
 
@@ -99,7 +137,7 @@ The output goal therefore stays open at 255.4, with 255.5 the best that any
 design reaches over this window. The three attempts are the destination fast
 path (``runs/bench-3.rst``, 255.5 to 255.4 with the RTL of ``23d62c2``), the
 link lookup (``runs/flip-1.rst``, no change in this window), and this
-breakdown with the deeper queue (no change in the output, 256.0 in).
+breakdown with the 9-word queue (no change in the output, 256.0 in).
 
 Checks
 ------
