@@ -291,13 +291,11 @@ estimate of about 50,000. The flat synthesis of the frozen RTL gave 116,955
 cells with 27,248 registers (``scripts/cell_count.py``, run signoff-1), and
 the RTL changed after the freeze for the draw change and the held token gives
 121,160 cells with 27,799 registers (run bench-3). The change of the row-link
-lookup gives 120,626 cells with the same registers (run flip-1). It adds a
-small sum and two compares per chain, and the lower count comes from other
-choices of synthesis (386 buffers against 471, and 5.8% SLVT cells against
-7.3%). The table below comes from a synthesis of the RTL of ``23d62c2`` that
-keeps the unit boundaries (``make synth-units``), which gives 121,463 cells
-because logic is not shared across units. It was not rerun for the link
-change.
+lookup gives 120,626 cells with the same registers (run flip-1), and the
+9-word capture queue of Bank conflicts 124,128 cells with 27,977 registers
+(run rate-1). The table below comes from a synthesis of that RTL that keeps
+the unit boundaries (``make synth-units``), which gives 124,513 cells because
+logic is not shared across units.
 
 .. include:: reports/cells_by_unit.rst
 
@@ -314,7 +312,7 @@ flip-flops and cells instead:
   and the read path of four words into the 512-bit core read register).
 
 Together with the packers, word queues and close records of capture, they make
-the 27,799 registers, and each register brings three to four logic cells.
+the 27,977 registers, and each register brings three to four logic cells.
 
 Outline
 ~~~~~~~
