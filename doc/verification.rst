@@ -604,7 +604,10 @@ and draws 30 mutants over all modules and 20 more in control logic. In the
 run of ``runs/bench-4.rst`` (``signoff run signoff/sob.toml --only
 lock,design,bench,coverage,mutants -j 4 --out build/signoff-mut``) the runs
 cover 99.55% of lines and 98.83% of branches, and catch 26 of 30 mutants and
-19 of 20 in control logic. The lines and branches left are count saturation,
+19 of 20 in control logic. The merged RTL with the 9-word capture queue and
+the row-link change (``f39bd85``, ``--out build/signoff-bench``) gives the
+same figures, 26 of 30 (86.7%) and 19 of 20 (95%), with the survivors below.
+The lines and branches left are count saturation,
 two bypass branches of the bank write queue that no traffic tried reached,
 the waiting-beat pad branch (storage full only), two late-end marks in the
 drain sequencer and early-sum saturation.
@@ -645,9 +648,11 @@ run with the test that answers it, or the reason that none does.
        queued write. At most one word in twelve of a chain goes to bank 4,
        and the three lanes take up to three words a cycle against at most
        two arriving, so the word queue makes up the cycle at once. Ready can
-       differ only while the queue is within a word or two of the 13 words at
-       which a beat is held. It reached 5 at most in every run, and only full
-       bank queues, a listed cause, take it further.
+       differ only while engine 0's queue is within a word of the 7 words
+       above which a two-word beat is held (9-word queue). Engine 0's queue
+       stayed at 3 words or fewer in the workload run and at 5 or fewer in
+       the others (a probe of a scratch build), and only full bank queues, a
+       listed cause, take it further.
    * - 13
      - ``scan_out`` with ``scan_mode`` inverted at its gate
      - No input sequence at the ports tells it apart. The chain tails are
