@@ -650,9 +650,9 @@ run with the test that answers it, or the reason that none does.
        two arriving, so the word queue makes up the cycle at once. Ready can
        differ only while engine 0's queue is within a word of the 7 words
        above which a two-word beat is held (9-word queue). Engine 0's queue
-       stayed at 3 words or fewer in the workload run and at 5 or fewer in
-       the others (a probe of a scratch build), and only full bank queues, a
-       listed cause, take it further.
+       held 3 words or fewer in all twelve runs before the cases of
+       ``runs/bench-4.rst`` were added (a probe of a scratch build), and only
+       full bank queues, a listed cause, take it further.
    * - 13
      - ``scan_out`` with ``scan_mode`` inverted at its gate
      - No input sequence at the ports tells it apart. The chain tails are
