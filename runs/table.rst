@@ -201,3 +201,13 @@ below the table.
      - n/a
      - n/a
      - :doc:`bench-4`
+   * - rate-1
+     - testbench on the 16-word and 9-word capture queues; routed flow of
+       each to the ECO stage
+     - +10.6 (16 words), +11.8 (9 words), ECO stage
+     - 0
+     - +10.1, +10.6 (ECO stage, FF)
+     - not read
+     - n/a
+     - 54.5% and 52.7% utilization
+     - :doc:`rate-1`
