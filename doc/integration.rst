@@ -5,7 +5,7 @@ Integration
 and south. You place it with its clock pin at the north-west corner, next to
 the end of the die's clock spine and the die-to-die adapter. Signals use M1 to
 M7, and M8 and M9 belong to the chip grid. The figures on this page come from
-the release run release-1.0 in ``runs/``.
+the release run release-1.1 in ``runs/``.
 
 Views
 -----
@@ -89,8 +89,9 @@ disagrees with the layout. The logs are kept in ``build/handoff/checks``.
        the timer reaches from a port or at an output, are within 2 ps of the
        sign-off's for that mode and corner (``HANDOFF_TOLERANCE``)
 
-The slack comparison covers about 114,000 endpoint slacks a mode and corner,
-and every path that starts or ends at a port must be among them.
+The slack comparison covers about 117,400 endpoint slacks a mode and corner
+in release-1.1, and every path that starts or ends at a port must be among
+them.
 ``make handoff-fails`` shows each kind of read-back failing on a broken copy:
 an abstract of the wrong width, a GDS cut short, and func constraints whose
 ``clk_core`` port delays count from 25 ps earlier, as from the mean arrival.
@@ -141,7 +142,7 @@ Clock
 ``clk_core`` (943 ps) enters 3.3 um from the north-west corner. The block
 divides it into clk_half and clk_qtr in its hub, so you deliver only
 ``clk_core``. Balance the chip's tree against these insertion delays, measured
-from the pin at the registers (release-1.0, extracted parasitics):
+from the pin at the registers (release-1.1, extracted parasitics):
 
 .. list-table::
    :header-rows: 1
@@ -151,16 +152,16 @@ from the pin at the registers (release-1.0, extracted parasitics):
      - FF
      - target
    * - clk_core
-     - 344.8 ps
-     - 236.5 ps
+     - 334.9 ps
+     - 226.3 ps
      - 350 ps
    * - clk_half
-     - 371.1 ps
-     - 251.6 ps
+     - 328.9 ps
+     - 224.3 ps
      - 420 ps
    * - clk_qtr
-     - 309.4 ps
-     - 211.0 ps
+     - 308.7 ps
+     - 209.8 ps
      - 420 ps
 
 Divider alignment
@@ -238,7 +239,7 @@ Scan
 ----
 
 The block has eight muxed-D chains from ``scan_in[i]`` to ``scan_out[i]``,
-27,782 flops in all (release run release-1.0):
+27,960 flops in all (release run release-1.1):
 
 .. list-table::
    :header-rows: 1
@@ -246,9 +247,12 @@ The block has eight muxed-D chains from ``scan_in[i]`` to ``scan_out[i]``,
    * - chain
      - clock
      - flops
-   * - 0 to 5
+   * - 0 to 4
      - clk_core
-     - 2,619 each
+     - 2,649 each
+   * - 5
+     - clk_core
+     - 2,647
    * - 6
      - clk_half
      - 5,922
@@ -268,7 +272,7 @@ Supply
 The block's supply pins are its M7 straps, 0.544 um wide at a 10.8 um pitch
 per net, listed in :doc:`reports/pins_supply`. Your M8 and M9 grid must
 connect to every strap. The block's static drop is held to 3% per rail at the
-slow corner (2.37% on the worst rail in release-1.0). That is the block's
+slow corner (2.38% on the worst rail in release-1.1). That is the block's
 share of the drop, and the chip grid above M7 has its own share, which adds
 to it.
 

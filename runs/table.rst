@@ -211,3 +211,13 @@ below the table.
      - n/a
      - 54.5% and 52.7% utilization
      - :doc:`rate-1`
+   * - release-1.1
+     - make signoff from a clean checkout of ``e45c47b``, with the timing ECO
+     - +13.6 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 218 tracks over the adjusted capacity on 210 gcell edges, none short
+       of real tracks
+     - 0
+     - 22,005 (52.7% utilization)
+     - :doc:`release-1.1`

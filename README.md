@@ -13,59 +13,59 @@ gates from it (÷2 and ÷4), with `N_BANKS = 12` bank macros of 256x64 and two
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed design of the release run release-1.0
+The picture is the routed design of the release run release-1.1
 (`make layout-picture-final`): the bank field in the middle, the count SRAMs
 on the west side, capture along the south edge, the token engine and register
 port along the north edge, the drain in the east strip, and the M7 supply
 straps. Signal wires and fill are not drawn.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `feb6369`, built and checked by the release run
-release-1.0 (`runs/release-1.0.rst`): `make signoff` from a fresh clone with
+Release 1.1 is commit `e45c47b`, built and checked by the release run
+release-1.1 (`runs/release-1.1.rst`): `make signoff` from a fresh clone with
 an empty `build/`.
 
-**The design is not signed off.** The sign-off command gave SIGNOFF FAIL: 26
-checks passed in both modes at SS, TT and FF on the routed GDS, the mutant
-check failed at 24 of 30 mutants caught (80%, at least 85%), and the
-throughput goals stayed open (output 255.4 and input 255.9 against 256 bits
-per core cycle). Every own script passed apart from `make findings`, whose
-draw-change case still misses one or two line slots. The mutant figure was
-listed in `signoff/pending` only after that commit. What stays open is listed
-there with its figure and cause.
+**The design is not signed off.** The sign-off command gave SIGNOFF OPEN: 27
+checks passed in both modes at SS, TT and FF on the routed GDS, and the one
+item left is the output goal, 255.4 against 256 bits per core cycle, which is
+listed in `signoff/pending` with its cause. Of the workload window's 5 lost
+line slots, 4 are lost by an ideal drain too (255.5), because the drain has
+caught up with a long draw of one engine that still arrives at half the
+output rate, and 1 follows a draw of 128 bytes, under the 256 bytes of the
+Throughput conditions (`runs/rate-1.rst`, specification, Draw changes). Every
+own script passed, and `make findings` lists no known miss.
 
-The RTL changed after the freeze at `4dd6b33` in commit `23d62c2` (draw change,
-held token, first token after reset), and after the release in commit
-`0084fd9` (row-link lookup, so that the next draw's streams are eligible at a
-draw change; `runs/flip-1.rst`). `runs/freeze.rst` lists each change with its
-reason. The draw-change case now passes in the testbench's cases run, and
-`make findings` lists no known miss. Layout and sign-off of `0084fd9` have not
-been run. The outline is frozen at 310 x 196 um.
+The RTL changed after the freeze at `4dd6b33` in `23d62c2` (draw change, held
+token, first token after reset), `0084fd9` (row-link lookup, so that the next
+draw's streams are eligible at a draw change) and `497afbb` with `a97283c`
+(a 9-word capture queue, so that a bank conflict no longer lowers ready).
+`runs/freeze.rst` lists each change with the test that called for it. The
+outline is frozen at 310 x 196 um.
 
 ## Targets and results
 
-Every figure is from release-1.0 at commit `feb6369` unless the run column
+Every figure is from release-1.1 at commit `e45c47b` unless the run column
 says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period | 943 ps | met in both modes at SS, TT and FF: worst setup +10.1 ps (func SS), worst hold +8.9 ps (shift FF), routed and extracted | release-1.0 |
-| clk_half, clk_qtr | 1,886 ps, 3,772 ps | met at every corner; cross-ratio table in `doc/reports/slack_table.rst` | release-1.0 |
-| input throughput | 256 bits per core cycle | **255.9, open** (4 beats lost in the window) | release-1.0 (bench `+test=workload`) |
-| output throughput | 256 bits per core cycle | **255.4, open**: the drain catches up with a long open draw of one engine (`runs/bench-3.rst`) | release-1.0 (bench `+test=workload`) |
-| token forwarding | within 4 clk_qtr cycles | 2; held tokens 13 to 15 core cycles after the close, against 28 | release-1.0, bench-3 |
-| token delay hidden by storage | about 64 core cycles per bank | 735 core cycles to full storage at 12 banks (720 derived) | release-1.0 (bench `+test=late`) |
-| cells | planned 117,000 | 121,160 synthesized at 12 banks; 140,208 placed with taps, scan, tree and repair; 120,626 synthesized after `0084fd9` | release-1.0, flip-1 |
-| SLVT share | at most 32% | 4.4% routed | release-1.0 |
-| utilization | 53% | 52.3% on 310 x 196 um | release-1.0 |
-| insertion delay | 350 ps core, 420 ps divided | 344.8 ps core, 371.1 and 309.4 ps divided, SS | release-1.0 |
-| skew | 80 ps | at most 31.4 ps within a domain; clk_core and clk_half 45.5 and 53.1 ps at SS | release-1.0 |
-| static IR drop | 3% per rail | 2.37% worst rail | release-1.0 |
-| power | no limit | 103.6 mW on the workload at SS, 2.79 mW leakage | release-1.0 |
-| DRC, LVS, router | clean | 0 DRC, LVS pass, 0 router violations | release-1.0 |
-| coverage | 90% of lines and branches | 99.55% lines, 98.83% branches | release-1.0 |
-| mutants | 85% of 30, 70% of 20 in control | **80%, open**; 90% in control | release-1.0 |
-| divider alignment | clk_half and clk_qtr on every second and fourth clk_core edge | passes in all four phases, on the RTL and the routed netlist | release-1.0 (`doc/reports/divider_align.rst`) |
+| clk_core period | 943 ps | met in both modes at SS, TT and FF: worst setup +13.6 ps (func SS), worst hold +10.0 ps (FF), routed and extracted | release-1.1 |
+| clk_half, clk_qtr | 1,886 ps, 3,772 ps | met at every corner; cross-ratio table in `doc/reports/slack_table.rst` | release-1.1 |
+| input throughput | 256 bits per core cycle | 256.0 | release-1.1 (bench `+test=workload`) |
+| output throughput | 256 bits per core cycle | **255.4, open**; 255.5 for an ideal drain on the same traffic (`runs/rate-1.rst`) | release-1.1 (bench `+test=workload`) |
+| token forwarding | within 4 clk_qtr cycles | 2; held tokens 13 to 15 core cycles after the close, against 28 | release-1.1, bench-3 |
+| token delay hidden by storage | about 64 core cycles per bank | 735 core cycles to full storage at 12 banks (720 derived) | release-1.1 (bench `+test=late`) |
+| cells | planned 117,000 | 124,114 synthesized at 12 banks; 142,364 placed with taps, scan, tree and repair | release-1.1 |
+| SLVT share | at most 32% | 5.4% routed | release-1.1 |
+| utilization | 53% | 52.7% on 310 x 196 um | release-1.1 |
+| insertion delay | 350 ps core, 420 ps divided | 334.9 ps core, 328.9 and 308.7 ps divided, SS | release-1.1 |
+| skew | 80 ps | at most 20.0 ps within a domain and 29.2 ps across ratios, SS | release-1.1 |
+| static IR drop | 3% per rail | 2.38% worst rail | release-1.1 |
+| power | no limit | 103.4 mW on the workload at SS, 2.86 mW leakage | release-1.1 |
+| DRC, LVS, router | clean | 0 DRC, LVS pass, 0 router violations | release-1.1 |
+| coverage | 90% of lines and branches | 99.55% lines, 98.83% branches | release-1.1 |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30); 95% in control (19 of 20) | release-1.1 |
+| divider alignment | clk_half and clk_qtr on every second and fourth clk_core edge | passes in all four phases, on the RTL and the routed netlist | release-1.1 (`doc/reports/divider_align.rst`) |
 
 ## Hand-off views
 
@@ -92,11 +92,12 @@ testbench's twelve runs on the RTL, line and branch coverage, and the
 mutants), the four-state reset simulation, synthesis, the layout flow through
 detailed placement, the layout target check, the early sign-off run on the
 placed design, and the equivalence proof of the placed netlist against the
-RTL. It passed in a fresh clone with no home folder in 19 minutes at commit `cf4cc6a`, beside the release run.
+RTL. It passed in a fresh clone with no home folder in 19 minutes at commit
+`4f9d72f`, beside the release run.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and runs the
 whole sign-off (`signoff run signoff/sob.toml`, both modes at SS, TT and FF,
-every check, on four cores and about 35 GB, in a little over an hour), then
+every check, on four cores and about 35 GB, in about two hours), then
 the project's own scripts: the four-state reset simulation, the scan shift
 simulation of the routed netlist, the insertion and skew report, the
 cross-ratio slack table, the layout target check with the SLVT share, the
