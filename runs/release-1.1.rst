@@ -88,8 +88,12 @@ Before and after, by class of miss
      - 0, pass, 0
      - 0, pass, 0
 
-The report excerpt is ``doc/reports/signoff.rst`` and the run's figures are in
-``runs/signoff.csv``, both from this run.
+From this run come the report excerpt (``doc/reports/signoff.rst``), the
+run's figures (``runs/signoff.csv``), the cross-ratio slack table
+(``doc/reports/slack_table.rst``), the divider-align table
+(``doc/reports/divider_align.rst``), the pin-order tables
+(``doc/reports/pins_*.rst``) and the layout picture (``doc/layout.png``,
+``make layout-picture-final`` on the run's routed design).
 
 Layout and clocks
 -----------------
