@@ -9,11 +9,12 @@ round of cases came later against the plan and the requirements (rows R1 to
 R5). The change at draw changes after the RTL freeze (partial early sums
 completed in the sequencer, the record of the token draw's counts, the count
 table's turn-taking) was reviewed the same way against the requirements (rows
-D1 to D13). The two RTL changes after the release, the sixteen-word queue of
-each capture engine and the row-link asks of the drain sequencer, were
-reviewed in turn against the documents and the RTL around them (rows D14 to
-D22). Rows that find no fault say what was checked. Each row names the test or run that covers it. Bench runs are named by
-their plusargs (``test=NAME``); ``make model`` runs the protocol models.
+D1 to D13). The two RTL changes after release 1.0, the deeper word queue of
+each capture engine (sixteen words, then nine) and the row-link asks of the
+drain sequencer, were reviewed in turn against the documents and the RTL
+around them (rows D14 to D23). Rows that find no fault say what was checked.
+Each row names the test or run that covers it. Bench runs are named by their
+plusargs (``test=NAME``); ``make model`` runs the protocol models.
 
 IDs: O ordinary operation, L limits, errors and mode changes, B budgets, R the
 second round, D the reviews of the changes after the RTL freeze.

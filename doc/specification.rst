@@ -171,8 +171,9 @@ line in the first clk_half slot after its last dword was taken at the port and
 its draw's place could be known (the previous draw closed and the announcement
 group of the turn in, or the token taken). It has no latency and a credit in
 every slot, so a slot that it loses is lost by every design that writes a draw
-only once its place is known. On the RTL with the 16-word capture queue and
-the link lookup of ``runs/flip-1.rst`` (``runs/rate-1.rst``):
+only once its place is known. On the RTL of release 1.1, with the 9-word
+capture queue and the link lookup of ``runs/flip-1.rst`` (``runs/rate-1.rst``,
+``runs/release-1.1.rst``):
 
 .. list-table::
    :header-rows: 1
