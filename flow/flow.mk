@@ -197,6 +197,41 @@ hold-causes: $(HOLD_ODB)
 	$(call hold_run,slow)
 	$(call hold_run,fast)
 
+# Sort the hold buffers of HOLD_ODB by mode, corner and class at SS, TT and FF, one session a corner, and name the
+# stage that inserted each from the databases after the tree and after global route. HOLD_SPEF_slow, _typical and
+# _fast name extracted parasitics of each corner, where there are any.
+HOLD_DIR      := $(FLOW_WORK)/hold
+HOLD_THREADS  := 4
+HOLD_TREE_ODB ?= $(CTS_ODB)
+HOLD_ROUTE_ODB ?= $(GRT_ODB)
+hold_libs = $(call corner_libs,$(if $(filter fast,$(1)),FF,$(if $(filter typical,$(1)),TT,SS)))
+hold_class_run = LIB_FILES='$(call hold_libs,$(1))' LAYOUT_CORNER=$(1) LAYOUT_ODB=$(HOLD_ODB) \
+  LAYOUT_SDC=constraints/func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 HOLD_ROWS=$(HOLD_DIR)/classes_$(1).tsv \
+  HOLD_MARGIN=$(call config_value,HOLD_SLACK_MARGIN) $(if $(HOLD_SPEF_$(1)),LAYOUT_SPEF=$(HOLD_SPEF_$(1)),LAYOUT_ROUTED=1) \
+  $(PNR_EXE) -threads $(HOLD_THREADS) -exit scripts/hold_classes.tcl > $(HOLD_DIR)/classes_$(1).log
+hold_names_run = LAYOUT_ODB=$(1) HOLD_NAMES=$(HOLD_DIR)/names_$(2).txt $(PNR_EXE) -threads $(HOLD_THREADS) -exit scripts/hold_names.tcl \
+  | grep "^Hold names"
+
+.PHONY: hold-classes scan-neighbours
+hold-classes: $(HOLD_ODB)
+	@mkdir -p $(HOLD_DIR)
+	$(call hold_names_run,$(HOLD_TREE_ODB),tree)
+	$(call hold_names_run,$(HOLD_ROUTE_ODB),route)
+	$(call hold_class_run,slow)
+	$(call hold_class_run,typical)
+	$(call hold_class_run,fast)
+	$(PYTHON) scripts/hold_table.py --rows $(HOLD_DIR) --tree-names $(HOLD_DIR)/names_tree.txt \
+	  --route-names $(HOLD_DIR)/names_route.txt --margin $(call config_value,HOLD_SLACK_MARGIN) | tee $(HOLD_DIR)/table.txt
+
+# Count scan chain neighbours on different clock leaves of SCAN_ODB at FF, as stitched and as ordered by leaf
+SCAN_ODB ?= $(CTS_ODB)
+scan-neighbours: $(SCAN_ODB)
+	@mkdir -p $(HOLD_DIR)
+	LIB_FILES='$(call corner_libs,FF)' LAYOUT_CORNER=fast LAYOUT_ODB=$(SCAN_ODB) LAYOUT_SDC=constraints/func.sdc \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(if $(SCAN_SPEF),LAYOUT_SPEF=$(SCAN_SPEF),) \
+	  $(PNR_EXE) -threads $(HOLD_THREADS) -exit scripts/scan_neighbours.tcl > $(HOLD_DIR)/scan_neighbours_$(notdir $(SCAN_ODB:.odb=)).log
+	sed -n '/^Scan hops/,$$p' $(HOLD_DIR)/scan_neighbours_$(notdir $(SCAN_ODB:.odb=)).log
+
 # Hold the placed design to the floorplan and scan targets
 layout-check: $(PLACED_DEF)
 	$(call check_layout,$(PLACED_DEF))
