@@ -221,3 +221,12 @@ below the table.
      - 0
      - 22,005 (52.7% utilization)
      - :doc:`release-1.1`
+   * - hold-2
+     - hold buffers of release-1.1 by mode, corner and class; no layout run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`hold-2`
