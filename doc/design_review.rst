@@ -266,8 +266,8 @@ second round, D the reviews of the changes after the RTL freeze.
    * - D18
      - minor
      - At sixteen words no bench run filled the queue past 7 words, so its full behaviour was never seen. At 9 words the workload run's peak of 7 words meets the room rule of a two-word beat.
-     - The case ``bank_queues_at_capacity`` fills two bank queues to their two words, and its word queues peak at 2 words. No case drives the word queue past 7 words, so the refusal of a third beat at a full queue is seen only through the rule and the assertion.
-     - Open as a test gap; ``test=workload`` reaches the room rule
+     - The case ``bank_queues_at_capacity`` fills two bank queues to their two words, and its word queues peak at 2 words. The case ``word_queue_full_at_shared_banks`` keeps both engines and the drain on one bank pair, so engine 1's queue reaches 9 words and two two-word beats are held there. Ready falls for two cycles, which the bench ties to listed causes, and the assertion holds.
+     - ``test=cases`` (word_queue_full_at_shared_banks, ``runs/bench-5.rst``); ``test=workload`` reaches the room rule
    * - D19
      - none
      - A chain that needs its next row's link to issue a line but never asks, at a stream's or draw's end or while ``available`` misses the pick of the cycle before.

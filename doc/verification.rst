@@ -388,8 +388,10 @@ random run draws a line-aligned base for each buffer instead, in its own
        while nothing drains, 24 draws at full rate with this die's
        announcements held, a closed draw in slot 14 lost at a lone core
        reset, and a lost draw of 2^18 dwords whose count reaches the drain
-       just before the switch to it
-     - O2, O6, clamps, the models' findings
+       just before the switch to it. The last case fills engine 1's word
+       queue to its 9 words, so that a beat is held at a full queue, while
+       both engines and the drain use one bank pair
+     - O2, O6, clamps, the models' findings, D18
 
 The four-state reset simulation uses one more run, ``+test=fourstate``, which
 is short: eight draws, then a lone reset of each domain.
