@@ -291,5 +291,5 @@ second round, D the reviews of the changes after the RTL freeze.
    * - D23
      - moderate
      - Seen in the RTL, not shown in a run: the sequencer appears to keep an early-sum destination that it looked up before a draw change even when ``STATUS.ann_order`` is set between the lookup and the change, while the interface says that early sums are no longer used once that bit is set.
-     - Not decided. A case must set ``ann_order`` between the next draw's lookup and its change and check where the draw's lines go.
-     - Open, no test
+     - A fault once an announced size was wrong before the order fault. The kept destination is exact while every announcement before the fault was true. If one was not, the draw is written at the wrong early sum (4,096 bytes past the token's offset in the case) and ``STATUS.early_mismatch`` stays clear, because the order fault also stops the chain step that writes the entry that the token's compare reads. Proposed fix, not applied: the token engine completes a partial entry whose group came in before an order fault (not after a mismatch), so the compare sees it. The interface's rule that early sums stop at ``ann_order`` must then say that sums of groups complete before the fault are still used.
+     - Known miss ``order_fault_after_next_lookup`` (``make findings``), which needs a bench statement for an announcement with a wrong slot; ``runs/bench-5.rst``

@@ -725,7 +725,21 @@ some changes on that RTL, because the next draw's chains took their row links
 only after the flip. The row-link lookup was changed for it
 (``runs/flip-1.rst``, :doc:`specification`, Draw changes), and the case now
 writes a line in every slot at all four changes, played alone and in the
-``cases`` run, where it now stands near the end of the index. No known miss is
-left, so ``tests/findings/index.txt`` lists no case, and ``make findings``
-(``scripts/findings.sh``) passes at once when none is listed. It fails while
-any case listed there fails.
+``cases`` run, where it now stands near the end of the index. ``make findings``
+(``scripts/findings.sh``) plays the cases of ``tests/findings/index.txt`` and
+fails while any of them fails. It passes at once when none is listed.
+
+One known miss is listed, ``order_fault_after_next_lookup`` (review row D23).
+An announcement with a wrong slot arrives after the drain sequencer has
+completed the next draw's early sum from a partial entry and before the token
+engine's chain step. Early sums then stop, the chain step never writes the
+entry, and the token's mismatch compare sees a partial entry and compares
+nothing. The sequencer keeps the destination, so the draw is written at an
+early sum that the token proves wrong and ``STATUS.early_mismatch`` stays
+clear. The case needs the statement ``announce_wrong_slot P``, which the bench
+does not have yet. It makes the adapter offer ring position P with the slot of
+the next draw, as the ``clamps`` run does at one fixed position. Until the
+statement is added the bench refuses the line, and ``make findings`` fails for
+that reason first. Played with the statement in a scratch copy of the bench,
+the case fails on the current RTL with ``STATUS.early_mismatch is clear,
+expected set`` (``runs/bench-5.rst``).
