@@ -221,3 +221,12 @@ below the table.
      - 0
      - 22,005 (52.7% utilization)
      - :doc:`release-1.1`
+   * - bench-5
+     - testbench cases for review rows D18 and D23, RTL unchanged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`bench-5`
