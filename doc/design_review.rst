@@ -266,8 +266,8 @@ second round, D the reviews of the changes after the RTL freeze.
    * - D18
      - minor
      - At sixteen words no bench run filled the queue past 7 words, so its full behaviour was never seen. At 9 words the workload run's peak of 7 words meets the room rule of a two-word beat.
-     - The case ``bank_queues_at_capacity`` fills two bank queues to their two words, and its word queues peak at 2 words. No case drives the word queue past 7 words, so the refusal of a third beat at a full queue is seen only through the rule and the assertion.
-     - Open as a test gap; ``test=workload`` reaches the room rule
+     - The case ``bank_queues_at_capacity`` fills two bank queues to their two words, and its word queues peak at 2 words. The case ``word_queue_full_at_shared_banks`` keeps both engines and the drain on one bank pair, so engine 1's queue reaches 9 words and two two-word beats are held there. Ready falls for two cycles, which the bench ties to listed causes, and the assertion holds.
+     - ``test=cases`` (word_queue_full_at_shared_banks, ``runs/bench-5.rst``); ``test=workload`` reaches the room rule
    * - D19
      - none
      - A chain that needs its next row's link to issue a line but never asks, at a stream's or draw's end or while ``available`` misses the pick of the cycle before.
@@ -291,5 +291,5 @@ second round, D the reviews of the changes after the RTL freeze.
    * - D23
      - moderate
      - Seen in the RTL, not shown in a run: the sequencer appears to keep an early-sum destination that it looked up before a draw change even when ``STATUS.ann_order`` is set between the lookup and the change, while the interface says that early sums are no longer used once that bit is set.
-     - Not decided. A case must set ``ann_order`` between the next draw's lookup and its change and check where the draw's lines go.
-     - Open, no test
+     - A fault once an announced size was wrong before the order fault. The kept destination is exact while every announcement before the fault was true. If one was not, the draw is written at the wrong early sum (4,096 bytes past the token's offset in the case) and ``STATUS.early_mismatch`` stays clear, because the order fault also stops the chain step that writes the entry that the token's compare reads. Proposed fix, not applied: the token engine completes a partial entry whose group came in before an order fault (not after a mismatch), so the compare sees it. The interface's rule that early sums stop at ``ann_order`` must then say that sums of groups complete before the fault are still used.
+     - Known miss ``order_fault_after_next_lookup`` (``make findings``), which needs a bench statement for an announcement with a wrong slot; ``runs/bench-5.rst``

@@ -388,8 +388,10 @@ random run draws a line-aligned base for each buffer instead, in its own
        while nothing drains, 24 draws at full rate with this die's
        announcements held, a closed draw in slot 14 lost at a lone core
        reset, and a lost draw of 2^18 dwords whose count reaches the drain
-       just before the switch to it
-     - O2, O6, clamps, the models' findings
+       just before the switch to it. The last case fills engine 1's word
+       queue to its 9 words, so that a beat is held at a full queue, while
+       both engines and the drain use one bank pair
+     - O2, O6, clamps, the models' findings, D18
 
 The four-state reset simulation uses one more run, ``+test=fourstate``, which
 is short: eight draws, then a lone reset of each domain.
@@ -723,7 +725,21 @@ some changes on that RTL, because the next draw's chains took their row links
 only after the flip. The row-link lookup was changed for it
 (``runs/flip-1.rst``, :doc:`specification`, Draw changes), and the case now
 writes a line in every slot at all four changes, played alone and in the
-``cases`` run, where it now stands near the end of the index. No known miss is
-left, so ``tests/findings/index.txt`` lists no case, and ``make findings``
-(``scripts/findings.sh``) passes at once when none is listed. It fails while
-any case listed there fails.
+``cases`` run, where it now stands near the end of the index. ``make findings``
+(``scripts/findings.sh``) plays the cases of ``tests/findings/index.txt`` and
+fails while any of them fails. It passes at once when none is listed.
+
+One known miss is listed, ``order_fault_after_next_lookup`` (review row D23).
+An announcement with a wrong slot arrives after the drain sequencer has
+completed the next draw's early sum from a partial entry and before the token
+engine's chain step. Early sums then stop, the chain step never writes the
+entry, and the token's mismatch compare sees a partial entry and compares
+nothing. The sequencer keeps the destination, so the draw is written at an
+early sum that the token proves wrong and ``STATUS.early_mismatch`` stays
+clear. The case needs the statement ``announce_wrong_slot P``, which the bench
+does not have yet. It makes the adapter offer ring position P with the slot of
+the next draw, as the ``clamps`` run does at one fixed position. Until the
+statement is added the bench refuses the line, and ``make findings`` fails for
+that reason first. Played with the statement in a scratch copy of the bench,
+the case fails on the current RTL with ``STATUS.early_mismatch is clear,
+expected set`` (``runs/bench-5.rst``).

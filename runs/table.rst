@@ -230,3 +230,12 @@ below the table.
      - n/a
      - n/a
      - :doc:`hold-2`
+   * - bench-5
+     - testbench cases for review rows D18 and D23, RTL unchanged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`bench-5`
