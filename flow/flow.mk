@@ -256,3 +256,15 @@ layout-picture-final: $(FINAL_DEF)
 	LEF_FILES='$(FLOW_LEFS)' LAYOUT_DEF=$(FINAL_DEF) PICTURE=$(FLOW_WORK)/sob_final.png QT_QPA_PLATFORM=offscreen \
 	  $(LAYOUT_VIEWER) -threads $(FLOW_THREADS) -gui -no_splash scripts/picture.tcl
 	convert $(FLOW_WORK)/sob_final.png -resize 600x doc/layout.png
+
+# Power of a sign-off power run by group, unit, clock domain and register; POWER_ODB must be the layout that the run
+# read, and POWER_RUN the run's folder
+POWER_ODB ?= $(FINAL_ODB)
+POWER_RUN ?= build/signoff/sob
+.PHONY: power-table
+power-table: $(POWER_ODB)
+	LAYOUT_ODB=$(POWER_ODB) DOMAIN_ROWS=$(FLOW_WORK)/sob_domains.tsv $(PNR_EXE) -threads $(FLOW_THREADS) \
+	  -exit scripts/clock_domains.tcl > $(FLOW_WORK)/sob_domains.log
+	$(PYTHON) scripts/power_table.py $(POWER_RUN)/power $(FLOW_WORK)/sob_domains.tsv --report $(POWER_RUN)/report.json \
+	  --activity $(POWER_RUN)/activity/activity.tcl > $(FLOW_WORK)/sob_power_table.rst
+	cat $(FLOW_WORK)/sob_power_table.rst
