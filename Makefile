@@ -107,6 +107,11 @@ fourstate:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
+# Share of the edges that pass each clock gate in the workload run
+.PHONY: gate-duty
+gate-duty:
+	scripts/gate_duty.sh
+
 # Known misses: the cases of tests/findings, each failing on the current design
 .PHONY: findings
 findings:

@@ -349,11 +349,20 @@ the pin to the hub, and each domain has its own tree from its mux there.
        (``set_wire_rc -clock -layer M5`` in ``flow/rc.tcl``) in place of the
        platform's average.
    * - SRAMs
-     - the SRAM clock pins are taken off their net before the tree, so the
-       tree builder makes no separate macro tree. Afterwards each SRAM gets
-       a leaf buffer of its own beside its clock pin, of the size of the
-       nearest register leaf and driven from the same branch. The 25 fF
-       macro pin would slow a shared leaf and every register on it.
+     - every SRAM is clocked through a clock gate of its own (the two count
+       SRAMs share one). The gate's clock pin is taken off its net before
+       the tree, so the tree builder makes no separate macro tree.
+       Afterwards the gate is placed beside the clock pins that it drives,
+       changed to ``ICGx3`` SLVT, and driven from the same branch as the
+       nearest register leaf, so that it takes the place of the macro's
+       leaf buffer. The 25 fF macro pin would slow a shared leaf and every
+       register on it.
+   * - clock gates
+     - the register gates are sinks of their domain's tree, and the tree
+       builder builds each gate's own tree below it, so a gate stands one
+       level above the leaf buffers of its flops, next to them. Every gated
+       group lies in one unit (a bank slice, the allocator, the drain or the
+       token engine), so no gate is copied by region.
    * - core pad
      - two SLVT ``BUFx12f`` at the core mux's output, inserted once the SRAMs
        hang on the tree, delay the whole core tree by about 28 ps at SS, so
@@ -384,6 +393,19 @@ and must see it fail.
 The plan builds the divided trees one buffer level shallower than the core
 tree. The tree builder chooses its own levels, and the clk_half tree comes out
 deeper than the core tree (see the first full passes below).
+
+A gated branch gains the gate's delay, and the tree builder balances every
+other register of the domain to it, so gating moves a whole domain later.
+Release 1.1 left clk_core 15.1 ps under its 350 ps target at SS (334.9 ps).
+The SRAM gates take the place of the SRAMs' leaf buffers and add no level.
+The register gates add one level (7 to 8 cells from the core mux, 6 for
+clk_qtr), so the plan expects about 13 ps more on clk_core and keeps the two
+pad buffers only while clk_core stays inside its target. A gate's enable must
+be set up at the gate's clock pin, one level above its flops, and the SRAM
+gates latch ``ce`` beside the macro, where the macro itself needs ``ce``
+50 ps before its clock. The SRAMs then arrive one gate delay after the
+registers that feed them, which helps the writes into them and costs their
+reads the same time.
 
 Scan
 ----

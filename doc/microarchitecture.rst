@@ -138,6 +138,110 @@ clk_qtr. The rules that make the default relations enough:
 * Events between domains are levels: a request stays high until the
   acknowledge is seen, and a status bit stays set until cleared.
 
+Clock gating
+------------
+
+Every clock gate is an ``sob_clock_gate`` written into the RTL by hand, one
+for each group of registers or macros that loads under one enable. The
+wrapper's ``test_enable`` is ``scan_en``, so a shift clocks every flop behind
+every gate. The two hub gates, which make the divided clocks, take
+``test_enable`` low instead. A group's registers keep their own load
+conditions inside the group, so a gate only has to be open whenever any of
+them loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 8 14 30 12
+
+   * - gated group
+     - clock
+     - gates
+     - per gate
+     - enable
+     - duty
+   * - bank SRAM (``u_bank_array.g_bank[k].u_macro_gate``)
+     - clk_core
+     - 12
+     - 1 macro
+     - ``macro_ce`` of the bank
+     - 57.9%
+   * - count SRAMs (``u_count_table.u_macro_gate``)
+     - clk_core
+     - 1
+     - 2 macros
+     - ``macro_ce``
+     - 12.8%
+   * - bank write queue (``u_slice.u_queue_gate``)
+     - clk_core
+     - 12
+     - 144 flops
+     - ``reset``, a lane hit or the head served
+     - 38.1%
+   * - bank bypass (``u_slice.u_bypass_gate``)
+     - clk_core
+     - 12
+     - 65 flops
+     - ``read_enable``
+     - 28.9%
+   * - bank read word (``u_slice.u_word_gate``)
+     - clk_core
+     - 12
+     - 64 flops
+     - ``read_pending``
+     - 28.9%
+   * - free map (``u_storage_alloc.u_map_gate``)
+     - clk_core
+     - 1
+     - 256 flops
+     - ``reset``, a free or a found row
+     - 38.4%
+   * - row links (``u_storage_alloc.g_link[g].u_link_gate``)
+     - clk_core
+     - 8
+     - 288 flops
+     - ``reset``, or a take whose previous or new row lies in the 32 rows
+     - 4.7%
+   * - drain line buffer entries (``g_entry[k].u_gate``)
+     - clk_half
+     - 5
+     - 558 flops
+     - push into the entry
+     - 18.3%
+   * - drain carry (``u_merge.g_carry[b].u_gate``)
+     - clk_half
+     - 4
+     - 480 flops
+     - carry load of the buffer
+     - 22.9%
+   * - early sums (``u_token_engine.g_sum_group[g].u_sum_gate``)
+     - clk_qtr
+     - 8
+     - 528 flops
+     - a table write to one of its four slots
+     - 4.1%
+
+Duty is the share of the domain's edges that pass the gate in the workload
+run (``scripts/gate_duty.sh``, which binds a counter into every
+``sob_clock_gate``). A macro's clock pin costs as much power as several
+thousand flops, so each SRAM has a gate of its own. Its enable is the
+macro's own ``ce``, and a cycle without ``ce`` never changes the macro or its
+read data.
+
+Groups with a reset put ``reset`` into the enable, so a lone reset of their
+domain opens the gate for the whole reset and loads the reset values, as
+before. The groups without a reset (queue data, bypass, read word, early
+sums, SRAMs) hold what they held through a reset, which nothing reads until
+their valid state is set again. The gate latches its enable while the clock
+is low, so the first edge after a reset passes only if the enable that the
+reset state gives is high. In a four-state simulation a gate's clock is
+unknown until its enable is known, and the registers behind it are then
+unknown too, as they are without gates until their first load.
+
+Registers that load in most cycles, or whose enable comes late in the cycle,
+have no gate. The capture engines' word queue loads at up to three places a
+cycle from the packer's last stage, and its enable arrives with the packer's
+latest paths, so it is left ungated.
+
 Resets
 ------
 
