@@ -291,5 +291,5 @@ second round, D the reviews of the changes after the RTL freeze.
    * - D23
      - moderate
      - Seen in the RTL, not shown in a run: the sequencer appears to keep an early-sum destination that it looked up before a draw change even when ``STATUS.ann_order`` is set between the lookup and the change, while the interface says that early sums are no longer used once that bit is set.
-     - A fault once an announced size was wrong before the order fault. The kept destination is exact while every announcement before the fault was true. If one was not, the draw is written at the wrong early sum (4,096 bytes past the token's offset in the case) and ``STATUS.early_mismatch`` stays clear, because the order fault also stops the chain step that writes the entry that the token's compare reads. Proposed fix, not applied: the token engine completes a partial entry whose group came in before an order fault (not after a mismatch), so the compare sees it. The interface's rule that early sums stop at ``ann_order`` must then say that sums of groups complete before the fault are still used.
-     - Known miss ``order_fault_after_next_lookup`` (``make findings``), which needs a bench statement for an announcement with a wrong slot; ``runs/bench-5.rst``
+     - A fault once an announced size was wrong before the order fault. The kept destination is exact while every announcement before the fault was true. If one was not, the draw was written at the wrong early sum (4,096 bytes past the token's offset in the case) and ``STATUS.early_mismatch`` stayed clear, because the order fault also stopped the chain step that writes the entry that the token's compare reads. Fixed in the RTL (``runs/freeze.rst``): the token engine completes a partial entry whose upstream part came in before an order fault, unless a mismatch has been seen, so the token's compare sees it and sets ``early_mismatch``. The interface now states that exception. The row stays open as a test gap, because the held testbench has no statement for an announcement with a wrong slot.
+     - Known miss ``order_fault_after_next_lookup`` (``make findings`` fails on it while the held testbench refuses its ``announce_wrong_slot`` line). On a scratch copy of the testbench with that statement, the case fails on the RTL before the fix (``STATUS.early_mismatch is clear, expected set``) and passes with it; ``runs/bench-5.rst``, ``runs/freeze.rst``

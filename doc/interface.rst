@@ -317,7 +317,10 @@ Early sum
   arrives, each offset that was used must equal ``in[b]``; a difference sets
   ``STATUS.early_mismatch`` (the data already written stays where it is).
   Early sums are used only while the block is enabled and no
-  ``STATUS.ann_order`` has been set.
+  ``STATUS.ann_order`` has been set, with one exception: a draw whose
+  destination was looked up before ``STATUS.ann_order`` was set keeps it, and
+  its sum is still compared with the real token, so a wrong one sets
+  ``STATUS.early_mismatch``.
 
 Every die of the ring must hold the same bases and limits during traffic. The
 register port refuses settings writes while the block is enabled.

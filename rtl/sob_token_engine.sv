@@ -187,6 +187,7 @@ module sob_token_engine (
     logic         chain_partial;
     logic         chain_first;
     logic         early_off;
+    logic         mismatch_off;
     logic [6:0]   chain_previous;
     logic         own_closed;
     logic         own_from_tok;
@@ -656,7 +657,13 @@ module sob_token_engine (
         upstream_ready = from_start
                          || ((entry_tag[slot] == chain_draw[5]) && (entry_state[slot] == ENTRY_UPSTREAM));
         chain_free = enable && !early_off && !chain_rebase && !t1_valid && !arrival_write && !reset;
-        chain_step = own_ready && (chain_upstream_added || upstream_ready) && chain_free;
+
+        // Complete a partial entry whose upstream part came before an order
+        // error, because the drain may already have taken its destination;
+        // the real token then checks the sum
+        chain_step = own_ready && (chain_upstream_added || upstream_ready) && chain_free
+                     || own_ready && chain_upstream_added && !mismatch_off && enable
+                        && !chain_rebase && !t1_valid && !arrival_write && !reset;
 
         // Without the own sizes, write the upstream part alone, which the
         // drain sequencer completes with the counts that it already holds
@@ -708,6 +715,14 @@ module sob_token_engine (
             early_off <= 1'b0;
         end else if ((in_done && !in_order_ok) || (t1_valid && |(t2_early & t2_differs) && !reset)) begin
             early_off <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (full_reset) begin
+            mismatch_off <= 1'b0;
+        end else if (t1_valid && |(t2_early & t2_differs) && !reset) begin
+            mismatch_off <= 1'b1;
         end
     end
 
