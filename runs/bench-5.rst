@@ -111,7 +111,10 @@ an order fault (a new ``mismatch_off`` flag keeps a mismatch blocking), so the
 compare sees every sum that the sequencer can have used. On a scratch copy
 with it the case passes at every row, and the twelve runs pass
 (``signoff run signoff/sob.toml --only design,bench``: ``PASS bench 16 of 16
-items passed``). The fix is not applied here. The same copy with the own-size
+items passed``). The fix was later applied as ``5182291`` (``runs/freeze.rst``).
+Played on a copy of the testbench with the ``announce_wrong_slot`` statement,
+the case then gave ``BENCH FAIL ... STATUS.early_mismatch is clear, expected
+set`` on the RTL of ``2b13d49`` and ``BENCH PASS`` on ``5182291``. The same copy with the own-size
 term taken out of ``own_sum`` fails the case: ``line 0000000040000043 dword 0
 written at edge 1264 was never expected``.
 

@@ -42,6 +42,17 @@ for it, and each such change is listed here.
      - ``runs/rate-1.rst``: a probe of the workload run at the capture
        lanes, then the testbench's ready check, which fails the workload
        window on the 8-word queue
+   * - ``5182291``
+     - the drain keeps the next draw's destination once looked up; an
+       announcement order fault after that lookup stopped the chain step
+       that completes the draw's partial early-sum entry, so a wrong early sum
+       was used and never compared with the real token (design review D23);
+       the token engine now completes such an entry unless a mismatch has
+       been seen
+     - ``runs/bench-5.rst``: case ``order_fault_after_next_lookup`` on a
+       copy of the testbench that can inject a wrong-slot announcement
+       (``STATUS.early_mismatch is clear, expected set`` before, pass after);
+       the held testbench cannot play it (``make findings``)
 
 The outline is frozen with it at 310.0 x 196.0 um (core 305.64 x 191.43 um),
 derived from the routed area of the full pass at 53% utilization with 2%
