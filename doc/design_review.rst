@@ -12,7 +12,12 @@ table's turn-taking) was reviewed the same way against the requirements (rows
 D1 to D13). The two RTL changes after release 1.0, the deeper word queue of
 each capture engine (sixteen words, then nine) and the row-link asks of the
 drain sequencer, were reviewed in turn against the documents and the RTL
-around them (rows D14 to D23). Rows that find no fault say what was checked.
+around them (rows D14 to D23). The clock gating plan and the RTL that carries
+it were reviewed against the documents, the RTL and the layouts built from it
+(rows D24 to D32). Those rows cite the trial layout ``gate-trial1`` of the
+gated RTL, built without the flow's hold changes, and a flow run with those
+changes that was routed twice, first with two pad buffers at the core root and
+then, as the rerun, with one. Rows that find no fault say what was checked.
 Each row names the test or run that covers it. Bench runs are named by their
 plusargs (``test=NAME``); ``make model`` runs the protocol models.
 
@@ -293,3 +298,48 @@ second round, D the reviews of the changes after the RTL freeze.
      - Seen in the RTL, not shown in a run: the sequencer appears to keep an early-sum destination that it looked up before a draw change even when ``STATUS.ann_order`` is set between the lookup and the change, while the interface says that early sums are no longer used once that bit is set.
      - A fault once an announced size was wrong before the order fault. The kept destination is exact while every announcement before the fault was true. If one was not, the draw is written at the wrong early sum (4,096 bytes past the token's offset in the case) and ``STATUS.early_mismatch`` stays clear, because the order fault also stops the chain step that writes the entry that the token's compare reads. Proposed fix, not applied: the token engine completes a partial entry whose group came in before an order fault (not after a mismatch), so the compare sees it. The interface's rule that early sums stop at ``ann_order`` must then say that sums of groups complete before the fault are still used.
      - Known miss ``order_fault_after_next_lookup`` (``make findings``), which needs a bench statement for an announcement with a wrong slot; ``runs/bench-5.rst``
+   * - D24
+     - none
+     - The enable of each kind of gate at its clock pin, at SS for setup and FF for hold, with the register gates one level above their flops and so early in the tree. On the trial layout of the gated RTL the register gates' clock pins arrive at 205 to 239 ps at SS and the SRAM gates' at about 274 ps, against 345 to 373 ps at the flops that launch their enables.
+     - No fault. Worst setup at SS and hold at FF: bank SRAM +348.5 and +104.4 ps, count SRAM +416.2 and +102.5, write queue +230.9 (from ``u_rst_core/s3``) and +153.7, bypass +545.3 and +117.1, read word +479.2 and +110.9, free map +311.5 and +122.2, row links +285.2 and +133.7, early sums +1,885.5 and +204.9, drain entries +1,416.6 and +143.4, drain carries +668.4 and +152.0. Hold at SS is +194.0 ps or more. A gate placed at the core mux output (123 ps at SS) would lose about 108 ps, and the write queue gate would still meet with about +123 ps.
+     - Sign-off timing run ``signoff-slack1`` of layout ``gate-trial1`` (``sta.tsv``, func at SS and FF), confirmed by a timing session on its ``6_final.odb`` with the run's parasitics; on the rerun with the flow's hold changes the least setup is +253.1 ps (write queue, SS) and the least hold +108.2 ps (bypass, FF)
+   * - D25
+     - none
+     - A scan shift with every gate's functional enable low or unknown.
+     - No fault. The 66 new gates and the drain's nine take ``scan_en`` as ``test_enable``, and the two hub gates, which tie it low, sit ahead of the scan clock muxes. In the shift mode the 29,552 data and scan inputs of the gated groups are timed on ``scan_clk``, worst setup +6,317 ps at SS and worst hold +11.1 ps at FF (``bypass_data`` scan input of bank 6).
+     - ``scripts/scan_shift.sh`` on the routed netlist of ``gate-trial1`` (8 chains, 27,960 flops, no wrong bit) and of the rerun with the flow's hold changes, whose chains are stitched again by clock leaf (pass); ``signoff-slack1`` shift mode at SS and FF
+   * - D26
+     - none
+     - A lone reset of each domain with gates closed, and the first cycle after it.
+     - No fault. A core reset opens the write queue, free map and row link gates for the whole reset, since ``reset`` is in their enables. The bypass, read word and SRAM gates follow ``read_enable``, ``read_pending`` and ``ce``, which the reset clears, so they close and their registers keep old words that only ``read_pending`` exposes. The gate latches the enable that the reset state gives, so a beat in the first cycle after release opens the queue and SRAM gates on that edge. A half reset touches no new gate. A qtr reset keeps the early-sum gates closed, because ``reset`` blocks every table write (``arrival_write``, ``chain_free``, ``in_write``), and the sums are architectural as before.
+     - ``signoff run signoff/sob.toml --only lock,design,bench`` with the gated RTL (16 of 16 pass, with ``test=reset_core``, ``reset_half``, ``reset_qtr`` and ``reset_full`` at each phase); ``scripts/fourstate.sh`` (pass)
+   * - D27
+     - none
+     - A cross-ratio path with a gated end. The bank read words feed no clk_half register, only ``line_low`` and ``line_high`` of the drain sequencer, so the 512-bit handoff to clk_half starts on the ungated core tree, and no core register feeds a gated clk_half or clk_qtr group. The one gated group read across ratios is the early sums (clk_qtr) read into ``dest_hold_offset`` (clk_core).
+     - No fault. Early sums to the core at SS: setup +354.5 ps, hold +89.7 ps. At FF: setup +617.2 ps, hold +32.4 ps, with the sum launched at 212.2 ps and captured at 246.0 ps after derates. The clock report gives 14.3 ps of skew from clk_qtr to clk_core at SS and 12.0 ps at FF. On the rerun the sums give +350.5 and +104.8 ps at SS and +633.2 and +39.1 ps at FF.
+     - Timing sessions on ``gate-trial1`` and on the rerun at SS and FF (``report_checks`` from each gated group and into it); ``make clock-report`` figures of both
+   * - D28
+     - moderate
+     - The flow change keeps both pad buffers at the core root. Its first routed run gave 351.5 ps of clk_core insertion at SS (``u_bank_array/g_bank[7].u_slice/queue_row[0][1]``), against 350, because the register gates make the core tree later. The plan keeps the pads only while the core stays inside its target.
+     - Pad the core root with one buffer. The rerun with one pad gives 335.4 ps at SS and 221.6 ps at FF, with skew from clk_core to clk_half of 14.8 ps at SS and 13.6 ps at FF. The floorplan's core pad row and insertion paragraph must then give one buffer and these figures. Note that the 512-bit handoff loses hold margin with the earlier core tree (+10.7 ps at FF on the rerun, +26.0 ps on ``gate-trial1``).
+     - ``make clock-report`` on both routed runs; ``report_checks`` from the drain sequencer's line registers to ``gather_data`` at FF
+   * - D29
+     - moderate
+     - The SRAM clock pins lie past the 350 ps insertion of clk_core at SS: 340.4 to 386.1 ps on ``gate-trial1`` and 333.5 to 377.4 ps on the rerun. The clock report prints them apart and judges neither their insertion nor their skew. The plan says that an SRAM gate takes the place of the leaf buffer, but the ``ICGx3`` gate adds 52 to 65 ps at SS (early arrival) to a bank SRAM and 87.9 ps to the two count SRAMs, which share one gate, placed 20.6 um from its branch on the rerun.
+     - Proposed, not applied: give each count SRAM a gate of its own beside its pin, or hang the count gate one branch level higher, and judge the SRAM clock pins against the core insertion and skew targets in ``scripts/clock_report.tcl``. With the SRAM pins counted, the core skew would be 70.2 ps on ``gate-trial1``, inside 80.
+     - ``make clock-report`` on both routed runs; ``report_checks`` to every ``ce_in`` at SS on ``gate-trial1``
+   * - D30
+     - minor
+     - The microarchitecture lists the queue data among the groups without a reset that hold their words through a reset, but the write queue gate has ``reset`` in its enable, so the entries load during a core reset.
+     - Correct the text. The RTL can stay as it is, because no entry at or above ``count`` is read.
+     - Document change only
+   * - D31
+     - minor
+     - The floorplan's Scan section says that only the clk_half chain holds gated flops and that chains are grouped by clock gate. With the plan, chains 0 to 5 and 7 hold gated flops too, and the flow change stitches every chain again by clock leaf after the tree.
+     - Describe the stitch by leaf and its hold cost. The trial layout, without the flow's hold changes, carries 3,374 hold buffers. The rerun with them carries 1,972, of which 1,878 were inserted after the tree.
+     - ``scripts/scan_shift.sh`` on both netlists; the rerun's tree log
+   * - D32
+     - none
+     - An enable that can be unknown, a glitch at a gate, held data that is read, a gate for fewer than 16 flops, and SRAM read data while the SRAM clock is gated.
+     - No fault. Every enable is built from reset registers or contains ``reset``, and the row link enable ANDs the unreset ``linked_prev`` and ``linked_row`` with ``taken``, which is 0 after reset. Every gate is the kit's latch-based ``ICGx1`` behind ``sob_clock_gate``. The count SRAM enable comes from ``count_req_q`` in clk_qtr, whose edges fall on core rising edges, and is timed by the gating check (D24). The queue entries no longer load zeros into empty places in idle cycles, and only places below ``count`` are read (``served`` for the macro, the count terms of the bypass). The smallest gated group holds 64 flops. A cycle without ``ce`` never changed the macro or its read data, so the read word taken on the edge after the read sees the same word as before.
+     - ``scripts/fourstate.sh``; ``test=workload``, ``test=random`` and ``test=cases`` in the bench run of D26
