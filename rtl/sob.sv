@@ -275,6 +275,7 @@ module sob #(
     sob_storage_alloc u_storage_alloc (
         .clk(core_clk),
         .reset(core_reset),
+        .scan_en(scan_en),
         .alloc_row_valid(alloc_row_valid),
         .alloc_row(alloc_row),
         .rows_plenty(rows_plenty),
@@ -295,6 +296,7 @@ module sob #(
     ) u_bank_array (
         .clk(core_clk),
         .reset(core_reset),
+        .scan_en(scan_en),
         .lane_valid(lane_valid),
         .lane_bank(lane_bank),
         .lane_row(lane_row),
@@ -310,6 +312,7 @@ module sob #(
     sob_count_table u_count_table (
         .clk(core_clk),
         .reset(core_reset),
+        .scan_en(scan_en),
         .close_valid(close_valid),
         .close_slot(close_slot),
         .close_counts(close_counts),
@@ -390,6 +393,7 @@ module sob #(
         .reset(qtr_reset),
         .quiesce(qtr_quiesce),
         .full_reset(full_reset),
+        .scan_en(scan_en),
         .msg_tok_in_valid(msg_tok_in_valid),
         .msg_tok_in_ready(msg_tok_in_ready),
         .msg_tok_in_draw(msg_tok_in_draw),

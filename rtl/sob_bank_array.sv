@@ -5,6 +5,7 @@ module sob_bank_array #(
 ) (
     input  logic                   clk,
     input  logic                   reset,
+    input  logic                   scan_en,
 
     // Write lanes
     input  logic [5:0]             lane_valid,
@@ -44,6 +45,7 @@ module sob_bank_array #(
         sob_bank_slice u_slice (
             .clk         (clk),
             .reset       (reset),
+            .scan_en     (scan_en),
             .lane_hit    (lane_hit),
             .lane_row    (lane_row),
             .lane_data   (lane_data),
@@ -59,8 +61,18 @@ module sob_bank_array #(
             .macro_rdata (macro_rdata[k])
         );
 
+        // Clock the macro only in the cycles that it is enabled
+        logic macro_clk;
+
+        sob_clock_gate u_macro_gate (
+            .clk(clk),
+            .enable(macro_ce[k]),
+            .test_enable(scan_en),
+            .gclk(macro_clk)
+        );
+
         sob_sram_256x64 u_sram (
-            .clk   (clk),
+            .clk   (macro_clk),
             .ce    (macro_ce[k]),
             .we    (macro_we[k]),
             .addr  (macro_addr[k]),

@@ -3,6 +3,7 @@
 module sob_bank_slice (
     input  logic         clk,
     input  logic         reset,
+    input  logic         scan_en,
 
     // Write lanes, highest priority first
     input  logic [5:0]   lane_hit,
@@ -162,8 +163,18 @@ module sob_bank_slice (
 
     assign queue_count = count;
 
-    // Queue entries are data behind the count
-    always_ff @(posedge clk) begin
+    // Queue entries are data behind the count, so their clock runs only
+    // while a lane hits or the head is served, and in reset
+    logic queue_clk;
+
+    sob_clock_gate u_queue_gate (
+        .clk(clk),
+        .enable(reset || served || (hit != 6'd0)),
+        .test_enable(scan_en),
+        .gclk(queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
         queue_row[0] <= next_row[0];
         queue_data[0] <= next_data[0];
         queue_row[1] <= next_row[1];
@@ -185,19 +196,33 @@ module sob_bank_slice (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (read_enable) begin
-            bypass_hit <= ((count == 2'd2) && (queue_row[1] == read_row))
-                       || ((count != 2'd0) && (queue_row[0] == read_row));
-            bypass_data <= ((count == 2'd2) && (queue_row[1] == read_row)) ? queue_data[1] : queue_data[0];
-        end
+    logic bypass_clk;
+
+    sob_clock_gate u_bypass_gate (
+        .clk(clk),
+        .enable(read_enable),
+        .test_enable(scan_en),
+        .gclk(bypass_clk)
+    );
+
+    always_ff @(posedge bypass_clk) begin
+        bypass_hit <= ((count == 2'd2) && (queue_row[1] == read_row))
+                   || ((count != 2'd0) && (queue_row[0] == read_row));
+        bypass_data <= ((count == 2'd2) && (queue_row[1] == read_row)) ? queue_data[1] : queue_data[0];
     end
 
     // Register the read data at once
-    always_ff @(posedge clk) begin
-        if (read_pending) begin
-            read_word <= bypass_hit ? bypass_data : macro_rdata;
-        end
+    logic word_clk;
+
+    sob_clock_gate u_word_gate (
+        .clk(clk),
+        .enable(read_pending),
+        .test_enable(scan_en),
+        .gclk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+        read_word <= bypass_hit ? bypass_data : macro_rdata;
     end
 
     // Check the queue bound

@@ -3,6 +3,7 @@
 module sob_count_table (
     input  logic         clk,
     input  logic         reset,
+    input  logic         scan_en,
 
     // Count writes at draw close
     input  logic [1:0]   close_valid,
@@ -141,8 +142,27 @@ module sob_count_table (
         end
     end
 
+    // Clock each macro only in the cycles that it is enabled, through a
+    // gate of its own beside it
+    logic lo_clk;
+    logic hi_clk;
+
+    sob_clock_gate u_lo_gate (
+        .clk(clk),
+        .enable(macro_ce),
+        .test_enable(scan_en),
+        .gclk(lo_clk)
+    );
+
+    sob_clock_gate u_hi_gate (
+        .clk(clk),
+        .enable(macro_ce),
+        .test_enable(scan_en),
+        .gclk(hi_clk)
+    );
+
     sob_sram_64x28 u_sram_lo (
-        .clk   (clk),
+        .clk   (lo_clk),
         .ce    (macro_ce),
         .we    (macro_we),
         .addr  (macro_addr),
@@ -151,7 +171,7 @@ module sob_count_table (
     );
 
     sob_sram_64x28 u_sram_hi (
-        .clk   (clk),
+        .clk   (hi_clk),
         .ce    (macro_ce),
         .we    (macro_we),
         .addr  (macro_addr),

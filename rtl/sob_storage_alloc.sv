@@ -3,6 +3,7 @@
 module sob_storage_alloc (
     input  logic         clk,
     input  logic         reset,
+    input  logic         scan_en,
 
     // Rows offered to the engines
     output logic [1:0]   alloc_row_valid,
@@ -167,7 +168,16 @@ module sob_storage_alloc (
     end
 
     // Keep the free map, with rows 0 to 7 held by the chains from reset
-    always_ff @(posedge clk) begin
+    logic map_clk;
+
+    sob_clock_gate u_map_gate (
+        .clk(clk),
+        .enable(reset || free_valid || (found_new != 2'b00)),
+        .test_enable(scan_en),
+        .gclk(map_clk)
+    );
+
+    always_ff @(posedge map_clk) begin
         if (reset) begin
             free_map <= {{(ROWS - CHAINS){1'b1}}, {CHAINS{1'b0}}};
         end else begin
@@ -246,26 +256,52 @@ module sob_storage_alloc (
         linked_row <= alloc_row;
     end
 
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            link_ok <= '0;
-        end else begin
-            for (int r = 0; r < ROWS; r++) begin
-                if ((taken[0] && (linked_prev[7:0] == 8'(r))) || (taken[1] && (linked_prev[15:8] == 8'(r)))) begin
-                    link_ok[r] <= 1'b1;
-                end else if ((taken[0] && (linked_row[7:0] == 8'(r))) || (taken[1] && (linked_row[15:8] == 8'(r)))) begin
-                    link_ok[r] <= 1'b0;
+    // Clock each group of 32 rows only in reset and while a take names one
+    // of its rows
+    localparam int GROUP_ROWS = 32;
+
+    for (genvar g = 0; g < ROWS / GROUP_ROWS; g++) begin : g_link
+        logic                  link_clk;
+        logic [7:0]            group_link [GROUP_ROWS];
+        logic [GROUP_ROWS-1:0] group_ok;
+
+        sob_clock_gate u_link_gate (
+            .clk(clk),
+            .enable(reset
+                    || (taken[0] && ((linked_prev[7:5] == 3'(g)) || (linked_row[7:5] == 3'(g))))
+                    || (taken[1] && ((linked_prev[15:13] == 3'(g)) || (linked_row[15:13] == 3'(g))))),
+            .test_enable(scan_en),
+            .gclk(link_clk)
+        );
+
+        always_ff @(posedge link_clk) begin
+            if (reset) begin
+                group_ok <= '0;
+            end else begin
+                for (int i = 0; i < GROUP_ROWS; i++) begin
+                    if ((taken[0] && (linked_prev[7:0] == 8'(GROUP_ROWS * g + i)))
+                        || (taken[1] && (linked_prev[15:8] == 8'(GROUP_ROWS * g + i)))) begin
+                        group_ok[i] <= 1'b1;
+                    end else if ((taken[0] && (linked_row[7:0] == 8'(GROUP_ROWS * g + i)))
+                                 || (taken[1] && (linked_row[15:8] == 8'(GROUP_ROWS * g + i)))) begin
+                        group_ok[i] <= 1'b0;
+                    end
                 end
             end
         end
-    end
 
-    always_ff @(posedge clk) begin
-        for (int e = 0; e < 2; e++) begin
-            if (taken[e]) begin
-                link[linked_prev[8*e +: 8]] <= linked_row[8*e +: 8];
+        always_ff @(posedge link_clk) begin
+            for (int e = 0; e < 2; e++) begin
+                if (taken[e] && (linked_prev[8*e+5 +: 3] == 3'(g))) begin
+                    group_link[linked_prev[8*e +: 5]] <= linked_row[8*e +: 8];
+                end
             end
         end
+
+        for (genvar i = 0; i < GROUP_ROWS; i++) begin : g_row
+            assign link[GROUP_ROWS*g + i] = group_link[i];
+        end
+        assign link_ok[GROUP_ROWS*g +: GROUP_ROWS] = group_ok;
     end
 
     assign link_next = link[link_row];

@@ -5,6 +5,7 @@ module sob_token_engine (
     input  logic         reset,
     input  logic         quiesce,
     input  logic         full_reset,
+    input  logic         scan_en,
 
     // Token channel
     input  logic         msg_tok_in_valid,
@@ -782,18 +783,37 @@ module sob_token_engine (
         end
     end
 
-    // Keep one array of sums per buffer, each with two read ports
-    for (genvar b = 0; b < 4; b++) begin : g_sum
-        logic [32:0] entry_sum [32];
+    // Keep one array of sums per buffer, each with two read ports. Each
+    // group of four slots has a clock gate that opens only for a write to
+    // one of its slots.
+    logic [32:0] entry_sum [4][32];
 
-        always_ff @(posedge clk) begin
-            if (table_write) begin
-                entry_sum[table_slot] <= table_sum[33*b +: 33];
+    for (genvar g = 0; g < 8; g++) begin : g_sum_group
+        logic sum_clk;
+
+        sob_clock_gate u_sum_gate (
+            .clk(clk),
+            .enable(table_write && (table_slot[4:2] == 3'(g))),
+            .test_enable(scan_en),
+            .gclk(sum_clk)
+        );
+
+        for (genvar b = 0; b < 4; b++) begin : g_sum
+            logic [32:0] group_sum [4];
+
+            always_ff @(posedge sum_clk) begin
+                group_sum[table_slot[1:0]] <= table_sum[33*b +: 33];
+            end
+
+            for (genvar i = 0; i < 4; i++) begin : g_slot
+                assign entry_sum[b][4*g + i] = group_sum[i];
             end
         end
+    end
 
-        assign shared_entry_sum[33*b +: 33] = entry_sum[shared_slot];
-        assign dest_entry_sum[33*b +: 33] = entry_sum[dest_slot];
+    for (genvar b = 0; b < 4; b++) begin : g_sum_read
+        assign shared_entry_sum[33*b +: 33] = entry_sum[b][shared_slot];
+        assign dest_entry_sum[33*b +: 33] = entry_sum[b][dest_slot];
     end
 
     // Read for the drain sequencer; the slot's draw lies in the 32 draws from drain_ptr
