@@ -349,14 +349,17 @@ the pin to the hub, and each domain has its own tree from its mux there.
        (``set_wire_rc -clock -layer M5`` in ``flow/rc.tcl``) in place of the
        platform's average.
    * - SRAMs
-     - every SRAM is clocked through a clock gate of its own (the two count
-       SRAMs share one). The gate's clock pin is taken off its net before
-       the tree, so the tree builder makes no separate macro tree.
-       Afterwards the gate is placed beside the clock pins that it drives,
-       changed to ``ICGx3`` SLVT, and driven from the same branch as the
-       nearest register leaf, so that it takes the place of the macro's
-       leaf buffer. The 25 fF macro pin would slow a shared leaf and every
-       register on it.
+     - every SRAM is clocked through a clock gate of its own. The gate's
+       clock pin is taken off its net before the tree, so the tree builder
+       makes no separate macro tree. Afterwards the gate is placed beside the
+       SRAM's clock pin, changed to ``ICGx3`` SLVT, and driven from the net
+       one level above the nearest register leaf. An ``ICGx3`` driving the
+       25 fF macro pin takes 52 to 65 ps at SS, about two buffer levels, so
+       hung beside a leaf it clocked the SRAMs up to 40 ps after their
+       registers (377.4 ps), and one level higher it clocks them 299 to
+       322 ps, inside the 350 ps target. ``scripts/clock_report.tcl`` judges
+       the SRAM pins against the insertion target and counts them into the
+       domain's skew.
    * - clock gates
      - the register gates are sinks of their domain's tree, and the tree
        builder builds each gate's own tree below it, so a gate stands one
@@ -364,10 +367,13 @@ the pin to the hub, and each domain has its own tree from its mux there.
        group lies in one unit (a bank slice, the allocator, the drain or the
        token engine), so no gate is copied by region.
    * - core pad
-     - two SLVT ``BUFx12f`` at the core mux's output, inserted once the SRAMs
-       hang on the tree, delay the whole core tree by about 28 ps at SS, so
-       that it meets the clk_half tree, which the drain's clock gates make
-       deeper, within the 80 ps skew target.
+     - ``CORE_PAD_BUFFERS`` SLVT ``BUFx12f`` at the core mux's output,
+       inserted once the SRAM gates hang on the tree, delay the whole core
+       tree so that it meets the divided trees within the 80 ps skew target.
+       Release 1.1 needed two (about 28 ps at SS) against the clk_half tree,
+       which the drain's gates made deeper. The register gates now put
+       clk_core one level deeper too, and two pads took its latest register
+       to 351.5 ps, so one is used (335.4 ps).
 
 ``flow/cts_post.tcl`` then reads the constraints again with
 ``::clock_tree_built`` set, so that port delays count from the mean clock
@@ -397,15 +403,13 @@ deeper than the core tree (see the first full passes below).
 A gated branch gains the gate's delay, and the tree builder balances every
 other register of the domain to it, so gating moves a whole domain later.
 Release 1.1 left clk_core 15.1 ps under its 350 ps target at SS (334.9 ps).
-The SRAM gates take the place of the SRAMs' leaf buffers and add no level.
+The SRAM gates take the place of the SRAMs' leaf buffers and the level above.
 The register gates add one level (7 to 8 cells from the core mux, 6 for
-clk_qtr), so the plan expects about 13 ps more on clk_core and keeps the two
-pad buffers only while clk_core stays inside its target. A gate's enable must
-be set up at the gate's clock pin, one level above its flops, and the SRAM
-gates latch ``ce`` beside the macro, where the macro itself needs ``ce``
-50 ps before its clock. The SRAMs then arrive one gate delay after the
-registers that feed them, which helps the writes into them and costs their
-reads the same time.
+clk_qtr), about 15 ps on clk_core at SS, which one pad buffer less makes up.
+A gate's enable must be set up at the gate's clock pin, one level above its
+flops, and the SRAM gates latch ``ce`` beside the macro, where the macro
+itself needs ``ce`` 50 ps before its clock. The tree builder's levels vary
+from netlist to netlist, so these figures are those of the release run.
 
 Scan
 ----
@@ -447,9 +451,17 @@ them, and the flops on the domain's own tree last. Within a group they are
 taken in 5.4 um strips from south to north, east and west in turn. A gate adds
 a level to its branch, so a chain that stepped between gated and free branches
 every few flops needed a hold buffer at most steps; grouped, it changes branch
-once per gate, and its last change goes from the later, gated branch to the
-earlier one (``runs/hold-1.rst``: 4,341 scan-chain hold buffers at global
-route fell to 359). Only the clk_half chain holds gated flops. Chain ``i`` starts at ``scan_in[i]`` and ends at the
+once per gate (``runs/hold-1.rst``: 4,341 scan-chain hold buffers at global
+route fell to 359).
+
+Once the tree is built, ``flow/cts_post.tcl`` stitches each chain again by
+clock leaf (``restitch_by_leaf`` in ``flow/scan_domains.tcl``). A chain keeps
+its flops and its ends, and takes them leaf by leaf, the leaves in the strip
+order of their centres and each leaf's flops in strip order. Neighbours on two
+leaves see the variation of both branches below their common buffer, and a
+chain stitched by place alone changed leaf at 8,591 of 27,952 steps in
+release 1.1 (``runs/hold-2.rst``). Buffers that only drove a scan input are
+removed. Every chain holds gated flops now. Chain ``i`` starts at ``scan_in[i]`` and ends at the
 free input of the AND with ``scan_mode`` that drives ``scan_out[i]`` in the
 RTL; the tie cell that held that input is removed. No chain crosses a domain,
 so no lockup latch is needed.

@@ -165,10 +165,10 @@ them loads.
      - 1 macro
      - ``macro_ce`` of the bank
      - 57.9%
-   * - count SRAMs (``u_count_table.u_macro_gate``)
+   * - count SRAMs (``u_count_table.u_lo_gate``, ``u_hi_gate``)
      - clk_core
-     - 1
-     - 2 macros
+     - 2
+     - 1 macro
      - ``macro_ce``
      - 12.8%
    * - bank write queue (``u_slice.u_queue_gate``)
@@ -223,15 +223,16 @@ them loads.
 Duty is the share of the domain's edges that pass the gate in the workload
 run (``scripts/gate_duty.sh``, which binds a counter into every
 ``sob_clock_gate``). A macro's clock pin costs as much power as several
-thousand flops, so each SRAM has a gate of its own. Its enable is the
+thousand flops, so each SRAM has a gate of its own, placed beside it. Its enable is the
 macro's own ``ce``, and a cycle without ``ce`` never changes the macro or its
 read data.
 
 Groups with a reset put ``reset`` into the enable, so a lone reset of their
 domain opens the gate for the whole reset and loads the reset values, as
-before. The groups without a reset (queue data, bypass, read word, early
-sums, SRAMs) hold what they held through a reset, which nothing reads until
-their valid state is set again. The gate latches its enable while the clock
+before. The bank write queue has ``reset`` in its enable too, so its entries
+load during a core reset as they did without the gate. The other groups
+without a reset (bypass, read word, early sums, SRAMs) hold what they held
+through a reset, which nothing reads until their valid state is set again. The gate latches its enable while the clock
 is low, so the first edge after a reset passes only if the enable that the
 reset state gives is high. In a four-state simulation a gate's clock is
 unknown until its enable is known, and the registers behind it are then

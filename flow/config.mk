@@ -44,11 +44,15 @@ export POST_CTS_TCL           = $(FLOW_HOOKS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CLOCK_SLEW             = 60
+# One BUFx12f at the core root, about 14 ps at SS: the register gates put clk_core one level deeper, and two pad
+# buffers took its latest register to 351.5 ps
+export CORE_PAD_BUFFERS       = 1
 export HOLD_SLACK_MARGIN      = 10
 export SOB_SDC                = $(sob_results)/1_2_yosys.sdc
 
 # Global route; clock nets that reach no register, the trunk among them, stay on M6 and M7
 export MIN_CLK_ROUTING_LAYER  = M6
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_HOOKS)/grt_pre.tcl
 
 # Detailed route
 export OR_SEED                = 1
@@ -62,3 +66,4 @@ $(sob_results)/2_1_floorplan.odb: $(FLOW_HOOKS)/floorplan.tcl $(FLOW_HOOKS)/scan
 $(sob_results)/3_3_place_gp.odb: $(FLOW_HOOKS)/scan_stitch.tcl $(FLOW_HOOKS)/scan_domains.tcl
 $(sob_results)/3_4_place_resized.odb: $(FLOW_HOOKS)/place_repair.tcl
 $(sob_results)/4_1_cts.odb: $(FLOW_HOOKS)/cts_pre.tcl $(FLOW_HOOKS)/cts_post.tcl $(FLOW_HOOKS)/scan_domains.tcl
+$(sob_results)/5_1_grt.odb: $(FLOW_HOOKS)/grt_pre.tcl

@@ -77,24 +77,72 @@ foreach entry $::sram_clock_pins {
   puts [format "Clock tree: %s on its own %s beside %s, %.1f um away" [$inst getName] [[$best getMaster] getName] \
     [$best getName] [expr {$best_distance / double($dbu)}]]
 }
+
+# Hang each SRAM clock gate one level above the nearest register leaf, and place it beside the clock pins that it
+# drives. The gate is slower than a leaf buffer, so it takes the place of the leaf and of the buffer above it.
+set db [ord::get_db]
+set sram_gate_master [$db findMaster ICGx3_ASAP7_75t_SL]
+dict for {name entry} $::sram_gates {
+  lassign $entry gate root
+  set pin_x 0.0
+  set pin_y 0.0
+  set pins 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set pin_x [expr {$pin_x + ([$pin xMin] + [$pin xMax]) / 2.0}]
+    set pin_y [expr {$pin_y + ([$pin yMin] + [$pin yMax]) / 2.0}]
+    incr pins
+  }
+  set pin_x [expr {$pin_x / $pins}]
+  set pin_y [expr {$pin_y / $pins}]
+  if {![dict exists $leaves [$root getName]]} {
+    utl::error FLW 944 "no leaf buffer below [$root getName] for $name"
+  }
+  set best ""
+  set best_distance 0
+  foreach leaf [dict get $leaves [$root getName]] {
+    lassign $leaf x y buffer
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best == "" || $distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  set branch [[$best findITerm A] getNet]
+  set parent [driver_of $branch]
+  if {$parent != "" && [string match BUF* [[$parent getMaster] getName]]} {
+    set branch [[$parent findITerm A] getNet]
+  }
+  [$gate findITerm CLK] connect $branch
+  $gate swapMaster $sram_gate_master
+  $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $gate setPlacementStatus PLACED
+  puts [format "Clock tree: %s drives %d SRAM clock pins from beside them, on %s above %s, %.1f um away" \
+    $name $pins [$branch getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
 detailed_placement
 
-# Pad the core tree at its root by two buffers beside the core mux. The clk_half tree has two or three more levels
-# below the hub than the core tree, for the drain's clock gates, and arrives about 70 ps later at the slow corner,
-# while the core tree's latest register stays about 40 ps inside its insertion target.
+# Pad the core tree at its root by CORE_PAD_BUFFERS buffers beside the core mux, so that it meets the divided trees,
+# which the drain's and the token engine's clock gates make deeper
 set core_mux [$block findInst {u_clock_hub/u_mux_core/u_cell}]
 if {$core_mux == "NULL"} {
   utl::error FLW 943 "no core clock mux u_clock_hub/u_mux_core/u_cell"
 }
 lassign [$core_mux getLocation] mux_x mux_y
 set core_root [[$core_mux findITerm Y] getNet]
-for {set stage 0} {$stage < 2} {incr stage} {
+for {set stage 0} {$stage < $::env(CORE_PAD_BUFFERS)} {incr stage} {
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [$core_root getName] \
     -location [list [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu) + 1.0}]] \
     -buffer_name clk_core_pad_$stage -net_name clk_core_pad_$stage
 }
-puts "Clock tree: core tree padded by two buffers at [$core_root getName]"
+puts "Clock tree: core tree padded by $::env(CORE_PAD_BUFFERS) buffers at [$core_root getName]"
 detailed_placement
+
+# Stitch the chains again by clock leaf, now that the leaves are known
+restitch_by_leaf 5.4
 
 # Read the constraints again with the tree built, so that port delays count from the mean clock arrival
 set ::clock_tree_built 1
@@ -113,8 +161,9 @@ unset_path_exceptions -hold -from $shift_inputs
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 $shift_inputs
 estimate_parasitics -placement
 
-# Repair setup and hold at both corners, then legalize
-repair_timing_helper
+# Repair setup and hold at both corners, then legalize. SOB_HOLD_OPTIONS can carry the router's own options for hold
+# repair, so that ends that already meet the hold margin get no buffer.
+repair_timing_helper {*}[expr {[info exists ::env(SOB_HOLD_OPTIONS)] ? $::env(SOB_HOLD_OPTIONS) : ""}]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

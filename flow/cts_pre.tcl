@@ -17,17 +17,27 @@ proc driver_of {net} {
 }
 
 # Take the SRAM clock pins off their nets, so that the tree builder makes no separate macro tree; cts_post.tcl hangs
-# them on the register tree
+# them on the register tree. An SRAM behind a clock gate stays on the gate, and the gate's clock pin comes off.
 set ::sram_clock_pins {}
+set ::sram_gates [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] != "BLOCK"} {
     continue
   }
   set iterm [$inst findITerm clk]
+  set gate [driver_of [$iterm getNet]]
+  if {$gate != "" && [string match ICG* [[$gate getMaster] getName]]} {
+    if {![dict exists $::sram_gates [$gate getName]]} {
+      set gate_clock [$gate findITerm CLK]
+      dict set ::sram_gates [$gate getName] [list $gate [$gate_clock getNet]]
+      $gate_clock disconnect
+    }
+    continue
+  }
   lappend ::sram_clock_pins [list $inst [$iterm getNet]]
   $iterm disconnect
 }
-puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins taken off for the tree"
+puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins and [dict size $::sram_gates] SRAM clock gates taken off for the tree"
 
 # Find the hub: the three clock muxes, and the cells on the clk_core pin, which must all lie in it
 set muxes [dict create]

@@ -40,7 +40,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # The netlist comes from synthesis, so the flow's own synthesis steps are never remade
 flow_make = $(ORFS_MAKE) --no-print-directory \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_HOOKS=$(abspath $(FLOW_HOOKS)) \
-  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' SOB_HOLD_OPTIONS='$(PNR_HOLD_OPTIONS)' \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(SYNTH_SDC)) \
   -o $(abspath $(FLOW_RESULTS))/1_1_yosys_canonicalize.rtlil
 

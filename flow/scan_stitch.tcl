@@ -34,18 +34,6 @@ for {set band 0} {$band < $core_chains} {incr band} {
 }
 lappend chains [list half [dict get $flops half]] [list qtr [dict get $flops qtr]]
 
-# Order a chain in strips from south to north, going east and west in turn; lsort keeps the order of equal keys
-proc serpentine {members strip_height} {
-  set keyed {}
-  foreach member $members {
-    lassign $member x y inst
-    set strip [expr {int(floor($y / $strip_height))}]
-    lappend keyed [list $strip [expr {$strip % 2 ? -$x : $x}] $inst]
-  }
-  set keyed [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
-  return [lmap item $keyed {lindex $item 2}]
-}
-
 # Take the flops of one clock gate together, gated groups first in the order that the serpentine meets them, and the
 # flops on the domain's own tree last. A gate adds a level to its branch, so a chain that steps between gated and free
 # branches at every few flops needs a hold buffer at most of those steps; grouped, it steps between branches once per
