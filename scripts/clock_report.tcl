@@ -87,6 +87,10 @@ foreach clock {clk_core clk_half clk_qtr} {
     set srams [lsort -real -stride 2 -index 1 [dict get $sram_latencies $clock]]
     puts [format "%-34s %8.1f to %.1f ps at %d SRAM clock pins" "$clock SRAM latency" \
       [lindex $srams 1] [lindex $srams end] [expr {[llength $srams] / 2}]]
+    judge "$clock SRAM insertion" [lindex $srams end] [dict get $insertion_target $clock] \
+      "latest [lindex $srams end-1]"
+    judge "$clock skew with SRAMs" [expr {max($last, [lindex $srams end]) - min($first, [lindex $srams 1])}] \
+      $skew_target "registers and SRAM clock pins"
   }
 }
 
