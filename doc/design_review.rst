@@ -321,22 +321,22 @@ second round, D the reviews of the changes after the RTL freeze.
    * - D28
      - moderate
      - The flow change keeps both pad buffers at the core root. Its first routed run gave 351.5 ps of clk_core insertion at SS (``u_bank_array/g_bank[7].u_slice/queue_row[0][1]``), against 350, because the register gates make the core tree later. The plan keeps the pads only while the core stays inside its target.
-     - Pad the core root with one buffer. The rerun with one pad gives 335.4 ps at SS and 221.6 ps at FF, with skew from clk_core to clk_half of 14.8 ps at SS and 13.6 ps at FF. The floorplan's core pad row and insertion paragraph must then give one buffer and these figures. Note that the 512-bit handoff loses hold margin with the earlier core tree (+10.7 ps at FF on the rerun, +26.0 ps on ``gate-trial1``).
+     - With two pad buffers the core tree's latest register came to 351.5 ps at SS. The flow now pads the core root by one buffer (``CORE_PAD_BUFFERS``), which gave 335.4 ps on the rerun. The floorplan's core pad row and insertion paragraph say so. The tree builder's levels vary from netlist to netlist, so the release run's clock report decides.
      - ``make clock-report`` on both routed runs; ``report_checks`` from the drain sequencer's line registers to ``gather_data`` at FF
    * - D29
      - moderate
      - The SRAM clock pins lie past the 350 ps insertion of clk_core at SS: 340.4 to 386.1 ps on ``gate-trial1`` and 333.5 to 377.4 ps on the rerun. The clock report prints them apart and judges neither their insertion nor their skew. The plan says that an SRAM gate takes the place of the leaf buffer, but the ``ICGx3`` gate adds 52 to 65 ps at SS (early arrival) to a bank SRAM and 87.9 ps to the two count SRAMs, which share one gate, placed 20.6 um from its branch on the rerun.
-     - Proposed, not applied: give each count SRAM a gate of its own beside its pin, or hang the count gate one branch level higher, and judge the SRAM clock pins against the core insertion and skew targets in ``scripts/clock_report.tcl``. With the SRAM pins counted, the core skew would be 70.2 ps on ``gate-trial1``, inside 80.
+     - Applied. Each count SRAM has a gate of its own (``955c1aa``), every SRAM gate hangs one level above the nearest register leaf, and ``scripts/clock_report.tcl`` judges the SRAM pins against the insertion target and counts them into the skew (it fails the layout with the gates beside the leaves at 394.1 ps). The next layout gave 299.2 to 321.5 ps at SS and 48.9 ps of clk_core skew with the SRAMs.
      - ``make clock-report`` on both routed runs; ``report_checks`` to every ``ce_in`` at SS on ``gate-trial1``
    * - D30
      - minor
      - The microarchitecture lists the queue data among the groups without a reset that hold their words through a reset, but the write queue gate has ``reset`` in its enable, so the entries load during a core reset.
-     - Correct the text. The RTL can stay as it is, because no entry at or above ``count`` is read.
+     - Text corrected. The RTL stays as it is, because no entry at or above ``count`` is read.
      - Document change only
    * - D31
      - minor
      - The floorplan's Scan section says that only the clk_half chain holds gated flops and that chains are grouped by clock gate. With the plan, chains 0 to 5 and 7 hold gated flops too, and the flow change stitches every chain again by clock leaf after the tree.
-     - Describe the stitch by leaf and its hold cost. The trial layout, without the flow's hold changes, carries 3,374 hold buffers. The rerun with them carries 1,972, of which 1,878 were inserted after the tree.
+     - The Scan section now describes the stitch by leaf. The trial layout, without the flow's hold changes, carries 3,374 hold buffers. The rerun with them carries 1,972, of which 1,878 were inserted after the tree.
      - ``scripts/scan_shift.sh`` on both netlists; the rerun's tree log
    * - D32
      - none

@@ -53,6 +53,14 @@ for it, and each such change is listed here.
        copy of the testbench that can inject a wrong-slot announcement
        (``STATUS.early_mismatch is clear, expected set`` before, pass after);
        the held testbench cannot play it (``make findings``)
+   * - ``955c1aa``
+     - release 1.1 spent 40.1 mW in the 14 SRAM clock pins whatever ``ce``
+       did, and 21.4 mW in register clock pins, much of it in groups that
+       seldom load; the SRAMs and seven register groups now have clock gates
+       (microarchitecture, Clock gating), each count SRAM with a gate of its
+       own after the shared gate clocked both 88 ps late (design review D29)
+     - ``runs/power-1.rst`` (power of release 1.1 by group and register,
+       and the duty of each enable); ``runs/gating-1.rst``
 
 The outline is frozen with it at 310.0 x 196.0 um (core 305.64 x 191.43 um),
 derived from the routed area of the full pass at 53% utilization with 2%
