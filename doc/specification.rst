@@ -294,9 +294,11 @@ the RTL changed after the freeze for the draw change and the held token gives
 121,160 cells with 27,799 registers (run bench-3). The change of the row-link
 lookup gives 120,626 cells with the same registers (run flip-1), and the
 9-word capture queue of Bank conflicts 124,128 cells with 27,977 registers
-(run rate-1). The table below comes from a synthesis of that RTL that keeps
-the unit boundaries (``make synth-units``), which gives 124,513 cells because
-logic is not shared across units.
+(run rate-1). The clock gates, which take the hold multiplexers of the gated
+registers, and the early-sum fix of ``5182291`` give 123,647 cells with 27,978
+registers (run gating-1). The table below comes from a synthesis of that RTL
+that keeps the unit boundaries (``make synth-units``), which gives more cells
+because logic is not shared across units.
 
 .. include:: reports/cells_by_unit.rst
 
@@ -313,7 +315,7 @@ flip-flops and cells instead:
   and the read path of four words into the 512-bit core read register).
 
 Together with the packers, word queues and close records of capture, they make
-the 27,977 registers, and each register brings three to four logic cells.
+the 27,978 registers, and each register brings three to four logic cells.
 
 Outline
 ~~~~~~~
@@ -382,10 +384,10 @@ divided-clock signal qualifies it with its own phase register (see
        which have only a typical timing view
    * - insertion delay
      - 350 ps for clk_core, 420 ps for clk_half and clk_qtr, from the clk_core
-       pin
+       pin, at every register and SRAM clock pin
    * - skew
-     - 80 ps within each domain, and between clk_core and a divided clock at
-       registers that trade data
+     - 80 ps within each domain, SRAM clock pins included, and between
+       clk_core and a divided clock at registers that trade data
 
 The clock pin is at the northwest corner while most registers lie east and
 south, so most of the insertion budget is wire. A trunk on M6 and M7 with a
@@ -397,12 +399,13 @@ core tree's extra level and the clocks arrive together where data crosses
 ratios. The drain's clock gates put the clk_half tree two or three levels
 deeper than planned, and it arrived about 70 ps after the core tree at the
 slow corner (80.8 ps of skew from clk_half to clk_core, against 80). The core
-tree is therefore padded at its root by two SLVT buffers beside the core mux,
-about 28 ps at the slow corner, which leaves the core tree's latest register
-inside its 350 ps target (335.8 ps). Padding it by the whole gate delay, as
+tree was therefore padded at its root by two SLVT buffers beside the core mux,
+about 28 ps at the slow corner, which left the core tree's latest register
+inside its 350 ps target (335.8 ps). The register clock gates of release 1.2
+put the core tree one level deeper, and it is now padded by one buffer. Padding it by the whole gate delay, as
 first planned, would have pushed the capture registers in the southwest corner
-past 350 ps. Clock buffers are SLVT. The SRAM clock pins hang on the register
-tree.
+past 350 ps. Clock buffers are SLVT. Each SRAM is clocked through a clock gate
+of its own, which hangs on the register tree (:doc:`floorplan`, Clock plan).
 
 The widest crossing is the 512-bit handoff from the clk_core read register to
 the clk_half gather register, which runs along the spine across the east part
