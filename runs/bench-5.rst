@@ -152,3 +152,63 @@ until that statement is added ``make findings`` fails on the bench's refusal
 of the line before it reaches the fault. The fault window is two clk_qtr
 cycles wide and holds with the case played first. Announcements whose sizes
 are wrong together with an order fault are not tried in any other timing.
+
+Mutant 100
+----------
+
+The sign-off mutant run left a control mutant alive: ``|(t2_early &
+t2_differs)`` stuck at 0 in the ``mismatch_off`` flop of
+``rtl/sob_token_engine.sv`` (reported at line 725, line 724 in this version),
+so ``mismatch_off`` is never set. After a real token has found a wrong early
+sum, the chain can then still complete a partial entry. The entry becomes
+``ENTRY_EARLY`` with its ok bits, and the drain writes the draw at that sum
+after early sums have stopped. No case had a partial entry in the chain when
+a token set ``STATUS.early_mismatch``.
+
+``early_sum_partial_after_mismatch`` (die 1, last in the index) has die 0
+announce 4,096 bytes more in buffer 0 for draw 0 than it adds to the token, so
+the early sums of draws 0 to 2 lie 4,096 bytes high in buffer 0. Draws 0 and 1
+have no buffer 0 dwords, which keeps their wrong sums from writing anything.
+Tokens are held for 400 core cycles and draw 1 starts 800 core cycles after
+draw 0, so draw 2's entry is partial when draw 0's token sets the mismatch,
+and draw 1 closes about 430 core cycles after that. The case expects 16 dwords
+of draw 2 in buffer 0 and ``STATUS.early_mismatch``. A probe bound into a
+scratch build (not kept) gave, with the case at its place in the index:
+
+.. code-block:: text
+
+   probe: edge 151027 chain partial draw 2 sum0 4280
+   probe: edge 151395 T2 draw 0 early 1111 differs 0001; chain draw 2 upstream_added 1 own_ready 0
+   probe: edge 151827 own sizes of draw 1 added
+   probe: edge 151883 token taken, tok_ptr 2 in0 184
+
+On the RTL the entry stays partial, draw 2 waits for its token and buffer 0
+goes to 184. On a scratch copy of ``rtl/`` with the term replaced by ``1'b0``
+the chain completes the entry at 4,280 as soon as draw 1's sizes arrive, and
+draw 2's buffer 0 is written there before its token:
+
+.. code-block:: text
+
+   probe: edge 151827 chain step draw 2 ok 1111 sum0 4280 upstream_added 1 early_off 1 mismatch_off 0
+   BENCH FAIL cycle 191070: bench: tests/cases/early_sum_partial_after_mismatch.txt: draw 2 buffer 0 wrote 0 dwords, the case gives 16
+   BENCH FAIL cycle 191080: interface: Where the data goes: epoch 28: line 0000000040000042 dword 14 written at edge 151850 was never expected (data 78f50bdf, outside every stream)
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - mutant copy
+   * - the case alone, in the simulator
+     - ``BENCH PASS``
+     - ``BENCH FAIL (26 failures)``
+   * - ``+test=cases`` with the new index, in the simulator
+     - ``BENCH PASS`` at cycle 151,972 (watchdog 200,000)
+     - ``BENCH FAIL (26 failures)``, every failure in the new case
+   * - ``signoff run signoff/sob.toml --only lock,design,bench --out build/signoff-cases -j 4``
+     - ``PASS bench 16 of 16 items passed, 25 s``
+     - not run
+
+The case adds about 1,280 core cycles to the ``cases`` run. The sign-off
+mutant stage was not run with the new case, so mutant 100 is not yet recorded
+as caught there, and coverage and the gate-level runs were not repeated.
