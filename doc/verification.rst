@@ -388,10 +388,12 @@ random run draws a line-aligned base for each buffer instead, in its own
        while nothing drains, 24 draws at full rate with this die's
        announcements held, a closed draw in slot 14 lost at a lone core
        reset, and a lost draw of 2^18 dwords whose count reaches the drain
-       just before the switch to it. The last case fills engine 1's word
+       just before the switch to it. The next case fills engine 1's word
        queue to its 9 words, so that a beat is held at a full queue, while
-       both engines and the drain use one bank pair
-     - O2, O6, clamps, the models' findings, D18
+       both engines and the drain use one bank pair. The last keeps a
+       partial early-sum entry waiting while a token shows a wrong early
+       sum, and checks that the draw is written at its token's offset
+     - O2, O6, clamps, the models' findings, D18, D23
 
 The four-state reset simulation uses one more run, ``+test=fourstate``, which
 is short: eight draws, then a lone reset of each domain.
@@ -609,6 +611,11 @@ cover 99.55% of lines and 98.83% of branches, and catch 26 of 30 mutants and
 19 of 20 in control logic. The merged RTL with the 9-word capture queue and
 the row-link change (``f39bd85``, ``--out build/signoff-bench``) gives the
 same figures, 26 of 30 (86.7%) and 19 of 20 (95%), with the survivors below.
+The clock-gated RTL with the early-sum fix of ``5182291`` (``--out
+build/signoff-bench2``) gives 99.56% and 98.83%, 26 of 30 and 18 of 20. The
+mutants are drawn anew, so the scan output mutant is now number 14, and a new
+control mutant, 100 (``mismatch_off`` never set), survived. The case
+``early_sum_partial_after_mismatch`` fails on it (``runs/bench-5.rst``).
 The lines and branches left are count saturation,
 two bypass branches of the bank write queue that no traffic tried reached,
 the waiting-beat pad branch (storage full only), two late-end marks in the
@@ -655,7 +662,7 @@ run with the test that answers it, or the reason that none does.
        held 3 words or fewer in all twelve runs before the cases of
        ``runs/bench-4.rst`` were added (a probe of a scratch build), and only
        full bank queues, a listed cause, take it further.
-   * - 13
+   * - 14
      - ``scan_out`` with ``scan_mode`` inverted at its gate
      - No input sequence at the ports tells it apart. The chain tails are
        tied low in the RTL, so the gate's output is 0 whatever ``scan_mode``
