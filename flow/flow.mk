@@ -268,3 +268,14 @@ power-table: $(POWER_ODB)
 	$(PYTHON) scripts/power_table.py $(POWER_RUN)/power $(FLOW_WORK)/sob_domains.tsv --report $(POWER_RUN)/report.json \
 	  --activity $(POWER_RUN)/activity/activity.tcl > $(FLOW_WORK)/sob_power_table.rst
 	cat $(FLOW_WORK)/sob_power_table.rst
+
+# Power of each gated group against an earlier run: BEFORE_RUN and BEFORE_ODB name that run's folder and layout
+.PHONY: gate-savings
+gate-savings: $(POWER_ODB)
+	@test -n "$(BEFORE_RUN)" -a -n "$(BEFORE_ODB)" || { echo "gate-savings: name BEFORE_RUN and BEFORE_ODB"; exit 1; }
+	LAYOUT_ODB=$(BEFORE_ODB) DOMAIN_ROWS=$(FLOW_WORK)/sob_domains_before.tsv $(PNR_EXE) -threads $(FLOW_THREADS) \
+	  -exit scripts/clock_domains.tcl > $(FLOW_WORK)/sob_domains_before.log
+	LAYOUT_ODB=$(POWER_ODB) DOMAIN_ROWS=$(FLOW_WORK)/sob_domains.tsv $(PNR_EXE) -threads $(FLOW_THREADS) \
+	  -exit scripts/clock_domains.tcl > $(FLOW_WORK)/sob_domains.log
+	$(PYTHON) scripts/gate_savings.py $(BEFORE_RUN)/power $(FLOW_WORK)/sob_domains_before.tsv $(POWER_RUN)/power \
+	  $(FLOW_WORK)/sob_domains.tsv | tee $(FLOW_WORK)/sob_gate_savings.rst
