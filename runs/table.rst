@@ -239,3 +239,31 @@ below the table.
      - n/a
      - n/a
      - :doc:`bench-5`
+   * - power-1
+     - power of release 1.1 by group, unit, domain and register; no layout run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`power-1`
+   * - gating-1
+     - six layouts of the clock-gated RTL to the timing ECO; figures of the
+       last
+     - +14.3 (ECO)
+     - 0
+     - +10.1 (ECO)
+     - 234 gcell edges congested, none short of real tracks
+     - not read
+     - 30,467 (52.1% utilization)
+     - :doc:`gating-1`
+   * - hold-3
+     - hold buffers of gating-1's last layout by class; no layout run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`hold-3`
