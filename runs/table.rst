@@ -254,7 +254,7 @@ below the table.
      - +14.3 (ECO)
      - 0
      - +10.1 (ECO)
-     - 234 gcell edges congested, none short of real tracks
+     - total congestion 234 in the global-route report (max 4 H, 3 V)
      - not read
      - 30,467 (52.1% utilization)
      - :doc:`gating-1`
