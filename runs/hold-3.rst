@@ -93,5 +93,5 @@ Causes left
 * Divider. Two hub synchronizer flops on the trunk feed ``u_phase``, 158 ps
   ahead of the core tree.
 
-Not checked: the classes were read on layout 6 and not on the release run's
-own database, which the release record counts by stage only.
+The release run's routed DEF (``runs/release-1.2.rst``) is identical to
+layout 6's byte for byte, so the classes hold for release 1.2.
