@@ -279,3 +279,9 @@ gate-savings: $(POWER_ODB)
 	  -exit scripts/clock_domains.tcl > $(FLOW_WORK)/sob_domains.log
 	$(PYTHON) scripts/gate_savings.py $(BEFORE_RUN)/power $(FLOW_WORK)/sob_domains_before.tsv $(POWER_RUN)/power \
 	  $(FLOW_WORK)/sob_domains.tsv | tee $(FLOW_WORK)/sob_gate_savings.rst
+
+# Worst setup (SS) and hold (FF) of the clock gates' enables, by kind of gate, on CLOCK_ODB
+.PHONY: gate-checks
+gate-checks: $(CLOCK_ODB)
+	$(call layout_script,scripts/gate_checks.tcl,$(CLOCK_ODB),slow,$(clock_settings)) | grep "^Gate checks"
+	$(call layout_script,scripts/gate_checks.tcl,$(CLOCK_ODB),fast,$(clock_settings)) | grep "^Gate checks"
