@@ -4,16 +4,16 @@ sob,bench_in_bits_per_cycle,256
 sob,bench_out_bits_per_cycle,255.4
 sob,bench_storage_fill_cycles,735
 sob,bench_token_forward_qtr_cycles,2
-sob,cell_area_um2,22005.1
+sob,cell_area_um2,21651.1
 sob,core_area_um2,58508.7
 sob,die_area_um2,60760
 sob,excepted_endpoints,28
 sob,exceptions,14
-sob,hold_slack_ns,0.009957
+sob,hold_slack_ns,0.006584
 sob,max_delays_ns,6.601
 sob,period_ns,0.943
-sob,power_mw,103.399
-sob,setup_slack_ns,0.013554
-sob,synth_cells,124114
-sob,timed_endpoints,115518
-sob,wire_length_um,1.24658e+06
+sob,power_mw,75.3696
+sob,setup_slack_ns,0.012045
+sob,synth_cells,123647
+sob,timed_endpoints,115656
+sob,wire_length_um,1.19358e+06
