@@ -615,7 +615,10 @@ The clock-gated RTL with the early-sum fix of ``5182291`` (``--out
 build/signoff-bench2``) gives 99.56% and 98.83%, 26 of 30 and 18 of 20. The
 mutants are drawn anew, so the scan output mutant is now number 14, and a new
 control mutant, 100 (``mismatch_off`` never set), survived. The case
-``early_sum_partial_after_mismatch`` fails on it (``runs/bench-5.rst``).
+``early_sum_partial_after_mismatch`` fails on it (``runs/bench-5.rst``), and
+with that case the release run of ``7c5c030`` (``runs/release-1.2.rst``)
+catches 26 of 30 (86.7%) and 19 of 20 (95%), with the survivors below, and
+covers 99.56% of lines and 98.83% of branches.
 The lines and branches left are count saturation,
 two bypass branches of the bank write queue that no traffic tried reached,
 the waiting-beat pad branch (storage full only), two late-end marks in the

@@ -267,3 +267,13 @@ below the table.
      - n/a
      - n/a
      - :doc:`hold-3`
+   * - release-1.2
+     - make signoff from a clean checkout of ``7c5c030``, with the timing ECO
+     - +12.0 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 168 tracks over the adjusted capacity on 163 gcell edges, all with
+       free tracks
+     - 0
+     - 30,467 (52.1% utilization)
+     - :doc:`release-1.2`
