@@ -13,59 +13,70 @@ gates from it (÷2 and ÷4), with `N_BANKS = 12` bank macros of 256x64 and two
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed design of the release run release-1.1
+The picture is the routed design of the release run release-1.2
 (`make layout-picture-final`): the bank field in the middle, the count SRAMs
 on the west side, capture along the south edge, the token engine and register
 port along the north edge, the drain in the east strip, and the M7 supply
 straps. Signal wires and fill are not drawn.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `e45c47b`, built and checked by the release run
-release-1.1 (`runs/release-1.1.rst`): `make signoff` from a fresh clone with
-an empty `build/`.
+Release 1.2 is commit `7c5c030`, built and checked by the release run
+release-1.2 (`runs/release-1.2.rst`): `make signoff` from a fresh clone with
+an empty `build/`. It gates the clocks of the 14 SRAMs by their `ce` and of
+seven seldom-loaded register groups, which takes the workload's power from
+103.4 mW to 75.4 mW at SS (`runs/power-1.rst`, `runs/gating-1.rst`).
 
 **The design is not signed off.** The sign-off command gave SIGNOFF OPEN: 27
-checks passed in both modes at SS, TT and FF on the routed GDS, and the one
-item left is the output goal, 255.4 against 256 bits per core cycle, which is
-listed in `signoff/pending` with its cause. Of the workload window's 5 lost
-line slots, 4 are lost by an ideal drain too (255.5), because the drain has
-caught up with a long draw of one engine that still arrives at half the
-output rate, and 1 follows a draw of 128 bytes, under the 256 bytes of the
-Throughput conditions (`runs/rate-1.rst`, specification, Draw changes). Every
-own script passed, and `make findings` lists no known miss.
+checks passed in both modes at SS, TT and FF on the routed GDS, the power goal
+of at most 93.0 mW among them, and the one item left is the output goal,
+255.4 against 256 bits per core cycle, which is listed in `signoff/pending`
+with its cause. Of the workload window's 5 lost line slots, 4 are lost by an
+ideal drain too (255.5), because the drain has caught up with a long draw of
+one engine that still arrives at half the output rate, and 1 follows a draw
+of 128 bytes, under the 256 bytes of the Throughput conditions
+(`runs/rate-1.rst`, specification, Draw changes). Every own script passed but
+`make findings`, which fails on its one known miss: the case of review row
+D23 needs a testbench statement for an announcement with a wrong slot, which
+the held testbench lacks. The fault that it shows is fixed in `5182291`, and a
+copy of the testbench with the statement passes the case.
 
 The RTL changed after the freeze at `4dd6b33` in `23d62c2` (draw change, held
-token, first token after reset), `0084fd9` (row-link lookup, so that the next
-draw's streams are eligible at a draw change) and `497afbb` with `a97283c`
-(a 9-word capture queue, so that a bank conflict no longer lowers ready).
-`runs/freeze.rst` lists each change with the test that called for it. The
-outline is frozen at 310 x 196 um.
+token, first token after reset), `0084fd9` (row-link lookup), `497afbb` with
+`a97283c` (a 9-word capture queue), `5182291` (an early sum used before an
+announcement order fault is checked against the token) and `955c1aa` (clock
+gates). `runs/freeze.rst` lists each change with the test that called for it.
+The outline is frozen at 310 x 196 um.
+
+Release 1.1 (`e45c47b`, `runs/release-1.1.rst`) is rebuilt from its own
+commit: check it out in a fresh clone and run `make signoff`.
 
 ## Targets and results
 
-Every figure is from release-1.1 at commit `e45c47b` unless the run column
+Every figure is from release-1.2 at commit `7c5c030` unless the run column
 says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period | 943 ps | met in both modes at SS, TT and FF: worst setup +13.6 ps (func SS), worst hold +10.0 ps (FF), routed and extracted | release-1.1 |
-| clk_half, clk_qtr | 1,886 ps, 3,772 ps | met at every corner; cross-ratio table in `doc/reports/slack_table.rst` | release-1.1 |
-| input throughput | 256 bits per core cycle | 256.0 | release-1.1 (bench `+test=workload`) |
-| output throughput | 256 bits per core cycle | **255.4, open**; 255.5 for an ideal drain on the same traffic (`runs/rate-1.rst`) | release-1.1 (bench `+test=workload`) |
-| token forwarding | within 4 clk_qtr cycles | 2; held tokens 13 to 15 core cycles after the close, against 28 | release-1.1, bench-3 |
-| token delay hidden by storage | about 64 core cycles per bank | 735 core cycles to full storage at 12 banks (720 derived) | release-1.1 (bench `+test=late`) |
-| cells | planned 117,000 | 124,114 synthesized at 12 banks; 142,364 placed with taps, scan, tree and repair | release-1.1 |
-| SLVT share | at most 32% | 5.4% routed | release-1.1 |
-| utilization | 53% | 52.7% on 310 x 196 um | release-1.1 |
-| insertion delay | 350 ps core, 420 ps divided | 334.9 ps core, 328.9 and 308.7 ps divided, SS | release-1.1 |
-| skew | 80 ps | at most 20.0 ps within a domain and 29.2 ps across ratios, SS | release-1.1 |
-| static IR drop | 3% per rail | 2.38% worst rail | release-1.1 |
-| power | no limit | 103.4 mW on the workload at SS, 2.86 mW leakage | release-1.1 |
-| DRC, LVS, router | clean | 0 DRC, LVS pass, 0 router violations | release-1.1 |
-| coverage | 90% of lines and branches | 99.55% lines, 98.83% branches | release-1.1 |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30); 95% in control (19 of 20) | release-1.1 |
-| divider alignment | clk_half and clk_qtr on every second and fourth clk_core edge | passes in all four phases, on the RTL and the routed netlist | release-1.1 (`doc/reports/divider_align.rst`) |
+| clk_core period | 943 ps | met in both modes at SS, TT and FF: worst setup +12.0 ps (func SS), worst hold +6.6 ps (func FF), routed and extracted | release-1.2 |
+| clk_half, clk_qtr | 1,886 ps, 3,772 ps | met at every corner; cross-ratio table in `doc/reports/slack_table.rst` | release-1.2 |
+| clock gating checks | met | least setup +194.9 ps (SS), least hold +107.8 ps (FF), `make gate-checks` | release-1.2 |
+| input throughput | 256 bits per core cycle | 256.0 | release-1.2 (bench `+test=workload`) |
+| output throughput | 256 bits per core cycle | **255.4, open**; 255.5 for an ideal drain on the same traffic (`runs/rate-1.rst`) | release-1.2 (bench `+test=workload`) |
+| token forwarding | within 4 clk_qtr cycles | 2; held tokens 13 to 15 core cycles after the close, against 28 | release-1.2, bench-3 |
+| token delay hidden by storage | about 64 core cycles per bank | 735 core cycles to full storage at 12 banks (720 derived) | release-1.2 (bench `+test=late`) |
+| power | at most 93.0 mW on the workload at SS | 75.4 mW, 2.93 mW leakage (103.4 in release 1.1) | release-1.2 |
+| cells | planned 117,000 | 123,647 synthesized at 12 banks; 140,186 placed with taps, scan, tree and repair | release-1.2 |
+| SLVT share | at most 32% | 5.4% routed | release-1.2 |
+| utilization | 53% | 52.1% on 310 x 196 um | release-1.2 |
+| insertion delay | 350 ps core, 420 ps divided, registers and SRAMs | 348.1 ps core (SRAMs 321.5), 359.0 and 331.9 ps divided, SS | release-1.2 |
+| skew | 80 ps | at most 48.9 ps within a domain with the SRAMs and 43.4 ps across ratios, SS | release-1.2 |
+| hold buffers | none set | 2,186 (3,173 in release 1.1), `runs/hold-3.rst` | release-1.2 |
+| static IR drop | 3% per rail | 0.68% worst rail | release-1.2 |
+| DRC, LVS, router | clean | 0 DRC, LVS pass, 0 router violations | release-1.2 |
+| coverage | 90% of lines and branches | 99.56% lines, 98.83% branches | release-1.2 |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30); 95% in control (19 of 20) | release-1.2 |
+| divider alignment | clk_half and clk_qtr on every second and fourth clk_core edge | passes in all four phases, on the RTL and the routed netlist | release-1.2 (`doc/reports/divider_align.rst`) |
 
 ## Hand-off views
 
@@ -93,7 +104,7 @@ mutants), the four-state reset simulation, synthesis, the layout flow through
 detailed placement, the layout target check, the early sign-off run on the
 placed design, and the equivalence proof of the placed netlist against the
 RTL. It passed in a fresh clone with no home folder in 19 minutes at commit
-`4f9d72f`, beside the release run.
+`3720f28`, beside the release run of release 1.2.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and runs the
 whole sign-off (`signoff run signoff/sob.toml`, both modes at SS, TT and FF,
@@ -124,6 +135,10 @@ Other targets:
 | `make pin-order` | the pin-order tables for the neighbors from the routed DEF, `doc/reports/pins_*.rst` |
 | `make findings` | the known misses in `tests/findings/`; fails while any case there fails, and passes when none is listed |
 | `make synth-units` | cells by unit, `doc/reports/cells_by_unit.rst` |
+| `make gate-duty` | the share of edges that pass each clock gate in the workload run |
+| `make power-table`, `make gate-savings` | power of a sign-off power run by group, unit, domain and register, and against an earlier run by gated group |
+| `make gate-checks` | worst enable setup and hold of each kind of clock gate on a layout (`CLOCK_ODB`) |
+| `make hold-classes` | hold buffers by mode, corner and class |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off run and the project's own scripts |
 
 `build/` holds every result and is never committed; make it a link to a
@@ -137,7 +152,7 @@ inputs changes.
 | `doc/` | the specification: `specification.rst` (plan, sizes, clocks, outline), `interface.rst` (ports, registers, order rules), `microarchitecture.rst`, `token_protocol.rst`, `floorplan.rst`, `verification.rst`, `design_review.rst`; `reports/` holds the slack table and the sign-off excerpt, each generated |
 | `rtl/` | the RTL, one module per file; `files.f` lists them in order |
 | `macros/` | simulation models of the two SRAM macros |
-| `tb/`, `tests/cases/` | the testbench, its reference model, the draw-change probe and the directed cases; `tests/findings/` holds cases that still fail (none at present), played by `make findings` |
+| `tb/`, `tests/cases/` | the testbench, its reference model, the draw-change probe and the directed cases; `tests/findings/` holds cases that still fail (the D23 case, which the held testbench cannot play), played by `make findings` |
 | `model/` | Murphi models of the token ring and the token engine's pipeline |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | the layout flow's settings and hook scripts |
