@@ -5,7 +5,7 @@ Integration
 and south. You place it with its clock pin at the north-west corner, next to
 the end of the die's clock spine and the die-to-die adapter. Signals use M1 to
 M7, and M8 and M9 belong to the chip grid. The figures on this page come from
-the release run release-1.1 in ``runs/``.
+the release run release-1.2 in ``runs/``.
 
 Views
 -----
@@ -89,9 +89,9 @@ disagrees with the layout. The logs are kept in ``build/handoff/checks``.
        the timer reaches from a port or at an output, are within 2 ps of the
        sign-off's for that mode and corner (``HANDOFF_TOLERANCE``)
 
-The slack comparison covers about 117,400 endpoint slacks a mode and corner
-in release-1.1, and every path that starts or ends at a port must be among
-them.
+The slack comparison covers about 117,570 endpoint slacks a mode and corner
+in release-1.2, with the largest difference 0.76 ps, and every path that
+starts or ends at a port must be among them.
 ``make handoff-fails`` shows each kind of read-back failing on a broken copy:
 an abstract of the wrong width, a GDS cut short, and func constraints whose
 ``clk_core`` port delays count from 25 ps earlier, as from the mean arrival.
@@ -142,7 +142,7 @@ Clock
 ``clk_core`` (943 ps) enters 3.3 um from the north-west corner. The block
 divides it into clk_half and clk_qtr in its hub, so you deliver only
 ``clk_core``. Balance the chip's tree against these insertion delays, measured
-from the pin at the registers (release-1.1, extracted parasitics):
+from the pin at the registers (release-1.2, extracted parasitics):
 
 .. list-table::
    :header-rows: 1
@@ -152,16 +152,20 @@ from the pin at the registers (release-1.1, extracted parasitics):
      - FF
      - target
    * - clk_core
-     - 334.9 ps
-     - 226.3 ps
+     - 348.1 ps
+     - 232.1 ps
+     - 350 ps
+   * - clk_core SRAM clock pins
+     - 321.5 ps
+     - 212.1 ps
      - 350 ps
    * - clk_half
-     - 328.9 ps
-     - 224.3 ps
+     - 359.0 ps
+     - 233.8 ps
      - 420 ps
    * - clk_qtr
-     - 308.7 ps
-     - 209.8 ps
+     - 331.9 ps
+     - 222.3 ps
      - 420 ps
 
 Divider alignment
@@ -239,7 +243,7 @@ Scan
 ----
 
 The block has eight muxed-D chains from ``scan_in[i]`` to ``scan_out[i]``,
-27,960 flops in all (release run release-1.1):
+27,961 flops in all (release run release-1.2):
 
 .. list-table::
    :header-rows: 1
@@ -258,13 +262,15 @@ The block has eight muxed-D chains from ``scan_in[i]`` to ``scan_out[i]``,
      - 5,922
    * - 7
      - clk_qtr
-     - 6,146
+     - 6,147
 
 For shift, hold ``scan_mode`` and ``scan_en`` high, hold ``clk_core`` low
 and clock ``scan_clk`` at 10 ns or slower. Change ``scan_mode`` only while
 both ``clk_core`` and ``scan_clk`` are low. Chains invert, since the scan
-flops have only an inverted output. Chain 6 takes the flops behind each of the
-drain's clock gates together, so its order is not by location alone.
+flops have only an inverted output. Every chain is stitched again by clock
+leaf once the tree is built, so its order is not by location alone. Every
+clock gate passes the clock while ``scan_en`` is high, so a shift clocks every
+flop.
 
 Supply
 ------
@@ -272,7 +278,8 @@ Supply
 The block's supply pins are its M7 straps, 0.544 um wide at a 10.8 um pitch
 per net, listed in :doc:`reports/pins_supply`. Your M8 and M9 grid must
 connect to every strap. The block's static drop is held to 3% per rail at the
-slow corner (2.38% on the worst rail in release-1.1). That is the block's
+slow corner (0.68% on the worst rail in release-1.2, with the SRAM clocks
+gated on the workload). That is the block's
 share of the drop, and the chip grid above M7 has its own share, which adds
 to it.
 
@@ -290,4 +297,6 @@ The block does not check the order or timing of its reset pins, the width of
 the ``div_align`` pulse, the phase of its neighbours' divided clocks, or the
 chip grid's share of the drop. Hold across the boundary is checked only
 against the port budgets above, so you must time the boundary flat or with
-the timing models.
+the timing models. Inside the block the worst hold slack is +6.6 ps at FF in
+release-1.2, so a flat chip timing that reads hold a few ps worse than the
+block's own should be checked at those paths.
