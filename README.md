@@ -104,7 +104,7 @@ mutants), the four-state reset simulation, synthesis, the layout flow through
 detailed placement, the layout target check, the early sign-off run on the
 placed design, and the equivalence proof of the placed netlist against the
 RTL. It passed in a fresh clone with no home folder in 19 minutes at commit
-`3720f28`, beside the release run of release 1.2.
+`3720f28`, beside the release run of release 1.2; that commit differs from the release commit by the `gate-savings` target and run records only.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and runs the
 whole sign-off (`signoff run signoff/sob.toml`, both modes at SS, TT and FF,
