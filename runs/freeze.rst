@@ -92,4 +92,5 @@ were fixed by ``23d62c2``, the missed line slots after some draw changes
 in the directed case by ``0084fd9``, and the lost input beats by
 ``497afbb`` with the 9-word queue that follows it.
 The cell count is within the corrected planned size. Layout and sign-off of
-these changes are in the run of release 1.1.
+these changes are in the run of release 1.1, and those of ``5182291`` and
+``955c1aa`` in the run of release 1.2 (``runs/release-1.2.rst``).
