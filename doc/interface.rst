@@ -247,7 +247,8 @@ Where the data goes
 At its turn for draw ``d`` this die receives four offsets ``in[b]``. Its stream
 for buffer ``b``, of ``S[b]`` dwords, goes to byte addresses
 ``base[b] + in[b] + 4i`` for dword ``i``, from ``i = 0``, except that every
-dword whose offset ``in[b] + 4i`` is ``limit[b]`` or more is dropped. The
+dword whose offset ``in[b] + 4i`` is ``limit[b]`` or more is dropped, and
+from release 1.3 such a drop sets ``OVERFLOW[b]`` (see `Register port`_). The
 block writes exactly these dwords, each once, and nothing else. The order of
 line writes is as follows:
 
@@ -382,6 +383,12 @@ writes, and are acknowledged like the others.
      - R
      - bits 4:0 ``N_BANKS``; bits 13:8 the next draw number whose token this
        die expects (modulo 64).
+   * - 0x04
+     - ``OVERFLOW``
+     - R, W1C
+     - From release 1.3. Bit ``b`` (3:0) is sticky and set when this die
+       dropped a dword of its stream ``b`` at ``limit[b]``; writing 1 clears a
+       bit. Bits 31:4 read as zero.
    * - 0x10 + b
      - ``BASE_LO[b]``
      - RW
@@ -402,6 +409,27 @@ the core or half domain and bit 5 is also cleared by a lone core reset; all
 bits are cleared by a full reset. A request that is in flight when the qtr
 domain enters reset is dropped without an acknowledge, and the requester sees
 it taken again after the reset.
+
+``OVERFLOW`` (from release 1.3) tells the driver which buffers lost data at
+their limit. At each turn the token engine sets bit ``b`` when
+``S[b] >= 1`` and ``in[b] + 4 S[b] > limit[b]``, computed in 33 bits without
+overflow, with the turn's real offset ``in[b]`` and the dword count ``S[b]``
+that the token forwards. Because limits are multiples of 4, as are the
+offsets that dies forward, this is exactly the case in which the last dword
+of the stream, and so at least one, lies at or past the limit. It includes a
+turn whose offset is already at the limit upstream (``in[b] = limit[b]``)
+with a stream of one dword or more. A stream that ends exactly at the limit
+(``in[b] + 4 S[b] = limit[b]``) and an empty stream leave the bit clear.
+The bit is set at the clk_qtr edge that loads the token's output register,
+which is the edge at which ``msg_tok_out_valid`` rises for that turn, so it
+is set before the token is sent on. The rule
+follows the token's arithmetic, so a draw lost at a core reset sets the bit
+exactly as it would have without the reset, and dwords dropped only because
+a stream's count saturated set ``STATUS.count_saturated`` and not this bit.
+Only a full reset clears ``OVERFLOW``. A lone core, half or qtr reset keeps
+it. A qtr reset stops the token computation, so a turn whose output register
+was not loaded before the reset sets the bit when it is computed again after
+the reset.
 
 When requests meet
 ------------------
@@ -436,6 +464,11 @@ When requests meet
      - settings writes are refused while enabled, so they never meet
    * - ``STATUS`` clear and a new error in the same cycle
      - the new error wins; the bit stays set
+   * - ``OVERFLOW`` clear and a new drop in the same cycle (from release 1.3)
+     - the new drop wins; the bit stays set
+   * - an ``OVERFLOW`` read at the edge that sets a bit (from release 1.3)
+     - the read returns the value before that edge, and the next read shows
+       the bit
    * - two writes of one line address
      - disjoint enables; order free
 
@@ -535,7 +568,7 @@ domain holds, and keeps the architectural state:
      - The token engine's compute pipeline and the register port's request are
        cleared. Settings, ring position, a held token, the early-sum table,
        the announcement accumulator and its skid register are
-       kept. A token or announcement that left before the quiesce edge is not
+       kept, and from release 1.3 so is ``OVERFLOW``. A token or announcement that left before the quiesce edge is not
        sent again; one that did not is sent after the reset.
 
 Throughput

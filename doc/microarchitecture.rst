@@ -560,7 +560,9 @@ Token path (clk_qtr):
    when both come at one clk_qtr edge.
 3. ``T2``: clamp to ``limit[b]``, compare ``in[b]`` with each early sum that
    was used, set ``early_mismatch``, and load the output register
-   (``msg_tok_out_valid``). A token whose draw has closed thus leaves at the
+   (``msg_tok_out_valid``). From release 1.3 the clamp's compare, taken only
+   for a stream with a nonzero count, also sets ``OVERFLOW[b]`` in the
+   register port at the same edge. A token whose draw has closed thus leaves at the
    second clk_qtr edge after the one that took it. The transfer advances the
    token pointer and clears the held token.
 
@@ -675,4 +677,7 @@ Register port
 ``reg_ack`` is a register set in the cycle after a request is taken. Reads
 come from a register mux at the edge that takes the request. ``status_clear``
 is held for one clk_qtr cycle; a source domain clears its sticky bit when it
-sees it, unless an error arrives in the same cycle.
+sees it, unless an error arrives in the same cycle. From release 1.3 the port also
+holds the four ``OVERFLOW`` bits. The token engine's ``overflow_set[3:0]``
+sets them, a write of 1 to address 0x04 clears them unless a set comes in the
+same cycle, and only a full reset clears them otherwise.
