@@ -86,6 +86,9 @@ endif
 # Hand-off views, pin order and the divider-align simulation
 include flow/handoff.mk
 
+# Release 1.3 ECO on the routed design
+include eco/eco.mk
+
 place early ci signoff: | flow/flow.mk
 
 flow-inputs: $(SYNTH_NETLIST)
