@@ -473,6 +473,10 @@ starts a comment. Numbers are decimal, except the hexadecimal mask of
    * - ``announce P S0 S1 S2 S3``
      - sizes that position P announces instead, for a faulty die; the next
        turn of this die may then find its dwords at either offset
+   * - ``announce_wrong_slot P``
+     - the adapter offers the announcement of ring position P with the slot
+       of the next draw, and ``STATUS.ann_order`` must be set once it is
+       taken; P must be another die's position and must be reached
    * - ``draw E D0 D1 D2 D3 BEAT GAP``
      - this die's next draw on engine E, with D0 to D3 dwords per buffer, cut
        into beats of BEAT dwords, followed by GAP idle cycles

@@ -1959,6 +1959,7 @@ module sob_tb;
     int written_checks[$][3];
     int hold_turn[2];
     int ann_wait_token_draw;
+    int wrong_slot_position;
     longint unsigned hold_credits;
     int pause[2];
     int reset_after[3];
@@ -1984,6 +1985,7 @@ module sob_tb;
     hold_tokens = 0;
     hold_turn = '{-1, 0};
     ann_wait_token_draw = -1;
+    wrong_slot_position = -1;
     hold_credits = 0;
     hold_ann_out = 0;
     hold_ann_in = 0;
@@ -2048,6 +2050,11 @@ module sob_tb;
           count = $sscanf(line, "hold_turn %d %d", hold_turn[0], hold_turn[1]) == 2;
         "hold_announcements_until_token":
           count = $sscanf(line, "hold_announcements_until_token %d", ann_wait_token_draw);
+        "announce_wrong_slot": begin
+          count = $sscanf(line, "announce_wrong_slot %d", wrong_slot_position);
+          if (wrong_slot_position < 0)
+            count = 0;
+        end
         "hold_credits":
           count = $sscanf(line, "hold_credits %d", hold_credits);
         "hold_announcements_out":
@@ -2111,6 +2118,10 @@ module sob_tb;
     $fclose(file);
     note($sformatf("case %s: die %0d, %0d draws", path, die, engines.size()));
 
+    // Only another die's position is offered as an announcement
+    if (wrong_slot_position >= 0 && wrong_slot_position % 4 == die)
+      fail("bench", $sformatf("%s: announce_wrong_slot %0d is a turn of this die", path, wrong_slot_position));
+
     // Settings, ring and draws
     configure(die, 0);
     sizes.empty_percent = 100;
@@ -2154,6 +2165,7 @@ module sob_tb;
     ring.hold_turn_draw = hold_turn[0];
     ring.hold_turn_until = edge_index + hold_turn[1];
     ring.ann_wait_token_draw = ann_wait_token_draw;
+    ring.ann_order_fault_position = wrong_slot_position;
     drive.pause_draw = pause[0];
     drive.pause_after_dwords = pause[1];
     start_fabric(fabric_setting[0], fabric_setting[1], fabric_setting[2]);
@@ -2194,6 +2206,9 @@ module sob_tb;
     run_until_done(40000 + case_dwords / 4);
 
     // Outcome
+    if (wrong_slot_position >= 0 && ring.ann_position <= wrong_slot_position)
+      fail("bench", $sformatf("%s: the announcement of position %0d with the wrong slot was never taken", path,
+                              wrong_slot_position));
     foreach (token_checks[k]) begin
       logic [127:0] want;
       for (int b = 0; b < 4; b++)
