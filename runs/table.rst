@@ -277,3 +277,13 @@ below the table.
      - 0
      - 30,467 (52.1% utilization)
      - :doc:`release-1.2`
+   * - bench-6
+     - testbench statement for a wrong-slot announcement; the D23 case in
+       the ``cases`` run and as a sign-off fault, RTL unchanged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`bench-6`
