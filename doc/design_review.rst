@@ -296,8 +296,8 @@ second round, D the reviews of the changes after the RTL freeze.
    * - D23
      - moderate
      - Seen in the RTL, not shown in a run: the sequencer appears to keep an early-sum destination that it looked up before a draw change even when ``STATUS.ann_order`` is set between the lookup and the change, while the interface says that early sums are no longer used once that bit is set.
-     - A fault once an announced size was wrong before the order fault. The kept destination is exact while every announcement before the fault was true. If one was not, the draw was written at the wrong early sum (4,096 bytes past the token's offset in the case) and ``STATUS.early_mismatch`` stayed clear, because the order fault also stopped the chain step that writes the entry that the token's compare reads. Fixed in the RTL (``runs/freeze.rst``): the token engine completes a partial entry whose upstream part came in before an order fault, unless a mismatch has been seen, so the token's compare sees it and sets ``early_mismatch``. The interface now states that exception. The row stays open as a test gap, because the held testbench has no statement for an announcement with a wrong slot.
-     - Known miss ``order_fault_after_next_lookup`` (``make findings`` fails on it while the held testbench refuses its ``announce_wrong_slot`` line). On a scratch copy of the testbench with that statement, the case fails on the RTL before the fix (``STATUS.early_mismatch is clear, expected set``) and passes with it; ``runs/bench-5.rst``, ``runs/freeze.rst``
+     - A fault once an announced size was wrong before the order fault. The kept destination is exact while every announcement before the fault was true. If one was not, the draw was written at the wrong early sum (4,096 bytes past the token's offset in the case) and ``STATUS.early_mismatch`` stayed clear, because the order fault also stopped the chain step that writes the entry that the token's compare reads. Fixed in the RTL (``runs/freeze.rst``): the token engine completes a partial entry whose upstream part came in before an order fault, unless a mismatch has been seen, so the token's compare sees it and sets ``early_mismatch``. The interface now states that exception. The test gap is closed, since the testbench now reads ``announce_wrong_slot P``.
+     - ``test=cases`` (order_fault_after_next_lookup, the last case; ``signoff run --only lock,design,bench``, build/signoff-bench, ``runs/bench-6.rst``). The sign-off fault ``order_fault_chain_step`` takes the fix out, and the case then fails with ``STATUS.early_mismatch is clear, expected set``; ``runs/bench-5.rst``, ``runs/freeze.rst``
    * - D24
      - none
      - The enable of each kind of gate at its clock pin, at SS for setup and FF for hold, with the register gates one level above their flops and so early in the tree. On the trial layout of the gated RTL the register gates' clock pins arrive at 205 to 239 ps at SS and the SRAM gates' at about 274 ps, against 345 to 373 ps at the flops that launch their enables.

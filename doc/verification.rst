@@ -390,9 +390,12 @@ random run draws a line-aligned base for each buffer instead, in its own
        reset, and a lost draw of 2^18 dwords whose count reaches the drain
        just before the switch to it. The next case fills engine 1's word
        queue to its 9 words, so that a beat is held at a full queue, while
-       both engines and the drain use one bank pair. The last keeps a
+       both engines and the drain use one bank pair. The next keeps a
        partial early-sum entry waiting while a token shows a wrong early
-       sum, and checks that the draw is written at its token's offset
+       sum, and checks that the draw is written at its token's offset. The
+       last sends an announcement with a wrong slot after the drain has
+       taken the next draw's early sum, which is wrong, and requires
+       ``STATUS.early_mismatch``
      - O2, O6, clamps, the models' findings, D18, D23
 
 The four-state reset simulation uses one more run, ``+test=fourstate``, which
@@ -743,17 +746,21 @@ writes a line in every slot at all four changes, played alone and in the
 (``scripts/findings.sh``) plays the cases of ``tests/findings/index.txt`` and
 fails while any of them fails. It passes at once when none is listed.
 
-One known miss is listed, ``order_fault_after_next_lookup`` (review row D23).
-An announcement with a wrong slot arrives after the drain sequencer has
-completed the next draw's early sum from a partial entry and before the token
-engine's chain step. Early sums then stop, the chain step never writes the
-entry, and the token's mismatch compare sees a partial entry and compares
-nothing. The sequencer keeps the destination, so the draw is written at an
-early sum that the token proves wrong and ``STATUS.early_mismatch`` stays
-clear. The case needs the statement ``announce_wrong_slot P``, which the bench
-does not have yet. It makes the adapter offer ring position P with the slot of
-the next draw, as the ``clamps`` run does at one fixed position. Until the
-statement is added the bench refuses the line, and ``make findings`` fails for
-that reason first. Played with the statement in a scratch copy of the bench,
-the case fails on the current RTL with ``STATUS.early_mismatch is clear,
-expected set`` (``runs/bench-5.rst``).
+No known miss is listed. The last one, ``order_fault_after_next_lookup``
+(review row D23), is now the last case of the ``cases`` run. An announcement
+with a wrong slot arrives after the drain sequencer has completed the next
+draw's early sum from a partial entry and before the token engine's chain
+step. Early sums then stop, but the sequencer keeps the destination, so the
+draw is written at an early sum that its token proves wrong. The token engine
+therefore completes such a partial entry (``5182291``), and the token's
+compare sets ``STATUS.early_mismatch``. The case passes on the RTL. It left
+``tests/findings`` once the bench could read ``announce_wrong_slot``
+(``runs/bench-6.rst``).
+
+The sign-off configuration plants the fault ``order_fault_chain_step``
+(``tests/faults/order_fault_chain_step.patch``), which takes that change out
+of ``rtl/sob_token_engine.sv``. ``scripts/play_case.sh
+order_fault_after_next_lookup`` plays the case alone and must then fail with
+``STATUS.early_mismatch is clear, expected set``. The fault window is two
+clk_qtr cycles wide, and the fault was caught both with the case played alone
+and at its place in the index (``runs/bench-6.rst``).

@@ -52,7 +52,7 @@ for it, and each such change is listed here.
      - ``runs/bench-5.rst``: case ``order_fault_after_next_lookup`` on a
        copy of the testbench that can inject a wrong-slot announcement
        (``STATUS.early_mismatch is clear, expected set`` before, pass after);
-       the held testbench cannot play it (``make findings``)
+       the testbench plays it in the ``cases`` run since ``runs/bench-6.rst``
    * - ``955c1aa``
      - release 1.1 spent 40.1 mW in the 14 SRAM clock pins whatever ``ce``
        did, and 21.4 mW in register clock pins, much of it in groups that

@@ -36,10 +36,12 @@ ideal drain too (255.5), because the drain has caught up with a long draw of
 one engine that still arrives at half the output rate, and 1 follows a draw
 of 128 bytes, under the 256 bytes of the Throughput conditions
 (`runs/rate-1.rst`, specification, Draw changes). Every own script passed but
-`make findings`, which fails on its one known miss: the case of review row
-D23 needs a testbench statement for an announcement with a wrong slot, which
-the held testbench lacks. The fault that it shows is fixed in `5182291`, and a
-copy of the testbench with the statement passes the case.
+`make findings`, which failed on its one known miss, the case of review row
+D23, because the testbench had no statement for an announcement with a wrong
+slot. The fault that the case shows is fixed in `5182291`. The testbench now
+has the statement, the case passes as the last of the `cases` run, and
+`make findings` lists no case and passes (`runs/bench-6.rst`). A sign-off
+fault takes the fix out of the RTL, and the case must then fail.
 
 The RTL changed after the freeze at `4dd6b33` in `23d62c2` (draw change, held
 token, first token after reset), `0084fd9` (row-link lookup), `497afbb` with
@@ -133,7 +135,7 @@ Other targets:
 | `make handoff` | the hand-off views in `build/handoff/`, each read back (needs `make signoff` first) |
 | `make divider-align` | the divider-align simulation on the RTL and the routed netlist, `doc/reports/divider_align.rst` |
 | `make pin-order` | the pin-order tables for the neighbors from the routed DEF, `doc/reports/pins_*.rst` |
-| `make findings` | the known misses in `tests/findings/`; fails while any case there fails, and passes when none is listed |
+| `make findings` | the known misses in `tests/findings/` (none listed now); fails while any case there fails, and passes when none is listed |
 | `make synth-units` | cells by unit, `doc/reports/cells_by_unit.rst` |
 | `make gate-duty` | the share of edges that pass each clock gate in the workload run |
 | `make power-table`, `make gate-savings` | power of a sign-off power run by group, unit, domain and register, and against an earlier run by gated group |
@@ -152,11 +154,11 @@ inputs changes.
 | `doc/` | the specification: `specification.rst` (plan, sizes, clocks, outline), `interface.rst` (ports, registers, order rules), `microarchitecture.rst`, `token_protocol.rst`, `floorplan.rst`, `verification.rst`, `design_review.rst`; `reports/` holds the slack table and the sign-off excerpt, each generated |
 | `rtl/` | the RTL, one module per file; `files.f` lists them in order |
 | `macros/` | simulation models of the two SRAM macros |
-| `tb/`, `tests/cases/` | the testbench, its reference model, the draw-change probe and the directed cases; `tests/findings/` holds cases that still fail (the D23 case, which the held testbench cannot play), played by `make findings` |
+| `tb/`, `tests/cases/` | the testbench, its reference model, the draw-change probe and the directed cases; `tests/findings/` holds cases that still fail (none at present), played by `make findings`, and `tests/faults/` the faults that sign-off plants |
 | `model/` | Murphi models of the token ring and the token engine's pipeline |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | the layout flow's settings and hook scripts |
-| `scripts/` | the project's own checks (layout targets, clocks, slack table, four-state reset, scan shift, cell count, report excerpt) and the draw-change probe (`flip_probe.sh`) |
+| `scripts/` | the project's own checks (layout targets, clocks, slack table, four-state reset, scan shift, cell count, report excerpt), the one-case player (`play_case.sh`) and the draw-change probe (`flip_probe.sh`) |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `tools/` | everything that names a tool, with the tool versions |
 | `runs/` | the run table, a record of each run that decided something, and `signoff.csv` |
