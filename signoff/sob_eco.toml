@@ -4,8 +4,8 @@ design = "eco/design.json"
 
 [files]
 synth = "build/eco/synth/sob.v"
-def = "build/eco/layout/6_final.def"
-gds = "build/eco/layout/6_final.gds"
+def = "build/flow/results/asap7/sob/eco/6_final.def"
+gds = "build/flow/results/asap7/sob/eco/6_final.gds"
 
 # Modes
 [[mode]]
@@ -62,3 +62,32 @@ max = 93.0
 [power]
 mode = "func"
 # sources: the feed points on the M7 straps, which come with the power grid
+
+# ECO targets, set from the change's gate count before its first layout run: 62 logic cells and 4 flops
+# (build/eco/change/cones.log). Added cells allow about 30 hold buffers and fill pieces beside them; removed cells
+# allow the dead cells of the four old read cones and about one fill cell under each new cell; each new cell
+# touches at most six nets.
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "cells_removed"
+max = 132
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
+
+# Frozen start: the routed database of release 1.2. Netlist and logic change by design, and the clock tree gains
+# the four new flops as sinks, so clock_tree is compared in the clock report instead.
+[frozen]
+start = "build/flow/results/asap7/sob/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["FILLER_*"]
+reason = "fill gives way to the new cells, and the cells of the old read cones that drive nothing after the change are removed"
+
