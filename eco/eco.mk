@@ -2,7 +2,7 @@
 
 ECO_DIR     := build/eco
 ECO_SRC     := $(ECO_DIR)/src
-ECO_PATCHES := eco/overflow_rtl.patch
+ECO_PATCHES := eco/overflow_rtl.patch eco/overflow_tests.patch
 ECO_CONFIG  := signoff/sob_eco.toml
 ECO_SOURCES = $(sort $(wildcard rtl/*.sv rtl/files.f tb/*.sv tests/cases/*.txt))
 
