@@ -386,9 +386,8 @@ writes, and are acknowledged like the others.
    * - 0x04
      - ``OVERFLOW``
      - R, W1C
-     - From release 1.3. Bit ``b`` (3:0) is sticky and set when this die
-       dropped a dword of its stream ``b`` at ``limit[b]``; writing 1 clears a
-       bit. Bits 31:4 read as zero.
+     - From release 1.3. Bit ``b`` (3:0) is sticky and set by the limit rule
+       below; writing 1 clears a bit. Bits 31:4 read as zero.
    * - 0x10 + b
      - ``BASE_LO[b]``
      - RW
@@ -414,9 +413,11 @@ it taken again after the reset.
 their limit. At each turn the token engine sets bit ``b`` when
 ``S[b] >= 1`` and ``in[b] + 4 S[b] > limit[b]``, computed in 33 bits without
 overflow, with the turn's real offset ``in[b]`` and the dword count ``S[b]``
-that the token forwards. Because limits are multiples of 4, as are the
-offsets that dies forward, this is exactly the case in which the last dword
-of the stream, and so at least one, lies at or past the limit. It includes a
+that the token forwards, which is at most ``2^28 - 1``. Because limits are
+multiples of 4, as are the offsets that dies forward, this is exactly the case
+in which the last dword of the stream, and so at least one, lies at or past
+the limit. An offset that is not a multiple of 4, which no die forwards,
+follows the same rule. It includes a
 turn whose offset is already at the limit upstream (``in[b] = limit[b]``)
 with a stream of one dword or more. A stream that ends exactly at the limit
 (``in[b] + 4 S[b] = limit[b]``) and an empty stream leave the bit clear.
@@ -424,12 +425,15 @@ The bit is set at the clk_qtr edge that loads the token's output register,
 which is the edge at which ``msg_tok_out_valid`` rises for that turn, so it
 is set before the token is sent on. The rule
 follows the token's arithmetic, so a draw lost at a core reset sets the bit
-exactly as it would have without the reset, and dwords dropped only because
-a stream's count saturated set ``STATUS.count_saturated`` and not this bit.
+exactly as it would have without the reset, and dwords past a saturated
+count set ``STATUS.count_saturated`` and never this bit, wherever they lie.
+The bit also follows the real offset after ``STATUS.early_mismatch``, so it
+can differ from the dwords that the drain dropped at a wrong early sum.
 Only a full reset clears ``OVERFLOW``. A lone core, half or qtr reset keeps
-it. A qtr reset stops the token computation, so a turn whose output register
-was not loaded before the reset sets the bit when it is computed again after
-the reset.
+it. A qtr reset stops the token computation, and an edge of the reset sets
+no bit. A turn whose token has not left at the quiesce edge is computed again
+after the reset and sets the bit again, even where it was set and cleared
+before the reset.
 
 When requests meet
 ------------------

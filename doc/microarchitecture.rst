@@ -280,7 +280,7 @@ Architectural state, reset only by ``full_reset``:
        ``fwd_ptr[6:0]``; the held token; the announcement pointers (next own
        draw to announce, next expected ring position); the announcement
        accumulator and its skid register; the early-sum table and chain
-       registers
+       registers; from release 1.3, the four ``OVERFLOW`` bits
 
 On a lone core reset the draw table moves OPEN to LOST_OPEN and CLOSED to
 LOST_CLOSED, and sets ``core_loss`` if any slot moved. A CLOSING draw's close
@@ -560,9 +560,10 @@ Token path (clk_qtr):
    when both come at one clk_qtr edge.
 3. ``T2``: clamp to ``limit[b]``, compare ``in[b]`` with each early sum that
    was used, set ``early_mismatch``, and load the output register
-   (``msg_tok_out_valid``). From release 1.3 the clamp's compare, taken only
-   for a stream with a nonzero count, also sets ``OVERFLOW[b]`` in the
-   register port at the same edge. A token whose draw has closed thus leaves at the
+   (``msg_tok_out_valid``). From release 1.3 the strict compare
+   ``in[b] + 4 S[b] > limit[b]``, taken only for a stream with a nonzero
+   count and only at an edge that loads the output register (``t1_valid``
+   and no qtr reset), also sets ``OVERFLOW[b]`` in the register port. A token whose draw has closed thus leaves at the
    second clk_qtr edge after the one that took it. The transfer advances the
    token pointer and clears the held token.
 

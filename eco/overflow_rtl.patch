@@ -3,7 +3,6 @@ buffer, set by the token engine at T2 and cleared by a write of 1 or a full
 reset. Apply to a copy of the release-1.2 sources with patch -p1.
 
 diff --git a/rtl/sob.sv b/rtl/sob.sv
-index 8e0ca43..b7d5fb2 100644
 --- a/rtl/sob.sv
 +++ b/rtl/sob.sv
 @@ -96,6 +96,7 @@ module sob #(
@@ -33,7 +32,6 @@ index 8e0ca43..b7d5fb2 100644
          .token_ptr(token_ptr)
      );
 diff --git a/rtl/sob_reg_port.sv b/rtl/sob_reg_port.sv
-index 78b743a..85b50a1 100644
 --- a/rtl/sob_reg_port.sv
 +++ b/rtl/sob_reg_port.sv
 @@ -28,6 +28,7 @@ module sob_reg_port #(
@@ -100,7 +98,6 @@ index 78b743a..85b50a1 100644
              8'h14, 8'h15, 8'h16, 8'h17: read_word = {24'd0, base_high[reg_addr[1:0]]};
              8'h18, 8'h19, 8'h1a, 8'h1b: read_word = {limit_word[reg_addr[1:0]], 2'd0};
 diff --git a/rtl/sob_token_engine.sv b/rtl/sob_token_engine.sv
-index ceb9f71..3d5a846 100644
 --- a/rtl/sob_token_engine.sv
 +++ b/rtl/sob_token_engine.sv
 @@ -59,7 +59,8 @@ module sob_token_engine (
@@ -117,7 +114,7 @@ index ceb9f71..3d5a846 100644
              end else begin
                  clamped[32*b +: 32] = t1_sum[33*b +: 32];
              end
-+            overflow_set[b] = t1_valid && (t1_sum[33*b +: 33] > {1'b0, limit[32*b +: 32]})
++            overflow_set[b] = t1_valid && !reset && (t1_sum[33*b +: 33] > {1'b0, limit[32*b +: 32]})
 +                              && (tok_count[28*b +: 28] != 28'd0);
              t2_early[b] = held_early[b];
              t2_differs[b] = shared_entry_sum[33*b +: 33] != {1'b0, held_offset[32*b +: 32]};
