@@ -48,56 +48,67 @@ Gate-level change
 
 No tool computes a functional patch here, so the change is derived from a
 synthesis of the patched RTL with the base design's script and settings
-(``make eco-synth``):
+(``make eco-synth``), compared with the routed netlist of release 1.2
+(``make eco-change``, ``eco/cones.py``):
 
-1. Every register of the patched netlist is matched by name with the
-   release-1.2 synthesized netlist. Registers keep their RTL names through
-   synthesis, scan insertion and layout.
-2. For each register, the fan-in cone of its data input is written as a
-   canonical expression of cell types and pins whose leaves are register
-   outputs, macro outputs, ports and constants. A register that is new, or
-   whose cone differs from the base netlist's, is a target of the ECO.
-3. The ECO copies the cone of every target from the patched netlist into
-   the routed database. Its leaves are found in the database by instance
-   and pin name. The new cells get names of their own (prefix ``eco_``).
-4. A changed register's data pin is moved to the copied cone. Cells of the
-   old cone that then drive nothing are removed.
+1. Every register and macro of the patched netlist is matched by name with
+   the routed netlist. Registers keep their RTL names through synthesis, scan
+   insertion and layout.
+2. Both netlists are simulated with the same random values on register
+   outputs, macro outputs and ports (six draws of 16,384 patterns), and each
+   register's next state and each macro's inputs are compared. A register
+   that is new, or whose next state differs in any pattern, is a target.
+3. The fan-in cone of every target is copied from the patched netlist. A
+   cone stops at a register, a macro or a port, and at any net whose values
+   equal those of a net of the routed netlist in every pattern, which is
+   then reused. Copied cells get names of their own (prefix ``eco_``). New
+   flops keep their names from the patched synthesis.
+4. A changed register's data pin is moved to the copied cone, and cells of
+   the old cone that then drive nothing are removed.
 
-A cone that synthesis rebuilt without a functional change would also be
-copied, which costs cells but not correctness. Equivalence of the final
-netlist with the patched synthesis, and of the final netlist with the
-patched RTL, are proved by the sign-off run of the ECO configuration, so a
-target that step 2 missed fails there.
+Random patterns seldom make two compared words equal, so a match in step 3
+can hold for every pattern and still differ at equality (``>`` against
+``>=``), and a register whose next state differs only there can be missed in
+step 2. Each match and each target is therefore only proposed. Equivalence
+of the final netlist with the patched synthesis and with the patched RTL
+(the ``equiv`` and ``rtl`` checks of the ECO's sign-off run) is the check
+that decides, and a wrong match fails it.
 
 Physical change
 ---------------
 
 The start is ``6_final.odb`` of release 1.2, which ``make`` rebuilds
 unchanged (``build/flow/results/asap7/sob/base``). The ECO script
-(``eco/overflow.tcl``) runs these steps on it:
+(``eco/overflow.tcl``, ``make eco-layout``) runs these steps on it:
 
-1. Remove the fill, and note every start cell's master, place and
-   orientation.
+1. Note every start cell's master, place and orientation, remove the fill,
+   and open an incremental global route.
 2. Add the cells and nets of the gate-level change, found and connected by
-   query.
-3. Place each new cell at the mean of the pins that it connects, then
-   legalize with every start cell locked, so that only new cells move.
-4. Clock the new flops from the clock leaf net of the register port flop
-   that is nearest to each, which is the clk_qtr leaf that clocks
-   ``rdata_q``. The tree keeps its buffers and places and gains four sinks.
-5. Route the new nets and every net whose pins changed, with the rest of the
-   wiring kept, by an incremental global route and detailed route.
-6. Extract, time both modes at both corners, and repair hold and setup only
-   at endpoints in the fan-out and fan-in of the change, with the hold
-   margin given below.
-7. Fill again, connect the supplies, and write the database. The flow's own
-   final stage then writes the DEF, SPEF and GDS.
-
-The new flops are scan flops. They join the chain of the neighbouring
-``rdata_q`` flop, after it, so that their set, clear and read logic stays
-testable through the chains and no chain port is added. The chain grows by
-four flops, and the scan shift simulation traces every chain from the
-netlist, so it covers them.
+   query. The new flops are made as the scan flop of their size and Vt
+   (``SDFH``), as the flow's scan swap makes every other flop.
+3. Remove the dead cells of the old cones.
+4. Join the four new flops to the chain of the first ``rdata_q`` flop whose
+   output drives a scan input directly, after it, with ``SE`` on that flop's
+   scan enable net, so that their set, clear and read logic stays testable
+   and no chain port is added. The chain grows by four flops, and the scan
+   shift simulation traces every chain from the netlist, so it covers them.
+5. Place each new cell at the mean of the cells on its nets, three times
+   over so that cells between new cells follow, with nets of more than 24
+   pins (scan enable, resets) left out. Legalize with every start cell
+   locked, so that only new cells move.
+6. Clock each new flop from the leaf net of the nearest start register on
+   the same clock (clk_qtr of the register port). The tree keeps its buffers
+   and places and gains four sinks.
+7. Take the wires off every net whose pins changed and route those nets
+   again, with the rest of the wiring kept.
+8. Extract, time both modes at both corners, and find the endpoints in the
+   fan-out of the change. Hold at those endpoints is repaired only by delay
+   cells inserted on their own pins, legalized with every start cell locked,
+   so no start cell is resized or moved. Other endpoints are not repaired.
+   Setup is only measured, since the change lies in clk_qtr.
+9. Fill again, connect the supplies, and write the database as the fill
+   stage of a flow variant (``eco``). The flow's own final stage then writes
+   the DEF, netlist, SPEF and GDS (``make eco-final``).
 
 Hold margin
 -----------
@@ -105,9 +116,10 @@ Hold margin
 The flow's timing ECO stage repairs hold with its own extraction at a margin
 of 10 ps. In release 1.2 the sign-off extraction read the worst func hold at
 FF 3.5 ps below the flow's figure (+6.6 ps against +10.1 ps). The ECO
-measures the same difference on its touched endpoints, with the sign-off
-parasitics of its own layout read into the flow's timer, and repairs the
-touched endpoints with a margin of 10 ps plus that difference rounded up.
+therefore repairs its touched endpoints to 14 ps in its own extraction. The
+sign-off run of the ECO's layout then gives the same endpoints' hold, and
+where one reads more than 4 ps below the ECO's own figure, the margin is
+raised by the largest difference and the ECO is run again.
 
 Frozen table and targets
 ------------------------
@@ -116,9 +128,9 @@ The ECO's sign-off configuration freezes ports, pin shapes, pin order,
 outline and the placement of every start cell. Its netlist and logic change
 by design, and the clock tree gains the four new sinks, so ``clock_tree`` is
 left out of ``[frozen]`` and the clock report is compared with release
-1.2's instead. Start cells that the ECO removes, which are dead cells of old
-cones and fill under the new cells, are listed under ``except`` with this
-reason.
+1.2's instead. Start cells that the ECO removes, which are the dead cells of
+the old read cones and fill under the new cells, are listed under ``except``
+by name, with this reason.
 
 The targets are set from the gate count of the change before the first
 layout run, as goals of the ECO configuration on the figures of the frozen

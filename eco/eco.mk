@@ -91,8 +91,8 @@ $(ECO_FILL_ODB): $(ECO_LAYOUT_WORK)/inputs.sha
 	@echo "eco: layout of the change, log in $(ECO_LAYOUT_WORK)/eco.log"
 	@$(call eco_layout_run,$@) > $(ECO_LAYOUT_WORK)/eco.log 2>&1 || { grep "^eco:" $(ECO_LAYOUT_WORK)/eco.log; tail -5 $(ECO_LAYOUT_WORK)/eco.log; exit 1; }
 	@grep "^eco:" $(ECO_LAYOUT_WORK)/eco.log
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
 # Final report, extraction and GDS of the ECO from the flow's own final steps
 $(ECO_FINAL_DEF) $(ECO_FINAL_ODB) &: $(ECO_FILL_ODB)
@@ -105,3 +105,47 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF)
 .PHONY: eco-layout eco-final
 eco-layout: $(ECO_FILL_ODB)
 eco-final: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
+
+# Testbench of the ECO configuration on the patched copy
+ECO_BENCH_FILES = $(addprefix $(ECO_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
+
+.PHONY: eco-bench eco-fourstate eco-scan-shift eco-layout-check eco-own eco-signoff
+eco-bench: $(ECO_SRC)/patched
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff-eco-bench
+
+# Four-state reset simulation of the patched RTL and testbench
+eco-fourstate: $(ECO_SRC)/patched
+	RTL_FILES='$(ECO_RTL_FILES)' BENCH_FILES='$(ECO_BENCH_FILES)' FOURSTATE_DIR=build/tb/fourstate-eco scripts/fourstate.sh
+
+# Scan shift through every chain of the ECO's routed netlist
+eco-scan-shift: $(ECO_FINAL_DEF)
+	SCAN_DIR=build/scan-eco scripts/scan_shift.sh $(ECO_RESULTS)/6_final.v
+
+eco-layout-check: $(ECO_FINAL_DEF)
+	$(call check_layout,$(ECO_FINAL_DEF))
+
+# The project's own checks on the ECO's layout: clocks, cross-ratio slack, clock gates, floorplan and scan targets,
+# scan shift, divider alignment and pin order, and the hand-off views from the ECO's database and sign-off run
+ECO_HANDOFF := FLOW_RESULTS=$(ECO_RESULTS) FINAL_ODB=$(ECO_FINAL_ODB) FINAL_DEF=$(ECO_FINAL_DEF) FINAL_GDS=$(ECO_FINAL_GDS) \
+  HANDOFF_DIR=build/handoff-eco HANDOFF_SPEF_DIR=build/signoff-eco/parasitics HANDOFF_SIGNOFF_TIMING=build/signoff-eco/timing
+# Hold at the touched endpoints, the ECO's own extraction against the sign-off run's; the margin of 14 ps covers
+# 4 ps of difference
+ECO_SIGNOFF_DIR := build/signoff-eco
+.PHONY: eco-hold-correlation
+eco-hold-correlation: $(ECO_FILL_ODB)
+	$(PYTHON) eco/hold_correlation.py $(ECO_LAYOUT_WORK)/touched_slack.tsv $(ECO_SIGNOFF_DIR)/timing \
+	  --allowed-ps $$(( $(ECO_HOLD_MARGIN) - $(call config_value,HOLD_SLACK_MARGIN) ))
+
+eco-own: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
+	@status=0; \
+	$(MAKE) eco-hold-correlation || status=1; \
+	$(MAKE) eco-fourstate || status=1; \
+	$(MAKE) eco-scan-shift || status=1; \
+	$(MAKE) clock-report slack-table gate-checks CLOCK_ODB=$(ECO_FINAL_ODB) || status=1; \
+	$(MAKE) eco-layout-check || status=1; \
+	$(MAKE) divider-align pin-order handoff $(ECO_HANDOFF) || status=1; \
+	exit $$status
+
+# Sign-off of the ECO configuration alone, on the built layout
+eco-signoff: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_SRC)/patched
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(ECO_SIGNOFF_DIR)

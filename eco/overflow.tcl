@@ -96,7 +96,8 @@ foreach entry $change_registers {
     if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
       utl::error ECO 4 "no scan twin for $master_name"
     }
-    set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+    # Escape the name as the database holds the names of the start's flops
+    set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] [string map {/ \\/ [ \\[ ] \\]} $name]]
     lappend new_registers $inst
     lappend new_cells $inst
   } else {
@@ -117,7 +118,7 @@ foreach entry $change_registers {
     } else {
       set old [$iterm getNet]
       if {$old != "NULL"} {
-        lappend old_data_nets $old
+        lappend old_data_nets [$old getName]
         $iterm disconnect
       }
       $iterm connect [change_net $kind $net_name]
@@ -134,8 +135,11 @@ proc is_sequential {inst} {
 set removed {}
 set queue $old_data_nets
 while {[llength $queue]} {
-  set net [lindex $queue 0]
+  set net [$block findNet [lindex $queue 0]]
   set queue [lrange $queue 1 end]
+  if {$net == "NULL"} {
+    continue
+  }
   if {[llength [$net getBTerms]]} {
     dict set touched_nets [$net getName] $net
     continue
@@ -161,7 +165,7 @@ while {[llength $queue]} {
     }
     foreach iterm [$driver getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-        lappend queue [$iterm getNet]
+        lappend queue [[$iterm getNet] getName]
       }
     }
     lappend removed [$driver getName]
@@ -175,7 +179,7 @@ puts "eco: [llength $removed] dead cells removed: [lsort $removed]"
 # Join the new flops to the scan chain after the register port flop that drives a scan input directly
 set chain_from "NULL"
 foreach name [lsort [dict keys $start_cells]] {
-  if {![string match {u_reg_port/rdata_q*} $name]} {
+  if {![string match {u_reg_port/rdata_q*} [string map {\\ {}} $name]]} {
     continue
   }
   set inst [$block findInst $name]
@@ -207,7 +211,9 @@ $chain_to connect $previous
 dict set touched_nets [$scan_enable getName] $scan_enable
 puts "eco: scan chain runs [$chain_from getName] -> [join [lmap inst $new_registers {$inst getName}] { -> }] -> [[$chain_to getInst] getName]"
 
-# Place each new cell at the mean of the start pins on its nets, twice over, so that cells between new cells follow
+# Place each new cell at the mean of the cells on its nets, three times over, so that cells between new cells follow.
+# A net of more than 24 pins (scan enable, resets, wide fan-outs) counts only by its driver, since the mean of its
+# loads lies far from any one of them.
 proc pin_place {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -220,10 +226,14 @@ foreach round {0 1 2} {
     set count 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 24} {
+      if {$net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
         continue
       }
-      foreach other [$net getITerms] {
+      set others [$net getITerms]
+      if {[llength $others] > 24} {
+        set others [lmap other $others {expr {[$other isOutputSignal] ? $other : [continue]}}]
+      }
+      foreach other $others {
         set other_inst [$other getInst]
         if {$other_inst == $inst} {
           continue
@@ -411,6 +421,9 @@ foreach pin $touched_pins {
   }
 }
 puts "eco: [dict size $touched_ends] endpoints in the fan-out of the change"
+set file [open [file join $work touched_ends.txt] w]
+puts $file [join [lsort [dict keys $touched_ends]] "\n"]
+close $file
 
 proc ends_under {scene delay margin} {
   set result [dict create]
@@ -421,56 +434,92 @@ proc ends_under {scene delay margin} {
   return $result
 }
 
+proc worst_slack {paths} {
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst == "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 proc measure {scenes touched_ends hold_margin label} {
-  set misses [dict create]
+  set hold_misses [dict create]
+  set setup_misses [dict create]
   foreach scene $scenes {
     set_scene $scene
     set setup [ends_under $scene max 0]
     set hold [ends_under $scene min $hold_margin]
-    set setup_worst [get_property [lindex [find_timing_paths -path_delay max -scenes $scene] 0] slack]
-    set hold_worst [get_property [lindex [find_timing_paths -path_delay min -scenes $scene] 0] slack]
-    set touched_hold {}
+    set setup_worst [worst_slack [find_timing_paths -path_delay max -scenes $scene]]
+    set hold_worst [worst_slack [find_timing_paths -path_delay min -scenes $scene]]
+    set ends [get_pins [dict keys $touched_ends]]
+    set touched_setup_worst [worst_slack [find_timing_paths -to $ends -path_delay max -scenes $scene \
+      -group_path_count 1000 -endpoint_path_count 1]]
+    set touched_hold_worst [worst_slack [find_timing_paths -to $ends -path_delay min -scenes $scene \
+      -group_path_count 1000 -endpoint_path_count 1]]
+    set touched_hold 0
     dict for {pin slack} $hold {
       if {[dict exists $touched_ends $pin]} {
-        dict set misses $pin 1
-        lappend touched_hold $pin
+        dict set hold_misses $pin 1
+        incr touched_hold
       }
     }
     set touched_setup 0
     dict for {pin slack} $setup {
       if {[dict exists $touched_ends $pin]} {
+        dict set setup_misses $pin 1
         incr touched_setup
       }
     }
-    puts [format "eco: %-6s %-11s setup %7.1f ps (%d fail, %d touched), hold %7.1f ps (%d under margin, %d touched)" \
-      $label $scene $setup_worst [dict size $setup] $touched_setup $hold_worst [dict size $hold] [llength $touched_hold]]
+    puts [format "eco: %-6s %-11s setup %7.1f ps (%d fail), hold %7.1f ps (%d under margin)" \
+      $label $scene $setup_worst [dict size $setup] $hold_worst [dict size $hold]]
+    puts [format "eco: %-6s %-11s touched ends: setup %7.1f ps (%d fail), hold %7.1f ps (%d under margin)" \
+      $label $scene $touched_setup_worst $touched_setup $touched_hold_worst $touched_hold]
   }
-  return [dict keys $misses]
+  return [list [dict keys $setup_misses] [dict keys $hold_misses]]
 }
-set misses [measure $scenes $touched_ends $hold_margin routed]
+lassign [measure $scenes $touched_ends $hold_margin routed] setup_misses hold_misses
 
-# Mend hold at each touched endpoint under the margin with a delay cell on its own pin, then route and time again
+# Repair the touched endpoints, route the new cells' nets and time again. Every start cell is marked dont-touch, so
+# that repair only sizes new cells and adds buffers; setup repair acts only where the routed design fails, which is
+# at the touched endpoints alone. Hold is mended with a delay cell on each missing endpoint's own pin.
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 set hold_buffer HB1xp67_ASAP7_75t_R
 set round 0
-while {[llength $misses] && $round < 6} {
+while {([llength $setup_misses] || [llength $hold_misses]) && $round < 6} {
+  set before [dict create]
   foreach inst [$block getInsts] {
-    dict set before_repair [$inst getName] 1
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
   global_route -start_incremental
+  if {[llength $setup_misses]} {
+    repair_timing -setup -setup_margin 0 -verbose
+  }
   set index 0
-  foreach pin $misses {
+  foreach pin $hold_misses {
     insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] \
       -buffer_name eco_hold_${round}_$index -net_name eco_hold_net_${round}_$index
     incr index
   }
-  puts "eco: round $round, $index hold endpoints each get a $hold_buffer"
-  remove_fillers
+  puts "eco: round $round, [llength $setup_misses] setup ends repaired, $index hold endpoints each get a $hold_buffer"
+
+  # Legalize what repair changed, with every other cell locked
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] != [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      dict set changed $name $inst
+    }
+  }
   set locked {}
   foreach inst [$block getInsts] {
-    if {[string match eco_hold_${round}_* [$inst getName]]} {
-      continue
-    }
-    if {[$inst getPlacementStatus] == "PLACED"} {
+    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] == "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -480,26 +529,44 @@ while {[llength $misses] && $round < 6} {
     $inst setPlacementStatus PLACED
   }
   set nets [dict create]
-  foreach inst [$block getInsts] {
-    if {[string match eco_hold_${round}_* [$inst getName]]} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          dict set nets [$net getName] $net
-        }
+  dict for {name inst} $changed {
+    if {[dict exists $start_cells $name]} {
+      utl::error ECO 8 "repair changed the start cell $name"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
       }
     }
   }
+  puts "eco: round $round, [dict size $changed] cells added or changed, [dict size $nets] nets to route"
   reroute $nets
-  set drc_count [route_detail $work hold_$round]
-  extract $work hold_$round $scenes
+  set drc_count [route_detail $work repair_$round]
+  extract $work repair_$round $scenes
   foreach mode $modes {
     set_mode $mode
     set_propagated_clock [all_clocks]
   }
-  set misses [measure $scenes $touched_ends $hold_margin hold_$round]
+  lassign [measure $scenes $touched_ends $hold_margin repair_$round] setup_misses hold_misses
   incr round
 }
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+
+# Write the slack of every touched endpoint in each scene, for the comparison with the sign-off extraction
+set file [open [file join $work touched_slack.tsv] w]
+puts $file "endpoint\tscene\tsetup_ps\thold_ps"
+foreach scene $scenes {
+  set_scene $scene
+  foreach pin [lsort [dict keys $touched_ends]] {
+    set setup [worst_slack [find_timing_paths -to [get_pins $pin] -path_delay max -scenes $scene]]
+    set hold [worst_slack [find_timing_paths -to [get_pins $pin] -path_delay min -scenes $scene]]
+    puts $file "$pin\t$scene\t$setup\t$hold"
+  }
+}
+close $file
 
 # Fill and join every new cell to the supplies
 filler_placement $::env(FILL_CELLS)
@@ -507,9 +574,10 @@ global_connect
 check_placement -verbose
 
 # Keep a failed result aside, so that the final stage never reads it
-if {[llength $misses] || $drc_count} {
+if {[llength $setup_misses] || [llength $hold_misses] || $drc_count} {
   write_db [file join $work eco_failed.odb]
-  puts "eco: FAIL, [llength $misses] touched endpoints under the hold margin and $drc_count routing violations"
+  puts "eco: FAIL, [llength $setup_misses] touched endpoints failing setup, [llength $hold_misses] under the hold margin\
+    and $drc_count routing violations"
   exit 1
 }
 write_db $::env(ECO_OUT)

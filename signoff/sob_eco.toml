@@ -66,7 +66,7 @@ mode = "func"
 # ECO targets, set from the change's gate count before its first layout run: 62 logic cells and 4 flops
 # (build/eco/change/cones.log). Added cells allow about 30 hold buffers and fill pieces beside them; removed cells
 # allow the dead cells of the four old read cones and about one fill cell under each new cell; each new cell
-# touches at most six nets.
+# touches at most six nets. The frozen check was then seen to count no fill.
 [[goal]]
 figure = "cells_added"
 max = 100
@@ -83,11 +83,12 @@ max = 0
 figure = "nets_rerouted"
 max = 400
 
-# Frozen start: the routed database of release 1.2. Netlist and logic change by design, and the clock tree gains
+# Frozen start: the routed design of release 1.2, as its DEF. Netlist and logic change by design, and the clock tree gains
 # the four new flops as sinks, so clock_tree is compared in the clock report instead.
 [frozen]
-start = "build/flow/results/asap7/sob/base/6_final.odb"
+start = "build/flow/results/asap7/sob/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill gives way to the new cells, and the cells of the old read cones that drive nothing after the change are removed"
+except = ["_143848_", "_143849_", "_161998_", "_161999_", "_162000_", "_174279_", "_174280_", "_174281_", "_174282_",
+          "_174637_", "_174655_"]
+reason = "the cells of the old read cones of rdata_q[3:0] drive nothing after the change and are removed"
 
