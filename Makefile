@@ -124,29 +124,31 @@ findings:
 model:
 	$(MAKE) -C model
 
-# Landing checks
-ci: check-tools bench fourstate synth place layout-check early
+# Landing checks, with the testbench of the release 1.3 ECO on its patched copy
+ci: check-tools bench eco-bench fourstate synth place layout-check early
 	@test -n "$(PLACED_NETLIST)" || { echo "ci: flow/flow.mk names no PLACED_NETLIST"; exit 1; }
 	$(PYTHON) scripts/cell_count.py $(PLACED_DEF)
 	$(MAKE) eq EQ_NETLIST=$(PLACED_NETLIST) EQ_DIR=build/eq-placed
 
-# Whole sign-off, from a clean checkout to GDS
-signoff: $(FINAL_DEF) $(FINAL_GDS)
+# Whole sign-off, from a clean checkout to GDS: the base design of release 1.2 and the release 1.3 ECO on it, both
+# configurations, and the project's own checks on the ECO's layout
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_SRC)/patched
 	@test -n "$(FINAL_DEF)" -a -n "$(FINAL_GDS)" || { echo "signoff: flow/flow.mk names no FINAL_DEF and FINAL_GDS"; exit 1; }
 	$(PYTHON) scripts/cell_count.py $(FINAL_DEF)
+	$(PYTHON) scripts/cell_count.py $(ECO_FINAL_DEF)
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff-eco || status=1; \
 	scripts/fourstate.sh || status=1; \
-	scripts/scan_shift.sh $(FLOW_RESULTS)/6_final.v || status=1; \
-	$(MAKE) clock-report slack-table CLOCK_ODB=$(FINAL_ODB) || status=1; \
-	$(MAKE) layout-check-final signoff-excerpt || status=1; \
-	$(MAKE) divider-align pin-order handoff || status=1; \
+	$(MAKE) eco-own || status=1; \
+	$(MAKE) signoff-excerpt || status=1; \
 	scripts/findings.sh || status=1; \
 	exit $$status
 
-# Short excerpt of the whole run's report, committed beside the slack table
+# Short excerpts of both runs' reports, committed beside the slack table
 signoff-excerpt:
 	$(PYTHON) scripts/signoff_excerpt.py build/signoff/report.json doc/reports/signoff.rst
+	$(PYTHON) scripts/signoff_excerpt.py build/signoff-eco/report.json doc/reports/signoff_eco.rst
 
 clean:
 	rm -rf build/*

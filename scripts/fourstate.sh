@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 tools_mk=${TOOLS_MK:-tools/tools.mk}
-out=build/tb/fourstate
+out=${FOURSTATE_DIR:-build/tb/fourstate}
 mkdir -p "$out"
 
 # Take the design and bench sources from design.json unless given
