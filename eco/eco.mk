@@ -141,7 +141,7 @@ eco-own: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
 	$(MAKE) eco-hold-correlation || status=1; \
 	$(MAKE) eco-fourstate || status=1; \
 	$(MAKE) eco-scan-shift || status=1; \
-	$(MAKE) clock-report slack-table gate-checks CLOCK_ODB=$(ECO_FINAL_ODB) || status=1; \
+	$(MAKE) clock-report slack-table gate-checks CLOCK_ODB=$(ECO_FINAL_ODB) FINAL_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) eco-layout-check || status=1; \
 	$(MAKE) divider-align pin-order handoff $(ECO_HANDOFF) || status=1; \
 	exit $$status

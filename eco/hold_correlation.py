@@ -32,6 +32,7 @@ def main():
             if len(fields) != 4:
                 fail(f"cannot read line: {line.strip()}")
             endpoint, scene, setup, hold = fields
+            endpoint = endpoint.replace("\\", "")
             if hold == "":
                 fail(f"{endpoint} has no hold path in {scene}")
             own[(endpoint, scene)] = float(hold)

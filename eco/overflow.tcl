@@ -410,7 +410,10 @@ foreach inst [$block getInsts] {
 foreach entry $change_registers {
   lappend touched_pins "[lindex $entry 0]/D"
 }
-lappend touched_pins "[[$chain_to getInst] getName]/SI"
+lappend touched_pins "[string map {\\ {}} [[$chain_to getInst] getName]]/SI"
+foreach inst $new_registers {
+  lappend touched_pins "[string map {\\ {}} [$inst getName]]/SI"
+}
 set touched_ends [dict create]
 foreach pin [get_fanout -from [get_pins $touched_pins] -endpoints_only] {
   dict set touched_ends [get_full_name $pin] 1
