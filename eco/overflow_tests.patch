@@ -2,12 +2,11 @@ Release 1.3 testbench for the OVERFLOW register. The reference model
 predicts OVERFLOW at every turn and checks every read of it. The registers
 run goes on to the OVERFLOW tests (also +test=overflow), the clamps, random,
 cases and four-state runs read the register, and three directed cases give
-its value with the new statement expect_overflow. +test=overflow_qtr_read
-is a known miss. Apply to a copy of the release-1.2 sources with patch -p1,
-after overflow_rtl.patch.
+its value with the new statement expect_overflow. Apply to a copy of the
+release-1.2 sources with patch -p1, after overflow_rtl.patch.
 
 diff --git a/tb/sob_ref_model.sv b/tb/sob_ref_model.sv
-index d9c815d..0c3375d 100644
+index d9c815d..0bcfdbd 100644
 --- a/tb/sob_ref_model.sv
 +++ b/tb/sob_ref_model.sv
 @@ -305,6 +305,8 @@ package sob_ref_pkg;
@@ -63,7 +62,7 @@ index d9c815d..0c3375d 100644
        end else if (address >= REG_BASE_LO && address < REG_BASE_LO + 12) begin
          int b;
          b = address[1:0];
-@@ -425,6 +441,62 @@ package sob_ref_pkg;
+@@ -425,6 +441,64 @@ package sob_ref_pkg;
        end
      endfunction
  
@@ -103,10 +102,12 @@ index d9c815d..0c3375d 100644
 +    endfunction
 +
 +    // Output register of this die's token loaded at `edge_index`
++    // A turn that waits at the port through a qtr reset is loaded again
++    // after it and sets its bits again.
 +    function void token_loaded(longint unsigned edge_index);
 +      draw_record record;
 +      record = get(tok_next);
-+      if (!record.token_taken || record.loaded)
++      if (!record.token_taken)
 +        return;
 +      record.loaded = 1;
 +      record.load_edge = edge_index;
@@ -127,18 +128,47 @@ index d9c815d..0c3375d 100644
      // u_sum holds the unclamped byte offset at ring position u_position.
      // The offset of each of this die's turns is fixed as the walk reaches
 diff --git a/tb/sob_tb.sv b/tb/sob_tb.sv
-index 7ab9b19..327092a 100644
+index 7ab9b19..3c3eff5 100644
 --- a/tb/sob_tb.sv
 +++ b/tb/sob_tb.sv
-@@ -569,6 +569,7 @@ module sob_tb;
-       if (!tok_out_seen) begin
+@@ -129,6 +129,7 @@ module sob_tb;
+ 
+   // Token timing
+   bit tok_out_seen = 0;
++  bit tok_out_high = 0;
+   longint unsigned tok_out_rise = 0;
+   bit tok_out_window_hit = 0;
+   int token_forward_max = 0;
+@@ -528,6 +529,7 @@ module sob_tb;
+   task automatic step_adapter(bit blocked);
+     bit ann_valid;
+     bit tok_valid;
++    bit tok_rise;
+     ann_valid = msg_ann_out_valid === 1'b1;
+     tok_valid = msg_tok_out_valid === 1'b1;
+ 
+@@ -546,6 +548,11 @@ module sob_tb;
+     if (!tok_valid)
+       tok_out_was_valid = 0;
+ 
++    // Each rise of the valid loads the token's output register, also when a
++    // qtr reset makes the block compute a waiting turn again
++    tok_rise = tok_valid && !tok_out_high;
++    tok_out_high = tok_valid;
++
+     msg_ann_out_ready = adapter_rng.chance(ann_out_ready_percent);
+     msg_tok_out_ready = adapter_rng.chance(tok_out_ready_percent);
+     if (edge_index < ann_out_hold_until)
+@@ -570,6 +577,8 @@ module sob_tb;
          tok_out_seen = 1;
          tok_out_rise = edge_index;
-+        model.token_loaded(edge_index);
        end
++      if (tok_rise)
++        model.token_loaded(edge_index);
        if (msg_tok_out_ready) begin
          draw_record record;
-@@ -941,6 +942,13 @@ module sob_tb;
+         if (blocked)
+@@ -941,6 +950,13 @@ module sob_tb;
      value = regs.last_read[address];
    endtask
  
@@ -152,7 +182,7 @@ index 7ab9b19..327092a 100644
    // Idle registers: the credit count and the expected draw
    task automatic check_idle_registers();
      logic [31:0] value;
-@@ -1507,13 +1515,14 @@ module sob_tb;
+@@ -1507,13 +1523,14 @@ module sob_tb;
    // Register port
    task automatic test_registers();
      logic [31:0] value;
@@ -168,7 +198,7 @@ index 7ab9b19..327092a 100644
      for (int b = 0; b < 4; b++) begin
        regs.read(REG_BASE_LO + 8'(b));
        regs.read(REG_BASE_HI + 8'(b));
-@@ -1534,6 +1543,7 @@ module sob_tb;
+@@ -1534,6 +1551,7 @@ module sob_tb;
        foreach (unmapped[k])
          regs.write(unmapped[k], rng.next32());
        regs.write(REG_STATUS, 32'hffff_ffff);
@@ -176,7 +206,7 @@ index 7ab9b19..327092a 100644
        regs.write(REG_CTRL, {rng.next32()} & 32'hffff_fffe);
        for (int b = 0; b < 4; b++) begin
          regs.read(REG_BASE_LO + 8'(b));
-@@ -1544,6 +1554,7 @@ module sob_tb;
+@@ -1544,6 +1562,7 @@ module sob_tb;
          regs.read(unmapped[k]);
        regs.read(REG_CTRL);
        regs.read(REG_STATUS);
@@ -184,7 +214,7 @@ index 7ab9b19..327092a 100644
        wait_registers();
      end
  
-@@ -1588,6 +1599,305 @@ module sob_tb;
+@@ -1588,6 +1607,320 @@ module sob_tb;
      run_until_done(20000);
      check_idle_registers();
      read_status();
@@ -204,7 +234,7 @@ index 7ab9b19..327092a 100644
 +    full_reset(1, 0);
 +    overflow_meetings();
 +    full_reset(2, 0);
-+    overflow_resets(0);
++    overflow_resets();
 +  endtask
 +
 +  // Ring and fabric for explicit draws, with this die's turn of draw
@@ -401,11 +431,13 @@ index 7ab9b19..327092a 100644
 +  // Lone resets in mid-traffic keep the bits, a full reset clears them
 +  // Die 1 with limits 256 and 1056 on buffers 0 and 2. Draw 0 crosses 256
 +  // and sets bit 0. Every draw brings 64 bytes to buffer 2, so draw 16
-+  // crosses 1056 and sets bit 2. Its token is taken in the last clk_qtr
-+  // cycle before a lone qtr reset, so the turn is computed again after it.
-+  // With `read_in_reset` a read of OVERFLOW waits through that reset and is
-+  // taken in its first cycle after it, before the turn is loaded again.
-+  task automatic overflow_resets(bit read_in_reset);
++  // crosses 1056 and sets bit 2, and every later draw sets it again. The
++  // token of draw 16 is taken in the last clk_qtr cycle before a lone qtr
++  // reset, which stops the turn before its output register is loaded. A
++  // read that waits through the reset must not see bit 2. The token of
++  // draw 17 waits at the port through another qtr reset after its bit was
++  // cleared, and sets the bit again when it is loaded again.
++  task automatic overflow_resets();
 +    logic [31:0] value;
 +    longint unsigned offer_at;
 +    bench_random rng;
@@ -463,16 +495,13 @@ index 7ab9b19..327092a 100644
 +    repeat (reset_minimum(2))
 +      @(posedge clk_core);
 +    #(period_ns * 0.3);
-+    if (read_in_reset)
-+      regs.read(REG_OVERFLOW);
++    regs.read(REG_OVERFLOW);
 +    set_reset_pin(2, 1);
 +    while (forbidden[2])
 +      @(stepped);
-+    if (read_in_reset) begin
-+      wait_registers();
-+      note($sformatf("read held through the qtr reset taken at edge %0d: OVERFLOW reads %h",
-+                     regs.taken_edge, regs.last_read[REG_OVERFLOW]));
-+    end
++    wait_registers();
++    value = regs.last_read[REG_OVERFLOW];
++    expect_overflow($sformatf("read held through the qtr reset, taken at edge %0d", regs.taken_edge), value, 4'b0001);
 +    if (model.get(16).token_edge != offer_at + 4)
 +      fail("bench", $sformatf("token of draw 16 taken at edge %0d, planned %0d", model.get(16).token_edge, offer_at + 4));
 +    wait_forwarded(16);
@@ -480,6 +509,22 @@ index 7ab9b19..327092a 100644
 +                   release_edge[2], model.get(16).token_edge, model.get(16).load_edge));
 +    read_overflow(value);
 +    expect_overflow("after a lone qtr reset and the turn of draw 16", value, 4'b0101);
++
++    // Qtr reset alone with the token of draw 17 waiting at the port
++    regs.write(REG_OVERFLOW, 32'h4);
++    tok_out_ready_percent = 0;
++    for (int k = 0; k < 20000 && !model.get(17).loaded; k++)
++      @(stepped);
++    read_overflow(value);
++    expect_overflow("with the token of draw 17 waiting at the port", value, 4'b0101);
++    regs.write(REG_OVERFLOW, 32'h4);
++    read_overflow(value);
++    lone_reset(2, 3);
++    tok_out_ready_percent = 100;
++    wait_forwarded(17);
++    note($sformatf("token of draw 17 loaded again at edge %0d", model.get(17).load_edge));
++    read_overflow(value);
++    expect_overflow("after a lone qtr reset with the token of draw 17 waiting", value, 4'b0101);
 +
 +    // Full reset while draws remain
 +    wait_forwarded(18);
@@ -490,7 +535,7 @@ index 7ab9b19..327092a 100644
    endtask
  
    // Clamps here and upstream, order faults, early-sum mismatch
-@@ -1596,6 +1906,7 @@ module sob_tb;
+@@ -1596,6 +1929,7 @@ module sob_tb;
      int clamped_upstream;
      longint unsigned delta[4];
      logic [127:0] faulty;
@@ -498,7 +543,7 @@ index 7ab9b19..327092a 100644
  
      profile = base_profile(40);
      profile.stream_percent = 100;
-@@ -1636,6 +1947,7 @@ module sob_tb;
+@@ -1636,6 +1970,7 @@ module sob_tb;
        fail("bench", "a clamp case was not reached");
      read_status();
      clear_status(8'h06);
@@ -506,7 +551,7 @@ index 7ab9b19..327092a 100644
  
      // An upstream die announces more than it adds: the early sum is wrong
      full_reset(2, 0);
-@@ -1664,6 +1976,7 @@ module sob_tb;
+@@ -1664,6 +1999,7 @@ module sob_tb;
      run_until_done(20000);
      model.status_must[ST_EARLY_MISMATCH] = 1;
      read_status();
@@ -514,7 +559,7 @@ index 7ab9b19..327092a 100644
    endtask
  
    // Core reset alone in mid-traffic
-@@ -1841,6 +2154,7 @@ module sob_tb;
+@@ -1841,6 +2177,7 @@ module sob_tb;
      int die;
      int steps_of_32;
      int previous;
@@ -522,7 +567,7 @@ index 7ab9b19..327092a 100644
      rng = new(seed * 47 + 13);
      die = rng.range(0, 3);
      profile = base_profile(80);
-@@ -1884,6 +2198,7 @@ module sob_tb;
+@@ -1884,6 +2221,7 @@ module sob_tb;
        fail("bench", "no engine stepped 32 draws");
      check_idle_registers();
      read_status();
@@ -530,7 +575,7 @@ index 7ab9b19..327092a 100644
  
      // Then bursts of odd-length streams from fixed seeds
      for (int k = 0; k < 6; k++)
-@@ -1973,6 +2288,9 @@ module sob_tb;
+@@ -1973,6 +2311,9 @@ module sob_tb;
      longint unsigned hold_ann_in;
      longint unsigned case_start;
      int idle_percent;
@@ -540,7 +585,7 @@ index 7ab9b19..327092a 100644
  
      file = $fopen(path, "r");
      if (file == 0) begin
-@@ -1998,6 +2316,8 @@ module sob_tb;
+@@ -1998,6 +2339,8 @@ module sob_tb;
      case_dwords = 0;
      expect_bits = 0;
      expect_early = 0;
@@ -549,7 +594,7 @@ index 7ab9b19..327092a 100644
      default_settings(32'hffff_fffc);
      while ($fgets(line, file) != 0) begin
        int values[8];
-@@ -2085,6 +2405,10 @@ module sob_tb;
+@@ -2085,6 +2428,10 @@ module sob_tb;
          end
          "expect_status":
            count = $sscanf(line, "expect_status %h", expect_bits);
@@ -560,7 +605,7 @@ index 7ab9b19..327092a 100644
          "expect_early": begin
            expect_early = 1;
            count = 1;
-@@ -2242,6 +2566,9 @@ module sob_tb;
+@@ -2242,6 +2589,9 @@ module sob_tb;
        if (expect_bits[k])
          model.status_must[k] = 1;
      read_status();
@@ -570,7 +615,7 @@ index 7ab9b19..327092a 100644
      if (expect_early) begin
        model.count_early_lines();
        if (model.lines_before_token == 0)
-@@ -2285,9 +2612,11 @@ module sob_tb;
+@@ -2285,9 +2635,11 @@ module sob_tb;
      profile = base_profile(8);
      profile.max_dwords = 48;
      traffic_for_resets(1, 8);
@@ -582,12 +627,11 @@ index 7ab9b19..327092a 100644
      end
      run_until_done(20000);
      read_status();
-@@ -2317,6 +2646,8 @@ module sob_tb;
+@@ -2317,6 +2669,7 @@ module sob_tb;
        "late":       test_late();
        "align":      test_align();
        "registers":  test_registers();
 +      "overflow":   test_overflow();
-+      "overflow_qtr_read": overflow_resets(1);
        "clamps":     test_clamps();
        "reset_core": test_reset_core();
        "reset_half": test_reset_half();
