@@ -174,6 +174,9 @@ Checks
    * - ``STATUS`` bits that must be set are set, and no bit that may not be
        set is set
      - Register port (``STATUS``)
+   * - from release 1.3, every read of ``OVERFLOW`` equals the model's value
+       from before the edge that took the read, with bits 31:4 zero
+     - Register port (``OVERFLOW``), When requests meet
 
 Capture ready
 ~~~~~~~~~~~~~
@@ -329,7 +332,9 @@ random run draws a line-aligned base for each buffer instead, in its own
      - every register after reset, random settings read back, unmapped
        addresses, settings and die writes refused while enabled, ``STATUS``
        write-one-to-clear, 70 credits returned against a count of 63, then
-       traffic and the idle registers
+       traffic and the idle registers. From release 1.3 it reads
+       ``OVERFLOW`` with the other registers and then runs the tests of
+       `OVERFLOW tests`_
      - L5
    * - ``+test=clamps``
      - limits crossed on this die and upstream, limit 0, fallback to the
@@ -399,7 +404,8 @@ random run draws a line-aligned base for each buffer instead, in its own
      - O2, O6, clamps, the models' findings, D18, D23
 
 The four-state reset simulation uses one more run, ``+test=fourstate``, which
-is short: eight draws, then a lone reset of each domain.
+is short: eight draws, then a lone reset of each domain. From release 1.3 it
+also reads ``OVERFLOW`` after the first full reset and after each lone reset.
 
 Every run ends by reading ``STATUS``. ``count_saturated`` must be clear in
 every run.
@@ -452,8 +458,8 @@ Directed cases
 
 The ``cases`` run reads ``tests/cases/index.txt`` and plays each case file that
 it names, after a full reset. A case file has one statement per line; ``#``
-starts a comment. Numbers are decimal, except the hexadecimal mask of
-``expect_status``.
+starts a comment. Numbers are decimal, except the hexadecimal masks of
+``expect_status`` and ``expect_overflow``.
 
 .. list-table::
    :header-rows: 1
@@ -513,6 +519,8 @@ starts a comment. Numbers are decimal, except the hexadecimal mask of
        draw D, buffer B, have reached the fabric
    * - ``expect_status MASK``
      - ``STATUS`` bits that must be set at the end
+   * - ``expect_overflow MASK``
+     - from release 1.3, the value of ``OVERFLOW`` at the end, in hexadecimal
    * - ``expect_token D O0 O1 O2 O3``
      - offsets of the token that this die sends after its turn in draw D
    * - ``expect_announce D S0 S1 S2 S3``
@@ -529,6 +537,148 @@ starts a comment. Numbers are decimal, except the hexadecimal mask of
        credit and no line from draw D-1's last line to draw D's last line
 
 A line that the player cannot read fails the run, as does a missing file.
+
+OVERFLOW tests
+--------------
+
+The ``OVERFLOW`` register comes with release 1.3, and so do its tests. They
+are in ``eco/overflow_tests.patch``, which ``make eco-src`` applies after
+``eco/overflow_rtl.patch`` to the copy of the sources in ``build/eco/src``.
+``eco/design.json`` names the patched bench and ``signoff/sob_eco.toml`` runs
+it. The bench in ``tb/`` stays that of release 1.2, because the base design is
+still signed off with it. To read the tests, run ``make eco-src`` and open
+``build/eco/src/tb``. ``make eco-bench`` runs the sign-off bench on them, and
+``make eco-fourstate`` the four-state run.
+
+The model computes the bits of each of this die's turns from the offsets that
+the ring gave it and the dword counts that the engines sent, dropped dwords of
+a lost draw included: bit ``b`` is set when ``S[b] >= 1`` and ``in[b] + 4
+S[b] > limit[b]``, in 64-bit arithmetic. It sets them at each edge after
+which the bench sees ``msg_tok_out_valid`` rise, so a turn whose token waited
+at the port through a lone qtr reset sets them again when it is loaded again
+after the reset. A write of 1
+clears a bit at the edge where the write completes, unless that edge also sets
+it. The model keeps each change with its edge, and a read is compared with the
+value from before the edge that took it. Every read of ``OVERFLOW`` in every
+run is checked this way.
+
+The sign-off bench allows twelve runs and has them all, so the tests of the
+register run inside existing runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - run
+     - what it adds
+   * - ``+test=registers``
+     - ``OVERFLOW`` read after the first full reset and in both rounds of
+       random settings, after a write of all ones. The unmapped addresses are
+       0x05, 0x0f, 0x1c, 0x20, 0x7f and 0xff (0x05 takes the place of 0x04).
+       Then, after a full reset, the three parts below
+   * - ``+test=clamps``
+     - ``OVERFLOW`` read at the end of each of its two parts, after 40 draws
+       that clamp on this die and upstream and after the wrong early sum
+   * - ``+test=random``
+     - ``OVERFLOW`` read after the random traffic, whose one small limit
+       clamps streams
+   * - ``+test=cases``
+     - ``OVERFLOW`` read at the end of every case, and three cases of its
+       own at the end of the index
+   * - ``+test=fourstate``
+     - ``OVERFLOW`` read after the first full reset and after each lone reset
+
+``+test=overflow`` plays the three parts alone.
+
+Rules
+  Die 1, limits 256, 512 and 1,024 bytes and the largest. Die 0 takes buffer
+  2 past its limit before draw 0, and the dies before draw 1 bring buffer 3 to
+  0xffff_ffe8. The ring holds each turn of this die until the one before it
+  has been read back. After each turn the bench reads ``OVERFLOW``, compares
+  it with the table below and writes the value back to clear it.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 8 20 20 20 22 10
+
+     * - draw
+       - buffer 0
+       - buffer 1
+       - buffer 2
+       - buffer 3
+       - bits
+     * - 0
+       - empty
+       - ends at the limit
+       - at the limit upstream
+       - below the limit
+       - 0100
+     * - 1
+       - below the limit
+       - at the limit
+       - empty at the limit
+       - ends at the limit, 0xffff_fffc
+       - 0010
+     * - 2
+       - ends at the limit
+       - empty at the limit
+       - at the limit
+       - empty at the limit
+       - 0100
+     * - 3
+       - empty at the limit
+       - empty
+       - empty
+       - one dword at 0xffff_fffc, ending at 2^32
+       - 1000
+     * - 4
+       - two dwords at the limit
+       - empty
+       - empty
+       - empty
+       - 0001
+     * - 5
+       - empty draw
+       -
+       -
+       -
+       - 0000
+
+Meetings
+  Die 2, every limit 64 bytes. Draw 0 sets nothing, with buffer 2 ending at
+  its limit, and gives the core cycles from the edge that took the token to
+  the edge that loaded the output register (8). Draw 1 sets bits 0 and 1, and
+  a write of 0001 leaves 0010. The read of draw 2 is placed so that it is
+  taken at the edge that sets bit 2, and must return 0010; the next read
+  returns 0110. The write of 1111 for draw 3 is placed so that it completes at
+  the edge that sets bits 0, 1 and 3, and leaves 1011. The bench fails as
+  ``bench`` if a read or write misses its edge. Then reads of 0x05, 0x06,
+  0x0c, 0x24, 0x44 and 0x84, writes of all ones to them and to ``STATUS``,
+  and a write of 0xffff_fff0 to ``OVERFLOW`` must leave 1011.
+Resets
+  Die 1, limits 256 and 1,056 bytes on buffers 0 and 2. Draw 0 sets bit 0,
+  and draw 16, the first whose 64 bytes of buffer 2 cross 1,056, sets bit 2.
+  A lone core reset while beats arrive and a lone half reset with lines
+  outstanding must leave 0001. The ring then offers the token of draw 16 so
+  that it is taken at the last edge before a lone qtr reset, which stops the
+  turn before its output register is loaded. A read that waits through the
+  reset is taken in its first cycle after it and must return 0001. The turn
+  is computed again after the reset, and ``OVERFLOW`` must read 0101. With
+  bit 2 cleared, the token of draw 17, which sets it again, is held at the
+  port (``msg_tok_out_ready`` low). The bit is read and cleared, and a lone
+  qtr reset follows. The turn is loaded again after the reset and must set
+  bit 2 once more. A full reset while draws remain must leave 0000.
+Cases
+  ``overflow_limits_die3`` (die 3) ends buffer 0 one dword past its limit,
+  ends buffer 1 exactly at its limit and then sends it an empty stream at
+  the limit, and takes buffer 2 from 0xffff_fe00 to 2^32 against a limit of
+  0xffff_ff00: ``expect_overflow 5``. ``overflow_sum_bit_32`` (die 2) brings
+  all four buffers to 0xffff_fe00 and ends three of them at or past 2^32,
+  which only the sum's 33rd bit shows, and buffer 2 exactly at the limit:
+  ``expect_overflow b``. ``overflow_lost_draw`` (die 0) stops a draw of 100
+  dwords at 32, below its limit of 256 bytes, resets the core domain alone,
+  and requires bit 0, because the 68 dwords counted after the reset take the
+  stream past the limit.
 
 Four-state reset simulation
 ---------------------------
@@ -579,6 +729,14 @@ The bench takes the following readings where :doc:`interface` leaves a choice.
   the closing draw's last line up to the next draw's last line, in every
   cycle in which the block held a credit. Before the closing draw's last line
   the drain may wait for the engine that writes it.
+* From release 1.3, ``OVERFLOW`` is set at the edge that loads the token's
+  output register, which the interface takes to be the edge at which
+  ``msg_tok_out_valid`` rises, and no edge of a qtr reset sets a bit. The
+  register can still load in the cycle in which the domain quiesces, with
+  the valid held low, and the port then shows the rise only after the reset.
+  The model sets its bits at the rise that the port shows. The read that
+  waits through a qtr reset in the resets part is placed where the turn is
+  stopped a cycle later, so that it does not depend on this reading.
 
 What is not checked
 -------------------
@@ -606,6 +764,15 @@ What is not checked
 * The data of a draw whose early sum was wrong beyond its two possible places,
   and any draw after it: the runs end at such a draw.
 * Scan shift, which a script of its own covers.
+* From release 1.3, a token whose offset lies past this die's limit, which
+  only an upstream die with another limit could send. At or below the limit
+  an empty stream never ends past it, so the rule's condition ``S[b] >= 1``
+  decides nothing in the runs, and a fault in that term is not seen.
+* ``OVERFLOW`` bits from a stream whose count saturated, for the reason
+  given for count saturation, and from an offset that is not a multiple of 4,
+  which no die forwards.
+* A set bit beside a wrong early sum. The model follows the real offset, as
+  the interface does, but no run clamps a stream whose early sum was wrong.
 
 Coverage and mutants
 --------------------
@@ -626,6 +793,14 @@ control mutant, 100 (``mismatch_off`` never set), survived. The case
 with that case the release run of ``7c5c030`` (``runs/release-1.2.rst``)
 catches 26 of 30 (86.7%) and 19 of 20 (95%), with the survivors below, and
 covers 99.56% of lines and 98.83% of branches.
+On the sources of release 1.3, with ``eco/overflow_tests.patch``
+(``runs/bench-7.rst``, ``signoff run signoff/sob_eco.toml --only
+coverage,mutants -j 4 --out build/signoff-eco-mut``), the runs cover 99.56% of
+lines (1,806 of 1,814) and 98.97% of branches (765 of 773), and catch 26 of 30
+mutants (86.7%) and 19 of 20 in control logic (95%). The survivors are
+mutants 1, 6, 14, 21 and 97 of the table below. No mutant of that draw lies
+in the ``OVERFLOW`` logic, so six fault copies of that logic were played
+instead, and the ``overflow`` run failed on each of them.
 The lines and branches left are count saturation,
 two bypass branches of the bank write queue that no traffic tried reached,
 the waiting-beat pad branch (storage full only), two late-end marks in the
@@ -764,3 +939,4 @@ order_fault_after_next_lookup`` plays the case alone and must then fail with
 ``STATUS.early_mismatch is clear, expected set``. The fault window is two
 clk_qtr cycles wide, and the fault was caught both with the case played alone
 and at its place in the index (``runs/bench-6.rst``).
+
