@@ -287,3 +287,13 @@ below the table.
      - n/a
      - n/a
      - :doc:`bench-6`
+   * - bench-7
+     - testbench of the release 1.3 ECO (``OVERFLOW``) as a patch; the ECO's
+       bench, coverage and mutants pass, one known miss at a qtr reset
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`bench-7`
