@@ -289,7 +289,7 @@ below the table.
      - :doc:`bench-6`
    * - bench-7
      - testbench of the release 1.3 ECO (``OVERFLOW``) as a patch; the ECO's
-       bench, coverage and mutants pass, one known miss at a qtr reset
+       bench, coverage and mutants pass on the revised RTL patch
      - n/a
      - n/a
      - n/a
