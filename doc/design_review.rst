@@ -353,27 +353,27 @@ second round, D the reviews of the changes after the RTL freeze.
    * - D34
      - moderate
      - The plan takes the clamp's existing compare for the set. The clamp gives ``min(in[b] + 4 S[b], limit[b])`` whether it selects on ``sum > limit`` or on ``sum >= limit``, so the token port cannot show which of the two release 1.2 uses. With ``>=``, a stream that ends exactly at the limit (``S[b] >= 1``) sets ``OVERFLOW[b]``, which the interface says must stay clear.
-     - The plan must name the set as the strict compare ``in[b] + 4 S[b] > limit[b]``, take the clamp's select only if it is that compare, and otherwise add a compare of its own.
+     - The plan must name the set as the strict compare ``in[b] + 4 S[b] > limit[b]``, take the clamp's select only if it is that compare, and otherwise add a compare of its own. Applied: the microarchitecture names the strict compare at T2 (``a44e3c2``). The ECO reuses start nets only where equivalence of the final netlist with the patched synthesis and RTL then passes, and it passed (``build/signoff-eco``, ``runs/overflow-eco-1.rst``). The testbench case at ``limit[b]`` and at ``limit[b] + 4`` is in ``test=registers`` (``runs/bench-7.rst``).
      - A case in ``test=overflow`` with ``in[b] + 4 S[b] = limit[b]`` and ``S[b] >= 1`` (bit clear) beside one at ``limit[b] + 4`` (bit set), run on the RTL and on the ECO netlist
    * - D35
      - minor
      - A stream of 2^28 + 3 dwords at ``in[b] = 0xC000_0000`` with the largest limit ``0xFFFF_FFFC``. The count holds at 2^28 - 1, so ``in[b] + 4 S[b]`` equals the limit and the rule leaves the bit clear. Dword 2^28 - 1 is dropped for the saturated count, but its offset is ``0xFFFF_FFFC``, at the limit. Where the data goes and the register table ("dropped a dword ... at ``limit[b]``") then call for the bit, while the ``OVERFLOW`` paragraph says that such dwords set only ``STATUS.count_saturated``.
-     - State in Where the data goes that ``S[b]`` is the count that the token forwards, at most 2^28 - 1, and that dwords past a saturated count never set ``OVERFLOW``, wherever they lie. The register table should refer to the rule instead of repeating it.
+     - State in Where the data goes that ``S[b]`` is the count that the token forwards, at most 2^28 - 1, and that dwords past a saturated count never set ``OVERFLOW``, wherever they lie. The register table should refer to the rule instead of repeating it. Applied in the ``OVERFLOW`` paragraph and the register table (``a44e3c2``).
      - Document change only. No run reaches 2^28 dwords (L6).
    * - D36
      - minor
      - An upstream die announces 4 bytes more than it adds, so this die's early sum is ``limit[b] - 4`` while the real token brings ``in[b] = limit[b] - 8``, for a stream of two dwords. The drain writes dword 0 at the early sum and drops dword 1 at the limit, and the token's compare sets ``STATUS.early_mismatch``. The rule uses ``in[b]``, gives ``in[b] + 8 = limit[b]`` and leaves the bit clear, although a dword was dropped at the limit. With the error the other way (early sum ``limit[b] - 12``, ``in[b] = limit[b] - 4``) nothing is dropped and the bit is set.
-     - Say in the ``OVERFLOW`` paragraph that the bit follows the real offset also after ``STATUS.early_mismatch``, so it can differ from the dwords that the drain dropped at a wrong early sum.
+     - Say in the ``OVERFLOW`` paragraph that the bit follows the real offset also after ``STATUS.early_mismatch``, so it can differ from the dwords that the drain dropped at a wrong early sum. Applied in the ``OVERFLOW`` paragraph (``a44e3c2``). The case with a wrong early sum at the limit was not written.
      - A case in ``test=cases`` with a faulty die that announces 4 bytes more than it adds, so that this die's stream crosses the limit at the early sum only (``early_mismatch`` set, ``OVERFLOW`` clear)
    * - D37
      - minor
      - The ``OVERFLOW`` paragraph rests on offsets that are multiples of 4, but the interface never requires it of ``msg_tok_in_offset``. With ``in[b] = limit[b] - 2`` and ``S[b] = 1`` the rule sets the bit, while Where the data goes puts dword 0 at offset ``limit[b] - 2``, below the limit, so it is written and nothing is dropped. The fabric port has only dword enables, so that dword has no place either.
-     - State in the message channel table that every offset on ``msg_tok_in_offset`` and every size on ``msg_ann_in_size`` is a multiple of 4, as the dies forward them.
+     - State in the message channel table that every offset on ``msg_tok_in_offset`` and every size on ``msg_ann_in_size`` is a multiple of 4, as the dies forward them. Applied differently: the ``OVERFLOW`` paragraph says that an offset that is not a multiple of 4, which no die forwards, follows the same rule (``a44e3c2``). The message channel table is unchanged.
      - Document change only. The bench's ring model sends multiples of 4.
    * - D38
      - minor
      - A clamped turn loads the token output register at clk_qtr edge X and sets ``OVERFLOW[b]``. The adapter holds ``msg_tok_out_ready`` low, and the driver reads the bit and clears it by edge X + 4. A lone qtr reset then clears the compute pipeline before the token has left, and the turn, computed again from the held token, sets the bit a second time. The interface covers only a turn whose output register was not loaded, so a testbench cannot tell whether that second set is right. The plan gates the set by ``t1_valid`` alone, so a turn between T1 and T2 at the edge that enters reset also sets the bit although no output register loads there, and a read in the first cycle after the reset shows it before the turn is computed again.
-     - State that a turn whose token has not left at the quiesce edge is computed again after the reset and sets the bit again, even if it was loaded and the bit cleared before the reset. Gate the set with the output register's load, so that the reset edge sets nothing, or else say that the bit can be set at that edge.
+     - State that a turn whose token has not left at the quiesce edge is computed again after the reset and sets the bit again, even if it was loaded and the bit cleared before the reset. Gate the set with the output register's load, so that the reset edge sets nothing, or else say that the bit can be set at that edge. Applied: the set is gated with ``!reset`` as the output register's load is (``eco/overflow_rtl.patch``), and the interface says that a reset edge sets no bit and that a recomputed turn sets it again (``a44e3c2``).
      - Two cases in ``test=reset_qtr``: a clamped turn held by ``msg_tok_out_ready``, read and cleared, then a lone qtr reset (bit set again after it), and a lone qtr reset that enters while a clamped turn is between T1 and T2, with ``OVERFLOW`` read in the first cycle after the reset
    * - D39
      - none
@@ -383,7 +383,7 @@ second round, D the reviews of the changes after the RTL freeze.
    * - D40
      - minor
      - The qtr row of the microarchitecture's table of architectural state does not list ``OVERFLOW``, and its Resets section says that ``reset`` clears every register of the domain but that state. RTL written from it clears ``OVERFLOW`` on a lone qtr reset, against the interface and the Register port section.
-     - Add ``OVERFLOW`` to the qtr row of the table.
+     - Add ``OVERFLOW`` to the qtr row of the table. Applied (``a44e3c2``).
      - ``test=reset_qtr`` with a bit set before a lone qtr reset and read after it
    * - D41
      - none
@@ -393,12 +393,12 @@ second round, D the reviews of the changes after the RTL freeze.
    * - D42
      - moderate
      - No step of the physical change makes the new flops scan flops. The patched synthesis delivers plain flops (``DFFHQN``), since the flow swaps flops only after the floorplan, and step 2 copies them as they are. A plain flop on no chain passes every check that the plan counts on. The scan shift simulation and the layout check count only scan flops on and off the chains, and equivalence holds ``scan_en`` at 0 and takes ``scan_out`` off both designs. "After the ``rdata_q`` flop" names no place either. ``rdata_q`` spans two clock leaves, and on the leaf of bits 0 to 9 chain 7 runs through ``rdata_q`` 9, 7, 3, 4, 5, 0, 6, 2, 1 and 8 before it leaves for a token engine flop (release-1.2 routed DEF).
-     - Add a step after placement and before routing that swaps each new flop for the ``SDFH`` of its size and Vt, ties ``SE`` to ``scan_en`` and stitches the four after ``rdata_q[8]``. The layout check and the scan shift simulation of the ECO must count 27,965 scan flops with chain 7 at 6,151, and the integration notes' scan table changes with them. Shift hold needs no cells there, since the scan inputs of that leaf hold by +21.4 to +31.4 ps at FF in shift mode on release 1.2.
+     - Add a step after placement and before routing that swaps each new flop for the ``SDFH`` of its size and Vt, ties ``SE`` to ``scan_en`` and stitches the four after ``rdata_q[8]``. The layout check and the scan shift simulation of the ECO must count 27,965 scan flops with chain 7 at 6,151, and the integration notes' scan table changes with them. Shift hold needs no cells there, since the scan inputs of that leaf hold by +21.4 to +31.4 ps at FF in shift mode on release 1.2. Applied: the new flops are made as ``SDFHx1`` and join chain 7 after ``rdata_q[0]``, the first ``rdata_q`` flop whose output drives a scan input directly. The scan shift simulation and the layout check of the ECO count 27,965 flops with chain 7 at 6,151 (``runs/overflow-eco-1.rst``).
      - ``make layout-check-final`` and ``scripts/scan_shift.sh`` on the ECO database and netlist. Shift-mode timing session on the release-1.2 routed database at FF.
    * - D43
      - minor
      - Step 3 places each new cell at the mean of the pins that it connects. The gate ahead of each new flop's data pin has only new cells on its nets, so it has no placed pin to take a mean of. A new scan flop's ``SE`` pin is on ``scan_en``, whose pins lie nearly all on the 27,961 scan flops. Their mean in the release-1.2 DEF is (168.1, 106.9) um, in the bank field, 85 um south and 16 um west of ``rdata_q[0]`` to ``rdata_q[3]`` at (184.1, 192.4) um. Step 4 would then clock the flop from the leaf of whichever register port flop is nearest, and ``rdata_q`` itself hangs on two leaves (bits 0 to 9 and bits 10 to 31).
-     - Place the new cells in order of their distance from start pins, each at the mean of the pins already placed, and leave nets of more than a few dozen pins (``scan_en``, resets, clocks) out of the mean. Name the leaf as the one that clocks ``rdata_q[0]`` to ``rdata_q[3]``.
+     - Place the new cells in order of their distance from start pins, each at the mean of the pins already placed, and leave nets of more than a few dozen pins (``scan_en``, resets, clocks) out of the mean. Name the leaf as the one that clocks ``rdata_q[0]`` to ``rdata_q[3]``. Applied: a net of more than 24 pins places a new cell by its driver only, and each flop takes the clock leaf of the nearest register on its clock (``clknet_leaf_75__028803_``, which clocks ``rdata_q``).
      - ``make layout-check-final`` and ``make clock-report`` on the ECO database
    * - D44
      - none
@@ -408,25 +408,25 @@ second round, D the reviews of the changes after the RTL freeze.
    * - D45
      - moderate
      - Step 6 repairs setup and hold in the fan-in and fan-out of the change, and the flow's repair sizes and moves cells as well as inserting buffers (in release 1.2 the timing ECO stage added 6 hold buffers and resized or moved 68 cells, ``runs/release-1.2.rst``). The fan-in of the set runs through start cells of the token engine's compare and the register port's decode. A start cell that repair resizes or moves breaks the kept placement and the target of 0 moved cells, and only step 3 locks the start cells.
-     - Mark every start cell ``dont_touch`` before repair (``set_dont_touch``), so that repair only inserts buffers and sizes new cells, and legalize after repair with the start cells locked, as in step 3.
+     - Mark every start cell ``dont_touch`` before repair (``set_dont_touch``), so that repair only inserts buffers and sizes new cells, and legalize after repair with the start cells locked, as in step 3. Applied: repair runs with every start cell dont-touch, and the script stops if a start cell changes. The frozen check gave 0 resized and 0 moved.
      - The frozen check of the ECO's sign-off run (placement kept, ``cells_moved`` 0)
    * - D46
      - moderate
      - The plan lists the dead cells of the old read cones under ``except``, but the configuration excepts only ``FILLER_*``, so a removed cell such as the ``AO332x1`` that drives ``rdata_q[3]`` in release 1.2 (``_174655_``) breaks the kept placement. The targets count fill pieces (the configuration's note) and leave 4 added cells after 62 logic cells, 4 flops and about 30 hold buffers. Fill is named by row and first site and laid widest first from the left end of each gap, which reproduces all 4,679 gaps of the register port's region (x 150 to 200 um, y 140 to 194 um) of the release-1.2 DEF. Replaying that rule with 96 new cells of 4 to 25 sites placed in those gaps, at random places or against the gap's left end, adds 206 to 331 fill pieces and removes 207 to 374 over 40 placements, against targets of 100 and 132 cells. The replay leaves out the fill's Vt, which follows the cell to its left, so it undercounts.
-     - List the removed start cells by name under ``except``, from the derivation's list of dead cells. Before the first layout run, settle whether the frozen check counts fill. If it does, derive ``cells_added`` and ``cells_removed`` from the fill rule (about three pieces each way per new cell), and if it does not, say so and derive the targets from logic cells alone. The target of 400 rerouted nets holds for about 290 changed nets (153 reused start nets, 66 new outputs, about 60 nets at hold buffers, the leaf, two scan nets and the inputs of the dead cells), before any that the router moves aside.
+     - List the removed start cells by name under ``except``, from the derivation's list of dead cells. Before the first layout run, settle whether the frozen check counts fill. If it does, derive ``cells_added`` and ``cells_removed`` from the fill rule (about three pieces each way per new cell), and if it does not, say so and derive the targets from logic cells alone. The target of 400 rerouted nets holds for about 290 changed nets (153 reused start nets, 66 new outputs, about 60 nets at hold buffers, the leaf, two scan nets and the inputs of the dead cells), before any that the router moves aside. Applied: the frozen check counts no fill, which the first check showed, and the 11 removed cells are listed by name. The targets were kept as set before the first run: 66 added against 100, 11 removed against 132, 0 moved, 258 nets against 400.
      - The frozen check and goals of the ECO's sign-off run
    * - D47
      - minor
      - The margin of step 6 needs the sign-off parasitics of the ECO's own layout, which exist only once steps 5 to 7 have written the layout and the sign-off extraction has read it, so one run of the script cannot use them. The 3.5 ps of release 1.2 is also the difference of two worst figures (+10.1 ps in the flow's timing ECO stage, +6.6 ps at sign-off, func at FF), not an offset that holds at each endpoint.
-     - Repair the touched endpoints with 14 ps (10 ps plus 3.5 ps rounded up) in the first run. Then read their hold at FF in the sign-off timing of that layout, and if any reads more than 4 ps below the flow's figure, run the ECO again with the largest such difference.
+     - Repair the touched endpoints with 14 ps (10 ps plus 3.5 ps rounded up) in the first run. Then read their hold at FF in the sign-off timing of that layout, and if any reads more than 4 ps below the flow's figure, run the ECO again with the largest such difference. Applied: the first run repaired to 14 ps, and ``make eco-hold-correlation`` read at most 2.7 ps less hold at sign-off, so no second run was needed.
      - The ECO's sign-off slack check at FF
    * - D48
      - moderate
      - As written, step 3 copies each target's cone down to register outputs, ports, macros and constants. The cone of ``OVERFLOW[b]`` then holds a copy of the 33-bit compare (the clamp's select on the worst SS path from ``t1_sum`` has 122 cells in its fan-in cone in the release-1.2 routed netlist), and each ``rdata_q`` bit a copy of the address decode. That is far more than the 62 cells to add of the derivation that was run (``d8abb00``, by random simulation, with 153 start nets reused), whose reuse of start nets the plan does not describe. A net matched by random simulation is not proved. For uniform random words ``sum > limit`` and ``sum >= limit`` differ only at ``sum = limit``, which a random vector hits at most once in 2^30 (the limit has 2^30 values), so the derivation cannot tell whether a reused clamp select is the strict compare (D34).
-     - Describe the reuse. A copied cone stops at a start net that random simulation finds equal, with vectors that include equal and adjacent values of every compared pair of words, and each such match is only proposed until equivalence of the final netlist with the patched RTL passes. Name that formal equivalence, which covers every input, as the check that catches a wrong match, and keep the exact-limit case of D34 on the ECO netlist.
+     - Describe the reuse. A copied cone stops at a start net that random simulation finds equal, with vectors that include equal and adjacent values of every compared pair of words, and each such match is only proposed until equivalence of the final netlist with the patched RTL passes. Name that formal equivalence, which covers every input, as the check that catches a wrong match, and keep the exact-limit case of D34 on the ECO netlist. Applied in ``doc/eco.rst``. The random vectors were not biased toward equal words; equivalence is the check that decides, and it passed.
      - Equivalence in the ECO's sign-off run (final netlist against the patched RTL and the patched synthesis); the case of D34 on the ECO netlist
    * - D49
      - minor
      - Step 3 gives every new cell an ``eco_`` name, the four flops included. Step 1 of a later ECO matches registers by their RTL names, and step 3 finds leaves by instance name, so a change whose cone reads ``OVERFLOW`` could not find its flops in the release-1.3 database. Equivalence would also have to pair four registers of the RTL with flops of other names.
-     - The four flops take their names from the patched synthesis, as every other register keeps its RTL name through layout, and only combinational cells and buffers get the ``eco_`` prefix.
+     - The four flops take their names from the patched synthesis, as every other register keeps its RTL name through layout, and only combinational cells and buffers get the ``eco_`` prefix. Applied: the flops keep their synthesized names (``u_reg_port/overflow[0]$_DFFE_PP_``).
      - Equivalence in the ECO's sign-off run; step 1 of the next ECO
