@@ -135,3 +135,49 @@ by name, with this reason.
 The targets are set from the gate count of the change before the first
 layout run, as goals of the ECO configuration on the figures of the frozen
 check (cells added, removed and moved, nets rerouted).
+
+Results
+-------
+
+The figures below come from the ECO layout of ``runs/overflow-eco-1.rst`` and
+its sign-off run of the layout checks (``build/signoff-eco``). The release
+run ``runs/release-1.3.rst`` rebuilds the same layout and runs every check.
+
+.. list-table:: Frozen figures against the targets
+   :header-rows: 1
+
+   * - figure
+     - target
+     - measured
+   * - cells added
+     - at most 100
+     - 65 (61 logic cells and 4 scan flops at the end of the script; the
+       repair round sized new cells and added buffers among them)
+   * - cells removed
+     - at most 132
+     - 11, the dead cells of the old read cones, each listed under
+       ``except``
+   * - cells moved
+     - 0
+     - 0, and 0 resized
+   * - nets rerouted
+     - at most 400
+     - 273
+
+The four new flops hang on one clk_qtr leaf, which raises that domain's
+register count from 6,150 to 6,154. Against release 1.2 the clock report
+gives clk_core insertion 348.2 ps (348.1), SRAM pins 321.6 ps (321.5),
+clk_half 359.0 ps (359.0), clk_qtr 332.0 ps (331.9), and the same skews
+within and across domains. The tree's buffers and places are those of
+release 1.2.
+
+The scan chains hold 27,965 flops, with chain 7 at 6,151, and the scan shift
+simulation passes through every chain of the ECO's routed netlist. Worst
+setup is +12.2 ps (func SS) and worst hold +6.6 ps (func FF), as in release
+1.2, since both lie outside the change. At the touched endpoints the ECO's
+own extraction gives +42.0 ps of setup at SS and +18.5 ps of hold at FF, and
+the sign-off extraction reads hold at most 2.7 ps lower there.
+
+You rebuild the ECO from a clean checkout with ``make eco-final``, which
+first rebuilds release 1.2's database, and check it with ``make signoff`` or
+with ``make eco-signoff`` and ``make eco-own`` on a built layout.
