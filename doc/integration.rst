@@ -5,13 +5,25 @@ Integration
 and south. You place it with its clock pin at the north-west corner, next to
 the end of the die's clock spine and the die-to-die adapter. Signals use M1 to
 M7, and M8 and M9 belong to the chip grid. The figures on this page come from
-the release run release-1.2 in ``runs/``.
+the release run release-1.3 in ``runs/``, on the ECO's layout, unless a line
+names another run.
+
+Release 1.3 keeps every port, pin, pin order and the outline of release 1.2,
+and the placement of every cell of release 1.2 but the 11 cells that the ECO
+removes. It adds the ``OVERFLOW`` register at word 0x04 of the register port
+(:doc:`interface`), which your driver reads after a draw to learn which
+buffers lost data at their limit. The change is an ECO on release 1.2's
+routed database (:doc:`eco`), and the netlist, GDS and timing views differ
+from release 1.2's only around the register port.
 
 Views
 -----
 
-You build the views with ``make handoff`` from the routed database of the
-flow. They are written into ``build/handoff`` and none of them is committed.
+For release 1.3 the views come from the ECO's database: ``make signoff``
+builds them with ``make eco-own`` into ``build/handoff-eco``, from the
+ECO's layout and the parasitics of its sign-off run (``build/signoff-eco``).
+``make handoff`` alone builds the views of the base layout of release 1.2
+from the routed database of the flow. They are written into ``build/handoff`` and none of them is committed.
 The parasitics are copied from the sign-off's extraction (``HANDOFF_SPEF_DIR``,
 by default ``build/signoff/parasitics``), so run ``make signoff`` first. The
 target stops with a message if a corner's SPEF is missing. To build the views
@@ -142,7 +154,9 @@ Clock
 ``clk_core`` (943 ps) enters 3.3 um from the north-west corner. The block
 divides it into clk_half and clk_qtr in its hub, so you deliver only
 ``clk_core``. Balance the chip's tree against these insertion delays, measured
-from the pin at the registers (release-1.2, extracted parasitics):
+from the pin at the registers (``make clock-report`` on the ECO's database
+with its own extraction, beside the release-1.2 figures). The ECO hangs its
+four flops on one clk_qtr leaf and moves no tree cell:
 
 .. list-table::
    :header-rows: 1
@@ -150,20 +164,30 @@ from the pin at the registers (release-1.2, extracted parasitics):
    * - clock
      - SS
      - FF
+     - SS, release 1.2
+     - FF, release 1.2
      - target
    * - clk_core
+     - 348.2 ps
+     - 232.1 ps
      - 348.1 ps
      - 232.1 ps
      - 350 ps
    * - clk_core SRAM clock pins
+     - 321.6 ps
+     - 212.2 ps
      - 321.5 ps
      - 212.1 ps
      - 350 ps
    * - clk_half
      - 359.0 ps
      - 233.8 ps
+     - 359.0 ps
+     - 233.8 ps
      - 420 ps
    * - clk_qtr
+     - 332.0 ps
+     - 222.4 ps
      - 331.9 ps
      - 222.3 ps
      - 420 ps
@@ -243,7 +267,8 @@ Scan
 ----
 
 The block has eight muxed-D chains from ``scan_in[i]`` to ``scan_out[i]``,
-27,961 flops in all (release run release-1.2):
+27,965 flops in all (release run release-1.3). The four ``OVERFLOW`` flops
+sit in chain 7 after ``u_reg_port/rdata_q[0]``.
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +287,7 @@ The block has eight muxed-D chains from ``scan_in[i]`` to ``scan_out[i]``,
      - 5,922
    * - 7
      - clk_qtr
-     - 6,147
+     - 6,151
 
 For shift, hold ``scan_mode`` and ``scan_en`` high, hold ``clk_core`` low
 and clock ``scan_clk`` at 10 ns or slower. Change ``scan_mode`` only while
@@ -278,7 +303,7 @@ Supply
 The block's supply pins are its M7 straps, 0.544 um wide at a 10.8 um pitch
 per net, listed in :doc:`reports/pins_supply`. Your M8 and M9 grid must
 connect to every strap. The block's static drop is held to 3% per rail at the
-slow corner (0.68% on the worst rail in release-1.2, with the SRAM clocks
+slow corner (0.68% on the worst rail in release-1.3, with the SRAM clocks
 gated on the workload). That is the block's
 share of the drop, and the chip grid above M7 has its own share, which adds
 to it.
@@ -298,5 +323,5 @@ the ``div_align`` pulse, the phase of its neighbours' divided clocks, or the
 chip grid's share of the drop. Hold across the boundary is checked only
 against the port budgets above, so you must time the boundary flat or with
 the timing models. Inside the block the worst hold slack is +6.6 ps at FF in
-release-1.2, so a flat chip timing that reads hold a few ps worse than the
+release-1.3, as in release 1.2, so a flat chip timing that reads hold a few ps worse than the
 block's own should be checked at those paths.

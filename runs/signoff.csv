@@ -17,3 +17,21 @@ sob,setup_slack_ns,0.012045
 sob,synth_cells,123647
 sob,timed_endpoints,115656
 sob,wire_length_um,1.19358e+06
+sob_eco,bench_ideal_out_bits_per_cycle,255.5
+sob_eco,bench_in_bits_per_cycle,256
+sob_eco,bench_out_bits_per_cycle,255.4
+sob_eco,bench_storage_fill_cycles,735
+sob_eco,bench_token_forward_qtr_cycles,2
+sob_eco,cell_area_um2,21657.8
+sob_eco,core_area_um2,58508.7
+sob_eco,die_area_um2,60760
+sob_eco,excepted_endpoints,28
+sob_eco,exceptions,14
+sob_eco,hold_slack_ns,0.006585
+sob_eco,max_delays_ns,6.601
+sob_eco,period_ns,0.943
+sob_eco,power_mw,75.373
+sob_eco,setup_slack_ns,0.012185
+sob_eco,synth_cells,124604
+sob_eco,timed_endpoints,115672
+sob_eco,wire_length_um,1.19639e+06

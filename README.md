@@ -13,45 +13,55 @@ gates from it (÷2 and ÷4), with `N_BANKS = 12` bank macros of 256x64 and two
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed design of the release run release-1.2
-(`make layout-picture-final`): the bank field in the middle, the count SRAMs
-on the west side, capture along the south edge, the token engine and register
-port along the north edge, the drain in the east strip, and the M7 supply
-straps. Signal wires and fill are not drawn.
+The picture is the routed design of release 1.3 (`make layout-picture-final`
+on the ECO's DEF): the bank field in the middle, the count SRAMs on the west
+side, capture along the south edge, the token engine and register port along
+the north edge, the drain in the east strip, and the M7 supply straps. Signal
+wires and fill are not drawn.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit `7c5c030`, built and checked by the release run
-release-1.2 (`runs/release-1.2.rst`): `make signoff` from a fresh clone with
-an empty `build/`. It gates the clocks of the 14 SRAMs by their `ce` and of
-seven seldom-loaded register groups, which takes the workload's power from
-103.4 mW to 75.4 mW at SS (`runs/power-1.rst`, `runs/gating-1.rst`).
+Release 1.3 adds the `OVERFLOW` register at word 0x04: one sticky bit per
+buffer, set when this die drops a dword of that stream at its limit, cleared
+by a write of 1 or a full reset (`doc/interface.rst`, Register port). It is
+made by an ECO on the routed database of release 1.2, as `doc/eco.rst`
+describes. The RTL, constraints, macros and flow of release 1.2 are unchanged,
+so `make` still rebuilds release 1.2's database. The RTL and test changes are
+patches in `eco/` that `make eco-src` applies to a copy in `build/eco/src`,
+and `eco/overflow.tcl` adds the change to the routed database: 61 logic cells
+and 4 scan flops, found by comparing a synthesis of the patched RTL with the
+routed netlist, placed with every start cell locked, routed, and repaired at
+the touched endpoints only. The ECO has its own sign-off configuration,
+`signoff/sob_eco.toml`, with the same limits, every goal of the base
+configuration, a `[frozen]` table and its own targets.
 
-**The design is not signed off.** The sign-off command gave SIGNOFF OPEN: 27
-checks passed in both modes at SS, TT and FF on the routed GDS, the power goal
-of at most 93.0 mW among them, and the one item left is the output goal,
-255.4 against 256 bits per core cycle, which is listed in `signoff/pending`
-with its cause. Of the workload window's 5 lost line slots, 4 are lost by an
-ideal drain too (255.5), because the drain has caught up with a long draw of
-one engine that still arrives at half the output rate, and 1 follows a draw
-of 128 bytes, under the 256 bytes of the Throughput conditions
-(`runs/rate-1.rst`, specification, Draw changes). Every own script passed but
-`make findings`, which failed on its one known miss, the case of review row
-D23, because the testbench had no statement for an announcement with a wrong
-slot. The fault that the case shows is fixed in `5182291`. The testbench now
-has the statement, the case passes as the last of the `cases` run, and
-`make findings` lists no case and passes (`runs/bench-6.rst`). A sign-off
-fault takes the fix out of the RTL, and the case must then fail.
+**The design is not signed off, and release 1.3 has no run from a fresh clone
+yet.** A `make signoff` on the working checkout of `d803214` (records up to
+`9c29947`, `runs/release-1.3.rst`) ran both configurations. The ECO
+configuration gave SIGNOFF OPEN: every check passed in both modes at SS, TT
+and FF, with frozen at 65 cells added, 11 removed, 0 moved and 273 nets
+rerouted against targets of 100, 132, 0 and 400, power 75.37 mW against the
+93.0 goal, and only the output goal open. The base configuration in that run
+failed drc and lvs because the base GDS had not been built, and its fault
+entry could not run its clean copy; both are listed in the record.
 
-The RTL changed after the freeze at `4dd6b33` in `23d62c2` (draw change, held
-token, first token after reset), `0084fd9` (row-link lookup), `497afbb` with
-`a97283c` (a 9-word capture queue), `5182291` (an early sum used before an
-announcement order fault is checked against the token) and `955c1aa` (clock
-gates). `runs/freeze.rst` lists each change with the test that called for it.
-The outline is frozen at 310 x 196 um.
+The output goal, 255.4 against 256 bits per core cycle, stays open in both
+configurations and is listed in `signoff/pending` with its cause. Of the
+workload window's 5 lost line slots, 4 are lost by an ideal drain too
+(255.5), because the drain has caught up with a long draw of one engine that
+still arrives at half the output rate, and 1 follows a draw of 128 bytes,
+under the 256 bytes of the Throughput conditions (`runs/rate-1.rst`,
+specification, Draw changes).
 
-Release 1.1 (`e45c47b`, `runs/release-1.1.rst`) is rebuilt from its own
-commit: check it out in a fresh clone and run `make signoff`.
+The testbench plays the case of review row D23, which release 1.2 listed as a
+known miss, and `make findings` lists no case (`runs/bench-6.rst`). A
+sign-off fault takes the fix of `5182291` out of the RTL, and the case must
+then fail.
+
+Release 1.2 (`7c5c030`, `runs/release-1.2.rst`) and release 1.1 (`e45c47b`,
+`runs/release-1.1.rst`) are rebuilt from their own commits: check one out in
+a fresh clone and run `make signoff`. The base design of this commit is
+release 1.2's layout, and `make final` rebuilds it alone.
 
 ## Targets and results
 
@@ -102,21 +112,25 @@ synthesis, layout, simulation and equivalence tools that `tools/README.rst`
 names with their versions and the step each runs. `make ci` runs
 `signoff run signoff/sob.toml --only lock,design,bench,coverage,mutants` (the
 testbench's twelve runs on the RTL, line and branch coverage, and the
-mutants), the four-state reset simulation, synthesis, the layout flow through
-detailed placement, the layout target check, the early sign-off run on the
-placed design, and the equivalence proof of the placed netlist against the
-RTL. It passed in a fresh clone with no home folder in 19 minutes at commit
-`3720f28`, beside the release run of release 1.2; that commit differs from the release commit by the `gate-savings` target and run records only.
+mutants), the same lock, design and bench checks of the ECO configuration on
+the patched copy (`make eco-bench`), the four-state reset simulation,
+synthesis, the layout flow through detailed placement, the layout target
+check, the early sign-off run on the placed design, and the equivalence proof
+of the placed netlist against the RTL. It passed in a fresh clone with no home folder in about 23 minutes at commit
+`65baac6`.
 
-`make signoff` rebuilds everything from a clean checkout to GDS and runs the
-whole sign-off (`signoff run signoff/sob.toml`, both modes at SS, TT and FF,
-every check, on four cores and about 35 GB, in about two hours), then
-the project's own scripts: the four-state reset simulation, the scan shift
-simulation of the routed netlist, the insertion and skew report, the
-cross-ratio slack table, the layout target check with the SLVT share, the
-report excerpt, the divider-align simulation, the pin-order tables, the
-hand-off views (`make handoff`) and the known misses (`make findings`). It
-writes the run's figures to `runs/signoff.csv`. The layout flow ends with a
+`make signoff` rebuilds everything from a clean checkout to GDS: the base
+design of release 1.2 and the ECO on it. It runs the whole sign-off of both
+configurations (`signoff/sob.toml` on the base layout, `signoff/sob_eco.toml`
+on the ECO's, both modes at SS, TT and FF, every check, one after the other
+on four cores and about 35 GB), then the project's own scripts on the ECO's
+layout: the four-state reset simulation of both RTL copies, the hold
+comparison at the ECO's touched endpoints, the scan shift simulation of the
+routed netlist, the insertion and skew report, the cross-ratio slack table,
+the clock gates' checks, the layout target check with the SLVT share, the
+divider-align simulation, the pin-order tables, the hand-off views from the
+ECO's database, both report excerpts and the known misses (`make findings`).
+It writes both runs' figures to `runs/signoff.csv`. The base flow ends with a
 timing ECO on the routed database (`flow/eco.tcl`), which repairs any setup or
 hold miss at SS and FF in both modes and reroutes the touched nets.
 
@@ -141,7 +155,12 @@ Other targets:
 | `make power-table`, `make gate-savings` | power of a sign-off power run by group, unit, domain and register, and against an earlier run by gated group |
 | `make gate-checks` | worst enable setup and hold of each kind of clock gate on a layout (`CLOCK_ODB`) |
 | `make hold-classes` | hold buffers by mode, corner and class |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off run and the project's own scripts |
+| `make eco-src`, `make eco-synth`, `make eco-change` | the patched copy, its synthesis, and the gate-level change against the routed netlist (`build/eco/`) |
+| `make eco-layout`, `make eco-final` | the ECO on release 1.2's routed database, then its final stage and GDS (`build/flow/results/asap7/sob/eco/`) |
+| `make eco-bench`, `make eco-fourstate` | the ECO configuration's lock, design and bench checks, and the four-state simulation of the patched copy |
+| `make eco-signoff`, `make eco-own` | the ECO configuration's whole sign-off run, and the project's own scripts on the ECO's layout (the second needs the first) |
+| `make eco-hold-correlation` | hold at the ECO's touched endpoints, its own extraction against the sign-off run's |
+| `make signoff` | the base design and the ECO from a clean checkout to GDS, both sign-off runs and the project's own scripts |
 
 `build/` holds every result and is never committed; make it a link to a
 folder on a large disk if you like. Stages rerun when the content of their
@@ -151,7 +170,7 @@ inputs changes.
 
 | folder | contents |
 |---|---|
-| `doc/` | the specification: `specification.rst` (plan, sizes, clocks, outline), `interface.rst` (ports, registers, order rules), `microarchitecture.rst`, `token_protocol.rst`, `floorplan.rst`, `verification.rst`, `design_review.rst`; `reports/` holds the slack table and the sign-off excerpt, each generated |
+| `doc/` | the specification: `specification.rst` (plan, sizes, clocks, outline), `interface.rst` (ports, registers, order rules), `microarchitecture.rst`, `token_protocol.rst`, `floorplan.rst`, `verification.rst`, `design_review.rst`, and the ECO's plan `eco.rst`; `reports/` holds the slack table and the sign-off excerpt, each generated |
 | `rtl/` | the RTL, one module per file; `files.f` lists them in order |
 | `macros/` | simulation models of the two SRAM macros |
 | `tb/`, `tests/cases/` | the testbench, its reference model, the draw-change probe and the directed cases; `tests/findings/` holds cases that still fail (none at present), played by `make findings`, and `tests/faults/` the faults that sign-off plants |
@@ -159,6 +178,7 @@ inputs changes.
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | the layout flow's settings and hook scripts |
 | `scripts/` | the project's own checks (layout targets, clocks, slack table, four-state reset, scan shift, cell count, report excerpt), the one-case player (`play_case.sh`) and the draw-change probe (`flip_probe.sh`) |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `eco/` | the release 1.3 ECO: the RTL and test patches, the patched copy's design description, the gate-level derivation (`cones.py`), the layout script (`overflow.tcl`), the hold comparison and the make rules |
+| `signoff/` | the sign-off configurations of the base design and of the ECO, the locked limits and the pending list |
 | `tools/` | everything that names a tool, with the tool versions |
 | `runs/` | the run table, a record of each run that decided something, and `signoff.csv` |
