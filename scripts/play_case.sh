@@ -12,8 +12,10 @@ if [ -z "$name" ]; then
     exit 1
 fi
 test -f "$folder/$name.txt" || { echo "play_case: FAIL: no case $folder/$name.txt"; exit 1; }
-out=build/tb/play/$name
-rm -rf "$out"
+# A folder of its own for each run: sign-off plays the clean and the faulty
+# copy side by side, and a copy's build folder may be the same link
+mkdir -p build/tb/play
+out=$(mktemp -d "build/tb/play/$name.XXXXXX")
 mkdir -p "$out/case"
 
 # Give the case an index of its own, so that it is played first after the
