@@ -145,10 +145,12 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_SRC)/
 	scripts/findings.sh || status=1; \
 	exit $$status
 
-# Short excerpts of both runs' reports, committed beside the slack table
+# Short excerpts of both runs' reports and their before-and-after table, committed beside the slack table
 signoff-excerpt:
 	$(PYTHON) scripts/signoff_excerpt.py build/signoff/report.json doc/reports/signoff.rst
 	$(PYTHON) scripts/signoff_excerpt.py build/signoff-eco/report.json doc/reports/signoff_eco.rst
+	$(PYTHON) scripts/release_compare.py build/signoff/report.json build/signoff-eco/report.json \
+	  doc/reports/release_compare.rst --old-name "release 1.2 (base)" --new-name "release 1.3 (ECO)"
 
 clean:
 	rm -rf build/*

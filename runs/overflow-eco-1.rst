@@ -9,9 +9,11 @@ script and one more for the flow's final stage and GDS.
 Gate-level change
 -----------------
 
-``make eco-change`` compared the patched synthesis (124,251 cells, against
-123,647 for release 1.2, since synthesis maps the whole flat design afresh)
-with the routed netlist by six draws of 16,384 random patterns:
+``make eco-change`` compared the patched synthesis (124,251 cells for the
+first RTL patch and 124,604 for the revised one, as the release-1.3 run's log
+counts them, against 123,647 for release 1.2, since synthesis maps the whole
+flat design afresh) with the routed netlist by six draws of 16,384 random
+patterns:
 
 .. code-block:: text
 

@@ -129,7 +129,8 @@ comparison at the ECO's touched endpoints, the scan shift simulation of the
 routed netlist, the insertion and skew report, the cross-ratio slack table,
 the clock gates' checks, the layout target check with the SLVT share, the
 divider-align simulation, the pin-order tables, the hand-off views from the
-ECO's database, both report excerpts and the known misses (`make findings`).
+ECO's database, both report excerpts with the before-and-after table of the
+two runs (`doc/reports/release_compare.rst`) and the known misses (`make findings`).
 It writes both runs' figures to `runs/signoff.csv`. The base flow ends with a
 timing ECO on the routed database (`flow/eco.tcl`), which repairs any setup or
 hold miss at SS and FF in both modes and reroutes the touched nets.
@@ -170,7 +171,7 @@ inputs changes.
 
 | folder | contents |
 |---|---|
-| `doc/` | the specification: `specification.rst` (plan, sizes, clocks, outline), `interface.rst` (ports, registers, order rules), `microarchitecture.rst`, `token_protocol.rst`, `floorplan.rst`, `verification.rst`, `design_review.rst`, and the ECO's plan `eco.rst`; `reports/` holds the slack table and the sign-off excerpt, each generated |
+| `doc/` | the specification: `specification.rst` (plan, sizes, clocks, outline), `interface.rst` (ports, registers, order rules), `microarchitecture.rst`, `token_protocol.rst`, `floorplan.rst`, `verification.rst`, `design_review.rst`, and the ECO's plan `eco.rst`; `reports/` holds the slack table, the sign-off excerpts and the before-and-after table of the two configurations, each generated |
 | `rtl/` | the RTL, one module per file; `files.f` lists them in order |
 | `macros/` | simulation models of the two SRAM macros |
 | `tb/`, `tests/cases/` | the testbench, its reference model, the draw-change probe and the directed cases; `tests/findings/` holds cases that still fail (none at present), played by `make findings`, and `tests/faults/` the faults that sign-off plants |
