@@ -16,6 +16,13 @@ buffers lost data at their limit. The change is an ECO on release 1.2's
 routed database (:doc:`eco`), and the netlist, GDS and timing views differ
 from release 1.2's only around the register port.
 
+Release 1.2 (commit ``7c5c030``) and release 1.1 (``e45c47b``) are rebuilt
+from their own commits: check one out in a fresh clone with an empty
+``build/`` and run ``make signoff``. In this commit, ``make final`` rebuilds
+release 1.2's routed database alone, since its RTL, constraints, macros and
+flow are unchanged, and ``make handoff`` writes its views. The release-1.3
+run rebuilt that database byte for byte.
+
 Views
 -----
 
@@ -101,8 +108,9 @@ disagrees with the layout. The logs are kept in ``build/handoff/checks``.
        the timer reaches from a port or at an output, are within 2 ps of the
        sign-off's for that mode and corner (``HANDOFF_TOLERANCE``)
 
-The slack comparison covers about 117,570 endpoint slacks a mode and corner
-in release-1.2, with the largest difference 0.76 ps, and every path that
+The slack comparison covers 117,581 to 117,590 endpoint slacks a mode and
+corner in release-1.3, on the views from the ECO's database, with the largest
+difference 1.40 ps (func SS; 0.76 ps in release-1.2), and every path that
 starts or ends at a port must be among them.
 ``make handoff-fails`` shows each kind of read-back failing on a broken copy:
 an abstract of the wrong width, a GDS cut short, and func constraints whose

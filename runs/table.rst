@@ -297,3 +297,25 @@ below the table.
      - n/a
      - n/a
      - :doc:`bench-7`
+   * - overflow-eco-1
+     - the OVERFLOW ECO on release 1.2's routed database: added cells,
+       incremental route, repair at touched endpoints, final stage and GDS
+     - +14.4 (ECO's own extraction; +42.0 at touched ends)
+     - 0
+     - +10.0 (ECO's own; +18.5 at touched ends)
+     - incremental global route of the touched nets, not read
+     - 0 (router)
+     - 21,658 cells and 8,602 macros (sign-off's figures), 52.1%
+       utilization
+     - :doc:`overflow-eco-1`
+   * - release-1.3
+     - make signoff from a fresh clone of ``4ba6541``: base layout of
+       release 1.2 and the OVERFLOW ECO, both configurations
+     - +12.2 (sign-off, ECO)
+     - 0
+     - +6.6 (sign-off, ECO)
+     - n/a (no new global route)
+     - 0
+     - 21,658 cells and 8,602 macros (sign-off's figures), 52.1%
+       utilization
+     - :doc:`release-1.3`

@@ -35,15 +35,17 @@ the touched endpoints only. The ECO has its own sign-off configuration,
 `signoff/sob_eco.toml`, with the same limits, every goal of the base
 configuration, a `[frozen]` table and its own targets.
 
-**The design is not signed off, and release 1.3 has no run from a fresh clone
-yet.** A `make signoff` on the working checkout of `d803214` (records up to
-`9c29947`, `runs/release-1.3.rst`) ran both configurations. The ECO
-configuration gave SIGNOFF OPEN: every check passed in both modes at SS, TT
-and FF, with frozen at 65 cells added, 11 removed, 0 moved and 273 nets
-rerouted against targets of 100, 132, 0 and 400, power 75.37 mW against the
-93.0 goal, and only the output goal open. The base configuration in that run
-failed drc and lvs because the base GDS had not been built, and its fault
-entry could not run its clean copy; both are listed in the record.
+**The design is not signed off.** `make signoff` from a fresh clone of
+`4ba6541` (`runs/release-1.3.rst`; later commits add records and the
+before-and-after table's generator) gave
+SIGNOFF OPEN in both configurations, with 28 checks passed in each and only
+the output goal open. The ECO configuration passed every check in both modes
+at SS, TT and FF, with frozen at 65 cells added, 11 removed, 0 moved and 273
+nets rerouted against targets of 100, 132, 0 and 400, power 75.37 mW against
+the 93.0 goal, worst setup +12.2 ps and worst hold +6.6 ps. The base
+configuration rebuilt release 1.2's routed DEF byte for byte and its fault
+entry passed. Every own script passed on the ECO's layout, and
+`doc/reports/release_compare.rst` sets both runs' figures side by side.
 
 The output goal, 255.4 against 256 bits per core cycle, stays open in both
 configurations and is listed in `signoff/pending` with its cause. Of the
@@ -65,30 +67,31 @@ release 1.2's layout, and `make final` rebuilds it alone.
 
 ## Targets and results
 
-Every figure is from release-1.2 at commit `7c5c030` unless the run column
-says otherwise.
+Every figure is from the release-1.3 run (`runs/release-1.3.rst`, fresh clone
+of `4ba6541`), ECO configuration, unless the run column says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period | 943 ps | met in both modes at SS, TT and FF: worst setup +12.0 ps (func SS), worst hold +6.6 ps (func FF), routed and extracted | release-1.2 |
-| clk_half, clk_qtr | 1,886 ps, 3,772 ps | met at every corner; cross-ratio table in `doc/reports/slack_table.rst` | release-1.2 |
-| clock gating checks | met | least setup +194.9 ps (SS), least hold +107.8 ps (FF), `make gate-checks` | release-1.2 |
-| input throughput | 256 bits per core cycle | 256.0 | release-1.2 (bench `+test=workload`) |
-| output throughput | 256 bits per core cycle | **255.4, open**; 255.5 for an ideal drain on the same traffic (`runs/rate-1.rst`) | release-1.2 (bench `+test=workload`) |
-| token forwarding | within 4 clk_qtr cycles | 2; held tokens 13 to 15 core cycles after the close, against 28 | release-1.2, bench-3 |
-| token delay hidden by storage | about 64 core cycles per bank | 735 core cycles to full storage at 12 banks (720 derived) | release-1.2 (bench `+test=late`) |
-| power | at most 93.0 mW on the workload at SS | 75.4 mW, 2.93 mW leakage (103.4 in release 1.1) | release-1.2 |
-| cells | planned 117,000 | 123,647 synthesized at 12 banks; 140,186 placed with taps, scan, tree and repair | release-1.2 |
-| SLVT share | at most 32% | 5.4% routed | release-1.2 |
-| utilization | 53% | 52.1% on 310 x 196 um | release-1.2 |
-| insertion delay | 350 ps core, 420 ps divided, registers and SRAMs | 348.1 ps core (SRAMs 321.5), 359.0 and 331.9 ps divided, SS | release-1.2 |
-| skew | 80 ps | at most 48.9 ps within a domain with the SRAMs and 43.4 ps across ratios, SS | release-1.2 |
-| hold buffers | none set | 2,186 (3,173 in release 1.1), `runs/hold-3.rst` | release-1.2 |
-| static IR drop | 3% per rail | 0.68% worst rail | release-1.2 |
-| DRC, LVS, router | clean | 0 DRC, LVS pass, 0 router violations | release-1.2 |
-| coverage | 90% of lines and branches | 99.56% lines, 98.83% branches | release-1.2 |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30); 95% in control (19 of 20) | release-1.2 |
-| divider alignment | clk_half and clk_qtr on every second and fourth clk_core edge | passes in all four phases, on the RTL and the routed netlist | release-1.2 (`doc/reports/divider_align.rst`) |
+| clk_core period | 943 ps | met in both modes at SS, TT and FF: worst setup +12.2 ps (func SS), worst hold +6.6 ps (func FF), routed and extracted | release-1.3 |
+| clk_half, clk_qtr | 1,886 ps, 3,772 ps | met at every corner; cross-ratio table in `doc/reports/slack_table.rst` (least: clk_core to clk_qtr setup +41.7 ps at SS, at a new `OVERFLOW` flop) | release-1.3 |
+| clock gating checks | met | least setup +194.9 ps (SS), least hold +107.8 ps (FF), `make gate-checks` | release-1.3 |
+| input throughput | 256 bits per core cycle | 256.0 | release-1.3 (bench `+test=workload`) |
+| output throughput | 256 bits per core cycle | **255.4, open**; 255.5 for an ideal drain on the same traffic (`runs/rate-1.rst`) | release-1.3 (bench `+test=workload`) |
+| token forwarding | within 4 clk_qtr cycles | 2; held tokens 13 to 15 core cycles after the close, against 28 | release-1.3, bench-3 |
+| token delay hidden by storage | about 64 core cycles per bank | 735 core cycles to full storage at 12 banks (720 derived) | release-1.3 (bench `+test=late`) |
+| power | at most 93.0 mW on the workload at SS | 75.4 mW, 2.93 mW leakage (103.4 in release 1.1) | release-1.3 |
+| cells | planned 117,000 | 124,604 synthesized from the patched RTL (123,647 for release 1.2); 140,240 placed with taps, scan, tree, repair and the ECO's 65 | release-1.3 |
+| SLVT share | at most 32% | 5.4% routed | release-1.3 |
+| utilization | 53% | 52.1% on 310 x 196 um | release-1.3 |
+| insertion delay | 350 ps core, 420 ps divided, registers and SRAMs | 348.2 ps core (SRAMs 321.6), 359.0 and 332.0 ps divided, SS | release-1.3 |
+| skew | 80 ps | at most 48.9 ps within a domain with the SRAMs and 43.4 ps across ratios, SS | release-1.3 |
+| hold buffers | none set | 2,186 in release 1.2 (3,173 in release 1.1), `runs/hold-3.rst`; the ECO's repair sized and buffered only its own new cells | release-1.2, overflow-eco-1 |
+| static IR drop | 3% per rail | 0.68% worst rail | release-1.3 |
+| DRC, LVS, router | clean | 0 DRC, LVS pass, 0 router violations | release-1.3 |
+| coverage | 90% of lines and branches | 99.56% lines, 98.97% branches | release-1.3 |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30); 95% in control (19 of 20) | release-1.3 |
+| divider alignment | clk_half and clk_qtr on every second and fourth clk_core edge | passes in all four phases, on the RTL and the ECO's routed netlist | release-1.3 (`doc/reports/divider_align.rst`) |
+| ECO frozen figures | targets set before the first run | 65 added (100), 11 removed (132), 0 moved (0), 273 nets (400) | release-1.3 |
 
 ## Hand-off views
 
@@ -97,7 +100,11 @@ sign-off's parasitics: `sob.gds`, `sob.lef` (pins, obstructions up to M7,
 supply pins on the M7 straps), `sob_ss.lib` and `sob_ff.lib` (func mode),
 `sob.v`, `sob_ss.spef` and `sob_ff.spef`, and stand-alone SDC for func and
 shift at SS and FF. Each view is read back, and each SDC's slacks are compared
-with the sign-off's. None is committed. `doc/integration.rst` gives the
+with the sign-off's. For release 1.3, `make signoff` (through `make eco-own`)
+writes the same views from the ECO's database and sign-off run into
+`build/handoff-eco/`; in the release-1.3 run every read-back passed, and the
+slacks of 117,581 to 117,590 endpoints a mode and corner were within 1.40 ps
+of the sign-off's. None is committed. `doc/integration.rst` gives the
 integration notes and the pin-order tables.
 
 ## Using it
