@@ -194,7 +194,9 @@ Each ran in this make call on the ECO's layout and passed:
 Not checked
 -----------
 
-Chip-level flat timing of the block was not run. The ``OVERFLOW`` logic
-drew no mutant of its own in either sign-off's mutant sample; the scratch
-fault copies of ``runs/bench-7.rst`` stand in for it. ``signoff run
+Chip-level flat timing of the block was not run. The ECO configuration's
+mutant sample (``mutants.csv`` of the run, 30 and 20 mutants with their
+redraws) holds no mutant in the ``OVERFLOW`` logic (the ``overflow`` register
+and its set term); the six scratch fault copies of ``runs/bench-7.rst``, each
+failing the ``overflow`` test, are the only faults tried there. ``signoff run
 --release`` was not run.
