@@ -195,8 +195,8 @@ Not checked
 -----------
 
 Chip-level flat timing of the block was not run. The ECO configuration's
-mutant sample (``mutants.csv`` of the run, 30 and 20 mutants with their
-redraws) holds no mutant in the ``OVERFLOW`` logic (the ``overflow`` register
-and its set term); the six scratch fault copies of ``runs/bench-7.rst``, each
-failing the ``overflow`` test, are the only faults tried there. ``signoff run
---release`` was not run.
+mutant sample (the 52 rows of the run's ``mutants.csv``, the 30 and 20
+mutants with their redraws) holds no mutant in the ``OVERFLOW`` logic (the
+``overflow`` register and its set term); the six scratch fault copies of
+``runs/bench-7.rst``, each failing the ``overflow`` test, are the only faults
+tried there. ``signoff run --release`` was not run.
