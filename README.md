@@ -123,8 +123,8 @@ mutants), the same lock, design and bench checks of the ECO configuration on
 the patched copy (`make eco-bench`), the four-state reset simulation,
 synthesis, the layout flow through detailed placement, the layout target
 check, the early sign-off run on the placed design, and the equivalence proof
-of the placed netlist against the RTL. It passed in a fresh clone with no home folder in about 23 minutes at commit
-`65baac6`.
+of the placed netlist against the RTL. It passed in a fresh clone with no home folder and a bare environment in
+about 21 minutes at commit `9c55207`.
 
 `make signoff` rebuilds everything from a clean checkout to GDS: the base
 design of release 1.2 and the ECO on it. It runs the whole sign-off of both
