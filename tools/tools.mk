@@ -16,7 +16,8 @@ check-tools:
 	@echo "tools: $(SYNTH_EXE) $(PNR_EXE) $(SIM_EXE) $(EQ_EXE), ORFS in $(FLOW_HOME)"
 
 # Synthesis results that layout reads
-SYNTH_DIR     := build/synth
+VARIANT_BUILD ?= build
+SYNTH_DIR     := $(VARIANT_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/sob.v
 SYNTH_SDC     := $(SYNTH_DIR)/sob.sdc
 
