@@ -5,19 +5,42 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
+# Design: sob, the product (release 1.3), or sob16, its 16-bank derivative (sob16/sob16.mk). Each has its own
+# design description, sign-off configuration, layout settings and build folder.
+VARIANT ?= sob
+ifeq ($(VARIANT),sob)
+N_BANKS ?= 12
+VARIANT_BUILD := build
+DESIGN_JSON := design.json
+CONFIG := signoff/sob.toml
+FLOW_CONFIG := flow/config.mk
+VARIANT_SRC :=
+REPORTS_DIR := doc/reports
+else ifeq ($(VARIANT),sob16)
+N_BANKS := 16
+VARIANT_BUILD := build/sob16
+DESIGN_JSON := sob16/design.json
+CONFIG := signoff/sob16.toml
+FLOW_CONFIG := flow/sob16.mk
+VARIANT_SRC := build/sob16/src/patched
+REPORTS_DIR := doc/reports/sob16
+else
+$(error VARIANT is sob or sob16)
+endif
+# The project's scripts take the sources from the variant's design description
+export DESIGN_JSON
+
 include tools/tools.mk
 
-N_BANKS ?= 12
 PYTHON ?= python3
 SIGNOFF ?= signoff
 # Cores of the whole sign-off run, which needs about 35 GB at four
 SIGNOFF_JOBS ?= 4
-CONFIG := signoff/sob.toml
 
-# RTL as design.json lists it
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# RTL as the design description lists it
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 ifeq ($(strip $(RTL_FILES)),)
-$(error design.json lists no RTL files)
+$(error $(DESIGN_JSON) lists no RTL files)
 endif
 
 .PHONY: all synth synth-units eq place early early-synth bench model ci signoff signoff-excerpt clean FORCE
@@ -36,7 +59,7 @@ endef
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)
 
-$(SYNTH_DIR)/inputs.sha: FORCE
+$(SYNTH_DIR)/inputs.sha: FORCE $(VARIANT_SRC)
 	$(call content_stamp,$@,$(SYNTH_INPUTS),N_BANKS=$(N_BANKS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
@@ -51,7 +74,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 synth: $(SYNTH_NETLIST)
 
 # Cells by unit, from a synthesis that keeps the unit boundaries
-UNITS_DIR := build/synth-units
+UNITS_DIR := $(VARIANT_BUILD)/synth-units
 
 $(UNITS_DIR)/inputs.sha: FORCE
 	$(call content_stamp,$@,$(SYNTH_INPUTS) scripts/unit_cells.py,N_BANKS=$(N_BANKS))
@@ -66,7 +89,7 @@ synth-units: $(UNITS_DIR)/sob.v
 
 # Equivalence of a netlist with the RTL
 EQ_NETLIST ?= $(SYNTH_NETLIST)
-EQ_DIR ?= build/eq
+EQ_DIR ?= $(VARIANT_BUILD)/eq
 
 $(EQ_DIR)/inputs.sha: FORCE
 	$(call content_stamp,$@,$(EQ_NETLIST) $(RTL_FILES) tools/eq.yaml.in tools/tools.mk tools/drop_ports.py,$(EQ_NETLIST) N_BANKS=$(N_BANKS))
@@ -89,6 +112,9 @@ include flow/handoff.mk
 # Release 1.3 ECO on the routed design
 include eco/eco.mk
 
+# The 16-bank derivative
+include sob16/sob16.mk
+
 place early ci signoff: | flow/flow.mk
 
 flow-inputs: $(SYNTH_NETLIST)
@@ -97,10 +123,10 @@ place: $(PLACED_DEF)
 
 # Sign-off checks of constraints and taps before routing
 early: $(PLACED_DEF)
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/signoff-early
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(VARIANT_BUILD)/signoff-early
 
 early-synth: $(SYNTH_NETLIST)
-	$(SIGNOFF) run $(CONFIG) --early $(SYNTH_NETLIST) --out build/signoff-early-synth
+	$(SIGNOFF) run $(CONFIG) --early $(SYNTH_NETLIST) --out $(VARIANT_BUILD)/signoff-early-synth
 
 # Testbench on the RTL
 .PHONY: fourstate
@@ -108,7 +134,7 @@ fourstate:
 	scripts/fourstate.sh
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(VARIANT_BUILD)/signoff-bench
 
 # Share of the edges that pass each clock gate in the workload run
 .PHONY: gate-duty
@@ -128,11 +154,12 @@ model:
 ci: check-tools bench eco-bench fourstate synth place layout-check early
 	@test -n "$(PLACED_NETLIST)" || { echo "ci: flow/flow.mk names no PLACED_NETLIST"; exit 1; }
 	$(PYTHON) scripts/cell_count.py $(PLACED_DEF)
-	$(MAKE) eq EQ_NETLIST=$(PLACED_NETLIST) EQ_DIR=build/eq-placed
+	$(MAKE) eq EQ_NETLIST=$(PLACED_NETLIST) EQ_DIR=$(VARIANT_BUILD)/eq-placed
 
 # Whole sign-off, from a clean checkout to GDS: the base design of release 1.2 and the release 1.3 ECO on it, both
 # configurations, and the project's own checks on the ECO's layout
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_SRC)/patched
+	@test "$(VARIANT)" = sob || { echo "signoff: the product's release run; make signoff-sob16 runs the derivative's"; exit 1; }
 	@test -n "$(FINAL_DEF)" -a -n "$(FINAL_GDS)" || { echo "signoff: flow/flow.mk names no FINAL_DEF and FINAL_GDS"; exit 1; }
 	$(PYTHON) scripts/cell_count.py $(FINAL_DEF)
 	$(PYTHON) scripts/cell_count.py $(ECO_FINAL_DEF)

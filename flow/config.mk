@@ -23,7 +23,10 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_HOOKS)/rc.tcl
 
-# Floorplan
+# Floorplan; the outline in um, frozen at RTL freeze: the routed area of the full pass gives 53% with 2% growth on
+# a core 1.1% smaller (doc/floorplan.rst)
+export SOB_DIE_WIDTH       = 310.0
+export SOB_DIE_HEIGHT      = 196.0
 export PRE_FLOORPLAN_TCL   = $(FLOW_HOOKS)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_HOOKS)/scan_swap.tcl
 export IO_CONSTRAINTS      = $(FLOW_HOOKS)/pins.tcl

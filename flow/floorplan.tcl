@@ -1,9 +1,9 @@
 # Outline
 
-# Die and core in um, frozen at RTL freeze; the routed area of the full pass
-# gives 53% with 2% growth on a core 1.1% smaller
-set die_width 310.0
-set die_height 196.0
+# Die in um from the layout settings (SOB_DIE_WIDTH, SOB_DIE_HEIGHT), frozen at RTL freeze; the core is inset by
+# eight rows on every side
+set die_width $::env(SOB_DIE_WIDTH)
+set die_height $::env(SOB_DIE_HEIGHT)
 set core_inset 2.16
 
 # Hand the outline to the floorplan step

@@ -1,6 +1,6 @@
 # Layout flow
 
-FLOW_WORK      := build/flow
+FLOW_WORK      := $(VARIANT_BUILD)/flow
 FLOW_RESULTS   := $(FLOW_WORK)/results/asap7/sob/base
 FLOW_LOGS      := $(FLOW_WORK)/logs/asap7/sob/base
 FLOW_HOOKS     := $(FLOW_WORK)/hooks
@@ -39,7 +39,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # The netlist comes from synthesis, so the flow's own synthesis steps are never remade
 flow_make = $(ORFS_MAKE) --no-print-directory \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_HOOKS=$(abspath $(FLOW_HOOKS)) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_HOOKS=$(abspath $(FLOW_HOOKS)) \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' SOB_HOLD_OPTIONS='$(PNR_HOLD_OPTIONS)' \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(SYNTH_SDC)) \
   -o $(abspath $(FLOW_RESULTS))/1_1_yosys_canonicalize.rtlil
@@ -62,7 +62,7 @@ flow-inputs:
 	@test -s $(SYNTH_NETLIST) || { echo "flow: no netlist $(SYNTH_NETLIST)"; exit 1; }
 	@test -s $(SYNTH_SDC) || { echo "flow: no constraints $(SYNTH_SDC)"; exit 1; }
 	@mkdir -p $(FLOW_HOOKS) $(FLOW_RESULTS)
-	@for file in flow/*.tcl flow/config.mk; do \
+	@for file in flow/*.tcl $(sort flow/config.mk $(FLOW_CONFIG)); do \
 	  cmp -s $$file $(FLOW_HOOKS)/$${file#flow/} || { echo "flow: $$file changed"; cp $$file $(FLOW_HOOKS)/; }; \
 	done
 	@cmp -s $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v \
@@ -80,7 +80,7 @@ $(GRT_ODB) $(ROUTE_ODB): flow-inputs
 # Timing ECO between routing and the final report: $(call eco_run,routed odb,output odb,work folder,extra settings).
 # Its output takes the place of the flow's fill stage, which copies the routed design unchanged without USE_FILL.
 # PNR_HOLD_OPTIONS, where the tools' make include sets it, adds the router's own options to the hold repair.
-config_value = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
+config_value = $(firstword $(foreach file,$(FLOW_CONFIG) flow/config.mk,$(shell sed -n 's/^export $(1) *= *//p' $(file))))
 eco_run = ECO_IN=$(1) ECO_OUT=$(2) ECO_WORK=$(3) ECO_SDC_DIR=constraints \
   ECO_SLOW_LIBS='$(call corner_libs,SS)' ECO_FAST_LIBS='$(call corner_libs,FF)' \
   ECO_HOLD_MARGIN=$(call config_value,HOLD_SLACK_MARGIN) OR_SEED=$(call config_value,OR_SEED) \

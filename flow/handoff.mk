@@ -1,8 +1,8 @@
 # Hand-off views, pin order and divider alignment
 
-HANDOFF_DIR      := build/handoff
+HANDOFF_DIR      := $(VARIANT_BUILD)/handoff
 HANDOFF_THREADS  ?= 3
-HANDOFF_SPEF_DIR ?= build/signoff/parasitics
+HANDOFF_SPEF_DIR ?= $(VARIANT_BUILD)/signoff/parasitics
 PYTHON_EXE       ?= python3
 HANDOFF_NETLIST  ?= $(FLOW_RESULTS)/6_final.v
 
@@ -13,14 +13,14 @@ HANDOFF_LAYOUT := $(if $(filter command line,$(origin FLOW_RESULTS)),,$(FINAL_DE
 
 # Divider alignment on the RTL and the routed netlist
 divider-align: $(HANDOFF_LAYOUT)
-	scripts/divider_align.sh $(HANDOFF_NETLIST)
+	DIVIDER_DIR=$(VARIANT_BUILD)/divider_align scripts/divider_align.sh --report $(REPORTS_DIR)/divider_align.rst $(HANDOFF_NETLIST)
 
 divider-align-fails:
 	scripts/divider_align.sh --fails
 
 # Pin order tables from the routed DEF
 pin-order: $(HANDOFF_LAYOUT)
-	$(PYTHON) scripts/pin_order.py $(FINAL_DEF) --out doc/reports
+	$(PYTHON) scripts/pin_order.py $(FINAL_DEF) --out $(REPORTS_DIR)
 
 # Show the pin order failing on a copy with cap0_buffer[0] moved to the north edge
 pin-order-fails: $(HANDOFF_LAYOUT)
@@ -46,8 +46,8 @@ handoff_corner = $(if $(filter ff,$(1)),FF,SS)
 HANDOFF_VOLTAGE_ss := 0.63
 HANDOFF_VOLTAGE_ff := 0.77
 
-# Outline frozen at RTL freeze, and the pins of the routed layout
-HANDOFF_OUTLINE := 310 196
+# Outline of the layout settings, frozen at RTL freeze, and the pins of the routed layout
+HANDOFF_OUTLINE := $(call config_value,SOB_DIE_WIDTH) $(call config_value,SOB_DIE_HEIGHT)
 HANDOFF_PINS = $(shell awk '/^PINS / { print $$2; exit }' $(FINAL_DEF))
 HANDOFF_SUPPLY_PINS := 2
 
@@ -100,7 +100,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,sob.gds sob.lef sob_ss.lib sob_ff.l
 
 # Read-back checks, each leaving a log beside the views
 HANDOFF_CHECKS := $(HANDOFF_DIR)/checks
-HANDOFF_SIGNOFF_TIMING ?= build/signoff/timing
+HANDOFF_SIGNOFF_TIMING ?= $(VARIANT_BUILD)/signoff/timing
 HANDOFF_TOLERANCE ?= 2.0
 
 $(HANDOFF_CHECKS)/lef.log: $(HANDOFF_DIR)/sob.lef scripts/handoff_read_lef.tcl
@@ -142,7 +142,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_READBACK)
 # Show the read-backs failing on a wrong outline, a cut GDS and port delays from the mean arrival
 handoff-fails: $(HANDOFF_DIR)/sob.lef $(HANDOFF_DIR)/sob.gds $(HANDOFF_DIR)/sob_func_ss.sdc $(HANDOFF_DIR)/sob.v $(HANDOFF_DIR)/sob_ss.spef
 	@mkdir -p $(HANDOFF_DIR)/fails
-	sed 's/SIZE 310 BY 196/SIZE 300 BY 196/' $(HANDOFF_DIR)/sob.lef > $(HANDOFF_DIR)/fails/sob.lef
+	sed 's/SIZE \([0-9.]*\) BY/SIZE 300 BY/' $(HANDOFF_DIR)/sob.lef > $(HANDOFF_DIR)/fails/sob.lef
 	@if CHECK_TECH_LEF=$(PLATFORM_LEF)/asap7_tech_1x_201209.lef CHECK_LEF=$(HANDOFF_DIR)/fails/sob.lef CHECK_OUTLINE='$(HANDOFF_OUTLINE)' \
 	  CHECK_PINS=$(HANDOFF_PINS) openroad -no_splash -exit scripts/handoff_read_lef.tcl > $(HANDOFF_DIR)/fails/lef.log 2>&1; then \
 	  echo "handoff: LEF read-back passed a wrong outline"; exit 1; else grep '^lef_check:' $(HANDOFF_DIR)/fails/lef.log; fi

@@ -7,6 +7,7 @@ cd "$(dirname "$self")/.."
 tools_mk=${TOOLS_MK:-tools/tools.mk}
 out=${DIVIDER_DIR:-build/divider_align}
 report=doc/reports/divider_align.rst
+design_json=${DESIGN_JSON:-design.json}
 expected_offset=0
 netlist=
 
@@ -49,7 +50,7 @@ done
 # Find the design, the bench and the models
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 cell_models=$FLOW_HOME/platforms/asap7/verilog/stdcell
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("'"$design_json"'"))["files"]))')
 models=("$cell_models"/asap7sc7p5t_*_RVT_*.v "$PWD"/macros/*.sv)
 for file in $rtl_files "${models[@]}" tb/divider_align_tb.sv; do
     [ -f "$file" ] || fail "missing source $file"

@@ -7,10 +7,11 @@ tools_mk=${TOOLS_MK:-tools/tools.mk}
 out=${FOURSTATE_DIR:-build/tb/fourstate}
 mkdir -p "$out"
 
-# Take the design and bench sources from design.json unless given
-rtl_files=${RTL_FILES:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')}
-bench_files=${BENCH_FILES:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')}
-bench_top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+# Take the design and bench sources from the design description (DESIGN_JSON, design.json unless set) unless given
+design_json=${DESIGN_JSON:-design.json}
+rtl_files=${RTL_FILES:-$(python3 -c 'import json; print(" ".join(json.load(open("'"$design_json"'"))["files"]))')}
+bench_files=${BENCH_FILES:-$(python3 -c 'import json; print(" ".join(json.load(open("'"$design_json"'"))["bench"]["files"]))')}
+bench_top=$(python3 -c 'import json; print(json.load(open("'"$design_json"'"))["bench"]["top"])')
 for file in $rtl_files $bench_files; do
     test -f "$file" || { echo "fourstate: FAIL: missing source $file"; exit 1; }
 done

@@ -23,10 +23,13 @@ mkdir -p "$out/case"
 cp "$folder/$name.txt" "$out/case/"
 printf '%s.txt\n' "$name" > "$out/case/index.txt"
 
-# Take the design and bench sources from design.json
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-bench_top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+# Take the design and bench sources from the design description: the second argument, else DESIGN_JSON, else
+# design.json
+design_json=${2:-${DESIGN_JSON:-design.json}}
+test -f "$design_json" || { echo "play_case: FAIL: no design description $design_json"; exit 1; }
+rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("'"$design_json"'"))["files"]))')
+bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("'"$design_json"'"))["bench"]["files"]))')
+bench_top=$(python3 -c 'import json; print(json.load(open("'"$design_json"'"))["bench"]["top"])')
 
 # Add the macro models and the kit's models of the cells that the RTL names
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
