@@ -54,6 +54,13 @@ reason = "each announced byte size is a 28-bit dword count times 4, so its two l
 name = ["u_clock_hub/u_divider/*"]
 reason = "the divider's two count flops make the enables of the hub's clock gates, so they are clocked from the end of the trunk, ahead of the core tree, and never from it; div_align, which they load, is timed against their real clock arrival at every corner"
 
+# Faults: planted in the OVERFLOW change, from which build/eco/src is made
+[[fault]]
+name = "overflow_set_at_limit"
+patch = "tests/faults/overflow_set_at_limit.patch"
+build = "make eco-src"
+fails = "bench"
+
 # Power, 10% under release 1.1's 103.4 mW on the same workload run, window and corner
 [[goal]]
 figure = "power_mw"
