@@ -805,3 +805,198 @@ core root, about 28 ps, took it to 50.3 ps, with the core's latest register at
 335.8 ps (run signoff-3). ``div_align`` into the clk_qtr gate's enable is then
 the worst path of the block, with 17.3 ps to spare, since its budget counts
 from the later core mean.
+
+Derivative sob16
+----------------
+
+``sob16`` is the block at 16 banks (:doc:`specification`, Derivative sob16).
+It runs through the same hook scripts with its own layout settings,
+``flow/sob16.mk``, which include those of the product and set the outline and
+the few values below. ``make <target> VARIANT=sob16`` builds any stage of it
+under ``build/sob16``. Everything that this page does not name here is the
+product's: keep-outs, rows and taps, the pin stretches and layers, the grid,
+the trunk and tree settings, scan and routing layers.
+
+Outline
+~~~~~~~
+
+The outline is derived as the product's, from the derivative's own synthesis
+(``make synth VARIANT=sob16``, 130,847 cells with 29,260 registers) and the
+product's growth from synthesis to routing in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 38
+
+   * - quantity
+     - value
+     - origin
+   * - synthesized cells, macros aside
+     - 19,073 um2
+     - 30,484 um2 of synthesis less the macros
+   * - growth to the routed cells
+     - 1.202
+     - release 1.2: 21,651 um2 routed over 18,012 um2 synthesized
+   * - routed cells
+     - 22,925 um2
+     -
+   * - taps
+     - 239 um2
+     - release 1.2's 212 um2, scaled with the core
+   * - macros
+     - 11,411 um2
+     - 16 x 16.72 x 42.0 plus 2 x 14.63 x 6.0 um
+   * - closure growth
+     - 459 um2
+     - 2% of the routed cells, as for the product
+   * - core for 53%
+     - 66,102 um2
+     - (22,925 + 239 + 11,411 + 459) / 0.53
+   * - core at 1.6 to 1
+     - 325.2 x 203.3 um
+     -
+   * - die
+     - 330.0 x 208.0 um
+     - core plus 2 x 2.16 um, rounded up; 68,640 um2
+   * - macro share of the core
+     - 17.2%
+     - 14.7% for the product
+
+The die is 6.4% wider and 6.1% taller than the product's. The bank field of
+two rows of four pairs is 182.01 um wide (4 x 45.522 less one gap) and
+98.16 um tall, so it leaves 143.7 um of the core's width, against 169.2 um for
+the product. ``flow/macros.tcl`` places it with the product's shares: 57.5 um
+of free width to the west and 47.5 um of free height to the south, which
+leaves the drain's strip on the east 86.2 um wide and the token engine's band
+on the north 58.0 um tall. The count SRAMs stand on the west core edge about
+the spine, as in the product, and the hub sits in the middle of the spine at
+about (146.7, 97.4) um. The outline is frozen once the first full pass
+confirms it, and its area goes into ``signoff/sob16.toml`` as a goal on
+``die_area_um2``.
+
+Pins
+~~~~
+
+Pins stay on the same edges, in the same order and on the same layers. Each
+group keeps its stretch as a fraction of its edge, so its pins spread over an
+edge 1.065 times (north and south) or 1.061 times (east and west) as long, and
+the pitch between them grows to the next whole number of tracks that fits.
+The clock pin stays at the northwest corner, 3.3 um from it, with
+``div_align`` and the resets beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 20 20
+
+   * - ports
+     - edge
+     - stretch
+     - product pitch
+     - sob16 pitch
+   * - ``clk_core``, ``div_align``, ``rst_*``
+     - north
+     - 0.010 to 0.040
+     - 2.304 um
+     - 2.448 um
+   * - ``msg_*``
+     - north
+     - 0.050 to 0.490
+     - 0.240 um
+     - 0.240 um
+   * - ``reg_*``
+     - north
+     - 0.550 to 0.800
+     - 1.008 um
+     - 1.104 um
+   * - ``cap0_*``, ``cap1_*``
+     - south
+     - 0.445 to 0.190, 0.475 to 0.730
+     - 0.528 um
+     - 0.576 um
+   * - ``fab_*``
+     - east
+     - 0.030 to 0.970
+     - 0.288 um
+     - 0.336 um
+   * - ``scan_*``
+     - west
+     - 0.300 to 0.700
+     - 4.320 um
+     - 4.608 um
+
+``make pin-order VARIANT=sob16`` writes the derivative's tables into
+``doc/reports/sob16``, and they must list the ports in the product's order.
+
+Clock plan
+~~~~~~~~~~
+
+Insertion delay is the binding budget. Release 1.3 reaches 348.2 ps of the
+350 ps target for ``clk_core`` at SS, and the derivative's trunk and trees are
+longer. The estimate below takes release 1.3's slowest ``clk_core`` path at SS,
+from its routed database and extraction, and scales each part to the
+derivative's outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - part, late arrival at SS
+     - release 1.3
+     - sob16 estimate
+     - basis
+   * - pin and input wire
+     - 9.0 ps
+     - 9.0 ps
+     - same driver and pin
+   * - trunk, 4 ``BUFx12f`` on M6 and M7
+     - 91.1 ps over 217 um
+     - 97 ps over 236 um
+     - stages of 59.0 um instead of 54.3 um, about 1.5 ps more each
+   * - core mux (``AO22x2`` SLVT)
+     - 38.9 ps
+     - 38.9 ps
+     - same cell and load
+   * - core pad buffer
+     - 17.0 ps
+     - none
+     - ``CORE_PAD_BUFFERS = 0``
+   * - tree, 5 levels to the farthest register
+     - 216.9 ps
+     - 222 ps
+     - farthest register 288 um from the hub (Manhattan) against 274 um
+   * - latest register, late
+     - 372.9 ps
+     - 367 ps
+     -
+   * - insertion (mean of early and late)
+     - 347.3 ps
+     - about 342 ps
+     - early arrival 0.863 of the late, as in release 1.3
+
+With the product's core pad buffer the estimate is about 359 ps, over the
+target, so the derivative builds the core tree without it. The pad only
+delayed the core tree to meet the divided trees, whose own targets are 420 ps
+(359.0 and 332.0 ps in release 1.3). Without it, ``clk_half`` registers that
+capture ``clk_core`` data are clocked about 60 ps after their launching
+registers, against 43.4 ps in release 1.3 and the 80 ps target, and the
+``clk_half`` to ``clk_core`` paths lose the same 16 ps of setup. Hold repair
+covers the first, and the second had 200 ps or more of setup in release 1.3
+(``doc/reports/slack_table.rst``). Everything else is the product's plan:
+trunk buffers at most 60 um apart, the route on M6 and M7 at twice the width
+and spacing, SLVT clock cells, the SRAM gates one level above the nearest
+register leaf, and the release-1.2 register clock gates. The clock report at
+the tree stage decides, before routing, and the targets are 350 ps for
+``clk_core`` and 420 ps for the divided clocks, with 80 ps of skew within each
+domain and across ratios.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the product's. Each of the 16 bank SRAMs and both count SRAMs get
+the product's macro grids, and the core straps keep their pitches over the
+larger core. The IR run takes 1.2 mW for each bank SRAM and 0.3 mW for each
+count SRAM (19.8 mW in all, against 15.0 mW), on top of the cells' power. At
+the derivative's power goal of 90.3 mW over 1.13 times the product's core, the
+power density is 1.06 times the product's, so the drop is expected near the
+product's 0.68% and within 3% per rail. The macro grids are local, so every
+added bank brings its own straps and vias.

@@ -333,3 +333,22 @@ against the port budgets above, so you must time the boundary flat or with
 the timing models. Inside the block the worst hold slack is +6.6 ps at FF in
 release-1.3, as in release 1.2, so a flat chip timing that reads hold a few ps worse than the
 block's own should be checked at those paths.
+
+Derivative sob16
+----------------
+
+``sob16`` is the 16-bank derivative for the die variant that needs 32 KiB of
+storage (:doc:`specification`, Derivative sob16). It is a flat hard block of
+330.0 by 208.0 um, placed as ``sob`` is, with its clock pin at the north-west
+corner. Its top module and ports have the product's names, and every port
+group stands on the same edge, on the same layer and in the same order. Only
+the positions along the edges change, since each group keeps its stretch as
+a fraction of a longer edge (:doc:`floorplan`, Derivative sob16, Pins), so the
+neighbours' pin order needs no change, only their spacing. ``INFO`` reads 16
+banks. The port budgets, clocks and modes are the product's, and your driver
+sees the product's register map.
+
+``make signoff-sob16`` builds the derivative from a clean checkout to GDS and
+writes its views into ``build/sob16/handoff``: GDS, LEF, Liberty at SS and FF,
+netlist, SPEF at SS and FF, and an SDC for each mode and corner, each read back
+as the product's are. Its pin tables are in ``doc/reports/sob16``.

@@ -495,3 +495,74 @@ Cell mix
 
 At most 32% of the cells may be SLVT. The clock buffers are SLVT (a few
 hundred cells); the rest of the share goes to the paths that need it.
+
+Derivative sob16
+----------------
+
+``sob16`` is the block with the storage that the plan first called for: 16
+bank SRAMs of 256x64 (32 KiB) and the two 64x28 count SRAMs, 18 macros in all.
+Its function is release 1.3's, the ``OVERFLOW`` register included, at
+``N_BANKS = 16``. The top module and every port keep their names, and the
+ports, pin order, clocks, modes, port budgets, clock uncertainty, OCV,
+routing layers, SLVT share, IR limit and clock budgets are the product's.
+The derivative's sources are release 1.3's with one change,
+``sob16/n_banks.patch``, which sets the default of ``N_BANKS`` to 16 in
+``rtl/sob.sv``, so that the testbench, which overrides no parameter, and every
+tool build the same design. Its limits are ``signoff/sob16.limits.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - quantity
+     - product (release 1.3)
+     - sob16
+   * - banks, macros
+     - 12, 14
+     - 16, 18
+   * - storage, row
+     - 24 KiB, 96 B
+     - 32 KiB, 128 B
+   * - bank load
+     - 67%
+     - 50%
+   * - token delay hidden
+     - 720 core cycles
+     - 960 core cycles
+   * - ``INFO`` bits 4:0
+     - 12
+     - 16
+   * - planned size
+     - 117,000 cells
+     - 136,000 cells
+   * - first synthesis
+     - 123,647 cells, 27,978 registers
+     - 130,847 cells, 29,260 registers
+   * - outline
+     - 310.0 x 196.0 um
+     - 330.0 x 208.0 um
+   * - bank field
+     - 2 rows of 3 pairs, 136.5 x 98.2 um
+     - 2 rows of 4 pairs, 182.0 x 98.2 um
+   * - macro power of the IR run
+     - 15.0 mW
+     - 19.8 mW
+   * - power goal on the workload at SS
+     - 93.0 mW
+     - 90.3 mW
+
+The testbench's workload run measures the token delay that storage hides as
+``bench_storage_fill_cycles``, which must be at least 960 at 16 banks. The
+derivative's synthesis gave 130,847 cells (``make synth VARIANT=sob16``), 7,200
+more than the product's at 12 banks, or 1,800 a bank. The outline is derived in
+:doc:`floorplan` (Derivative sob16).
+
+The power goal is release 1.3's 75.4 mW on the workload plus four times the
+power that each bank took in release 1.3 (``runs/gating-1.rst``,
+``runs/power-1.rst``): its SRAM (1.82 mW), write queue, bypass and read word
+(0.14 mW), a twelfth of the bank array's other logic (0.49 mW, from release
+1.1, whose logic there was not gated either), its share of the clock network
+(0.07 mW) and the configuration's fixed 1.2 mW for its macro, 3.72 mW a bank
+and 14.9 mW for four. The estimate is high, because the workload writes and
+reads the same words per cycle whatever the bank count, so each bank is
+accessed less often at 16 banks.

@@ -68,10 +68,12 @@ patch = "tests/faults/overflow_set_at_limit.patch"
 build = "make VARIANT=sob16 sob16-src"
 fails = "bench"
 
-# Power: release 1.3's 75.4 mW and the share of four more banks (derivation in doc/floorplan.rst, sob16)
+# Power, set before the first power run: release 1.3's 75.4 mW on the same workload run, window and corner, plus
+# four banks at 3.72 mW, each bank's share in release 1.3 (SRAM 1.82, write queue, bypass and read word 0.14, the
+# twelfth of the bank array's other logic 0.49, clock network 0.07, and the fixed 1.2 for its macro); doc/specification.rst, sob16
 [[goal]]
 figure = "power_mw"
-max = 90.2
+max = 90.3
 
 [power]
 mode = "func"
