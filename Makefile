@@ -150,8 +150,13 @@ findings:
 model:
 	$(MAKE) -C model
 
-# Landing checks, with the testbench of the release 1.3 ECO on its patched copy
-ci: check-tools bench eco-bench fourstate synth place layout-check early
+# Landing checks of both designs side by side: the product, with the testbench of the release 1.3 ECO on its
+# patched copy, and the derivative through placement
+.PHONY: ci-sob
+ci:
+	$(MAKE) -j 2 --output-sync=line ci-sob ci-sob16
+
+ci-sob: check-tools bench eco-bench fourstate synth place layout-check early
 	@test -n "$(PLACED_NETLIST)" || { echo "ci: flow/flow.mk names no PLACED_NETLIST"; exit 1; }
 	$(PYTHON) scripts/cell_count.py $(PLACED_DEF)
 	$(MAKE) eq EQ_NETLIST=$(PLACED_NETLIST) EQ_DIR=$(VARIANT_BUILD)/eq-placed

@@ -8,7 +8,7 @@ SOB16_SRC     := build/sob16/src
 SOB16_PATCHES := eco/overflow_rtl.patch eco/overflow_tests.patch sob16/n_banks.patch
 SOB16_SOURCES  = $(sort $(wildcard rtl/*.sv rtl/files.f tb/*.sv tests/cases/*.txt))
 
-.PHONY: sob16-src signoff-sob16 sob16-signoff sob16-own sob16-bench sob16-ci
+.PHONY: sob16-src signoff-sob16 sob16-signoff sob16-own sob16-bench sob16-ci ci-sob16
 
 # Patched copy of the sources
 $(SOB16_SRC)/inputs.sha: FORCE
@@ -66,3 +66,6 @@ sob16-bench: $(SOB16_SRC)/patched
 sob16-ci: $(SOB16_SRC)/patched
 	$(sob16_guard)
 	$(MAKE) sob16-bench synth place layout-check early
+
+ci-sob16:
+	$(MAKE) VARIANT=sob16 sob16-ci
