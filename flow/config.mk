@@ -50,6 +50,9 @@ export CLOCK_SLEW             = 60
 # One BUFx12f at the core root, about 14 ps at SS: the register gates put clk_core one level deeper, and two pad
 # buffers took its latest register to 351.5 ps
 export CORE_PAD_BUFFERS       = 1
+# Trunk buffer and the longest step between the trunk's buffers, in um
+export SOB_TRUNK_BUFFER       = BUFx12f_ASAP7_75t_SL
+export SOB_TRUNK_STEP         = 60.0
 export HOLD_SLACK_MARGIN      = 10
 export SOB_SDC                = $(sob_results)/1_2_yosys.sdc
 

@@ -103,8 +103,8 @@ foreach inst $root_cells {
 
 # Lay the trunk from the pin south to the spine, east of the macros that stand on the spine's middle line, and
 # along the spine to the hub
-set trunk_step 60.0
-set trunk_buffer BUFx12f_ASAP7_75t_SL
+set trunk_step $::env(SOB_TRUNK_STEP)
+set trunk_buffer $::env(SOB_TRUNK_BUFFER)
 set macro_clearance 3.0
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]

@@ -2,12 +2,22 @@
 
 include $(dir $(DESIGN_CONFIG))config.mk
 
-# Floorplan; the outline in um, from the derivative's synthesis at 53% with the product's growth (doc/floorplan.rst)
-export SOB_DIE_WIDTH       = 330.0
-export SOB_DIE_HEIGHT      = 208.0
+# Floorplan; the outline in um, from the derivative's first placement at 53% with the product's growth to routing
+# (doc/floorplan.rst)
+export SOB_DIE_WIDTH       = 336.0
+export SOB_DIE_HEIGHT      = 212.0
 
 # Clock tree; the longer trunk and trees take the core pad's 17 ps, and the core tree stays within 350 ps without it
 export CORE_PAD_BUFFERS    = 0
+
+# Three trunk stages of about 80 um in place of five of 48 um: a BUFx12f stage costs about 20 ps in the cell and
+# only a few ps in the doubled M6 and M7 wire, so fewer, longer stages are faster. A BUFx24 trunk was slower, since
+# each stage then drives the next one's larger input.
+export SOB_TRUNK_STEP      = 81.0
+
+# Tree buffers from BUFx8 to BUFx16f: a BUFx4 above the leaves took 45 to 55 ps at SS, and BUFx24 stood in chains in
+# the divided trees
+export CTS_BUF_LIST        = BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 
 # Rerun the stages when these settings change
 $(sob_results)/1_synth.odb: $(FLOW_HOOKS)/sob16.mk
