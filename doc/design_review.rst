@@ -19,7 +19,10 @@ gated RTL, built without the flow's hold changes, and a flow run with those
 changes that was routed twice, first with two pad buffers at the core root and
 then, as the rerun, with one. The ``OVERFLOW`` register of release 1.3 and
 the plan of its ECO were reviewed against the interface and the ECO plan (rows
-D33 on). Rows that find no fault say what was checked.
+D33 to D49). The plan of the 16-bank derivative ``sob16`` was reviewed against
+the requirements and the specification, with figures measured on the routed
+database of release 1.3 and on both synthesized netlists (rows D50 on). Rows
+that find no fault say what was checked.
 Each row names the test or run that covers it. Bench runs are named by their
 plusargs (``test=NAME``); ``make model`` runs the protocol models.
 
@@ -430,3 +433,68 @@ second round, D the reviews of the changes after the RTL freeze.
      - Step 3 gives every new cell an ``eco_`` name, the four flops included. Step 1 of a later ECO matches registers by their RTL names, and step 3 finds leaves by instance name, so a change whose cone reads ``OVERFLOW`` could not find its flops in the release-1.3 database. Equivalence would also have to pair four registers of the RTL with flops of other names.
      - The four flops take their names from the patched synthesis, as every other register keeps its RTL name through layout, and only combinational cells and buffers get the ``eco_`` prefix. Applied: the flops keep their synthesized names (``u_reg_port/overflow[0]$_DFFE_PP_``).
      - Equivalence in the ECO's sign-off run; step 1 of the next ECO
+   * - D50
+     - moderate
+     - The clock plan of ``sob16`` scales release 1.3's slowest ``clk_core`` path by the distance from the hub to the farthest register (288 um against 274 um) and gets 342 ps, 8 ps under the 350 ps target. On release 1.3's routed database (``6_final.odb`` of the ECO with its ``6_final.spef``, SS), that path ends at ``u_bank_array/g_bank[9].u_slice/count[1]`` at (141.6, 106.7) um, 17.7 um from the hub, at 348.2 ps (372.9 ps late: pin 9.0, trunk 91.1, core mux 38.9, pad 17.0 and five tree buffers 216.9 ps, of which 42.6 ps is wire). The farthest ``clk_core`` register, ``u_drain_sequencer/line_high[196]``, is 207.7 um from the hub and arrives at 320.2 ps, and the 55 registers 200 to 240 um from the hub average 323.5 ps. The tree's delay is set by its depth and balance, not by the farthest register, so the 222 ps of the tree row has no basis. The margin left is smaller than the tree's own steps. One clock gate moved the latest register from 335.4 to 348.1 ps (``runs/gating-1.rst``), and the derivative adds 16 clock gates (three register gates in each of four bank slices and four SRAM gates) and about 1,280 core flops. The trunk row stands. From ``flow/cts_pre.tcl`` and ``flow/macros.tcl`` the trunk runs 107 um south at x = 19.8 um and 128 um east to the hub, about 235 um in four stages of 58.7 um.
+     - Base the tree row on its depth (five buffer levels, 174.3 ps of cells and 42.6 ps of wire in release 1.3) and give the estimate as 342 ps with the risk of one more gate level, about 13 ps. Run the trunk and tree on the derivative's first placement before the outline is frozen, and name the fallback for a ``clk_core`` insertion over 350 ps. The trunk is the part that the plan sets, at 0.41 ps per um (97 ps over 235 um), so moving the hub 20 um west along the spine gains about 8 ps, which the east registers can take, since in release 1.3 they arrive 25 to 28 ps before the latest.
+     - The clock report of the derivative's tree stage (``make clock-report VARIANT=sob16``)
+   * - D51
+     - minor
+     - Dropping the core pad buffer moves every ``clk_core`` register earlier by the pad's delay, 17.1 ps at SS and 10.6 ps at FF on release 1.3's routed database. The worst cross-ratio skew at registers that trade data goes from 43.4 to about 60.5 ps at SS, within the 80 ps target. At SS, setup from ``clk_core`` gains and setup into ``clk_core`` loses. ``clk_qtr`` to ``clk_core`` goes from +84.6 to about +67.5 ps and ``clk_half`` to ``clk_core`` from +269.0 to +251.9 ps, while ``clk_core`` to ``clk_qtr`` goes from +41.7 to +58.8 ps. The plan names only the ``clk_half`` to ``clk_core`` loss, and the closest group is ``clk_qtr`` to ``clk_core``. At FF the worst ``clk_core`` to ``clk_half`` hold, ``line_low[74]`` to ``gather_data[74]`` at +10.9 ps, falls to about +0.3 ps. In a timing session at FF, 15 ``clk_core`` to ``clk_half`` ends (14 of them ``gather_data``) and 4 ``clk_core`` to ``clk_qtr`` ends hold by less than 20.6 ps, so they fall under the flow's 10 ps hold margin, and none falls under 0.
+     - Name the ``clk_qtr`` to ``clk_core`` setup (about +67.5 ps at SS) with the ``clk_half`` figures in the clock plan, and expect about 20 hold cells on the crossings from ``clk_core``, which repair after the tree adds. No other change.
+     - The derivative's slack table (``make slack-table VARIANT=sob16``) and clock report; the derivative's sign-off timing
+   * - D52
+     - moderate
+     - The plan and the specification put the field-wide wire on the 512-bit handoff, but in release 1.3 the core read register stands beside the gather register. ``u_drain_sequencer/line_low`` and ``line_high`` lie at a mean of (263.9, 70.3) um and ``u_drain/gather_data`` at (266.2, 70.7) um, in the drain strip. The handoff's worst setup is +623.0 ps at SS. The wire across the field is in the ``clk_core`` read crossbar from the bank slices' ``read_word`` to ``line_low`` and ``line_high``, whose worst setup is +104.6 ps at SS (``g_bank[6]``'s ``read_word[55]`` at (89.0, 105.3) um to ``line_low[183]`` at (268.0, 69.9) um, 214 um). The launch clock comes through the word gate at 355.2 ps against 289.5 ps at the capture, which costs the path 39.9 ps once the reconvergence pessimism (25.8 ps) is returned. With zero wire load (sta at SS on both synthesized netlists), the 16-way crossbar from ``read_word`` to ``line_*`` takes 316.2 ps against 256.6 ps for the 12-way one, 59.6 ps more. In ``sob16`` the westmost channel lies at x = 76.4 to 88.4 um and the drain strip starts at 241.7 um instead of 206.3 um, so with the line registers in the strip the wire grows by 30 to 46 um. At 0.4 to 1 ps per um, that leaves between about +33 and -1 ps.
+     - Hold the 512 line registers in a region at the east end of the spine (x about 225 to 241 um), as the hub's cells are held, so that the handoff, with 623 ps to spare, takes the rest of the wire. Correct the description of the widest crossing in the specification and in the derivative's plan. Applied: the specification's paragraph on the widest crossing now names the read crossbar as the longest ``clk_core`` wire. The derivative's first placement decided the region: the crossbar into ``line_low`` and ``line_high`` met setup with +184.9 ps at SS (ideal clocks, placement parasitics, ``runs/sob16-place-1.rst``), so the line registers get no region.
+     - The derivative's placement report (``make place-report VARIANT=sob16``) and its sign-off timing
+   * - D53
+     - none
+     - Bank load and the crossbar's select at 16 banks. The load is (4 writes + 4 reads) / 16 = 50% a cycle, against 67% at 12 banks. The select ``(first_macro + j) % N_BANKS`` is registered (``select[j][k]``), so it is off the read data path, and at 16 banks the modulo is a 4-bit wrap. With zero wire load its worst path has +652.3 ps at SS against +548.2 ps at 12 banks.
+     - No fault. The crossbar's data path is in D52.
+     - The derivative's sign-off timing
+   * - D54
+     - none
+     - The count table on the west core edge and its users. In release 1.3 the count SRAMs' outputs reach ``u_count_table/seq_count_data`` at (105.1, 147.7) and (144.8, 149.9) um with +450.3 and +390.5 ps at SS, and their inputs have +151.1 ps from ``u_count_table/second[1]`` at (46.9, 103.4) um and +219.3 ps from ``capture_token``. In ``sob16`` the macros stay flush with the west edge (y = 95.04 and 103.68 um), and the middle of the field moves 12.6 um east (138.1 to 150.7 um), so the users move about 10 to 20 um further off. That costs about 20 ps at most.
+     - No fault.
+     - The derivative's sign-off timing
+   * - D55
+     - serious
+     - The derivative's synthesis is far slower than the product's at one place, which the outline does not allow for. Its report gives a worst slack of -263.2 ps and a total of -161,634 ps, against -101.4 and -13,861 ps for the product's netlist on the same estimate (``build/sob16/synth/timing.rpt``, ``build/synth/timing.rpt``). Every one of its 20 worst ends is in engine 1's word queue (``fifo_tail``, ``fifo[0]``). With zero wire load (sta at SS), ``u_capture/u_engine1/fifo_tail[1]`` has +172.0 ps in the product's netlist and -10.6 ps in the derivative's (arrival 733.6 against 897.3 ps). The derivative's path runs through an ``INVx6`` with 72 loads (``_210729_``) and a ``BUFx4`` with 23 (``_210731_``). The product's placement already missed this write by 181.3 ps before repair, and repair gained about 142 ps there (to a miss of 39.1 ps), less than the 164 ps that the derivative's logic adds. The outline still takes the product's growth of 1.202, for a routed 52.1%.
+     - Trace the cone of the 72-load net back to the capture engine's RTL and restructure, duplicate or fanout-bound it until the zero-wire slack at ``fifo_tail`` is again near the product's. Re-derive the growth and the outline from the derivative's own first placement, with its setup before repair, and not from release 1.2's. Applied: the 72-load net was traced to the write place of engine 1's word queue, decoded from ``bundle_count``, which follows ``beat_go`` and ``pad_go``; synthesis times it before any repair and with wires by fan-out. After placement repair ``fifo_tail`` met setup with +87.9 ps at SS (``runs/sob16-place-1.rst``), so the RTL stays. That placement took 52% of the core against the product's 50%, and the outline was derived again from it with the product's growth from placement to routing, 336.0 by 212.0 um (``doc/floorplan.rst``).
+     - The derivative's synthesis report (``make synth VARIANT=sob16``) and placement report (``make place place-report VARIANT=sob16``); the layout check (utilization)
+   * - D56
+     - serious
+     - The derivative's sources change only the default of ``N_BANKS``, but the testbench's capture ready monitor (``ready_monitor`` in ``tb/sob_tb_env.sv``) places words on ``n_banks = 12`` in every build. The derivative's bench run (``build/sob16/signoff-bench``) fails 4 of its 12 runs (``test=early``, ``test=registers``, ``test=reset_half``, ``test=random,seed=2``), each with "INFO gives 16 banks, the ready monitor places words on 12". A monitor that places words on the wrong banks also judges the ready checks of the passing runs on the wrong bank conflicts. In the same run ``test=workload`` passed with ``bench_storage_fill_cycles`` at 982, over the 960 that 240 rows x 16 banks / 4 words give (735 against 720 for the product).
+     - Set the monitor's bank count from ``INFO[4:0]`` once the first full reset is done, so that one bench serves 12, 16 and 20 banks, and run the derivative's bench again. Applied: ``sob16/bench.patch`` makes the monitor read ``INFO[4:0]`` after the first full reset and bounds the storage fill time from above. The derivative's bench passed 16 of 16 items (``bench_storage_fill_cycles`` 982), as did scratch builds at 12 and 20 banks (735 and 1,211), and a copy with the monitor's count forced to 12 failed 4 runs.
+     - The bench of the derivative's sign-off run (``signoff run signoff/sob16.toml --only bench``)
+   * - D57
+     - minor
+     - The derivative's field figures differ from what ``flow/macros.tcl`` places, because the rows snap up to the 2.16 um grid. On the 325.68 x 203.68 um core, 45% of the free height gives 49.72 um, so row 0 stands at y = 51.84 um and row 1 at 108.0 um. That leaves a south band of 49.68 um and a north band of 55.84 um, against the plan's 47.5 and 58.0 um. The spine's middle is at 100.84 um, and the hub's region at (146.7, 99.63) um, against the plan's (146.7, 97.4) um. The count SRAMs stand at y = 95.04 and 103.68 um. The field's west edge (59.67 um), east strip (86.15 um) and field width (182.02 um) agree with the plan.
+     - Correct the south and north band heights and the hub's place in the derivative's outline section. Applied: the floorplan stage's field report on the first outline placed the rows at y = 49.68 and 105.84 um and the hub's region at (146.72, 97.47) um, the plan's figures, since 45% of the free height (47.5 um) snaps up to y = 49.68 um. On the outline of 336.0 by 212.0 um the report gives rows at y = 51.84 and 108.0 um and the hub's region at (149.09, 99.63) um, and the plan now takes these figures from the report (``runs/sob16-place-2.rst``).
+     - The field report of the derivative's floorplan (``make floorplan VARIANT=sob16``) and the layout check
+   * - D58
+     - minor
+     - The pin pitches were computed with ``flow/pins.tcl``'s rule on the 330 x 208 um die. They agree with the plan (51, 5, 23, 12, 7 and 96 tracks of 0.048 um, 5 tracks at least, over the 2-track minimum), every group fits its stretch, and the order is unchanged. The positions do change. The ``msg_`` group keeps its 0.240 um pitch but starts 1.008 um further east (16.524 against 15.516 um), so a die-to-die adapter laid to the product's pins sees every message pin 1.008 um off. ``clk_core`` moves from 3.084 to 3.324 um, and the ``fab_`` group now ends at 195.42 um instead of 168.01 um from the south corner.
+     - Give the neighbours each group's start and pitch in the derivative's integration notes. If the adapter is the same on both die variants, start the ``msg_`` group at the product's 15.516 um, which the stretch allows. Applied: the derivative's integration notes give each group's first pin and pitch from the routed DEF. The ``msg_*`` group keeps its stretch, as every group does, so that one rule places all pins on both outlines; an adapter shared by both dies must take the 1.296 um offset of the first message pin.
+     - The derivative's pin order (``make pin-order VARIANT=sob16``) and the layout check (pin-sides)
+   * - D59
+     - none
+     - IR drop with 18 macros. The IR run takes 16 x 1.2 + 2 x 0.3 = 19.8 mW for the macros. Every bank SRAM and both count SRAMs keep their own macro grids and clock gates, so the current that each strap carries near a macro is the product's. The power density is 90.3 mW over 66,335 um2 against 75.4 mW over 58,585 um2, 1.06 times, near release 1.3's 0.68% worst rail against 3%.
+     - No fault.
+     - The IR check of the derivative's sign-off run
+   * - D60
+     - none
+     - The power goal. 75.4 + 4 x 3.72 = 90.3 mW. The 1.2 mW for each macro is counted once, since sign-off adds the fixed macro figures to the instances' power (``runs/power-1.rst``). The 1.82 mW of each bank SRAM is mostly its clock pin's energy, gated by ``ce``. The workload makes the same accesses at 16 banks, so each bank's duty falls to three quarters, and most of the 7.3 mW for four SRAMs is margin. The goal is therefore high.
+     - No fault.
+     - The power check of the derivative's sign-off run
+   * - D61
+     - none
+     - Scan balance and shift timing. The derivative's synthesis has 29,260 registers against 27,978, of which the four ``OVERFLOW`` flops are on ``clk_qtr`` and the other 1,278 on ``clk_core`` (the register lists add 1,120 in the bank array, 96 in capture and 80 in the drain sequencer). The six core chains grow from 2,647 to 2,649 flops to about 2,860 each, while chain 6 (5,922) and chain 7 (6,151) do not change. The longest chain, and with it the shift time (6,151 x 10 ns), stays as it is. No chain crosses a domain. Shift hold was +10.0 ps at FF in release 1.3, and no pad or trunk change acts within a domain's tree in shift mode.
+     - No fault. The integration notes' chain table must get the derivative's counts.
+     - The layout check (scan-chains) and the scan shift simulation of the derivative
+   * - D62
+     - none
+     - Utilization, placement density and the drain strip. The planned routed area (22,925 + 239 + 11,411 um2) is 52.1% of the 66,335 um2 core, and 52.8% with the 2% closure reserve, which leaves about 580 um2 to 53% at routing. ``PLACE_DENSITY`` stays at 0.60 against about 42% of the free core in cells. In release 1.3 the east strip (101.5 x 191.7 um) held 7,817 um2 of cells, 40.2%. The same cells in the derivative's 86.15 x 203.68 um strip take 44.5%, under the 52.4% of release 1.3's north band. Release 1.3 had 2,186 hold cells (186 um2), so those of D51 cost little.
+     - No fault while the growth holds. D55 is the risk to it.
+     - The layout check (utilization) of the derivative's first full pass

@@ -820,9 +820,16 @@ the trunk and tree settings, scan and routing layers.
 Outline
 ~~~~~~~
 
-The outline is derived as the product's, from the derivative's own synthesis
-(``make synth VARIANT=sob16``, 130,847 cells with 29,260 registers) and the
-product's growth from synthesis to routing in release 1.2.
+The outline is derived as the product's, at 53% utilization of the routed
+cells, taps and macros with the same closure growth. A first derivation from
+the derivative's synthesis (``make synth VARIANT=sob16``, 130,847 cells with
+29,260 registers, 19,073 um2 without macros) and release 1.2's growth from
+synthesis to routing (1.202) gave a die of 330.0 by 208.0 um. The first
+placement on it (run sob16-place-1) took 52% of the core before the clock
+tree, against the product's 50%, because placement repair adds more to the
+derivative's slower synthesis (``runs/sob16-place-1.rst``). The outline is
+therefore derived from that placement and the product's growth from placement
+to routing.
 
 .. list-table::
    :header-rows: 1
@@ -831,58 +838,60 @@ product's growth from synthesis to routing in release 1.2.
    * - quantity
      - value
      - origin
-   * - synthesized cells, macros aside
-     - 19,073 um2
-     - 30,484 um2 of synthesis less the macros
-   * - growth to the routed cells
-     - 1.202
-     - release 1.2: 21,651 um2 routed over 18,012 um2 synthesized
-   * - routed cells
-     - 22,925 um2
+   * - placed cells and taps
+     - 22,960 um2
+     - sob16-place-1: 34,371 um2 of placement less the macros
+   * - growth from placement to routing
+     - 1.067
+     - release 1.2: 21,865 um2 of routed cells and taps over 20,496 um2 placed
+   * - routed cells and taps
+     - 24,494 um2
      -
-   * - taps
-     - 239 um2
-     - release 1.2's 212 um2, scaled with the core
    * - macros
      - 11,411 um2
      - 16 x 16.72 x 42.0 plus 2 x 14.63 x 6.0 um
    * - closure growth
-     - 459 um2
+     - 490 um2
      - 2% of the routed cells, as for the product
    * - core for 53%
-     - 66,102 um2
-     - (22,925 + 239 + 11,411 + 459) / 0.53
+     - 68,669 um2
+     - (24,494 + 11,411 + 490) / 0.53
    * - core at 1.6 to 1
-     - 325.2 x 203.3 um
+     - 331.5 x 207.2 um
      -
    * - die
-     - 330.0 x 208.0 um
-     - core plus 2 x 2.16 um, rounded up; 68,640 um2
+     - 336.0 x 212.0 um
+     - core plus 2 x 2.16 um, rounded up; core 331.68 x 207.68 um (68,883 um2)
    * - macro share of the core
-     - 17.2%
+     - 16.6%
      - 14.7% for the product
 
-The die is 6.4% wider and 6.1% taller than the product's. The bank field of
+The die is 8.4% wider and 8.2% taller than the product's. The bank field of
 two rows of four pairs is 182.01 um wide (4 x 45.522 less one gap) and
-98.16 um tall, so it leaves 143.7 um of the core's width, against 169.2 um for
-the product. ``flow/macros.tcl`` places it with the product's shares: 57.5 um
-of free width to the west and 47.5 um of free height to the south, which
-leaves the drain's strip on the east 86.2 um wide and the token engine's band
-on the north 58.0 um tall. The count SRAMs stand on the west core edge about
-the spine, as in the product, and the hub sits in the middle of the spine at
-about (146.7, 97.4) um. The outline is frozen once the first full pass
-confirms it, and its area goes into ``signoff/sob16.toml`` as a goal on
-``die_area_um2``.
+98.16 um tall, so it leaves 149.7 um of the core's width, against 169.2 um for
+the product. ``flow/macros.tcl`` places it with the product's shares and
+snaps the rows up to the 2.16 um grid, so the field starts about 60 um east of
+the core's west edge and the drain's strip on the east is about 90 um wide.
+The field report of the floorplan stage gives the rows, the count SRAMs and the
+hub's region (``runs/sob16-place-2.rst``). The synthesis timing of the
+derivative is worse than the product's in one place (engine 1's word-queue
+write, -263.2 ps against -101.4 ps before any repair and with wires estimated
+by fan-out). After placement repair that write meets setup with +87.9 ps
+(sob16-place-1), so it needs no change of the RTL. The outline is frozen once
+the first full pass confirms it, and its area goes into ``signoff/sob16.toml``
+as a goal on ``die_area_um2``.
 
 Pins
 ~~~~
 
 Pins stay on the same edges, in the same order and on the same layers. Each
 group keeps its stretch as a fraction of its edge, so its pins spread over an
-edge 1.065 times (north and south) or 1.061 times (east and west) as long, and
+edge 1.084 times (north and south) or 1.082 times (east and west) as long, and
 the pitch between them grows to the next whole number of tracks that fits.
-The clock pin stays at the northwest corner, 3.3 um from it, with
-``div_align`` and the resets beside it.
+Every group therefore starts further along its edge than in the product, by
+up to 13 um on the north and south edges (``reg_*``). The clock pin stays at
+the northwest corner, 3.4 um from it, with ``div_align`` and the resets beside
+it.
 
 .. list-table::
    :header-rows: 1
@@ -897,7 +906,7 @@ The clock pin stays at the northwest corner, 3.3 um from it, with
      - north
      - 0.010 to 0.040
      - 2.304 um
-     - 2.448 um
+     - 2.496 um
    * - ``msg_*``
      - north
      - 0.050 to 0.490
@@ -922,7 +931,7 @@ The clock pin stays at the northwest corner, 3.3 um from it, with
      - west
      - 0.300 to 0.700
      - 4.320 um
-     - 4.608 um
+     - 4.704 um
 
 ``make pin-order VARIANT=sob16`` writes the derivative's tables into
 ``doc/reports/sob16``, and they must list the ports in the product's order.
@@ -948,10 +957,11 @@ derivative's outline.
      - 9.0 ps
      - 9.0 ps
      - same driver and pin
-   * - trunk, 4 ``BUFx12f`` on M6 and M7
-     - 91.1 ps over 217 um
-     - 97 ps over 236 um
-     - stages of 59.0 um instead of 54.3 um, about 1.5 ps more each
+   * - trunk, ``BUFx12f`` on M6 and M7
+     - 91.1 ps over 217 um, 4 stages
+     - 101 ps over 242 um, 5 stages
+     - at most 60 um a stage, so 5 of 48.4 um instead of 4 of 54.3 um;
+       about 20 ps a stage
    * - core mux (``AO22x2`` SLVT)
      - 38.9 ps
      - 38.9 ps
@@ -960,28 +970,39 @@ derivative's outline.
      - 17.0 ps
      - none
      - ``CORE_PAD_BUFFERS = 0``
-   * - tree, 5 levels to the farthest register
+   * - tree, 5 levels to the latest register
      - 216.9 ps
-     - 222 ps
-     - farthest register 288 um from the hub (Manhattan) against 274 um
+     - 217 ps, 230 ps with one more level
+     - five levels of 174.3 ps of cells and 42.6 ps of wire; the latest
+       register is 17.7 um from the hub, so depth sets it, not distance
    * - latest register, late
      - 372.9 ps
-     - 367 ps
+     - 366 ps, 379 ps with one more level
      -
    * - insertion (mean of early and late)
      - 347.3 ps
-     - about 342 ps
+     - about 341 ps, 353 ps with one more level
      - early arrival 0.863 of the late, as in release 1.3
 
-With the product's core pad buffer the estimate is about 359 ps, over the
-target, so the derivative builds the core tree without it. The pad only
+In release 1.3 the latest ``clk_core`` register is 17.7 um from the hub, and
+the registers 200 to 240 um out arrive 25 to 28 ps before it, so the tree's
+depth, not the die's size, sets the insertion. The risk is one more level,
+which 16 bank slices' clock gates could bring (about 13 ps). With the
+product's core pad buffer the estimate is about 357 ps, and 369 ps with a
+deeper tree, so the derivative builds the core tree without it. Should the
+tree stage still read over 350 ps, the fallback is the trunk, at 0.41 ps per
+um: the hub can move west along the spine, about 8 ps for 20 um, which the
+east registers can take. The pad only
 delayed the core tree to meet the divided trees, whose own targets are 420 ps
-(359.0 and 332.0 ps in release 1.3). Without it, ``clk_half`` registers that
-capture ``clk_core`` data are clocked about 60 ps after their launching
-registers, against 43.4 ps in release 1.3 and the 80 ps target, and the
-``clk_half`` to ``clk_core`` paths lose the same 16 ps of setup. Hold repair
-covers the first, and the second had 200 ps or more of setup in release 1.3
-(``doc/reports/slack_table.rst``). Everything else is the product's plan:
+(359.0 and 332.0 ps in release 1.3). Without it, every ``clk_core`` register
+is clocked 17.1 ps earlier at SS and 10.6 ps at FF. ``clk_half`` registers
+that capture ``clk_core`` data are then clocked about 60 ps after their
+launching registers, against 43.4 ps in release 1.3 and the 80 ps target, and
+the paths into ``clk_core`` lose 17 ps of setup: ``clk_qtr`` to ``clk_core``
+goes from +84.6 to about +67.5 ps at SS and ``clk_half`` to ``clk_core`` from
++269.0 to about +251.9 ps, while ``clk_core`` to ``clk_qtr`` gains. Hold
+repair after the tree covers the crossings from ``clk_core``, with about 20
+more hold cells. Everything else is the product's plan:
 trunk buffers at most 60 um apart, the route on M6 and M7 at twice the width
 and spacing, SLVT clock cells, the SRAM gates one level above the nearest
 register leaf, and the release-1.2 register clock gates. The clock report at

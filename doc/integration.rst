@@ -339,7 +339,7 @@ Derivative sob16
 
 ``sob16`` is the 16-bank derivative for the die variant that needs 32 KiB of
 storage (:doc:`specification`, Derivative sob16). It is a flat hard block of
-330.0 by 208.0 um, placed as ``sob`` is, with its clock pin at the north-west
+336.0 by 212.0 um, placed as ``sob`` is, with its clock pin at the north-west
 corner. Its top module and ports have the product's names, and every port
 group stands on the same edge, on the same layer and in the same order. Only
 the positions along the edges change, since each group keeps its stretch as
@@ -347,6 +347,58 @@ a fraction of a longer edge (:doc:`floorplan`, Derivative sob16, Pins), so the
 neighbours' pin order needs no change, only their spacing. ``INFO`` reads 16
 banks. The port budgets, clocks and modes are the product's, and your driver
 sees the product's register map.
+
+Each group's pins in both blocks, in um along the edge from its west or south
+end (``sob_pin_order.csv`` of each layout; ``cap0_*`` is laid from east to
+west):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 8 28 28
+
+   * - ports
+     - edge
+     - pins
+     - sob: first to last, pitch
+     - sob16: first to last, pitch
+   * - ``clk_core``, ``div_align``, ``rst_*``
+     - north
+     - 5
+     - 3.084 to 12.300, 2.304
+     - 3.372 to 13.356, 2.496
+   * - ``msg_*``
+     - north
+     - 544
+     - 15.516 to 145.836, 0.240
+     - 16.812 to 147.132, 0.240
+   * - ``reg_*``
+     - north
+     - 75
+     - 170.508 to 245.100, 1.008
+     - 184.812 to 266.508, 1.104
+   * - ``cap0_*``
+     - south
+     - 141
+     - 64.044 to 137.964, 0.528
+     - 68.892 to 149.532, 0.576
+   * - ``cap1_*``
+     - south
+     - 141
+     - 147.228 to 221.148, 0.528
+     - 159.612 to 240.252, 0.576
+   * - ``fab_*``
+     - east
+     - 564
+     - 5.868 to 168.012, 0.288
+     - 6.348 to 195.516, 0.336
+   * - ``scan_*``
+     - west
+     - 19
+     - 58.812 to 136.572, 4.320
+     - 63.612 to 148.284, 4.704
+
+A neighbour that serves both dies must therefore take each group's own start
+and pitch; the message pins keep their pitch and move 1.296 um east.
 
 ``make signoff-sob16`` builds the derivative from a clean checkout to GDS and
 writes its views into ``build/sob16/handoff``: GDS, LEF, Liberty at SS and FF,

@@ -408,9 +408,12 @@ past 350 ps. Clock buffers are SLVT. Each SRAM is clocked through a clock gate
 of its own, which hangs on the register tree (:doc:`floorplan`, Clock plan).
 
 The widest crossing is the 512-bit handoff from the clk_core read register to
-the clk_half gather register, which runs along the spine across the east part
-of the bank field. Its budget is one core period less the skew between the two
-trees at its ends.
+the clk_half gather register. Its budget is one core period less the skew
+between the two trees at its ends. Both registers stand in the drain's strip
+east of the bank field, so the handoff is short, and the longest clk_core wire
+is the read crossbar, from every bank slice's read word across the field to
+the read register (+104.6 ps of setup at SS in release 1.3, over about
+214 um).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -540,7 +543,7 @@ tool build the same design. Its limits are ``signoff/sob16.limits.toml``.
      - 130,847 cells, 29,260 registers
    * - outline
      - 310.0 x 196.0 um
-     - 330.0 x 208.0 um
+     - 336.0 x 212.0 um
    * - bank field
      - 2 rows of 3 pairs, 136.5 x 98.2 um
      - 2 rows of 4 pairs, 182.0 x 98.2 um

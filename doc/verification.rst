@@ -248,6 +248,11 @@ The causes are bounds, so some faults pass them:
   freed rows cross clock domains before they reach capture.
 * A ready that stays high when a cause holds is not a fault at the ports,
   and is not checked.
+* A wrong room that capture's grant and the bank slice both see (bit 1 of a
+  bank's room stuck at 0 in both) keeps both readies high, and neither
+  ``bank_queues_at_capacity`` nor its 16-bank copy fails on it. The
+  grant-match assertion catches a wrong room only where capture and the slice
+  disagree.
 
 Drivers and models
 ------------------
@@ -940,3 +945,30 @@ order_fault_after_next_lookup`` plays the case alone and must then fail with
 clk_qtr cycles wide, and the fault was caught both with the case played alone
 and at its place in the index (``runs/bench-6.rst``).
 
+
+Derivative sob16
+----------------
+
+The derivative's testbench is the product's of release 1.3 with two patches,
+applied to its copy of the sources in ``build/sob16/src``:
+
+* ``sob16/bench.patch`` makes the capture ready monitor take its bank count
+  from ``INFO[4:0]`` after the first full reset, before any beat, so that one
+  testbench serves 12, 16 and 20 banks. Since the count now comes from the
+  design, the late-token run also bounds the storage fill time from above,
+  10% over ``240 x N_BANKS / 4`` core cycles.
+* ``sob16/cases.patch`` adds 16-bank copies of four directed cases, which
+  reach at 16 banks what the product's reach at 12: two bank queues at
+  capacity with both readies high (``bank_queues_at_capacity_16``), engine
+  1's word queue full at shared banks (``word_queue_full_at_shared_banks_16``),
+  lines and flushes at a row's end (``rows_end_at_draw_ends_16``) and a lone
+  core reset with a chain at its row's end (``core_reset_at_row_end_16``). At
+  16 banks a row holds exactly two lines, so no line straddles two rows, and
+  the nearest case is a line that starts the next row. The product's four
+  cases still run beside them.
+
+The derivative's bench passed 16 of 16 items with
+``bench_storage_fill_cycles`` 982 against the goal of at least 960, and the
+other figures of the product (``make sob16-bench VARIANT=sob16``). Each new
+case failed on a fault copy of the RTL that it is meant to catch, and a copy
+whose monitor count was forced to 12 failed four runs.
