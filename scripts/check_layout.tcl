@@ -245,7 +245,9 @@ report pin-sides [expr {![llength $misplaced] && ![llength $unmatched]}] \
   "$pin_count pins; [llength $misplaced] misplaced [lrange $misplaced 0 2]; [llength $unmatched] in no group [lrange $unmatched 0 2]"
 
 # Trace the scan chains from scan_in[i] to scan_out[i], through the buffers and inverters that repair may have added.
-# Only a scan input or a scan_out port ends a stage, so the functional loads of a flop's output are passed by.
+# Only a scan input or a scan_out port ends a stage, so the functional loads of a flop's output are passed by. Repair
+# can leave a scan input at the end of a long inverter tree on a busy output (11 levels in sob16), so a stage may be
+# up to 16 cells deep.
 proc scan_out_ports {net {depth 0}} {
   set ports {}
   foreach bterm [$net getBTerms] {
@@ -278,7 +280,7 @@ proc next_scan_stage {net {depth 0}} {
     set pin [[$iterm getMTerm] getName]
     if {[string match SDF* $master] && $pin == "SI"} {
       lappend stages [list flop $inst]
-    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && $depth < 8} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && $depth < 16} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
           lappend stages {*}[next_scan_stage [$output getNet] [expr {$depth + 1}]]
