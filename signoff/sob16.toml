@@ -68,6 +68,11 @@ patch = "tests/faults/overflow_set_at_limit.patch"
 build = "make VARIANT=sob16 sob16-src"
 fails = "bench"
 
+# Outline frozen after the first full pass: 336.0 x 212.0 um (doc/floorplan.rst, Derivative sob16)
+[[goal]]
+figure = "die_area_um2"
+max = 71232
+
 # Power, set before the first power run: release 1.3's 75.4 mW on the same workload run, window and corner, plus
 # four banks at 3.72 mW, each bank's share in release 1.3 (SRAM 1.82, write queue, bypass and read word 0.14, the
 # twelfth of the bank array's other logic 0.49, clock network 0.07, and the fixed 1.2 for its macro); doc/specification.rst, sob16
