@@ -436,7 +436,7 @@ second round, D the reviews of the changes after the RTL freeze.
    * - D50
      - moderate
      - The clock plan of ``sob16`` scales release 1.3's slowest ``clk_core`` path by the distance from the hub to the farthest register (288 um against 274 um) and gets 342 ps, 8 ps under the 350 ps target. On release 1.3's routed database (``6_final.odb`` of the ECO with its ``6_final.spef``, SS), that path ends at ``u_bank_array/g_bank[9].u_slice/count[1]`` at (141.6, 106.7) um, 17.7 um from the hub, at 348.2 ps (372.9 ps late: pin 9.0, trunk 91.1, core mux 38.9, pad 17.0 and five tree buffers 216.9 ps, of which 42.6 ps is wire). The farthest ``clk_core`` register, ``u_drain_sequencer/line_high[196]``, is 207.7 um from the hub and arrives at 320.2 ps, and the 55 registers 200 to 240 um from the hub average 323.5 ps. The tree's delay is set by its depth and balance, not by the farthest register, so the 222 ps of the tree row has no basis. The margin left is smaller than the tree's own steps. One clock gate moved the latest register from 335.4 to 348.1 ps (``runs/gating-1.rst``), and the derivative adds 16 clock gates (three register gates in each of four bank slices and four SRAM gates) and about 1,280 core flops. The trunk row stands. From ``flow/cts_pre.tcl`` and ``flow/macros.tcl`` the trunk runs 107 um south at x = 19.8 um and 128 um east to the hub, about 235 um in four stages of 58.7 um.
-     - Base the tree row on its depth (five buffer levels, 174.3 ps of cells and 42.6 ps of wire in release 1.3) and give the estimate as 342 ps with the risk of one more gate level, about 13 ps. Run the trunk and tree on the derivative's first placement before the outline is frozen, and name the fallback for a ``clk_core`` insertion over 350 ps. The trunk is the part that the plan sets, at 0.41 ps per um (97 ps over 235 um), so moving the hub 20 um west along the spine gains about 8 ps, which the east registers can take, since in release 1.3 they arrive 25 to 28 ps before the latest.
+     - Base the tree row on its depth (five buffer levels, 174.3 ps of cells and 42.6 ps of wire in release 1.3) and give the estimate as 342 ps with the risk of one more gate level, about 13 ps. Run the trunk and tree on the derivative's first placement before the outline is frozen, and name the fallback for a ``clk_core`` insertion over 350 ps. The trunk is the part that the plan sets, at 0.41 ps per um (97 ps over 235 um), so moving the hub 20 um west along the spine gains about 8 ps, which the east registers can take, since in release 1.3 they arrive 25 to 28 ps before the latest. Applied: the clock plan now rests the tree row on its depth and names the hub's move west as the fallback. The tree stage was run before routing (``runs/sob16-cts-1.rst``): with the plan's five trunk stages clk_core read 371.8 ps at SS, 30 ps of it in the trunk and the hub, more than the plan allowed. Three trunk stages of about 80 um and trees of ``BUFx8`` to ``BUFx16f`` took it to 349.8 ps at the tree stage and 329.4 ps routed and extracted (``runs/sob16-route-1.rst``), so the hub stays in the middle of the spine.
      - The clock report of the derivative's tree stage (``make clock-report VARIANT=sob16``)
    * - D51
      - minor
@@ -496,5 +496,5 @@ second round, D the reviews of the changes after the RTL freeze.
    * - D62
      - none
      - Utilization, placement density and the drain strip. The planned routed area (22,925 + 239 + 11,411 um2) is 52.1% of the 66,335 um2 core, and 52.8% with the 2% closure reserve, which leaves about 580 um2 to 53% at routing. ``PLACE_DENSITY`` stays at 0.60 against about 42% of the free core in cells. In release 1.3 the east strip (101.5 x 191.7 um) held 7,817 um2 of cells, 40.2%. The same cells in the derivative's 86.15 x 203.68 um strip take 44.5%, under the 52.4% of release 1.3's north band. Release 1.3 had 2,186 hold cells (186 um2), so those of D51 cost little.
-     - No fault while the growth holds. D55 is the risk to it.
+     - No fault while the growth holds. D55 is the risk to it. Applied: the outline was derived again from the first placement (D55). On the frozen outline the routed design takes 50.7% of the core (``runs/sob16-route-1.rst``).
      - The layout check (utilization) of the derivative's first full pass

@@ -252,10 +252,11 @@ layout-picture: $(PLACED_DEF)
 	  $(LAYOUT_VIEWER) -threads $(FLOW_THREADS) -gui -no_splash scripts/picture.tcl
 
 # Picture of the routed design, and the README's 600-pixel copy of it
+LAYOUT_PNG ?= $(if $(filter sob16,$(VARIANT)),doc/layout_sob16.png,doc/layout.png)
 layout-picture-final: $(FINAL_DEF)
 	LEF_FILES='$(FLOW_LEFS)' LAYOUT_DEF=$(FINAL_DEF) PICTURE=$(FLOW_WORK)/sob_final.png QT_QPA_PLATFORM=offscreen \
 	  $(LAYOUT_VIEWER) -threads $(FLOW_THREADS) -gui -no_splash scripts/picture.tcl
-	convert $(FLOW_WORK)/sob_final.png -resize 600x doc/layout.png
+	convert $(FLOW_WORK)/sob_final.png -resize 600x $(LAYOUT_PNG)
 
 # Power of a sign-off power run by group, unit, clock domain and register; POWER_ODB must be the layout that the run
 # read, and POWER_RUN the run's folder

@@ -319,3 +319,51 @@ below the table.
      - 21,658 cells and 8,602 macros (sign-off's figures), 52.1%
        utilization
      - :doc:`release-1.3`
+   * - variant-1
+     - the product rebuilt after the derivative's changes to shared
+       scripts: base and ECO routed DEFs byte-equal to release 1.3's
+     - as release 1.3
+     - as release 1.3
+     - as release 1.3
+     - as release 1.3
+     - as release 1.3
+     - as release 1.3
+     - :doc:`variant-1`
+   * - sob16-place-1
+     - derivative, placement on the first outline (330 x 208 um)
+     - +40.0 (ideal clocks)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 22,960 cells and taps, 52% with macros
+     - :doc:`sob16-place-1`
+   * - sob16-place-2
+     - derivative, placement on the frozen outline (336 x 212 um)
+     - +26.4 (ideal clocks)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 23,012 cells and taps, 50% with macros
+     - :doc:`sob16-place-2`
+   * - sob16-cts-1
+     - derivative, five tree stages; the last (three trunk stages, trees
+       of BUFx8 to BUFx16f) kept
+     - -32.4 (div_align into the hub's gates, timed by sign-off against
+       the divider's clock)
+     - -48.7
+     - +5.0
+     - n/a
+     - n/a
+     - 23,399 cells and taps
+     - :doc:`sob16-cts-1`
+   * - sob16-route-1
+     - derivative, first full pass to GDS with the timing ECO stage
+     - +12.4 (ECO's own extraction)
+     - 0
+     - +10.1 (ECO's own extraction)
+     - 751 gcell edges, 0 short of tracks
+     - 0 (router)
+     - 23,492 cells and taps, 50.7% utilization
+     - :doc:`sob16-route-1`
