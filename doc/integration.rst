@@ -275,26 +275,32 @@ Scan
 ----
 
 The block has eight muxed-D chains from ``scan_in[i]`` to ``scan_out[i]``,
-27,965 flops in all (release run release-1.3). The four ``OVERFLOW`` flops
-sit in chain 7 after ``u_reg_port/rdata_q[0]``.
+27,965 flops in all (release run release-1.3), and 29,243 in ``sob16``
+(run sob16-route-1), whose added bank slices lengthen the core chains. The
+four ``OVERFLOW`` flops sit in chain 7 after ``u_reg_port/rdata_q[0]``.
 
 .. list-table::
    :header-rows: 1
 
    * - chain
      - clock
-     - flops
+     - flops, sob
+     - flops, sob16
    * - 0 to 4
      - clk_core
      - 2,649 each
+     - 2,862 each
    * - 5
      - clk_core
      - 2,647
+     - 2,860
    * - 6
      - clk_half
      - 5,922
+     - 5,922
    * - 7
      - clk_qtr
+     - 6,151
      - 6,151
 
 For shift, hold ``scan_mode`` and ``scan_en`` high, hold ``clk_core`` low

@@ -12,6 +12,39 @@ foreach bterm [$block getBTerms] {
     -buffer_name scan_out_buffer_$index -net_name scan_out_drive_$index
 }
 
+# Buffer each input port whose net meets logic other than a buffer or inverter. Timing-driven placement can take
+# the port buffer out of a critical input (cap0_valid and cap1_valid of the 16-bank design), and sign-off wants a
+# buffer between every port and the logic. The new buffers are kept from later repair, which would take them out
+# again. Clock ports are left to the clock tree.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] != "INPUT" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set name [regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+    insert_buffer -net [$net getName] -buffer_cell BUFx3_ASAP7_75t_SL -buffer_name port_buffer_$name -net_name port_net_$name
+    lappend port_buffers port_buffer_$name
+  }
+}
+if {[llength $port_buffers]} {
+  set_dont_touch [get_cells $port_buffers]
+}
+puts "Port buffers: [llength $port_buffers] inserted on inputs that met logic directly $port_buffers"
+
 # Repair setup with ideal clocks after the resizer's slew and load fixes, so
 # that detailed placement legalizes the new and resized cells; hold waits for
 # the clock tree
