@@ -15,7 +15,8 @@ foreach bterm [$block getBTerms] {
 # Buffer each input port whose net meets logic other than a buffer or inverter. Timing-driven placement can take
 # the port buffer out of a critical input (cap0_valid and cap1_valid of the 16-bank design), and sign-off wants a
 # buffer between every port and the logic. The new buffers are kept from later repair, which would take them out
-# again. Clock ports are left to the clock tree.
+# again. Clock ports are left to the clock tree, and scan ports to the scan stitch, which joins them to the chains
+# after port buffering.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -25,7 +26,8 @@ foreach clock [all_clocks] {
 set port_buffers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] != "INPUT" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+  if {[$bterm getIoType] != "INPUT" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports
+      || [string match scan_* [$bterm getName]]} {
     continue
   }
   set bare 0
@@ -37,11 +39,10 @@ foreach bterm [$block getBTerms] {
   if {$bare} {
     set name [regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
     insert_buffer -net [$net getName] -buffer_cell BUFx3_ASAP7_75t_SL -buffer_name port_buffer_$name -net_name port_net_$name
-    lappend port_buffers port_buffer_$name
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    $buffer setDoNotTouch 1
+    lappend port_buffers [$buffer getName]
   }
-}
-if {[llength $port_buffers]} {
-  set_dont_touch [get_cells $port_buffers]
 }
 puts "Port buffers: [llength $port_buffers] inserted on inputs that met logic directly $port_buffers"
 

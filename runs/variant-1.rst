@@ -43,6 +43,16 @@ byte for byte:
    * - ``eco/6_final.def``
      - ``9a051480aa3a8e1377dd56b3808e4b68cf3ae88e0f0c409532d3b6ec7eef4186``
 
+The derivative's later changes to shared scripts were checked the same way,
+each time with ``make final gds eco-final`` in the working checkout, and both
+DEFs kept the hashes above:
+
+* at ``569e474``, the trunk buffer and step moved from ``flow/cts_pre.tcl``
+  into the layout settings (``SOB_TRUNK_BUFFER``, ``SOB_TRUNK_STEP``, the
+  product's ``BUFx12f`` and 60 um);
+* with the port buffers of ``flow/place_repair.tcl`` (``runs/sob16-route-2.rst``),
+  which insert nothing on the product (``Port buffers: 0 inserted``).
+
 The release run of the derivative repeats this in a fresh clone.
 
 Fault in the OVERFLOW logic
