@@ -1010,6 +1010,21 @@ the tree stage decides, before routing, and the targets are 350 ps for
 ``clk_core`` and 420 ps for the divided clocks, with 80 ps of skew within each
 domain and across ratios.
 
+The tree stage read 371.8 ps for ``clk_core`` with the plan's five trunk
+stages (``runs/sob16-cts-1.rst``). The trunk and hub took 30 ps more than
+release 1.3's, where the plan allowed 10, because a trunk stage costs about
+20 ps in its ``BUFx12f`` and only a few ps in 50 um of the doubled wire. The
+derivative's settings therefore lay the trunk in stages of up to 81 um
+(``SOB_TRUNK_STEP``), three in all, and build the trees from ``BUFx8``,
+``BUFx12`` and ``BUFx16f`` alone (``CTS_BUF_LIST``), since a ``BUFx4`` above
+the leaves took 45 to 55 ps. A ``BUFx24`` trunk was slower, and trees without
+``BUFx4`` but with ``BUFx24`` made the ``clk_half`` tree 29 ps later. Routed
+and extracted, ``clk_core`` reads 346.7 ps at SS on the layout that sign-off
+judges (``runs/sob16-route-2.rst``), ``clk_half`` 348.3 ps and ``clk_qtr``
+324.7 ps, with at most 24.3 ps of skew across ratios. The tree builder's
+levels vary from netlist to netlist (329.4 ps on the layout before), so a
+change of the netlist must be checked against the 350 ps target again.
+
 Power grid
 ~~~~~~~~~~
 
