@@ -151,10 +151,17 @@ model:
 	$(MAKE) -C model
 
 # Landing checks of both designs side by side: the product, with the testbench of the release 1.3 ECO on its
-# patched copy, and the derivative through placement
+# patched copy, and the derivative through placement. Each runs in a make of its own without a job server, since the
+# layout flow's makefile does not build its stages in parallel; the derivative's log follows the product's.
 .PHONY: ci-sob
 ci:
-	$(MAKE) -j 2 --output-sync=line ci-sob ci-sob16
+	@mkdir -p build
+	@echo "ci: the derivative's checks run beside the product's, log in build/ci-sob16.log"
+	@$(MAKE) ci-sob16 > build/ci-sob16.log 2>&1 & derivative=$$!; \
+	status=0; $(MAKE) ci-sob || status=1; \
+	wait $$derivative || { echo "ci: the derivative's checks failed"; status=1; }; \
+	echo "ci: log of the derivative's checks"; cat build/ci-sob16.log; \
+	exit $$status
 
 ci-sob: check-tools bench eco-bench fourstate synth place layout-check early
 	@test -n "$(PLACED_NETLIST)" || { echo "ci: flow/flow.mk names no PLACED_NETLIST"; exit 1; }
