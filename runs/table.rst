@@ -367,3 +367,22 @@ below the table.
      - 0 (router)
      - 23,492 cells and taps, 50.7% utilization
      - :doc:`sob16-route-1`
+   * - sob16-signoff-1
+     - derivative, first sign-off run on sob16-route-1, stopped after 104
+       minutes on a failed port-buffer item
+     - met (slack check passed)
+     - 0
+     - met (slack check passed)
+     - n/a
+     - 0 (drc passed)
+     - as sob16-route-1
+     - :doc:`sob16-signoff-1`
+   * - sob16-route-2
+     - derivative, placement to GDS again with the port buffers kept
+     - +9.7 (ECO's own extraction)
+     - 0
+     - +10.1 (ECO's own extraction)
+     - not read
+     - 0 (router)
+     - 50.6% utilization
+     - :doc:`sob16-route-2`
