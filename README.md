@@ -9,7 +9,9 @@ of the GPU or from an early sum of the sizes that the other dies announce. The
 drain then writes it to the memory fabric in 64-byte lines. The block is
 implemented flat in ASAP7 on a 943 ps core clock and the two clocks that it
 gates from it (÷2 and ÷4), with `N_BANKS = 12` bank macros of 256x64 and two
-64x28 count macros, on a 310 x 196 um outline.
+64x28 count macros, on a 310 x 196 um outline. Its derivative `sob16`, with
+16 bank macros on a 336 x 212 um outline, is built beside it (see Derivative
+sob16 below).
 
 ![Routed layout](doc/layout.png)
 
@@ -60,10 +62,13 @@ known miss, and `make findings` lists no case (`runs/bench-6.rst`). A
 sign-off fault takes the fix of `5182291` out of the RTL, and the case must
 then fail.
 
-Release 1.2 (`7c5c030`, `runs/release-1.2.rst`) and release 1.1 (`e45c47b`,
-`runs/release-1.1.rst`) are rebuilt from their own commits: check one out in
-a fresh clone and run `make signoff`. The base design of this commit is
-release 1.2's layout, and `make final` rebuilds it alone.
+Release 1.3 is the product in this commit: `make signoff` rebuilds it, base
+and ECO, and both routed DEFs come out byte-equal to those of the release-1.3
+run (`runs/variant-1.rst`), although the derivative's work changed shared
+scripts. Release 1.2 (`7c5c030`, `runs/release-1.2.rst`) and release 1.1
+(`e45c47b`, `runs/release-1.1.rst`) are rebuilt from their own commits: check
+one out in a fresh clone and run `make signoff`. The base design of this
+commit is release 1.2's layout, and `make final` rebuilds it alone.
 
 ## Targets and results
 
@@ -93,6 +98,47 @@ of `4ba6541`), ECO configuration, unless the run column says otherwise.
 | divider alignment | clk_half and clk_qtr on every second and fourth clk_core edge | passes in all four phases, on the RTL and the ECO's routed netlist | release-1.3 (`doc/reports/divider_align.rst`) |
 | ECO frozen figures | targets set before the first run | 65 added (100), 11 removed (132), 0 moved (0), 273 nets (400) | release-1.3 |
 
+## Derivative sob16
+
+`sob16` is the 16-bank derivative for the die variant that needs 32 KiB of
+storage: 16 bank SRAMs of 256x64 and the two 64x28 count SRAMs, 18 macros,
+hiding 960 core cycles of token delay. Its function is release 1.3's, with
+`OVERFLOW` (`INFO` reads 16 banks), and its ports, pin order, clocks, modes,
+port budgets, layers and clock budgets are the product's
+(`doc/specification.rst`, Derivative sob16). It is a flat block of
+336 x 212 um, whose outline, pins, clock plan and grid `doc/floorplan.rst`
+derives.
+
+![Routed layout of sob16](doc/layout_sob16.png)
+
+The picture is the derivative's routed design (`make layout-picture-final
+VARIANT=sob16`): two rows of four bank pairs in the middle, the rest laid out
+as in the product.
+
+Its sources are release 1.3's, made by patches in a copy in `build/sob16/src`:
+`eco/overflow_rtl.patch` and `eco/overflow_tests.patch`, then
+`sob16/n_banks.patch` (the default of `N_BANKS` set to 16, one line),
+`sob16/bench.patch` (the testbench takes its bank count from `INFO`) and
+`sob16/cases.patch` (16-bank copies of four directed cases). Every target of
+the Makefile builds the derivative with `VARIANT=sob16`, into `build/sob16`,
+with its own design description (`sob16/design.json`), sign-off
+configuration (`signoff/sob16.toml`, with the limits of
+`signoff/sob16.limits.toml`) and layout settings (`flow/sob16.mk`, which
+include the product's). `make signoff-sob16` builds it from a clean checkout
+to GDS and runs its sign-off and the project's own scripts on its layout.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| outline | from its own synthesis and placement at 53% | 336 x 212 um (71,232 um2), 50.6% routed | sob16-route-2 |
+| cells | planned 136,000 | 130,847 synthesized, 29,260 registers | sob16-route-1 |
+| insertion delay | 350 ps core, 420 ps divided | 346.7 ps core (SRAMs 320.9), 348.3 and 324.7 ps divided, SS, routed and extracted | sob16-route-2 |
+| skew | 80 ps | at most 24.3 ps across ratios, SS | sob16-route-2 |
+| setup and hold in the flow | met | +9.7 ps func SS, +10.1 ps hold FF (the flow's extraction) | sob16-route-2 |
+| token delay hidden by storage | 960 core cycles | 982 core cycles to full storage | sob16 bench |
+| input, output throughput | 256 bits per core cycle | 256.0; **255.4 output, open** (255.5 for an ideal drain) | sob16 bench |
+
+**The derivative is not signed off.** Its sign-off run on the layout above gave SIGNOFF FAIL, with clock slew (61.2 ps against 60 at TT on the divider flops) and the mutant score (83.3% against 85%) failing and the output goal open (`runs/sob16-signoff-2.rst`). Release 1.4 is not yet built.
+
 ## Hand-off views
 
 `make handoff` writes into `build/handoff/`, from the routed database and the
@@ -116,15 +162,19 @@ The test command, which CI runs, is
 It needs the tools on this machine's PATH: the sign-off command `signoff`,
 OpenROAD-flow-scripts in `$FLOW_HOME`, the ASAP7 platform, Verilator, and the
 synthesis, layout, simulation and equivalence tools that `tools/README.rst`
-names with their versions and the step each runs. `make ci` runs
+names with their versions and the step each runs. `make ci` runs the product's checks and the derivative's side by side. For
+the product it runs
 `signoff run signoff/sob.toml --only lock,design,bench,coverage,mutants` (the
 testbench's twelve runs on the RTL, line and branch coverage, and the
 mutants), the same lock, design and bench checks of the ECO configuration on
 the patched copy (`make eco-bench`), the four-state reset simulation,
 synthesis, the layout flow through detailed placement, the layout target
 check, the early sign-off run on the placed design, and the equivalence proof
-of the placed netlist against the RTL. It passed in a fresh clone with no home folder and a bare environment in
-about 21 minutes at commit `9c55207`.
+of the placed netlist against the RTL. For the derivative it runs the lock,
+design and bench checks of `signoff/sob16.toml`, synthesis, the flow through
+detailed placement, the layout target check and the early sign-off run
+(`make ci-sob16`). It passed in a fresh clone with no home folder and a bare environment in
+about 21 minutes at commit `a97372d`, beside a sign-off run of the derivative.
 
 `make signoff` rebuilds everything from a clean checkout to GDS: the base
 design of release 1.2 and the ECO on it. It runs the whole sign-off of both
@@ -169,6 +219,8 @@ Other targets:
 | `make eco-signoff`, `make eco-own` | the ECO configuration's whole sign-off run, and the project's own scripts on the ECO's layout (the second needs the first) |
 | `make eco-hold-correlation` | hold at the ECO's touched endpoints, its own extraction against the sign-off run's |
 | `make signoff` | the base design and the ECO from a clean checkout to GDS, both sign-off runs and the project's own scripts |
+| `make signoff-sob16` | the derivative from a clean checkout to GDS, its sign-off run and the project's own scripts on its layout |
+| `make <target> VARIANT=sob16` | any target above for the derivative, in `build/sob16` (for example `place`, `cts`, `clock-report`, `layout-check-final`, `sob16-bench`) |
 
 `build/` holds every result and is never committed; make it a link to a
 folder on a large disk if you like. Stages rerun when the content of their
@@ -187,6 +239,7 @@ inputs changes.
 | `flow/` | the layout flow's settings and hook scripts |
 | `scripts/` | the project's own checks (layout targets, clocks, slack table, four-state reset, scan shift, cell count, report excerpt), the one-case player (`play_case.sh`) and the draw-change probe (`flip_probe.sh`) |
 | `eco/` | the release 1.3 ECO: the RTL and test patches, the patched copy's design description, the gate-level derivation (`cones.py`), the layout script (`overflow.tcl`), the hold comparison and the make rules |
-| `signoff/` | the sign-off configurations of the base design and of the ECO, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of the base design, of the ECO and of the derivative, the locked limits and the pending list |
+| `sob16/` | the derivative's patches, design description and make rules |
 | `tools/` | everything that names a tool, with the tool versions |
 | `runs/` | the run table, a record of each run that decided something, and `signoff.csv` |
