@@ -122,11 +122,25 @@ set length [expr {$south_leg + abs($hub_x - $corner_x)}]
 set stages [expr {int(ceil($length / $trunk_step))}]
 set step [expr {$length / $stages}]
 
+# A design may give the last stage, which drives the hub's pins over its wire, a length of its own
+# (SOB_TRUNK_LAST, um); the stages before it then share the rest evenly. Without it all stages are equal.
+set last_step 0.0
+if {[info exists ::env(SOB_TRUNK_LAST)] && $::env(SOB_TRUNK_LAST) > 0} {
+  set last_step $::env(SOB_TRUNK_LAST)
+  if {$stages < 2 || $last_step >= $length - $macro_clearance} {
+    utl::error FLW 961 "SOB_TRUNK_LAST $last_step um does not fit a trunk of $stages stages over $length um"
+  }
+}
+
 # Insert the buffers from the pin on, each between the last one and the hub
 set hub_input [[dict get $muxes core] findITerm A1]
 set ::trunk_buffers {}
 for {set stage 0} {$stage < $stages} {incr stage} {
-  set along [expr {$stage * $step + $macro_clearance}]
+  if {$last_step > 0} {
+    set along [expr {$macro_clearance + $stage * ($length - $last_step - $macro_clearance) / ($stages - 1)}]
+  } else {
+    set along [expr {$stage * $step + $macro_clearance}]
+  }
   if {$along <= $south_leg} {
     set x $corner_x
     set y [expr {$pin_y - $along}]

@@ -15,6 +15,13 @@ export CORE_PAD_BUFFERS    = 0
 # each stage then drives the next one's larger input.
 export SOB_TRUNK_STEP      = 81.0
 
+# The last stage as long as the product's stages, 48 um, and the two before it 96 um each. With three equal stages
+# the last one's 77 um wire and the hub's eleven pins (the mux, the divider, the synchronizers and the two clock
+# gates, 6 to 8.5 fF) took the hub's clock pins to 59 ps at SS in the flow's extraction and 61.2 ps at TT in
+# sign-off (sob16-signoff-2), against 60 ps, while the middle stages drive one buffer input each and reach 26 ps.
+# A shorter last wire takes off about as much delay as the longer middle wires add.
+export SOB_TRUNK_LAST      = 48.0
+
 # Tree buffers from BUFx8 to BUFx16f: a BUFx4 above the leaves took 45 to 55 ps at SS, and BUFx24 stood in chains in
 # the divided trees
 export CTS_BUF_LIST        = BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
