@@ -972,3 +972,46 @@ The derivative's bench passed 16 of 16 items with
 other figures of the product (``make sob16-bench VARIANT=sob16``). Each new
 case failed on a fault copy of the RTL that it is meant to catch, and a copy
 whose monitor count was forced to 12 failed four runs.
+
+The derivative's sign-off run caught 25 of its 30 mutants (83.3%), one short
+of the 85% that it needs. ``sob16/cases.patch`` therefore adds a fifth case,
+``pad_flag_behind_held_beat_16``, for survivor 0, which inverts the pad flag
+of engine 1's waiting entry (``bw.pad``). Engine 1 fills storage to 11 free
+rows with draw 1, whose 3-dword beats leave every chain's held draw at 1, and
+the first beat of draw 2 then waits for a row with the second beat in the
+waiting entry. With the flag inverted, that beat marks draw 1 as still
+flushing, so draw 1 stays closing until rows are freed and its token goes
+out 39 clk_qtr cycles after it arrived instead of within four. The case
+passes on the clean sources and fails on a copy with the mutant, alone and in
+the whole ``cases`` run (``runs/sob16-mutant-1.rst``). With it, ``make
+sob16-bench VARIANT=sob16`` passes 16 of 16 bench items. The mutation check
+was not run again, so the new score is not measured.
+
+No case answers the other four survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - mutant
+     - change
+     - reason
+   * - 6
+     - bit 1 of a bank's room stuck at 0 in one term of capture's grant
+     - Not tried on the derivative. The fault sits on one lane and one bank,
+       as mutant 6 of the product does, and the analysis given for that
+       mutant above is expected to hold at 16 banks.
+   * - 14
+     - ``scan_mode`` inverted at the gate of chain 5's output
+     - No RTL test can see it, because the chain tails are tied to 0.
+   * - 20
+     - count-table write bit 25 of the low macro stuck at 0
+     - The low macro takes the 28-bit dword counts of buffers 0 and 1, so
+       only a stream of at least 2^25 dwords sets the bit, which is beyond
+       the bench's time budget (as for mutant 21 of the product).
+   * - 30
+     - ``from_drain >= 64`` in the token engine's ``slot_free`` compared
+       with 96 instead
+     - Not tried. The two compares differ only for a draw 33 to 64 draws
+       behind the drain's draw, which the 32-draw slot rule may keep out of
+       reach. This was not checked.
