@@ -1018,12 +1018,19 @@ derivative's settings therefore lay the trunk in stages of up to 81 um
 (``SOB_TRUNK_STEP``), three in all, and build the trees from ``BUFx8``,
 ``BUFx12`` and ``BUFx16f`` alone (``CTS_BUF_LIST``), since a ``BUFx4`` above
 the leaves took 45 to 55 ps. A ``BUFx24`` trunk was slower, and trees without
-``BUFx4`` but with ``BUFx24`` made the ``clk_half`` tree 29 ps later. Routed
-and extracted, ``clk_core`` reads 346.7 ps at SS on the layout that sign-off
-judges (``runs/sob16-route-2.rst``), ``clk_half`` 348.3 ps and ``clk_qtr``
-324.7 ps, with at most 24.3 ps of skew across ratios. The tree builder's
-levels vary from netlist to netlist (329.4 ps on the layout before), so a
-change of the netlist must be checked against the 350 ps target again.
+``BUFx4`` but with ``BUFx24`` made the ``clk_half`` tree 29 ps later.
+
+Three equal stages left 77 um of wire and the hub's eleven clock pins on the
+last trunk buffer, and sign-off read 61.2 ps of slew on the hub's flops at TT,
+against 60 ps (``runs/sob16-signoff-2.rst``). The last stage is therefore
+48 um long (``SOB_TRUNK_LAST``), as the product's stages, and the two before
+it 96 um each, since they drive one buffer input apiece. Routed and extracted,
+the hub's pins read 33.5 ps at TT, and ``clk_core`` reads 341.8 ps at SS
+(``runs/sob16-route-3.rst``), ``clk_half`` 347.6 ps and ``clk_qtr`` 323.1 ps,
+with at most 37.0 ps of skew across ratios. The tree builder's levels vary
+from netlist to netlist (329.4 ps on sob16-route-1, 346.7 ps on
+sob16-route-2), so a change of the netlist must be checked against the 350 ps
+target again.
 
 Power grid
 ~~~~~~~~~~

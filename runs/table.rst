@@ -386,3 +386,33 @@ below the table.
      - 0 (router)
      - 50.6% utilization
      - :doc:`sob16-route-2`
+   * - sob16-signoff-2
+     - derivative, sign-off run on sob16-route-2: clock slew at TT (61.2
+       ps) and the mutant score (83.3%) failed
+     - met (slack check passed)
+     - 0
+     - met (slack check passed)
+     - n/a
+     - 0 (drc passed)
+     - as sob16-route-2
+     - :doc:`sob16-signoff-2`
+   * - sob16-route-3
+     - derivative, synthesis's database to GDS with a 48 um last trunk
+       stage; hub clock pins at 33.5 ps (TT), clk_core insertion 341.8 ps
+     - +17.1 (ECO's own extraction)
+     - 0
+     - +10.2 (ECO's own extraction)
+     - 805 tracks after the trial route's repair, 0 short of tracks
+     - 0 (router)
+     - 34,895, 51% utilization
+     - :doc:`sob16-route-3`
+   * - sob16-mutant-1
+     - derivative's bench, new case for sign-off survivor 0; passes on
+       the clean sources, fails on the mutant copy
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`sob16-mutant-1`
