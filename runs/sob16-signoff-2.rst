@@ -20,9 +20,11 @@ The port-buffer item of sob16-signoff-1 now passes. Two new misses, both open:
   is now one 80 um stage loaded by 11 pins (runs/sob16-cts-1.rst). The fix
   goes to the trunk's last stage (a shorter last step or a stronger end
   buffer) and is not yet made or run.
-* Mutants: the sample of 30 drew a survivor in capture's word ordering
-  (``bw[6]`` inverted). A better test is needed; the design is not changed
-  for it. Not yet analysed.
+* Mutants: 25 of the sample's 30 were caught, so five survived; the
+  report's summary line names only the first of them, in capture's word
+  ordering (``bw[6]`` inverted). Better tests are needed; the design is not
+  changed for them. ``runs/sob16-mutant-1.rst`` lists all five and gives the
+  case that catches the first.
 
 The project's own scripts ran after it (``make sob16-own``): four-state
 reset, scan shift through all eight chains, divider alignment on the RTL, in
