@@ -1,6 +1,10 @@
 # sob16 sign-off configuration: the 16-bank derivative of release 1.3
 include = "signoff/sob16.limits.toml"
 design = "sob16/design.json"
+# Three times every tool's time-out: in the sign-off run of release-1.4 (runs/release-1.4.rst) the timing
+# audit of func at SS took 59.6 minutes and that of shift at SS had not finished at the 60-minute time-out, on the
+# derivative's 150,870 instances; the product's audits finish well inside it
+patience = 3
 
 [files]
 synth = "build/sob16/synth/sob.v"
