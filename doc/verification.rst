@@ -926,7 +926,48 @@ writes a line in every slot at all four changes, played alone and in the
 (``scripts/findings.sh``) plays the cases of ``tests/findings/index.txt`` and
 fails while any of them fails. It passes at once when none is listed.
 
-No known miss is listed. The last one, ``order_fault_after_next_lookup``
+One known miss is listed, ``token_late_pad_without_row``. It was found with
+random runs of seeds other than the bench's, played on the simulator models
+that sign-off builds for its mutant check (``+signoff_mutant=150`` selects the
+unchanged design), on the product (``build/signoff-bench`` of ``make ci``) and
+on the derivative (``build/sob16/signoff``), both at commit ``2956700``.
+Seeds 1 to 400 of ``+test=random`` were run on the derivative with two of its
+surviving mutants planted, and the ten seeds that failed were played again on
+the unchanged derivative and product. All ten fail on the derivative and nine
+on the product. The product was not run on the other 390 seeds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - failure
+     - seeds, product
+     - seeds, derivative
+   * - a token sent 10 to 143 clk_qtr cycles after it arrived, against four
+       (Tokens and announcements, Timing)
+     - 57, 101, 112, 151, 328
+     - 57, 101, 112, 151, 328
+   * - ``CREDIT`` at rest 1 to 4 below the credits returned and not spent
+       (Fabric credits)
+     - 101, 115, 130, 165, 252
+     - 115, 130, 165, 215, 252
+
+The late tokens come where storage is full. The case builds one of them on
+purpose. A draw's last stream ends on an odd dword, so its padded word needs a
+new row after the close, and the reserve rule (:doc:`microarchitecture`,
+Reserve rule) gives one only to a chain that holds fewer than two rows. The
+draw therefore stays open until the drain frees a row, which it can do only
+once the draw's token has come. That mechanism was read from the RTL and the
+case's timing; no probe of the row state was run. A 16-bank copy (streams of
+1951, 1920, 1920 and 1920 dwords) fails in the same way on the derivative,
+and 15 of 400 random variants of ``pad_flag_behind_held_beat_16`` fail on
+the unchanged derivative, every one of them in token timing. The credit
+failures were not analysed, so it is not known whether the block or the
+bench's count is at fault, and no directed case stands for them. Both kinds
+are open in the product of release 1.3 and in the derivative, and ``make
+findings`` fails while the case does.
+
+Before this, no known miss was listed. The last one, ``order_fault_after_next_lookup``
 (review row D23), is now the last case of the ``cases`` run. An announcement
 with a wrong slot arrives after the drain sequencer has completed the next
 draw's early sum from a partial entry and before the token engine's chain
