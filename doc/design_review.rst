@@ -436,27 +436,27 @@ second round, D the reviews of the changes after the RTL freeze.
    * - D50
      - moderate
      - The clock plan of ``sob16`` scales release 1.3's slowest ``clk_core`` path by the distance from the hub to the farthest register (288 um against 274 um) and gets 342 ps, 8 ps under the 350 ps target. On release 1.3's routed database (``6_final.odb`` of the ECO with its ``6_final.spef``, SS), that path ends at ``u_bank_array/g_bank[9].u_slice/count[1]`` at (141.6, 106.7) um, 17.7 um from the hub, at 348.2 ps (372.9 ps late: pin 9.0, trunk 91.1, core mux 38.9, pad 17.0 and five tree buffers 216.9 ps, of which 42.6 ps is wire). The farthest ``clk_core`` register, ``u_drain_sequencer/line_high[196]``, is 207.7 um from the hub and arrives at 320.2 ps, and the 55 registers 200 to 240 um from the hub average 323.5 ps. The tree's delay is set by its depth and balance, not by the farthest register, so the 222 ps of the tree row has no basis. The margin left is smaller than the tree's own steps. One clock gate moved the latest register from 335.4 to 348.1 ps (``runs/gating-1.rst``), and the derivative adds 16 clock gates (three register gates in each of four bank slices and four SRAM gates) and about 1,280 core flops. The trunk row stands. From ``flow/cts_pre.tcl`` and ``flow/macros.tcl`` the trunk runs 107 um south at x = 19.8 um and 128 um east to the hub, about 235 um in four stages of 58.7 um.
-     - Base the tree row on its depth (five buffer levels, 174.3 ps of cells and 42.6 ps of wire in release 1.3) and give the estimate as 342 ps with the risk of one more gate level, about 13 ps. Run the trunk and tree on the derivative's first placement before the outline is frozen, and name the fallback for a ``clk_core`` insertion over 350 ps. The trunk is the part that the plan sets, at 0.41 ps per um (97 ps over 235 um), so moving the hub 20 um west along the spine gains about 8 ps, which the east registers can take, since in release 1.3 they arrive 25 to 28 ps before the latest. Applied: the clock plan now rests the tree row on its depth and names the hub's move west as the fallback. The tree stage was run before routing (``runs/sob16-cts-1.rst``): with the plan's five trunk stages clk_core read 371.8 ps at SS, 30 ps of it in the trunk and the hub, more than the plan allowed. Three trunk stages of about 80 um and trees of ``BUFx8`` to ``BUFx16f`` took it to 349.8 ps at the tree stage and 329.4 ps routed and extracted (``runs/sob16-route-1.rst``), so the hub stays in the middle of the spine.
+     - Base the tree row on its depth (five buffer levels, 174.3 ps of cells and 42.6 ps of wire in release 1.3) and give the estimate as 342 ps with the risk of one more gate level, about 13 ps. Run the trunk and tree on the derivative's first placement before the outline is frozen, and name the fallback for a ``clk_core`` insertion over 350 ps. The trunk is the part that the plan sets, at 0.41 ps per um (97 ps over 235 um), so moving the hub 20 um west along the spine gains about 8 ps, which the east registers can take, since in release 1.3 they arrive 25 to 28 ps before the latest. Applied: the clock plan now rests the tree row on its depth and names the hub's move west as the fallback. The tree stage was run before routing (``runs/sob16-cts-1.rst``): with the plan's five trunk stages clk_core read 371.8 ps at SS, 30 ps of it in the trunk and the hub, more than the plan allowed. Three trunk stages of about 80 um and trees of ``BUFx8`` to ``BUFx16f`` took it to 349.8 ps at the tree stage and 329.4 ps routed and extracted (``runs/sob16-route-1.rst``), so the hub stays in the middle of the spine. With the last trunk stage cut to 48 um for the hub's clock slew (``runs/sob16-route-3.rst``), the clock report of the release-1.4 run gives 341.8 ps for clk_core at SS (SRAMs 311.8 ps), 347.6 ps for clk_half and 323.1 ps for clk_qtr (``runs/release-1.4.rst``).
      - The clock report of the derivative's tree stage (``make clock-report VARIANT=sob16``)
    * - D51
      - minor
      - Dropping the core pad buffer moves every ``clk_core`` register earlier by the pad's delay, 17.1 ps at SS and 10.6 ps at FF on release 1.3's routed database. The worst cross-ratio skew at registers that trade data goes from 43.4 to about 60.5 ps at SS, within the 80 ps target. At SS, setup from ``clk_core`` gains and setup into ``clk_core`` loses. ``clk_qtr`` to ``clk_core`` goes from +84.6 to about +67.5 ps and ``clk_half`` to ``clk_core`` from +269.0 to +251.9 ps, while ``clk_core`` to ``clk_qtr`` goes from +41.7 to +58.8 ps. The plan names only the ``clk_half`` to ``clk_core`` loss, and the closest group is ``clk_qtr`` to ``clk_core``. At FF the worst ``clk_core`` to ``clk_half`` hold, ``line_low[74]`` to ``gather_data[74]`` at +10.9 ps, falls to about +0.3 ps. In a timing session at FF, 15 ``clk_core`` to ``clk_half`` ends (14 of them ``gather_data``) and 4 ``clk_core`` to ``clk_qtr`` ends hold by less than 20.6 ps, so they fall under the flow's 10 ps hold margin, and none falls under 0.
-     - Name the ``clk_qtr`` to ``clk_core`` setup (about +67.5 ps at SS) with the ``clk_half`` figures in the clock plan, and expect about 20 hold cells on the crossings from ``clk_core``, which repair after the tree adds. No other change.
+     - Name the ``clk_qtr`` to ``clk_core`` setup (about +67.5 ps at SS) with the ``clk_half`` figures in the clock plan, and expect about 20 hold cells on the crossings from ``clk_core``, which repair after the tree adds. No other change. Applied: the derivative's slack table in the release-1.4 run has no failing end in any group. At SS ``clk_qtr`` to ``clk_core`` setup is +86.1 ps, the least of the cross-ratio groups, ``clk_half`` to ``clk_core`` +240.9 ps and ``clk_core`` to ``clk_qtr`` +172.8 ps. At FF the least hold is ``clk_core`` to ``clk_half`` at +11.0 ps, and the worst cross-ratio skew at SS is 37.0 ps (``runs/release-1.4.rst``).
      - The derivative's slack table (``make slack-table VARIANT=sob16``) and clock report; the derivative's sign-off timing
    * - D52
      - moderate
      - The plan and the specification put the field-wide wire on the 512-bit handoff, but in release 1.3 the core read register stands beside the gather register. ``u_drain_sequencer/line_low`` and ``line_high`` lie at a mean of (263.9, 70.3) um and ``u_drain/gather_data`` at (266.2, 70.7) um, in the drain strip. The handoff's worst setup is +623.0 ps at SS. The wire across the field is in the ``clk_core`` read crossbar from the bank slices' ``read_word`` to ``line_low`` and ``line_high``, whose worst setup is +104.6 ps at SS (``g_bank[6]``'s ``read_word[55]`` at (89.0, 105.3) um to ``line_low[183]`` at (268.0, 69.9) um, 214 um). The launch clock comes through the word gate at 355.2 ps against 289.5 ps at the capture, which costs the path 39.9 ps once the reconvergence pessimism (25.8 ps) is returned. With zero wire load (sta at SS on both synthesized netlists), the 16-way crossbar from ``read_word`` to ``line_*`` takes 316.2 ps against 256.6 ps for the 12-way one, 59.6 ps more. In ``sob16`` the westmost channel lies at x = 76.4 to 88.4 um and the drain strip starts at 241.7 um instead of 206.3 um, so with the line registers in the strip the wire grows by 30 to 46 um. At 0.4 to 1 ps per um, that leaves between about +33 and -1 ps.
-     - Hold the 512 line registers in a region at the east end of the spine (x about 225 to 241 um), as the hub's cells are held, so that the handoff, with 623 ps to spare, takes the rest of the wire. Correct the description of the widest crossing in the specification and in the derivative's plan. Applied: the specification's paragraph on the widest crossing now names the read crossbar as the longest ``clk_core`` wire. The derivative's first placement decided the region: the crossbar into ``line_low`` and ``line_high`` met setup with +184.9 ps at SS (ideal clocks, placement parasitics, ``runs/sob16-place-1.rst``), so the line registers get no region.
+     - Hold the 512 line registers in a region at the east end of the spine (x about 225 to 241 um), as the hub's cells are held, so that the handoff, with 623 ps to spare, takes the rest of the wire. Correct the description of the widest crossing in the specification and in the derivative's plan. Applied: the specification's paragraph on the widest crossing now names the read crossbar as the longest ``clk_core`` wire. The derivative's first placement decided the region: the crossbar into ``line_low`` and ``line_high`` met setup with +184.9 ps at SS (ideal clocks, placement parasitics, ``runs/sob16-place-1.rst``), so the line registers get no region. At sign-off the worst func setup at SS, +18.4 ps, is on ``cap1_draw[1]`` into engine 1, so every crossbar path has at least that (``runs/release-1.4.rst``).
      - The derivative's placement report (``make place-report VARIANT=sob16``) and its sign-off timing
    * - D53
      - none
      - Bank load and the crossbar's select at 16 banks. The load is (4 writes + 4 reads) / 16 = 50% a cycle, against 67% at 12 banks. The select ``(first_macro + j) % N_BANKS`` is registered (``select[j][k]``), so it is off the read data path, and at 16 banks the modulo is a 4-bit wrap. With zero wire load its worst path has +652.3 ps at SS against +548.2 ps at 12 banks.
-     - No fault. The crossbar's data path is in D52.
+     - No fault. The crossbar's data path is in D52. Sign-off met setup and hold at every end in both modes and at every corner (``runs/release-1.4.rst``).
      - The derivative's sign-off timing
    * - D54
      - none
      - The count table on the west core edge and its users. In release 1.3 the count SRAMs' outputs reach ``u_count_table/seq_count_data`` at (105.1, 147.7) and (144.8, 149.9) um with +450.3 and +390.5 ps at SS, and their inputs have +151.1 ps from ``u_count_table/second[1]`` at (46.9, 103.4) um and +219.3 ps from ``capture_token``. In ``sob16`` the macros stay flush with the west edge (y = 95.04 and 103.68 um), and the middle of the field moves 12.6 um east (138.1 to 150.7 um), so the users move about 10 to 20 um further off. That costs about 20 ps at most.
-     - No fault.
+     - No fault. Sign-off met setup and hold at every end (``runs/release-1.4.rst``).
      - The derivative's sign-off timing
    * - D55
      - serious
@@ -481,17 +481,17 @@ second round, D the reviews of the changes after the RTL freeze.
    * - D59
      - none
      - IR drop with 18 macros. The IR run takes 16 x 1.2 + 2 x 0.3 = 19.8 mW for the macros. Every bank SRAM and both count SRAMs keep their own macro grids and clock gates, so the current that each strap carries near a macro is the product's. The power density is 90.3 mW over 66,335 um2 against 75.4 mW over 58,585 um2, 1.06 times, near release 1.3's 0.68% worst rail against 3%.
-     - No fault.
+     - No fault. The release-1.4 run's IR check gives 0.80% on VDD and 0.77% on VSS (``runs/release-1.4.rst``).
      - The IR check of the derivative's sign-off run
    * - D60
      - none
      - The power goal. 75.4 + 4 x 3.72 = 90.3 mW. The 1.2 mW for each macro is counted once, since sign-off adds the fixed macro figures to the instances' power (``runs/power-1.rst``). The 1.82 mW of each bank SRAM is mostly its clock pin's energy, gated by ``ce``. The workload makes the same accesses at 16 banks, so each bank's duty falls to three quarters, and most of the 7.3 mW for four SRAMs is margin. The goal is therefore high.
-     - No fault.
+     - No fault. The release-1.4 run gives 85.46 mW on the workload at SS against the 90.3 mW goal, of which 43.24 mW are the macros' figures (``runs/release-1.4.rst``).
      - The power check of the derivative's sign-off run
    * - D61
      - none
      - Scan balance and shift timing. The derivative's synthesis has 29,260 registers against 27,978, of which the four ``OVERFLOW`` flops are on ``clk_qtr`` and the other 1,278 on ``clk_core`` (the register lists add 1,120 in the bank array, 96 in capture and 80 in the drain sequencer). The six core chains grow from 2,647 to 2,649 flops to about 2,860 each, while chain 6 (5,922) and chain 7 (6,151) do not change. The longest chain, and with it the shift time (6,151 x 10 ns), stays as it is. No chain crosses a domain. Shift hold was +10.0 ps at FF in release 1.3, and no pad or trunk change acts within a domain's tree in shift mode.
-     - No fault. The integration notes' chain table must get the derivative's counts.
+     - No fault. The integration notes' chain table must get the derivative's counts. Applied: in the release-1.4 run the scan shift passed through 8 chains of 29,243 flops (six core chains of 2,860 to 2,862, then 5,922 and 6,151) with no bit wrong, and shift hold at FF is +8.0 ps at sign-off. The integration notes give the counts (``runs/release-1.4.rst``).
      - The layout check (scan-chains) and the scan shift simulation of the derivative
    * - D62
      - none
