@@ -276,7 +276,7 @@ Scan
 
 The block has eight muxed-D chains from ``scan_in[i]`` to ``scan_out[i]``,
 27,965 flops in all (release run release-1.3), and 29,243 in ``sob16``
-(run sob16-route-1), whose added bank slices lengthen the core chains. The
+(runs sob16-route-1 and release-1.4), whose added bank slices lengthen the core chains. The
 four ``OVERFLOW`` flops sit in chain 7 after ``u_reg_port/rdata_q[0]``.
 
 .. list-table::
@@ -410,3 +410,11 @@ and pitch; the message pins keep their pitch and move 1.296 um east.
 writes its views into ``build/sob16/handoff``: GDS, LEF, Liberty at SS and FF,
 netlist, SPEF at SS and FF, and an SDC for each mode and corner, each read back
 as the product's are. Its pin tables are in ``doc/reports/sob16``.
+
+In the derivative's sign-off run (release-1.4) the worst hold slack inside the
+block is +7.4 ps at FF in func and +8.0 ps in shift, the worst setup +18.4 ps
+at SS, and the static drop 0.80% on the worst rail, with all 18 SRAM clocks
+gated on the workload. The derivative is not signed off. That run failed its
+mutant score, and its clock, SDC and exception checks ran out of time
+(``runs/release-1.4.rst``). Use its views for floorplanning and early timing
+only.
