@@ -413,8 +413,8 @@ as the product's are. Its pin tables are in ``doc/reports/sob16``.
 
 In the derivative's sign-off run (release-1.4) the worst hold slack inside the
 block is +7.4 ps at FF in func and +8.0 ps in shift, the worst setup +18.4 ps
-at SS, and the static drop 0.80% on the worst rail, with all 18 SRAM clocks
-gated on the workload. The derivative is not signed off. That run failed its
+at SS, and the static drop 0.80% on the worst rail.
+The derivative is not signed off. That run failed its
 mutant score, and its clock, SDC and exception checks ran out of time
 (``runs/release-1.4.rst``). Use its views for floorplanning and early timing
 only.
