@@ -103,3 +103,13 @@ Not done
 The mutation check was not run again, so the expected score of 26 of 30
 (86.7%) is not measured. Survivors 6, 14, 20 and 30 have no case, for the
 reasons given in ``doc/verification.rst`` (Derivative sob16).
+
+Later result
+------------
+
+The mutation check of ``runs/release-1.4.rst`` ran with this case and still
+counted survivor 0 as surviving, 25 of 30. The sign-off mutant is not the
+hand mutant above. It inverts the flop's output for every reader, the flop's
+own hold path included, so the stored flag toggles in each cycle that the
+entry waits, and the bundle stage takes the true or the inverted flag by the
+parity of the wait. The case passes on that model.

@@ -408,7 +408,8 @@ below the table.
      - :doc:`sob16-route-3`
    * - sob16-mutant-1
      - derivative's bench, new case for sign-off survivor 0; passes on
-       the clean sources, fails on the mutant copy
+       the clean sources, fails on a hand mutant copy, but not on the
+       sign-off's mutant (release-1.4)
      - n/a
      - n/a
      - n/a
@@ -416,3 +417,14 @@ below the table.
      - n/a
      - n/a
      - :doc:`sob16-mutant-1`
+   * - release-1.4
+     - derivative, ``make signoff-sob16`` in a fresh clone of
+       ``2956700``: SIGNOFF FAIL, mutants 83.3% and the timing audit's
+       time-out; the product's DEFs byte-equal to release 1.3's, CI passed
+     - +18.4
+     - 0
+     - +7.4
+     - n/a
+     - 0 (drc passed)
+     - 23,235.5, 50.7% utilization
+     - :doc:`release-1.4`
