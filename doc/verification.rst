@@ -1025,8 +1025,19 @@ flushing, so draw 1 stays closing until rows are freed and its token goes
 out 39 clk_qtr cycles after it arrived instead of within four. The case
 passes on the clean sources and fails on a copy with the mutant, alone and in
 the whole ``cases`` run (``runs/sob16-mutant-1.rst``). With it, ``make
-sob16-bench VARIANT=sob16`` passes 16 of 16 bench items. The mutation check
-was not run again, so the new score is not measured.
+sob16-bench VARIANT=sob16`` passes 16 of 16 bench items.
+
+The case does not catch the sign-off's survivor 0, which the release-1.4 run
+still counted as surviving (25 of 30). The fault copy above inverted the flag
+as the entry is loaded. The sign-off mutant inverts the flop's output for
+every reader, the flop's own hold path included, so the stored flag toggles
+in each cycle that the entry waits, and the bundle stage takes the true or
+the inverted flag by the parity of the wait. The case with engine 1 started
+0 to 3 cycles later, 56 variants of its draw sizes and 400 random variants of
+its sizes, beat sizes, credit time and a third draw all pass on that model
+(``+test=cases +signoff_mutant=0`` of the run's mutant build), and random
+runs of seeds 1 to 400 catch it only where the unchanged design fails too.
+Survivor 0 has no case that catches the sign-off's form.
 
 No case answers the other four survivors:
 
@@ -1053,6 +1064,8 @@ No case answers the other four survivors:
    * - 30
      - ``from_drain >= 64`` in the token engine's ``slot_free`` compared
        with 96 instead
-     - Not tried. The two compares differ only for a draw 33 to 64 draws
-       behind the drain's draw, which the 32-draw slot rule may keep out of
-       reach. This was not checked.
+     - The two compares differ only for a draw 33 to 64 draws behind the
+       drain's draw. Four cases of 60 draws with announcements held for 800
+       to 2,800 cycles passed on the mutant model, since the slot rule held
+       capture (about 14,000 cycles at the slot rule). Whether the state is
+       reachable was not decided.

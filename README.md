@@ -58,14 +58,21 @@ under the 256 bytes of the Throughput conditions (`runs/rate-1.rst`,
 specification, Draw changes).
 
 The testbench plays the case of review row D23, which release 1.2 listed as a
-known miss, and `make findings` lists no case (`runs/bench-6.rst`). A
+known miss (`runs/bench-6.rst`). Random runs with seeds other than the
+bench's later found two misses that release 1.3 has. In full storage a draw
+whose last stream ends on an odd dword waits for its padded word's row, and
+its token goes out up to 143 clk_qtr cycles after it arrives, against four.
+In other seeds `CREDIT` reads 1 to 4 below the credits returned and not
+spent, which is not yet analysed. `tests/findings/token_late_pad_without_row`
+builds the first, and `make findings` fails on it (`doc/verification.rst`,
+Known misses). A
 sign-off fault takes the fix of `5182291` out of the RTL, and the case must
 then fail.
 
 Release 1.3 is the product in this commit: `make signoff` rebuilds it, base
 and ECO, and both routed DEFs come out byte-equal to those of the release-1.3
-run (`runs/variant-1.rst`), although the derivative's work changed shared
-scripts. Release 1.2 (`7c5c030`, `runs/release-1.2.rst`) and release 1.1
+run (`runs/variant-1.rst`, and again at `2956700` in `runs/release-1.4.rst`),
+although the derivative's work changed shared scripts. Release 1.2 (`7c5c030`, `runs/release-1.2.rst`) and release 1.1
 (`e45c47b`, `runs/release-1.1.rst`) are rebuilt from their own commits: check
 one out in a fresh clone and run `make signoff`. The base design of this
 commit is release 1.2's layout, and `make final` rebuilds it alone.
@@ -82,7 +89,7 @@ of `4ba6541`), ECO configuration, unless the run column says otherwise.
 | clock gating checks | met | least setup +194.9 ps (SS), least hold +107.8 ps (FF), `make gate-checks` | release-1.3 |
 | input throughput | 256 bits per core cycle | 256.0 | release-1.3 (bench `+test=workload`) |
 | output throughput | 256 bits per core cycle | **255.4, open**; 255.5 for an ideal drain on the same traffic (`runs/rate-1.rst`) | release-1.3 (bench `+test=workload`) |
-| token forwarding | within 4 clk_qtr cycles | 2; held tokens 13 to 15 core cycles after the close, against 28 | release-1.3, bench-3 |
+| token forwarding | within 4 clk_qtr cycles | 2; held tokens 13 to 15 core cycles after the close, against 28; **late in full storage**, a known miss (up to 143 clk_qtr cycles) | release-1.3, bench-3, release-1.4 |
 | token delay hidden by storage | about 64 core cycles per bank | 735 core cycles to full storage at 12 banks (720 derived) | release-1.3 (bench `+test=late`) |
 | power | at most 93.0 mW on the workload at SS | 75.4 mW, 2.93 mW leakage (103.4 in release 1.1) | release-1.3 |
 | cells | planned 117,000 | 124,604 synthesized from the patched RTL (123,647 for release 1.2); 140,240 placed with taps, scan, tree, repair and the ECO's 65 | release-1.3 |
@@ -129,15 +136,35 @@ to GDS and runs its sign-off and the project's own scripts on its layout.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| outline | from its own synthesis and placement at 53% | 336 x 212 um (71,232 um2), 50.6% routed | sob16-route-2 |
-| cells | planned 136,000 | 130,847 synthesized, 29,260 registers | sob16-route-1 |
-| insertion delay | 350 ps core, 420 ps divided | 346.7 ps core (SRAMs 320.9), 348.3 and 324.7 ps divided, SS, routed and extracted | sob16-route-2 |
-| skew | 80 ps | at most 24.3 ps across ratios, SS | sob16-route-2 |
-| setup and hold in the flow | met | +9.7 ps func SS, +10.1 ps hold FF (the flow's extraction) | sob16-route-2 |
-| token delay hidden by storage | 960 core cycles | 982 core cycles to full storage | sob16 bench |
-| input, output throughput | 256 bits per core cycle | 256.0; **255.4 output, open** (255.5 for an ideal drain) | sob16 bench |
+Every figure is from the release-1.4 run (`runs/release-1.4.rst`, `make
+signoff-sob16` in a fresh clone of `2956700`) unless the run column says
+otherwise.
 
-**The derivative is not signed off.** Its sign-off run on the layout above gave SIGNOFF FAIL, with clock slew (61.2 ps against 60 at TT on the divider flops) and the mutant score (83.3% against 85%) failing and the output goal open (`runs/sob16-signoff-2.rst`). Release 1.4 is not yet built.
+| target | specification | measured | run |
+|---|---|---|---|
+| outline | from its own synthesis and placement at 53% | 336 x 212 um (71,232 um2, the frozen goal), 50.7% of the core | release-1.4 |
+| cells | planned 136,000 | 130,847 synthesized, 150,852 placed, 29,260 registers, 10.0% SLVT | release-1.4 |
+| clk_core period, both modes, SS, TT and FF | 943 ps | worst setup +18.4 ps (func SS), worst hold +7.4 ps (func FF) | release-1.4 |
+| insertion delay | 350 ps core, 420 ps divided | 341.8 ps core (SRAMs 311.8), 347.6 and 323.1 ps divided, SS | release-1.4 (clock report) |
+| skew | 80 ps | 46.6 ps clk_core with SRAMs, at most 37.0 ps across ratios, SS | release-1.4 (clock report) |
+| clock slew | 60 ps at TT | AUDIT_SLEW | AUDIT_RUN |
+| power | at most 90.3 mW on the workload at SS | 85.5 mW | release-1.4 |
+| static IR drop | 3% per rail | 0.80% worst rail | release-1.4 |
+| DRC, LVS, router | clean | 0 DRC, LVS pass, 0 router violations | release-1.4 |
+| coverage | 90% of lines and branches | 99.56% lines, 98.97% branches | release-1.4 |
+| mutants | 85% of 30, 70% of 20 in control | **83.3% (25 of 30), fail**; 95% in control | release-1.4 |
+| token delay hidden by storage | 960 core cycles | 982 core cycles to full storage | release-1.4 |
+| input, output throughput | 256 bits per core cycle | 256.0; **255.4 output, open** (255.5 for an ideal drain) | release-1.4 |
+
+**The derivative is not signed off, and release 1.4 is not made.** Its
+release run gave SIGNOFF FAIL. The mutant score missed (25 of 30 against 26),
+because the case written for survivor 0 catches a mutant that inverts the
+flag as it is loaded but not the sign-off's, which inverts the flop's output
+and so toggles the held flag. The timing audit at SS ran past the tool's
+60-minute time-out and left the clock, SDC and exception checks without a
+figure. `signoff/sob16.toml` now triples every time-out. AUDIT_SENTENCE
+Every other check passed in both modes at SS, TT and FF, the output goal is
+open for the product's cause, and every own script passed on the layout.
 
 ## Hand-off views
 
@@ -174,7 +201,7 @@ of the placed netlist against the RTL. For the derivative it runs the lock,
 design and bench checks of `signoff/sob16.toml`, synthesis, the flow through
 detailed placement, the layout target check and the early sign-off run
 (`make ci-sob16`). It passed in a fresh clone with no home folder and a bare environment in
-about 21 minutes at commit `a97372d`, beside a sign-off run of the derivative.
+21 minutes at commit `2956700`, beside a sign-off run of the derivative (`runs/release-1.4.rst`).
 
 `make signoff` rebuilds everything from a clean checkout to GDS: the base
 design of release 1.2 and the ECO on it. It runs the whole sign-off of both
@@ -207,7 +234,7 @@ Other targets:
 | `make handoff` | the hand-off views in `build/handoff/`, each read back (needs `make signoff` first) |
 | `make divider-align` | the divider-align simulation on the RTL and the routed netlist, `doc/reports/divider_align.rst` |
 | `make pin-order` | the pin-order tables for the neighbors from the routed DEF, `doc/reports/pins_*.rst` |
-| `make findings` | the known misses in `tests/findings/` (none listed now); fails while any case there fails, and passes when none is listed |
+| `make findings` | the known misses in `tests/findings/` (one listed now); fails while any case there fails, and passes when none is listed |
 | `make synth-units` | cells by unit, `doc/reports/cells_by_unit.rst` |
 | `make gate-duty` | the share of edges that pass each clock gate in the workload run |
 | `make power-table`, `make gate-savings` | power of a sign-off power run by group, unit, domain and register, and against an earlier run by gated group |
@@ -233,7 +260,7 @@ inputs changes.
 | `doc/` | the specification: `specification.rst` (plan, sizes, clocks, outline), `interface.rst` (ports, registers, order rules), `microarchitecture.rst`, `token_protocol.rst`, `floorplan.rst`, `verification.rst`, `design_review.rst`, and the ECO's plan `eco.rst`; `reports/` holds the slack table, the sign-off excerpts and the before-and-after table of the two configurations, each generated |
 | `rtl/` | the RTL, one module per file; `files.f` lists them in order |
 | `macros/` | simulation models of the two SRAM macros |
-| `tb/`, `tests/cases/` | the testbench, its reference model, the draw-change probe and the directed cases; `tests/findings/` holds cases that still fail (none at present), played by `make findings`, and `tests/faults/` the faults that sign-off plants |
+| `tb/`, `tests/cases/` | the testbench, its reference model, the draw-change probe and the directed cases; `tests/findings/` holds cases that still fail (one at present), played by `make findings`, and `tests/faults/` the faults that sign-off plants |
 | `model/` | Murphi models of the token ring and the token engine's pipeline |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | the layout flow's settings and hook scripts |
