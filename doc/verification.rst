@@ -1050,9 +1050,10 @@ No case answers the other four survivors:
      - reason
    * - 6
      - bit 1 of a bank's room stuck at 0 in one term of capture's grant
-     - Not tried on the derivative. The fault sits on one lane and one bank,
-       as mutant 6 of the product does, and the analysis given for that
-       mutant above is expected to hold at 16 banks.
+     - The fault sits on one lane and one bank, as mutant 6 of the product
+       does, and the analysis given for that mutant above is expected to
+       hold at 16 banks. Random runs of seeds 1 to 400 on the mutant model
+       fail only where the unchanged design fails too.
    * - 14
      - ``scan_mode`` inverted at the gate of chain 5's output
      - No RTL test can see it, because the chain tails are tied to 0.
