@@ -147,7 +147,7 @@ otherwise.
 | clk_core period, both modes, SS, TT and FF | 943 ps | worst setup +18.4 ps (func SS), worst hold +7.4 ps (func FF) | release-1.4 |
 | insertion delay | 350 ps core, 420 ps divided | 341.8 ps core (SRAMs 311.8), 347.6 and 323.1 ps divided, SS | release-1.4 (clock report) |
 | skew | 80 ps | 46.6 ps clk_core with SRAMs, at most 37.0 ps across ratios, SS | release-1.4 (clock report) |
-| clock slew | 60 ps at TT | AUDIT_SLEW | AUDIT_RUN |
+| clock slew | 60 ps at TT | not measured: the timing audit ran out of time | release-1.4 |
 | power | at most 90.3 mW on the workload at SS | 85.5 mW | release-1.4 |
 | static IR drop | 3% per rail | 0.80% worst rail | release-1.4 |
 | DRC, LVS, router | clean | 0 DRC, LVS pass, 0 router violations | release-1.4 |
@@ -162,7 +162,8 @@ because the case written for survivor 0 catches a mutant that inverts the
 flag as it is loaded but not the sign-off's, which inverts the flop's output
 and so toggles the held flag. The timing audit at SS ran past the tool's
 60-minute time-out and left the clock, SDC and exception checks without a
-figure. `signoff/sob16.toml` now triples every time-out. AUDIT_SENTENCE
+figure. `signoff/sob16.toml` now triples every time-out, and a sixth 16-bank
+case catches the sign-off's survivor 0 on its mutant model.
 Every other check passed in both modes at SS, TT and FF, the output goal is
 open for the product's cause, and every own script passed on the layout.
 
