@@ -1027,7 +1027,7 @@ passes on the clean sources and fails on a copy with the mutant, alone and in
 the whole ``cases`` run (``runs/sob16-mutant-1.rst``). With it, ``make
 sob16-bench VARIANT=sob16`` passes 16 of 16 bench items.
 
-The case does not catch the sign-off's survivor 0, which the release-1.4 run
+The case does not catch the sign-off's survivor 0, which the sob16-signoff-3 run
 still counted as surviving (25 of 30). The fault copy above inverted the flag
 as the entry is loaded. The sign-off mutant inverts the flop's output for
 every reader, the flop's own hold path included, so the stored flag toggles

@@ -107,7 +107,7 @@ reasons given in ``doc/verification.rst`` (Derivative sob16).
 Later result
 ------------
 
-The mutation check of ``runs/release-1.4.rst`` ran with this case and still
+The mutation check of ``runs/sob16-signoff-3.rst`` ran with this case and still
 counted survivor 0 as surviving, 25 of 30. The sign-off mutant is not the
 hand mutant above. It inverts the flop's output for every reader, the flop's
 own hold path included, so the stored flag toggles in each cycle that the

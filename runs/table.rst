@@ -409,7 +409,7 @@ below the table.
    * - sob16-mutant-1
      - derivative's bench, new case for sign-off survivor 0; passes on
        the clean sources, fails on a hand mutant copy, but not on the
-       sign-off's mutant (release-1.4)
+       sign-off's mutant (sob16-signoff-3)
      - n/a
      - n/a
      - n/a
@@ -417,7 +417,7 @@ below the table.
      - n/a
      - n/a
      - :doc:`sob16-mutant-1`
-   * - release-1.4
+   * - sob16-signoff-3
      - derivative, ``make signoff-sob16`` in a fresh clone of
        ``2956700``: SIGNOFF FAIL, mutants 83.3% and the timing audit's
        time-out; the product's DEFs byte-equal to release 1.3's, CI passed
@@ -427,4 +427,4 @@ below the table.
      - n/a
      - 0 (drc passed)
      - 23,235.5, 50.7% utilization
-     - :doc:`release-1.4`
+     - :doc:`sob16-signoff-3`
