@@ -1037,7 +1037,21 @@ the inverted flag by the parity of the wait. The case with engine 1 started
 its sizes, beat sizes, credit time and a third draw all pass on that model
 (``+test=cases +signoff_mutant=0`` of the run's mutant build), and random
 runs of seeds 1 to 400 catch it only where the unchanged design fails too.
-Survivor 0 has no case that catches the sign-off's form.
+In all of them engine 0's draw opens late, so engine 1's closing draw is never
+the oldest open one, and a wrong flag that names it never meets the close
+pointer.
+
+``sob16/cases.patch`` therefore adds a sixth case,
+``draw_closes_behind_waiting_entry_16``. Engine 0's small draw closes first,
+so engine 1's draw 1 becomes the oldest open draw while its last beat waits
+in the bundle stage for a reserve row and draw 2's first beat waits in the
+entry behind it. Engine 0 starts after 2,801 cycles, which makes the entry's
+wait odd, so with the mutant the beat reaches the bundle stage with its pad
+flag set and naming draw 1. It then waits for a row, since its chain holds 61
+rows, and keeps draw 1 flushing, so draw 1's token goes out 39 clk_qtr cycles
+after it arrived. The case fails on the mutant model and passes on the
+unchanged design, with simulator seeds 1 and 2 and without random reset
+values, alone and after the whole index (``runs/sob16-signoff-3.rst``).
 
 No case answers the other four survivors:
 
