@@ -428,3 +428,14 @@ below the table.
      - 0 (drc passed)
      - 23,235.5, 50.7% utilization
      - :doc:`sob16-signoff-3`
+   * - release-1.4
+     - derivative, ``make signoff-sob16`` in a fresh clone of
+       ``5ad1dab``: SIGNOFF OPEN, 28 checks passed, only the output goal
+       open; clock slew 37.9 ps at TT, mutants 26 of 30
+     - +18.4
+     - 0
+     - +7.4
+     - n/a
+     - 0 (drc passed)
+     - 23,235.5, 50.7% utilization
+     - :doc:`release-1.4`

@@ -72,7 +72,11 @@ then fail.
 Release 1.3 is the product in this commit: `make signoff` rebuilds it, base
 and ECO, and both routed DEFs come out byte-equal to those of the release-1.3
 run (`runs/variant-1.rst`, and again at `2956700` in `runs/release-1.4.rst`),
-although the derivative's work changed shared scripts. Release 1.2 (`7c5c030`, `runs/release-1.2.rst`) and release 1.1
+although the derivative's work changed shared scripts. The product's whole
+sign-off has not been run again since the ECO configuration gained its fault
+entry and the shared scripts changed; that fault was played alone and caught,
+and the rerun is open (`runs/release-1.4.rst`, The product). The derivative,
+release 1.4, is rebuilt with `make signoff-sob16` (below). Release 1.2 (`7c5c030`, `runs/release-1.2.rst`) and release 1.1
 (`e45c47b`, `runs/release-1.1.rst`) are rebuilt from their own commits: check
 one out in a fresh clone and run `make signoff`. The base design of this
 commit is release 1.2's layout, and `make final` rebuilds it alone.
@@ -137,7 +141,7 @@ to GDS and runs its sign-off and the project's own scripts on its layout.
 | target | specification | measured | run |
 |---|---|---|---|
 Every figure is from the release-1.4 run (`runs/release-1.4.rst`, `make
-signoff-sob16` in a fresh clone of `2956700`) unless the run column says
+signoff-sob16` in a fresh clone of `5ad1dab`) unless the run column says
 otherwise.
 
 | target | specification | measured | run |
@@ -147,25 +151,23 @@ otherwise.
 | clk_core period, both modes, SS, TT and FF | 943 ps | worst setup +18.4 ps (func SS), worst hold +7.4 ps (func FF) | release-1.4 |
 | insertion delay | 350 ps core, 420 ps divided | 341.8 ps core (SRAMs 311.8), 347.6 and 323.1 ps divided, SS | release-1.4 (clock report) |
 | skew | 80 ps | 46.6 ps clk_core with SRAMs, at most 37.0 ps across ratios, SS | release-1.4 (clock report) |
-| clock slew | 60 ps at TT | not measured: the timing audit ran out of time | release-1.4 |
+| clock slew | 60 ps at TT | 37.9 ps func, 36.6 ps shift | release-1.4 |
 | power | at most 90.3 mW on the workload at SS | 85.5 mW | release-1.4 |
 | static IR drop | 3% per rail | 0.80% worst rail | release-1.4 |
 | DRC, LVS, router | clean | 0 DRC, LVS pass, 0 router violations | release-1.4 |
 | coverage | 90% of lines and branches | 99.56% lines, 98.97% branches | release-1.4 |
-| mutants | 85% of 30, 70% of 20 in control | **83.3% (25 of 30), fail**; 95% in control | release-1.4 |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30); 95% in control (19 of 20) | release-1.4 |
 | token delay hidden by storage | 960 core cycles | 982 core cycles to full storage | release-1.4 |
 | input, output throughput | 256 bits per core cycle | 256.0; **255.4 output, open** (255.5 for an ideal drain) | release-1.4 |
 
-**The derivative is not signed off, and release 1.4 is not made.** Its
-release run gave SIGNOFF FAIL. The mutant score missed (25 of 30 against 26),
-because the case written for survivor 0 catches a mutant that inverts the
-flag as it is loaded but not the sign-off's, which inverts the flop's output
-and so toggles the held flag. The timing audit at SS ran past the tool's
-60-minute time-out and left the clock, SDC and exception checks without a
-figure. `signoff/sob16.toml` now triples every time-out, and a sixth 16-bank
-case catches the sign-off's survivor 0 on its mutant model.
-Every other check passed in both modes at SS, TT and FF, the output goal is
-open for the product's cause, and every own script passed on the layout.
+**Release 1.4 is the derivative, and it is not signed off.** `make
+signoff-sob16` from a fresh clone of `5ad1dab` gave SIGNOFF OPEN: 28 checks
+passed in both modes at SS, TT and FF, and only the output goal is open,
+listed in `signoff/pending` with the product's cause. Every own script passed
+on its layout. The first release run, at `2956700`, failed on the mutant
+score and on the timing audit's time-out (`runs/sob16-signoff-3.rst`), which
+a case for the sign-off's form of survivor 0 and a tripled time-out fixed.
+The known misses above hold for the derivative too.
 
 ## Hand-off views
 
