@@ -251,9 +251,9 @@ and coverage. What stands for the product instead:
 * The new fault was played on the ECO configuration
   (``signoff run signoff/sob_eco.toml --only lock,faults``) and caught by
   ``test=registers``.
-* CI passed in a fresh clone of ``2956700`` (1,240 s, beside a sign-off run).
-  The commits since change only the derivative's configuration and cases,
-  the known misses and documents. CI was not run again at ``5ad1dab``.
+* CI (``.ci/run``) passed in a fresh clone of ``5ad1dab`` with no home folder
+  and a bare environment, alone, in 955 s, after passing at ``2956700`` in
+  1,240 s beside a sign-off run.
 
 Known misses
 ------------

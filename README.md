@@ -204,7 +204,7 @@ of the placed netlist against the RTL. For the derivative it runs the lock,
 design and bench checks of `signoff/sob16.toml`, synthesis, the flow through
 detailed placement, the layout target check and the early sign-off run
 (`make ci-sob16`). It passed in a fresh clone with no home folder and a bare environment in
-21 minutes at commit `2956700`, beside a sign-off run of the derivative (`runs/release-1.4.rst`).
+16 minutes at commit `5ad1dab`, and in 21 minutes at `2956700` beside a sign-off run of the derivative (`runs/release-1.4.rst`).
 
 `make signoff` rebuilds everything from a clean checkout to GDS: the base
 design of release 1.2 and the ECO on it. It runs the whole sign-off of both
