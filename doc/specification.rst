@@ -82,7 +82,10 @@ Sizes
      - 4,224 bits of flip-flops
 
 Each bank therefore hides 60 core cycles of token delay once the reserve and
-the open rows are counted, against 64 for the bare storage.
+the open rows are counted. The requirements ask for 64 a bank (768 core
+cycles at 12 banks, 1,024 at 16), which only the bare storage gives: the
+design misses that figure, and ``signoff/pending`` lists the miss for each
+configuration.
 
 On time
 ~~~~~~~
@@ -555,7 +558,8 @@ tool build the same design. Its limits are ``signoff/sob16.limits.toml``.
      - 90.3 mW
 
 The testbench's workload run measures the token delay that storage hides as
-``bench_storage_fill_cycles``, which must be at least 960 at 16 banks. The
+``bench_storage_fill_cycles``, whose goal is the requirement's 1,024 at 16 banks
+(64 a bank), a miss listed in ``signoff/pending`` (Sizes). The
 derivative's synthesis gave 130,847 cells (``make synth VARIANT=sob16``), 7,200
 more than the product's at 12 banks, or 1,800 a bank. The outline is derived in
 :doc:`floorplan` (Derivative sob16).

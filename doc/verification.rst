@@ -319,8 +319,10 @@ random run draws a line-aligned base for each buffer instead, in its own
      - O1, O2, O5, O6
    * - ``+test=late``
      - tokens and announcements held back while both engines run at full rate;
-       measures the core cycles until an engine stalls and requires at least
-       90% of ``240 x N_BANKS / 4``, then lets the ring go and checks every
+       measures the core cycles until an engine stalls, which the sign-off
+       goal ``bench_storage_fill_cycles`` judges against the requirement's
+       ``64 x N_BANKS`` (the run sets no bound of its own below it, and fails
+       only if storage never fills), then lets the ring go and checks every
        dword. Then twice, after a full reset, once for each engine: the
        engine writes draw 0 through several rows of each buffer, waits while
        the other engine fills storage with draws 2 to 32, partly of odd sizes,
@@ -442,7 +444,7 @@ to. A line ``FIGURE name value`` becomes the figure ``bench_name``.
      - none yet
      - ``+test=workload``
    * - ``storage_fill_cycles``
-     - about 960 at 16 banks
+     - at least 1,024 at 16 banks (64 a bank)
      - none yet
      - ``+test=late``
 
@@ -1008,9 +1010,9 @@ applied to its copy of the sources in ``build/sob16/src``:
   the nearest case is a line that starts the next row. The product's four
   cases still run beside them.
 
-The derivative's bench passed 16 of 16 items with
-``bench_storage_fill_cycles`` 982 against the goal of at least 960, and the
-other figures of the product (``make sob16-bench VARIANT=sob16``). Each new
+The derivative's bench passed 16 of 16 items and gave the product's other
+figures; ``bench_storage_fill_cycles`` was 982, under the goal of at least
+1,024, a listed miss (``make sob16-bench VARIANT=sob16``). Each new
 case failed on a fault copy of the RTL that it is meant to catch, and a copy
 whose monitor count was forced to 12 failed four runs.
 

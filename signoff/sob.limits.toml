@@ -101,6 +101,11 @@ min = 256
 figure = "bench_token_forward_qtr_cycles"
 max = 4
 
+# Token delay hidden by storage: 64 core cycles per bank (requirements), 12 banks
+[[goal]]
+figure = "bench_storage_fill_cycles"
+min = 768
+
 # Outline frozen at RTL freeze: 310 x 196 um, from the routed area at 53% utilization
 [[goal]]
 figure = "die_area_um2"

@@ -101,7 +101,7 @@ min = 256
 figure = "bench_token_forward_qtr_cycles"
 max = 4
 
-# Token delay hidden by storage: 240 usable rows x 16 banks / 4 words a cycle
+# Token delay hidden by storage: 64 core cycles per bank (requirements), 16 banks
 [[goal]]
 figure = "bench_storage_fill_cycles"
-min = 960
+min = 1024

@@ -94,7 +94,7 @@ of `4ba6541`), ECO configuration, unless the run column says otherwise.
 | input throughput | 256 bits per core cycle | 256.0 | release-1.3 (bench `+test=workload`) |
 | output throughput | 256 bits per core cycle | **255.4, open**; 255.5 for an ideal drain on the same traffic (`runs/rate-1.rst`) | release-1.3 (bench `+test=workload`) |
 | token forwarding | within 4 clk_qtr cycles | 2; held tokens 13 to 15 core cycles after the close, against 28; **late in full storage**, a known miss (up to 143 clk_qtr cycles) | release-1.3, bench-3, release-1.4 |
-| token delay hidden by storage | about 64 core cycles per bank | 735 core cycles to full storage at 12 banks (720 derived) | release-1.3 (bench `+test=late`) |
+| token delay hidden by storage | 64 core cycles per bank: 768 at 12 banks | **735, missed**: 8 reserve and 8 open rows of each bank's 256 stay out of a late draw's reach, so the rows give 720 (`doc/specification.rst`, Sizes); listed in `signoff/pending` | release-1.3 (bench `+test=late`) |
 | power | at most 93.0 mW on the workload at SS | 75.4 mW, 2.93 mW leakage (103.4 in release 1.1) | release-1.3 |
 | cells | planned 117,000 | 124,604 synthesized from the patched RTL (123,647 for release 1.2); 140,240 placed with taps, scan, tree, repair and the ECO's 65 | release-1.3 |
 | SLVT share | at most 32% | 5.4% routed | release-1.3 |
@@ -113,7 +113,7 @@ of `4ba6541`), ECO configuration, unless the run column says otherwise.
 
 `sob16` is the 16-bank derivative for the die variant that needs 32 KiB of
 storage: 16 bank SRAMs of 256x64 and the two 64x28 count SRAMs, 18 macros,
-hiding 960 core cycles of token delay. Its function is release 1.3's, with
+hiding 982 core cycles of token delay (the requirement is 1,024, a listed miss). Its function is release 1.3's, with
 `OVERFLOW` (`INFO` reads 16 banks), and its ports, pin order, clocks, modes,
 port budgets, layers and clock budgets are the product's
 (`doc/specification.rst`, Derivative sob16). It is a flat block of
@@ -157,7 +157,7 @@ otherwise.
 | DRC, LVS, router | clean | 0 DRC, LVS pass, 0 router violations | release-1.4 |
 | coverage | 90% of lines and branches | 99.56% lines, 98.97% branches | release-1.4 |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30); 95% in control (19 of 20) | release-1.4 |
-| token delay hidden by storage | 960 core cycles | 982 core cycles to full storage | release-1.4 |
+| token delay hidden by storage | 64 core cycles per bank: 1,024 at 16 banks | **982, missed**: the usable rows give 960 (`doc/specification.rst`, Sizes); listed in `signoff/pending` | release-1.4 |
 | input, output throughput | 256 bits per core cycle | 256.0; **255.4 output, open** (255.5 for an ideal drain) | release-1.4 |
 
 **Release 1.4 is the derivative, and it is not signed off.** `make
