@@ -277,13 +277,22 @@ Token
   After a full reset, die 0's first token (draw 0) carries zero offsets and
   comes from the adapter.
 Timing
-  A token that arrives 8 or more core cycles after the clk_core edge that
-  took its draw's ``last`` beat is sent within four clk_qtr cycles of its
+  The bound counts from edge ``L``: the clk_core edge that took the draw's
+  ``last`` beat or, where ``capN_ready`` of that engine is low at one of the
+  two edges after it, the first later edge at which it is high again. Until
+  then the beat waits in the engine's skid register (see `Capture`_), for the
+  slot of the draw 32 earlier or for room in full storage, which the drain
+  frees only as the fabric returns credits. A token that arrives 8 or more
+  core cycles after edge ``L`` is sent within four clk_qtr cycles of its
   arrival: ``msg_tok_out_valid`` rises no later than the fourth clk_qtr edge
   after the edge that took the token. Any other token is held, and
-  ``msg_tok_out_valid`` rises no later than 28 core cycles after the edge that
-  took the ``last`` beat (derived in :doc:`microarchitecture`). A token is
-  never delayed by announcements.
+  ``msg_tok_out_valid`` rises no later than 28 core cycles after edge ``L``
+  (derived in :doc:`microarchitecture`). Announcements that arrive never delay
+  a token, but this die's own announcements held at its port, or a fabric
+  that returns credits slowly, move edge ``L`` and so can delay its tokens.
+  Around a lone core reset, the edge at which the core domain leaves reset
+  takes the place of the token's arrival, or of edge ``L``, where it is
+  later.
 ``msg_tok_in_ready``
   High at all times except while the qtr domain is in reset or quiescing. At
   most one token is outstanding at a die.
@@ -297,7 +306,8 @@ Announcements in
   ascending order, from position 0 (so die 0 first expects die 1's draw 0).
   An announcement whose die or draw slot is not the expected one sets
   ``STATUS.ann_order``, is consumed, and stops the use of early sums until the
-  next full reset. ``msg_ann_in_ready`` is low while the early-sum table entry
+  next full reset. A wrong announcement takes the expected position; the next
+  one expected is the position after it. ``msg_ann_in_ready`` is low while the early-sum table entry
   of the announcement's turn is still in use by the turn 32 draws earlier.
   The adapter must present every announcement before this die forwards the
   token 32 draws after it. An announcement group that completes after its
@@ -319,9 +329,10 @@ Early sum
   ``STATUS.early_mismatch`` (the data already written stays where it is).
   Early sums are used only while the block is enabled and no
   ``STATUS.ann_order`` has been set, with one exception: a draw whose
-  destination was looked up before ``STATUS.ann_order`` was set keeps it, and
-  its sum is still compared with the real token, so a wrong one sets
-  ``STATUS.early_mismatch``.
+  destination the drain held before ``STATUS.ann_order`` was set (from a
+  usable entry, or from a partial entry already completed with the previous
+  draw's sizes) keeps it, and its sum is still compared with the real token,
+  so a wrong one sets ``STATUS.early_mismatch``.
 
 Every die of the ring must hold the same bases and limits during traffic. The
 register port refuses settings writes while the block is enabled.
@@ -340,7 +351,9 @@ The block starts with no credits after a full reset. The fabric returns one
 credit in each clk_half cycle with ``fab_credit`` high, and the block makes one
 write per credit. The credit count saturates at 63 and is readable in
 ``CREDIT``. It is architectural state: it keeps counting returned credits while
-the clk_half domain is in reset, and only a full reset clears it.
+the clk_half domain is in reset, and only a full reset clears it. A credit
+returned at 63 in the cycle of a write leaves 63. A read returns the count
+before the updates of the edge that takes it.
 
 Register port
 -------------
@@ -373,7 +386,8 @@ writes, and are acknowledged like the others.
      - Sticky error bits; writing 1 clears a bit. Bit 0 ``early_mismatch``,
        1 ``ann_order``, 2 ``tok_order``, 3 ``cfg_refused``,
        4 ``count_saturated``, 5 ``align_phase``, 6 ``core_loss``,
-       7 ``half_loss``.
+       7 ``half_loss``. Each bit is set within four clk_qtr cycles of its
+       event (``core_loss`` and ``half_loss``: of the end of the lone reset).
    * - 0x02
      - ``CREDIT``
      - R
@@ -381,8 +395,8 @@ writes, and are acknowledged like the others.
    * - 0x03
      - ``INFO``
      - R
-     - bits 4:0 ``N_BANKS``; bits 13:8 the next draw number whose token this
-       die expects (modulo 64).
+     - bits 4:0 ``N_BANKS``; bits 13:8 the draw number of the token that this
+       die holds, or else of the next one it expects (modulo 64).
    * - 0x04
      - ``OVERFLOW``
      - R, W1C
@@ -400,6 +414,8 @@ writes, and are acknowledged like the others.
      - ``LIMIT[b]``
      - RW
      - bits 31:2 of buffer ``b``'s byte limit; bits 1:0 read as zero.
+
+Bits that the table does not name read as zero and ignore writes.
 
 ``BASE_*`` and ``LIMIT`` writes while ``CTRL.enable`` is 1 are refused: the
 register keeps its value and ``STATUS.cfg_refused`` is set. Settings and
@@ -538,6 +554,9 @@ domain idle takes one offered at edge ``R + 3``.
      - every domain sees the other two in reset, and the divider is aligned
        while both divided domains are held
 
+Resets of two domains that overlap act as each reset alone; only all three
+together make a full reset.
+
 A full reset clears everything, settings included. A reset of one domain alone
 clears that domain's pipelines and handshakes and drops the data that the
 domain holds, and keeps the architectural state:
@@ -564,7 +583,11 @@ domain holds, and keeps the architectural state:
        exact.
    * - half
      - The drain's pipeline and carried partial lines are dropped, so lines
-       already read from storage are lost and ``STATUS.half_loss`` is set.
+       already read from storage are lost and ``STATUS.half_loss`` is set:
+       at most 14 lines, the first unwritten lines of the streams at the
+       drain's position (the line on the port, two for each of the five
+       source lines that the drain holds or has on their way, and the carried
+       partial line of each other buffer).
        ``fab_valid`` stays low. The credit count keeps counting. The drain
        sequencer stops issuing lines while the drain is in reset and resumes
        with the next line of the stream it was on.
@@ -585,8 +608,8 @@ cycles, also 256 bits per core cycle) while all of the following hold:
 * tokens are on time and beats carry four dwords;
 * each draw brings 256 bytes or more to the engine that sends it;
 * this die's draws carry on average at least ``32 x T`` bytes, all buffers
-  together, where ``T`` is the ring loop in core cycles (the time from this
-  die forwarding a token to its next token arriving). A slot is freed only
+  together, where ``T`` is the ring loop in core cycles, from one token's
+  arrival at this die to the next's. A slot is freed only
   after its token has been forwarded and only one token is in the ring, so
   the die frees at most one draw per loop, and the 32 slots only cover a
   burst. At a 64-cycle loop this is 2 KB per draw;
@@ -615,8 +638,9 @@ While announcements are held and the conditions above hold, at most two
 clk_half cycles with a credit pass without a line from the last line of one
 draw to the last line of the next. This covers the loss at the change itself
 that the specification's Draw changes section describes. Held announcements
-act on capture only through the slot rule of `Capture`_: the oldest draw not
-yet announced stays in use, so no draw 32 or more past it can start.
+act on capture only through the slot rule of `Capture`_, and so on the tokens
+of the draws that the rule holds back: the oldest draw not yet announced stays
+in use, so no draw 32 or more past it can start.
 
 Smaller draws cost count-table time rather than storage: every draw takes six
 cycles of the count table (its close writes two entries in each macro, and the
