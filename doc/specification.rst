@@ -532,9 +532,9 @@ tool build the same design. Its limits are ``signoff/sob16.limits.toml``.
    * - bank load
      - 67%
      - 50%
-   * - token delay hidden
-     - 720 core cycles
-     - 960 core cycles
+   * - token delay hidden (required)
+     - 720 core cycles (768)
+     - 960 core cycles (1,024)
    * - ``INFO`` bits 4:0
      - 12
      - 16
@@ -557,7 +557,7 @@ tool build the same design. Its limits are ``signoff/sob16.limits.toml``.
      - 93.0 mW
      - 90.3 mW
 
-The testbench's workload run measures the token delay that storage hides as
+The testbench's late-token run measures the token delay that storage hides as
 ``bench_storage_fill_cycles``, whose goal is the requirement's 1,024 at 16 banks
 (64 a bank), a miss listed in ``signoff/pending`` (Sizes). The
 derivative's synthesis gave 130,847 cells (``make synth VARIANT=sob16``), 7,200
