@@ -285,7 +285,9 @@ Architectural state, reset only by ``full_reset``:
 On a lone core reset the draw table moves OPEN to LOST_OPEN and CLOSED to
 LOST_CLOSED, and sets ``core_loss`` if any slot moved. A CLOSING draw's close
 record survives, its counts are written after the reset, and it then becomes
-LOST_CLOSED. A LOST_OPEN draw's further beats are counted and dropped, and its
+LOST_CLOSED. A count write that completes in the reset's first cycle counts
+as written there (``written_now``, from release 1.5), so its draw becomes
+LOST_CLOSED at once. A LOST_OPEN draw's further beats are counted and dropped, and its
 ``last`` beat writes its counts and moves it to LOST_CLOSED. A lost draw's
 sizes are therefore its true sizes: the token engine announces and forwards it
 like any other draw, and only the drain passes it over. Sizing lost draws as
@@ -352,10 +354,15 @@ Signals between units
      - destination of the four streams of the draw in ``dest_slot[4:0]``
        (driven by the sequencer): combinational read of the early-sum table,
        ``dest_ok[b]`` when the offset is final (an exact early sum, or the
-       real token)
+       real token); from release 1.5, once early sums are off, only from an
+       entry that the token has written
    * - ``dest_partial[3:0]``
      - the entry in ``dest_slot`` is a partial entry of the drain window's
        epoch, early sums are on, and bit 32 of the buffer's sum is clear
+   * - ``drain_draw[6:0]``, ``drain_dest[3:0]``, ``drain_next_dest[3:0]``
+     - from release 1.5: the sequencer's current draw (``select_ptr``) and the
+       streams of its current and next draw that hold a destination
+       (``cur_dest``, ``nxt_dest``), clk_core registers
    * - ``status_clear[7:0]``
      - held for one clk_qtr cycle after a ``STATUS`` write
 
@@ -423,13 +430,21 @@ Reserve rule
 Chain ``c`` starts in row ``c`` at bank ``2c mod N_BANKS``, so rows 0 to 7 are
 taken from reset. The free count is one cycle old when it is compared, so
 engine 0 may take a new row while more than ten rows are free and engine 1
-while more than eleven, so that both taking one in the same
-cycle never reaches the reserve. A word of the oldest unclosed draw may also
-take one of the last eight rows if its chain holds fewer than two rows. Eight rows,
-two for each of that draw's four streams, are thus kept for the draw whose
-token is due. A row is freed when its last read has issued and the link to
-the chain's next row is known. A draw counts as CLOSED only once its counts are
-written and every word of it, padded words included, has a row.
+while more than eleven, so that both taking one in the same cycle never reaches
+the reserve. Below that, only the oldest unclosed draw takes rows. Until its
+last beat has been taken, a word of it may take one of the last eight rows if
+its chain holds fewer than two rows, so that each stream can open its next row
+before the old one is freed. From release 1.5, once its last beat has been
+taken (in the skid register or past it), any word of it may take one whatever
+its chain holds, and so may a later beat that carries its padded word
+(``last_taken`` and ``oldest_open`` in the capture engine). At most five beats
+and one held dword a stream then still need rows, fewer words than a row holds,
+so the draw needs at most one more row a stream and closes without waiting for
+the drain. Eight rows, two for each of that draw's four streams, are thus kept
+for the draw whose token is due. A row is freed when its last read has issued
+and the link to the chain's next row is known. A draw counts as CLOSED only
+once its counts are written and every word of it, padded words included, has a
+row.
 
 Read and drain pipeline
 -----------------------
@@ -553,6 +568,16 @@ Token path (clk_qtr):
    storage can then drain while it is written, which a clamped or late buffer
    needs (a write at T2 instead deadlocks the ring, because the draw cannot
    close until it drains).
+   From release 1.5, once early sums are off (``early_off``), the arrival
+   keeps an early sum, and T2 compares it, only for a stream whose
+   destination the drain sequencer took before they went off: every stream
+   of a draw that the sequencer had passed, and the held streams of its
+   current and next draw. The token engine copies ``drain_draw``,
+   ``drain_dest`` and ``drain_next_dest`` at each clk_qtr edge and stops at
+   the first edge that sees ``early_off``, by which every lookup made before
+   it has landed; in that one cycle the arrival reads the sequencer's
+   registers directly. The copy holds until a full reset. Every other
+   stream takes the real offset.
 2. ``T1``: once the turn's own sizes are in ``tok_count``, add
    ``in[b] + 4 S[b]`` (33 bits). ``tok_count`` is loaded from capture's
    record when ``record_draw`` equals ``tok_ptr``, and otherwise from a count
@@ -619,8 +644,13 @@ clk_core edge that takes the ``last`` beat:
 
 The interface allows 28 core cycles, which is 8 cycles for the close to
 become visible plus five clk_qtr cycles. A token that arrives later than
-edge 7 finds its counts already loaded, since ``tok_ptr`` stood at its draw
-from the previous token's departure on.
+edge 7 has its count read started in the cycle after the previous token's
+departure, since ``tok_ptr`` then stands at its draw and, from release 1.5,
+no announcement or chain read holds the count port from ``t1_valid`` until
+that departure (``tok_leaving``); a read and the fall of ``count_ack`` take
+up to three clk_qtr cycles, so one started later could hold the port when
+the next token's read must start. While ``msg_tok_out_ready`` holds a token
+at the output, the announcement and chain reads wait with it.
 
 Announcement path:
 
