@@ -130,8 +130,15 @@ Checks
        for draws closed at least eight core cycles before; otherwise within
        20 core cycles of that point. This holds from the first token after
        every full reset, since the qtr domain's leaving a full reset clears
-       the mark of a reset inside the token's window
+       the mark of a reset inside the token's window. From release 1.5 a
+       token that is not valid by its bound fails at that edge, so one that
+       is never sent fails too, and the run stops waiting for its traffic
+       2,000 core cycles after such a token
      - Tokens and announcements (Timing)
+   * - from release 1.5, after an announcement with a wrong slot, no line of
+       a draw goes out before its token unless the draw's early sum could be
+       known from the ports within 16 core cycles of that announcement
+     - Tokens and announcements (Early sum)
    * - where a case names a draw change (``expect_back_to_back``), a line in
        every clk_half cycle from the one after draw D's last line up to
        draw D+1's last line, counting only cycles in which the block held a
@@ -518,6 +525,11 @@ starts a comment. Numbers are decimal, except the hexadecimal masks of
    * - ``reset_core_at N``
      - reset the core domain alone, at its minimum length, N core cycles
        after the start
+   * - ``last_beat_at_core_reset K D [D2]``
+     - from release 1.5: the engines hold the last beat of draw D (and D2),
+       and a lone core reset at its minimum length is placed so that the
+       beats are taken at edge ``A + K`` (K at most 1), where A is the first
+       edge that sees ``rst_core_n`` low; a beat that misses its edge fails
    * - ``pause_draw D N``
      - stop draw D's engine once it has sent N dwords of the draw, until the
        lone core reset of ``reset_core_after`` has ended
@@ -549,13 +561,12 @@ OVERFLOW tests
 --------------
 
 The ``OVERFLOW`` register comes with release 1.3, and so do its tests. They
-are in ``eco/overflow_tests.patch``, which ``make eco-src`` applies after
-``eco/overflow_rtl.patch`` to the copy of the sources in ``build/eco/src``.
-``eco/design.json`` names the patched bench and ``signoff/sob_eco.toml`` runs
-it. The bench in ``tb/`` stays that of release 1.2, because the base design is
-still signed off with it. To read the tests, run ``make eco-src`` and open
-``build/eco/src/tb``. ``make eco-bench`` runs the sign-off bench on them, and
-``make eco-fourstate`` the four-state run.
+are in ``eco/overflow_tests.patch``, which ``make src`` applies after
+``eco/overflow_rtl.patch`` to the copy of the sources in ``build/src``, before
+the patches of release 1.5. ``design.json`` names the patched bench. The bench
+in ``tb/`` stays that of release 1.2. To read the tests, run ``make src`` and
+open ``build/src/tb``. ``make bench`` runs the sign-off bench on them, and
+``make fourstate`` the four-state run.
 
 The model computes the bits of each of this die's turns from the offsets that
 the ring gave it and the dword counts that the engines sent, dropped dwords of
@@ -687,6 +698,63 @@ Cases
   and requires bit 0, because the 68 dwords counted after the reset take the
   stream past the limit.
 
+Release 1.5 cases
+-----------------
+
+``repair/tests.patch``, applied by ``make src`` after the ``OVERFLOW`` tests,
+adds eight cases at the end of the index and the checks of release 1.5 in the
+table above. Each case of this list fails on the release 1.3 sources (the
+same copy with ``repair/rtl.patch`` left out) and passes with the repairs:
+
+* ``close_done_in_core_reset_first_cycle`` (die 1, 24 draws alternating
+  between the engines) places four lone core resets with
+  ``last_beat_at_core_reset``: draw 5's last beat at A, draws 10 and 11 at
+  A - 2, draw 15 at A + 1, and draws 20 and 21 at A. Every draw must be
+  announced and forwarded with its true sizes. On the release 1.3 sources
+  the token of draw 5 is never sent and the ring stops. Played one reset at a
+  time, the resets at A, at A - 2 (pair) and at A (pair) fail and the one at
+  A + 1 passes; a sweep of 168 single resets, with the held beat from A - 40
+  to A + 1, failed only where a draw's last beat was taken at A, A - 1 or
+  A - 2, and passed in full with the repair.
+* ``token_behind_chain_count_read`` (die 1, 48 small odd-sized draws) offers
+  each next token one clk_qtr cycle after the previous one leaves, while
+  capture runs ahead, so that announcement and chain reads meet the token
+  reads. On the release 1.3 sources 15 tokens are late, the first valid at
+  the fifth clk_qtr edge after the edge that took it. Every late token there
+  meets a count read that starts on the departure edge, so a repair that
+  kept reads off the port in that cycle alone might pass the case.
+* ``partial_sum_after_order_error_waits``: draw 9 sends a long stream one
+  beat every fourth cycle while draw 10 closes early with a partial entry,
+  and an announcement with a wrong slot is taken before draw 9's last beat.
+  On the release 1.3 sources draw 10 is written from edge 1168, before its
+  token.
+* ``token_late_pad_without_row``, listed as a known miss of release 1.3,
+  fills storage with a draw whose stream 0 ends on an odd dword, so that its
+  padded word needs a row after the close. On the release 1.3 sources the
+  token goes out 39 clk_qtr cycles after it arrives.
+
+* ``token_late_tail_without_row`` and ``token_late_last_beat_in_skid`` fill
+  storage likewise so that the last beat itself needs a new row, taken past
+  the skid register in the first and still in it in the second, behind the
+  draw's own beat that waits for a row. A repair for the padded word alone
+  fails the first, and one that waits until the last beat has left the skid
+  fails the second. On the release 1.3 sources their tokens go out 40 and 39
+  clk_qtr cycles after they arrive.
+
+Two more keep the compare of a destination that the drain held before
+an announcement order fault: ``order_fault_core_reset_held`` (a lone core
+reset loses the held draw while it is open; on the release 1.3 sources the
+traffic never ends) and ``order_fault_after_drained_draw`` (the held draw
+drains whole before its token; it passes on the release 1.3 sources too and
+guards the part of the repair that keeps such a draw's sum).
+
+The runs of the release bench (``design.json``), the four-state run and
+these cases were played on the patched copy and on the release 1.3 sources;
+the figures of the release bench are unchanged by the repairs. The cases run
+plays the longer index in about 185,000 core cycles at 12 banks and more at
+16, so its watchdog is 400,000 core cycles. ``sob16/cases.patch`` adds
+16-bank versions of the three full-storage cases.
+
 Four-state reset simulation
 ---------------------------
 
@@ -727,7 +795,17 @@ The bench takes the following readings where :doc:`interface` leaves a choice.
   its sizes and are never written, and ``STATUS.core_loss`` must then be
   set.
 * After a lone half reset, the first 24 unwritten lines of each stream at the
-  drain's position may be missing, and ``STATUS.half_loss`` may be set.
+  drain's position may be missing, and ``STATUS.half_loss`` may be set. The
+  interface bounds the loss at 14 lines in all; the bench does not check
+  that bound.
+* The token bound counts from the edge that took the draw's ``last`` beat,
+  not from edge ``L`` of the interface (a ``last`` beat held in the skid
+  register), and the bench has no exception for a token whose count read
+  meets a lone core reset, which the interface counts from the edge at
+  which the core domain leaves reset. No run of the release bench reaches
+  either; a sweep of lone core resets around token reads did, and the bench
+  then failed tokens 5 to 7 clk_qtr cycles after they were taken, each
+  within four clk_qtr edges of the reset's end.
 * Credits returned while the half domain is in reset are counted.
 * ``STATUS`` is read at least 40 core cycles after the event that sets a bit.
 * A line in every clk_half cycle (Throughput) is held where the port shows
@@ -765,8 +843,9 @@ What is not checked
 * The conditions that hold ``msg_ann_in_ready`` low. Those of
   ``capN_ready`` are checked only as far as `Capture ready`_ says.
 * A ``STATUS`` clear in the same cycle as a new error.
-* Register bits that the register table does not define, such as ``CTRL``
-  bits 31:3 and ``BASE_HI`` bits 31:8.
+* Register bits that the register table does not name, which read as zero,
+  such as ``CTRL`` bits 31:3 and ``BASE_HI`` bits 31:8; only ``STATUS``
+  bits 31:8 and, from release 1.3, ``OVERFLOW`` bits 31:4 are checked.
 * Early sums that saturate at ``2^33 - 1``.
 * The data of a draw whose early sum was wrong beyond its two possible places,
   and any draw after it: the runs end at such a draw.
@@ -928,49 +1007,60 @@ writes a line in every slot at all four changes, played alone and in the
 (``scripts/findings.sh``) plays the cases of ``tests/findings/index.txt`` and
 fails while any of them fails. It passes at once when none is listed.
 
-One known miss is listed, ``token_late_pad_without_row``. It was found with
-random runs of seeds other than the bench's, played on the simulator models
-that sign-off builds for its mutant check (``+signoff_mutant=150`` selects the
-unchanged design), on the product (``build/signoff-bench`` of ``make ci``) and
-on the derivative (``build/sob16/signoff``), both at commit ``2956700``.
-Seeds 1 to 400 of ``+test=random`` were run on the derivative with two of its
-surviving mutants planted, and the ten seeds that failed were played again on
-the unchanged derivative and product. All ten fail on the derivative and nine
-on the product. The product was not run on the other 390 seeds.
+One known miss is listed in ``tests/findings``, ``reserve_used_by_closes``.
+Storage is full, credits are held, and 29 small draws follow on one engine.
+From release 1.5 each of them, once it is the oldest unclosed draw and its
+last beat has been taken, takes a reserve row whatever its chain holds (the
+repair of ``token_late_pad_without_row``). Draws 2 to 17 close so, and the
+free map is then empty while three rows still count as free, held in the
+other engine's allocator registers, so capture's ready stays high. Draw 18's
+last beat is taken, finds no row, and its token goes out 559 clk_qtr cycles
+after it arrives. On the release 1.3 sources draw 2's token already waits 846.
+Capture would have to hold ready low in that state, which the interface's
+Capture conditions allow (storage has no room under the reserve rule), but
+the free count does not show it. ``make findings`` fails while the case does.
+
+Random runs with seeds other than the bench's were played on the patched
+copies of release 1.5 and on the release 1.3 sources: ``+test=random`` with
+seeds 1 to 400 at 12, 16 and 20 banks. The repairs change only two seeds at
+12 banks (101 and 345 no longer send late tokens). These failures remain,
+at the same seeds and with the same messages before and after the repairs:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - failure
-     - seeds, product
-     - seeds, derivative
-   * - a token sent 10 to 143 clk_qtr cycles after it arrived, against four
+     - seeds, 12 banks
+     - seeds, 16 and 20 banks
+   * - a token sent 9 to 141 clk_qtr cycles after it arrived, against four
        (Tokens and announcements, Timing)
+     - 57, 112, 151, 328
      - 57, 101, 112, 151, 328
-     - 57, 101, 112, 151, 328
-   * - ``CREDIT`` at rest 1 to 4 below the credits returned and not spent
+   * - ``CREDIT`` at rest below the credits returned and not spent
        (Fabric credits)
-     - 101, 115, 130, 165, 252
+     - 66, 78, 90, 101, 115, 130, 165, 252, 286, 345, 375
      - 115, 130, 165, 215, 252
 
-The late tokens come where storage is full. The case builds one of them on
-purpose. A draw's last stream ends on an odd dword, so its padded word needs a
-new row after the close, and the reserve rule (:doc:`microarchitecture`,
-Reserve rule) gives one only to a chain that holds fewer than two rows. The
-draw therefore stays open until the drain frees a row, which it can do only
-once the draw's token has come. That mechanism was read from the RTL and the
-case's timing; no probe of the row state was run. A 16-bank copy (streams of
-1951, 1920, 1920 and 1920 dwords) fails in the same way on the derivative,
-and 15 of 400 random variants of ``pad_flag_behind_held_beat_16`` fail on
-the unchanged derivative, every one of them in token timing. The credit
-failures were not analysed, so it is not known whether the block or the
-bench's count is at fault, and no directed case stands for them. Both kinds
-are open in the product of release 1.3 and in the derivative, and ``make
-findings`` fails while the case does.
+In the late tokens that remain, the draw's single last beat waits in the
+skid register for the slot of the draw 32 earlier, with rows free. The
+interface counts the bound from edge ``L``, when that beat can enter storage,
+and by it these tokens are on time, except the token of draw 54 of seed 101
+at 16 and 20 banks, which was not analysed further. The bench counts from the
+edge that took the beat, so it fails them all. The credit failures were not
+analysed, so it is not known whether the block or the bench's count is at
+fault, and no directed case stands for them.
 
-Before this, no known miss was listed. The last one, ``order_fault_after_next_lookup``
-(review row D23), is now the last case of the ``cases`` run. An announcement
+Two more tests fail on seeds other than the bench's, on the release 1.3
+sources and with the repairs alike, and were not analysed:
+``+test=reset_core`` with seeds 3 and 4 (the bench finds the first beat after
+a lone core reset taken 2 to 7 core cycles after the edge ``R + 3`` that the
+interface gives, and once at an edge before the reset ended) and ``+test=reset_half`` with seeds 3 to 5
+(dwords of one stream are never written after a lone half reset and the
+traffic does not end).
+
+An earlier known miss, ``order_fault_after_next_lookup`` (review row D23),
+is a case of the ``cases`` run. An announcement
 with a wrong slot arrives after the drain sequencer has completed the next
 draw's early sum from a partial entry and before the token engine's chain
 step. Early sums then stop, but the sequencer keeps the destination, so the
