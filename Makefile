@@ -5,8 +5,9 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-# Design: sob, the product (release 1.3), or sob16, its 16-bank derivative (sob16/sob16.mk). Each has its own
-# design description, sign-off configuration, layout settings and build folder.
+# Design: sob, the product, or sob16, its 16-bank derivative (sob16/sob16.mk). Both are built from release 1.2's
+# sources with the patches of the later releases, applied to a copy in the build folder. Each has its own design
+# description, sign-off configuration, layout settings and build folder.
 VARIANT ?= sob
 ifeq ($(VARIANT),sob)
 N_BANKS ?= 12
@@ -14,7 +15,7 @@ VARIANT_BUILD := build
 DESIGN_JSON := design.json
 CONFIG := signoff/sob.toml
 FLOW_CONFIG := flow/config.mk
-VARIANT_SRC :=
+VARIANT_SRC := build/src/patched
 REPORTS_DIR := doc/reports
 else ifeq ($(VARIANT),sob16)
 N_BANKS := 16
@@ -109,8 +110,8 @@ endif
 # Hand-off views, pin order and the divider-align simulation
 include flow/handoff.mk
 
-# Release 1.3 ECO on the routed design
-include eco/eco.mk
+# The product's patched sources
+include src.mk
 
 # The 16-bank derivative
 include sob16/sob16.mk
@@ -130,28 +131,27 @@ early-synth: $(SYNTH_NETLIST)
 
 # Testbench on the RTL
 .PHONY: fourstate
-fourstate:
+fourstate: $(VARIANT_SRC)
 	scripts/fourstate.sh
 
-bench:
+bench: $(VARIANT_SRC)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(VARIANT_BUILD)/signoff-bench
 
 # Share of the edges that pass each clock gate in the workload run
 .PHONY: gate-duty
-gate-duty:
+gate-duty: $(VARIANT_SRC)
 	scripts/gate_duty.sh
 
 # Known misses: the cases of tests/findings, each failing on the current design
 .PHONY: findings
-findings:
+findings: $(VARIANT_SRC)
 	scripts/findings.sh
 
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model
 
-# Landing checks of both designs side by side: the product, with the testbench of the release 1.3 ECO on its
-# patched copy, and the derivative through placement. Each runs in a make of its own without a job server, since the
+# Landing checks of both designs side by side, each through placement. Each runs in a make of its own without a job server, since the
 # layout flow's makefile does not build its stages in parallel; the derivative's log follows the product's.
 .PHONY: ci-sob
 ci:
@@ -163,33 +163,40 @@ ci:
 	echo "ci: log of the derivative's checks"; cat build/ci-sob16.log; \
 	exit $$status
 
-ci-sob: check-tools bench eco-bench fourstate synth place layout-check early
+ci-sob: check-tools bench fourstate synth place layout-check early
 	@test -n "$(PLACED_NETLIST)" || { echo "ci: flow/flow.mk names no PLACED_NETLIST"; exit 1; }
 	$(PYTHON) scripts/cell_count.py $(PLACED_DEF)
 	$(MAKE) eq EQ_NETLIST=$(PLACED_NETLIST) EQ_DIR=$(VARIANT_BUILD)/eq-placed
 
-# Whole sign-off, from a clean checkout to GDS: the base design of release 1.2 and the release 1.3 ECO on it, both
-# configurations, and the project's own checks on the ECO's layout
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_SRC)/patched
+# Whole sign-off of the product, from a clean checkout to GDS: its sign-off run, the project's own checks on its
+# layout and the known misses. The derivative's is 'make signoff-sob16'.
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(VARIANT_SRC)
 	@test "$(VARIANT)" = sob || { echo "signoff: the product's release run; make signoff-sob16 runs the derivative's"; exit 1; }
-	@test -n "$(FINAL_DEF)" -a -n "$(FINAL_GDS)" || { echo "signoff: flow/flow.mk names no FINAL_DEF and FINAL_GDS"; exit 1; }
+	$(PYTHON) scripts/cell_count.py $(SYNTH_NETLIST)
 	$(PYTHON) scripts/cell_count.py $(FINAL_DEF)
-	$(PYTHON) scripts/cell_count.py $(ECO_FINAL_DEF)
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff-eco || status=1; \
-	scripts/fourstate.sh || status=1; \
-	$(MAKE) eco-own || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out $(VARIANT_BUILD)/signoff || status=1; \
+	$(MAKE) own || status=1; \
 	$(MAKE) signoff-excerpt || status=1; \
 	scripts/findings.sh || status=1; \
 	exit $$status
 
-# Short excerpts of both runs' reports and their before-and-after table, committed beside the slack table
+# The project's own checks on a design's layout: four-state reset, scan shift through every chain, clocks,
+# cross-ratio slack, clock gates, floorplan and scan targets, divider alignment, pin order, and the hand-off views
+# from its database and sign-off run
+.PHONY: own
+own: $(FINAL_DEF) $(FINAL_GDS) $(VARIANT_SRC)
+	@status=0; \
+	FOURSTATE_DIR=$(VARIANT_BUILD)/tb/fourstate scripts/fourstate.sh || status=1; \
+	SCAN_DIR=$(VARIANT_BUILD)/scan scripts/scan_shift.sh $(FLOW_RESULTS)/6_final.v || status=1; \
+	$(MAKE) clock-report slack-table gate-checks CLOCK_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) layout-check-final || status=1; \
+	$(MAKE) divider-align pin-order handoff || status=1; \
+	exit $$status
+
+# Short excerpt of the sign-off report, committed beside the slack table
 signoff-excerpt:
-	$(PYTHON) scripts/signoff_excerpt.py build/signoff/report.json doc/reports/signoff.rst
-	$(PYTHON) scripts/signoff_excerpt.py build/signoff-eco/report.json doc/reports/signoff_eco.rst
-	$(PYTHON) scripts/release_compare.py build/signoff/report.json build/signoff-eco/report.json \
-	  doc/reports/release_compare.rst --old-name "release 1.2 (base)" --new-name "release 1.3 (ECO)"
+	$(PYTHON) scripts/signoff_excerpt.py $(VARIANT_BUILD)/signoff/report.json $(REPORTS_DIR)/signoff.rst
 
 clean:
 	rm -rf build/*

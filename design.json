@@ -1,29 +1,29 @@
 {
   "top": "sob",
   "files": [
-    "rtl/sob_clock_divider.sv",
-    "rtl/sob_clock_mux.sv",
-    "rtl/sob_clock_gate.sv",
-    "rtl/sob_clock_hub.sv",
-    "rtl/sob_reset_sync.sv",
-    "rtl/sob_phase.sv",
-    "rtl/sob_scan_out.sv",
-    "rtl/sob_sram_256x64.sv",
-    "rtl/sob_sram_64x28.sv",
-    "rtl/sob_capture_engine.sv",
-    "rtl/sob_capture.sv",
-    "rtl/sob_storage_alloc.sv",
-    "rtl/sob_bank_slice.sv",
-    "rtl/sob_bank_array.sv",
-    "rtl/sob_count_table.sv",
-    "rtl/sob_drain_sequencer.sv",
-    "rtl/sob_drain_rotator.sv",
-    "rtl/sob_drain_line_buffer.sv",
-    "rtl/sob_drain_merge.sv",
-    "rtl/sob_drain.sv",
-    "rtl/sob_token_engine.sv",
-    "rtl/sob_reg_port.sv",
-    "rtl/sob.sv"
+    "build/src/rtl/sob_clock_divider.sv",
+    "build/src/rtl/sob_clock_mux.sv",
+    "build/src/rtl/sob_clock_gate.sv",
+    "build/src/rtl/sob_clock_hub.sv",
+    "build/src/rtl/sob_reset_sync.sv",
+    "build/src/rtl/sob_phase.sv",
+    "build/src/rtl/sob_scan_out.sv",
+    "build/src/rtl/sob_sram_256x64.sv",
+    "build/src/rtl/sob_sram_64x28.sv",
+    "build/src/rtl/sob_capture_engine.sv",
+    "build/src/rtl/sob_capture.sv",
+    "build/src/rtl/sob_storage_alloc.sv",
+    "build/src/rtl/sob_bank_slice.sv",
+    "build/src/rtl/sob_bank_array.sv",
+    "build/src/rtl/sob_count_table.sv",
+    "build/src/rtl/sob_drain_sequencer.sv",
+    "build/src/rtl/sob_drain_rotator.sv",
+    "build/src/rtl/sob_drain_line_buffer.sv",
+    "build/src/rtl/sob_drain_merge.sv",
+    "build/src/rtl/sob_drain.sv",
+    "build/src/rtl/sob_token_engine.sv",
+    "build/src/rtl/sob_reg_port.sv",
+    "build/src/rtl/sob.sv"
   ],
   "inc": [],
   "defines": [],
@@ -59,14 +59,14 @@
   "bench": {
     "top": "sob_tb",
     "files": [
-      "tb/sob_tb_base.sv",
-      "tb/sob_ref_model.sv",
-      "tb/sob_tb_env.sv",
-      "tb/sob_tb.sv"
+      "build/src/tb/sob_tb_base.sv",
+      "build/src/tb/sob_ref_model.sv",
+      "build/src/tb/sob_tb_env.sv",
+      "build/src/tb/sob_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -81,7 +81,7 @@
       "+test=reset_qtr",
       "+test=reset_full",
       "+test=random +seed=2",
-      "+test=cases"
+      "+test=cases +case_dir=build/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,14 +4,22 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 tools_mk=${TOOLS_MK:-tools/tools.mk}
-folder=tests/cases
 name=${1:-}
 name=${name%.txt}
 if [ -z "$name" ]; then
-    echo "play_case: FAIL: name a case of $folder (scripts/play_case.sh NAME)"
+    echo "play_case: FAIL: name a directed case (scripts/play_case.sh NAME [DESIGN_JSON])"
     exit 1
 fi
+
+# Take the design and bench sources from the design description: the second argument, else DESIGN_JSON, else
+# design.json
+design_json=${2:-${DESIGN_JSON:-design.json}}
+test -f "$design_json" || { echo "play_case: FAIL: no design description $design_json"; exit 1; }
+
+# The case folder is the first data folder of the design description's bench
+folder=$(python3 -c 'import json; print(json.load(open("'"$design_json"'"))["bench"]["data"][0])')
 test -f "$folder/$name.txt" || { echo "play_case: FAIL: no case $folder/$name.txt"; exit 1; }
+
 # A folder of its own for each run: sign-off plays the clean and the faulty
 # copy side by side, and a copy's build folder may be the same link
 mkdir -p build/tb/play
@@ -23,10 +31,6 @@ mkdir -p "$out/case"
 cp "$folder/$name.txt" "$out/case/"
 printf '%s.txt\n' "$name" > "$out/case/index.txt"
 
-# Take the design and bench sources from the design description: the second argument, else DESIGN_JSON, else
-# design.json
-design_json=${2:-${DESIGN_JSON:-design.json}}
-test -f "$design_json" || { echo "play_case: FAIL: no design description $design_json"; exit 1; }
 rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("'"$design_json"'"))["files"]))')
 bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("'"$design_json"'"))["bench"]["files"]))')
 bench_top=$(python3 -c 'import json; print(json.load(open("'"$design_json"'"))["bench"]["top"])')

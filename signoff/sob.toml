@@ -54,12 +54,19 @@ reason = "each announced byte size is a 28-bit dword count times 4, so its two l
 name = ["u_clock_hub/u_divider/*"]
 reason = "the divider's two count flops make the enables of the hub's clock gates, so they are clocked from the end of the trunk, ahead of the core tree, and never from it; div_align, which they load, is timed against their real clock arrival at every corner"
 
-# Faults
+# Faults: each is planted in the sources or in a patch of a later release, from which build/src is made
 [[fault]]
 name = "order_fault_chain_step"
 patch = "tests/faults/order_fault_chain_step.patch"
+build = "make src"
 command = "scripts/play_case.sh order_fault_after_next_lookup"
 says = "STATUS.early_mismatch is clear, expected set"
+
+[[fault]]
+name = "overflow_set_at_limit"
+patch = "tests/faults/overflow_set_at_limit.patch"
+build = "make src"
+fails = "bench"
 
 # Power, 10% under release 1.1's 103.4 mW on the same workload run, window and corner
 [[goal]]

@@ -1,11 +1,11 @@
-# sob16: the 16-bank derivative of release 1.3
+# sob16: the 16-bank derivative of the product
 #
-# Its sources are release 1.3's function, the RTL and bench of release 1.2 with the OVERFLOW patches, at sixteen
-# banks. Any target of the Makefile builds the derivative with VARIANT=sob16 (synth, place, early, bench, cts,
+# Its sources are the product's, the RTL and bench of release 1.2 with the OVERFLOW patches and the repairs, at
+# sixteen banks. Any target of the Makefile builds the derivative with VARIANT=sob16 (synth, place, early, bench, cts,
 # grt, route, final, gds, clock-report and the rest); its results go to build/sob16.
 
 SOB16_SRC     := build/sob16/src
-SOB16_PATCHES := eco/overflow_rtl.patch eco/overflow_tests.patch sob16/n_banks.patch sob16/bench.patch sob16/cases.patch
+SOB16_PATCHES := eco/overflow_rtl.patch eco/overflow_tests.patch repair/rtl.patch repair/tests.patch sob16/n_banks.patch sob16/bench.patch sob16/cases.patch
 SOB16_SOURCES  = $(sort $(wildcard rtl/*.sv rtl/files.f tb/*.sv tests/cases/*.txt))
 
 .PHONY: sob16-src signoff-sob16 sob16-signoff sob16-own sob16-bench sob16-ci ci-sob16
@@ -45,18 +45,10 @@ sob16-signoff: $(FINAL_DEF) $(FINAL_GDS) $(SOB16_SRC)/patched
 	$(PYTHON) scripts/signoff_excerpt.py $(VARIANT_BUILD)/signoff/report.json $(REPORTS_DIR)/signoff.rst || status=1; \
 	exit $$status
 
-# The project's own checks on the derivative's layout: four-state reset, scan shift through every chain, clocks,
-# cross-ratio slack, clock gates, floorplan and scan targets, divider alignment, pin order, and the hand-off views
-# from its database and sign-off run
+# The project's own checks on the derivative's layout ('make own' in the Makefile)
 sob16-own: $(FINAL_DEF) $(FINAL_GDS) $(SOB16_SRC)/patched
 	$(sob16_guard)
-	@status=0; \
-	FOURSTATE_DIR=$(VARIANT_BUILD)/tb/fourstate scripts/fourstate.sh || status=1; \
-	SCAN_DIR=$(VARIANT_BUILD)/scan scripts/scan_shift.sh $(FLOW_RESULTS)/6_final.v || status=1; \
-	$(MAKE) clock-report slack-table gate-checks CLOCK_ODB=$(FINAL_ODB) || status=1; \
-	$(MAKE) layout-check-final || status=1; \
-	$(MAKE) divider-align pin-order handoff || status=1; \
-	exit $$status
+	$(MAKE) own
 
 # Testbench of the derivative, and its landing checks through global placement
 sob16-bench: $(SOB16_SRC)/patched
