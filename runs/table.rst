@@ -439,3 +439,24 @@ below the table.
      - 0 (drc passed)
      - 23,235.5, 50.7% utilization
      - :doc:`release-1.4`
+   * - product-rerun-1
+     - product, ``make signoff`` in a fresh clone of ``dfbcf40``: the base
+       configuration SIGNOFF OPEN, 28 passed, the output and storage-fill
+       goals open; the ECO configuration stopped after its lock check
+     - +12.0
+     - 0
+     - +6.6
+     - n/a
+     - 0 (drc passed)
+     - 21,651, 52.1% utilization
+     - :doc:`product-rerun-1`
+   * - repair-1
+     - release 1.5 sources, both designs through the flow's GDS; the
+       product first in the table's columns, the derivative's in brackets
+     - +23.2 (+18.8), flow extraction
+     - not read
+     - +10.1 (+10.0)
+     - 1,592 (366)
+     - 0 (0), router
+     - not read
+     - :doc:`repair-1`
