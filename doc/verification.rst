@@ -957,6 +957,22 @@ run with the test that answers it, or the reason that none does.
        sums have stopped. Its lines go to the same place, later, and the
        interface gives no bound on that time.
 
+On the release 1.5 sources the mutants are drawn anew from the changed RTL.
+The bench run of CI at ``968597b`` (``signoff run signoff/sob.toml --only
+lock,design,bench,coverage,mutants``) covers 99.57% of lines and 98.99% of
+branches and catches 25 of 30 mutants (83.3%, against 85%) and 18 of 20 in
+control logic (90%). The survivors over all modules are 1, 6, 14 and 21, as
+above, and 4, which is the derivative's mutant 30 (``from_drain >= 64`` in
+``slot_free``, compared with 96) at the announcement path's use; the reason
+given below for mutant 30 holds for it. Since release 1.5 a beat that carries
+the oldest draw's padded word may take a reserve row once that draw's last
+beat is taken, so a wrong pad flag now also gives such a beat its claim, and
+55 variants of the full-storage cases at 12 banks, with the padded word on
+several chains and engine 0's start moved by up to 11 cycles either way, and
+240 random variants passed on the mutant model as on the clean one. The
+control survivors are 97 and 100 (``mismatch_off`` never set). The shortfall
+is listed in ``signoff/pending``.
+
 The case ``engines_odd_streams`` catches three mutants through one or two
 events at an exact cycle, and the player's idle cycles depend on the case's
 place in the index, so it stays at position 17. New cases are added after
