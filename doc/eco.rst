@@ -6,7 +6,10 @@ to the routed design of release 1.2 by an engineering change order. The RTL,
 constraints, macros and flow scripts of release 1.2 stay as they are, so that
 ``make`` still rebuilds the release-1.2 database, and the ECO is a script that
 starts from that database. This page is the plan of the change and of its
-checks.
+checks. From release 1.5 the product is laid out anew from the patched
+sources, and the ECO's scripts and configuration are outside the build: they
+run at ``3354fc9``, where ``make signoff`` builds release 1.2's base and the
+ECO on it.
 
 The change
 ----------

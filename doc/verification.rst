@@ -967,7 +967,7 @@ above, and 4, which is the derivative's mutant 30 (``from_drain >= 64`` in
 given below for mutant 30 holds for it. Since release 1.5 a beat that carries
 the oldest draw's padded word may take a reserve row once that draw's last
 beat is taken, so a wrong pad flag now also gives such a beat its claim, and
-55 variants of the full-storage cases at 12 banks, with the padded word on
+65 variants of the full-storage cases at 12 banks, with the padded word on
 several chains and engine 0's start moved by up to 11 cycles either way, and
 240 random variants passed on the mutant model as on the clean one. The
 control survivors are 97 and 100 (``mismatch_off`` never set). The shortfall

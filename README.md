@@ -15,71 +15,73 @@ sob16 below).
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed design of release 1.3 (`make layout-picture-final`
-on the ECO's DEF): the bank field in the middle, the count SRAMs on the west
-side, capture along the south edge, the token engine and register port along
-the north edge, the drain in the east strip, and the M7 supply straps. Signal
-wires and fill are not drawn.
+The picture is the routed design of release 1.5 (`make layout-picture-final`):
+the bank field in the middle, the count SRAMs on the west side, capture along
+the south edge, the token engine and register port along the north edge, the
+drain in the east strip, and the M7 supply straps. Signal wires and fill are
+not drawn.
 
-## Release 1.3
+## Release 1.5
 
-Release 1.3 adds the `OVERFLOW` register at word 0x04: one sticky bit per
-buffer, set when this die drops a dword of that stream at its limit, cleared
-by a write of 1 or a full reset (`doc/interface.rst`, Register port). It is
-made by an ECO on the routed database of release 1.2, as `doc/eco.rst`
-describes. The RTL, constraints, macros and flow of release 1.2 are unchanged,
-so `make` still rebuilds release 1.2's database. The RTL and test changes are
-patches in `eco/` that `make eco-src` applies to a copy in `build/eco/src`,
-and `eco/overflow.tcl` adds the change to the routed database: 61 logic cells
-and 4 scan flops, found by comparing a synthesis of the patched RTL with the
-routed netlist, placed with every start cell locked, routed, and repaired at
-the touched endpoints only. The ECO has its own sign-off configuration,
-`signoff/sob_eco.toml`, with the same limits, every goal of the base
-configuration, a `[frozen]` table and its own targets.
+Release 1.5 is the product of this commit, and the derivative `sob16` is
+built from the same sources (below). It repairs four faults of the RTL that
+release 1.3 and release 1.4 have:
 
-**The design is not signed off.** `make signoff` from a fresh clone of
-`4ba6541` (`runs/release-1.3.rst`; later commits add records and the
-before-and-after table's generator) gave
-SIGNOFF OPEN in both configurations, with 28 checks passed in each and only
-the output goal open. The ECO configuration passed every check in both modes
-at SS, TT and FF, with frozen at 65 cells added, 11 removed, 0 moved and 273
-nets rerouted against targets of 100, 132, 0 and 400, power 75.37 mW against
-the 93.0 goal, worst setup +12.2 ps and worst hold +6.6 ps. The base
-configuration rebuilt release 1.2's routed DEF byte for byte and its fault
-entry passed. Every own script passed on the ECO's layout, and
-`doc/reports/release_compare.rst` sets both runs' figures side by side.
+* a draw whose count write completes in the first cycle of a lone core reset
+  was never announced or forwarded, and the ring stopped 32 draws later;
+* a token that arrived while another count read was in flight left one or two
+  clk_qtr cycles late;
+* after `STATUS.ann_order`, a draw whose early sum was still partial was
+  written at an early sum before its token, or after it at the early sum
+  rather than the token's offset;
+* in full storage, a draw whose last or padded word needed a row after its
+  last beat waited for the drain, and its token went out up to 143 clk_qtr
+  cycles late (the known miss of release 1.3).
 
-The output goal, 255.4 against 256 bits per core cycle, stays open in both
-configurations and is listed in `signoff/pending` with its cause. Of the
-workload window's 5 lost line slots, 4 are lost by an ideal drain too
-(255.5), because the drain has caught up with a long draw of one engine that
-still arrives at half the output rate, and 1 follows a draw of 128 bytes,
-under the 256 bytes of the Throughput conditions (`runs/rate-1.rst`,
-specification, Draw changes).
+`doc/microarchitecture.rst` gives the rules as they are now, and
+`doc/verification.rst` (Release 1.5 cases) the eight cases that fail on the
+release 1.3 sources and pass with the repairs, and the bench's new checks.
 
-The testbench plays the case of review row D23, which release 1.2 listed as a
-known miss (`runs/bench-6.rst`). Random runs with seeds other than the
-bench's later found two misses that release 1.3 has. In full storage a draw
-whose last stream ends on an odd dword waits for its padded word's row, and
-its token goes out up to 143 clk_qtr cycles after it arrives, against four.
-In other seeds `CREDIT` reads 1 to 4 below the credits returned and not
-spent, which is not yet analysed. `tests/findings/token_late_pad_without_row`
-builds the first, and `make findings` fails on it (`doc/verification.rst`,
-Known misses). A
-sign-off fault takes the fix of `5182291` out of the RTL, and the case must
-then fail.
+The sources are release 1.2's RTL, bench and cases in `rtl/`, `tb/` and
+`tests/cases/`, which stay as they are, with patches applied to a copy in
+`build/src` (`make src`): `eco/overflow_rtl.patch` and
+`eco/overflow_tests.patch` (the `OVERFLOW` register of release 1.3), then
+`repair/rtl.patch` and `repair/tests.patch` (release 1.5). `design.json`
+names the copy. The product is laid out anew from it with the flow of release
+1.2, and `make signoff` signs it off with `signoff/sob.toml`.
 
-Release 1.3 is the product in this commit: `make signoff` rebuilds it, base
-and ECO, and both routed DEFs come out byte-equal to those of the release-1.3
-run (`runs/variant-1.rst`, and again at `2956700` in `runs/release-1.4.rst`),
-although the derivative's work changed shared scripts. The product's whole
-sign-off has not been run again since the ECO configuration gained its fault
-entry and the shared scripts changed; that fault was played alone and caught,
-and the rerun is open (`runs/release-1.4.rst`, The product). The derivative,
-release 1.4, is rebuilt with `make signoff-sob16` (below). Release 1.2 (`7c5c030`, `runs/release-1.2.rst`) and release 1.1
-(`e45c47b`, `runs/release-1.1.rst`) are rebuilt from their own commits: check
-one out in a fresh clone and run `make signoff`. The base design of this
-commit is release 1.2's layout, and `make final` rebuilds it alone.
+SIGNOFF_RELEASE_1_5
+
+The output goal, 255.4 against 256 bits per core cycle, stays open and is
+listed in `signoff/pending` with its cause. Of the workload window's 5 lost
+line slots, 4 are lost by an ideal drain too (255.5), because the drain has
+caught up with a long draw of one engine that still arrives at half the
+output rate, and 1 follows a draw of 128 bytes, under the 256 bytes of the
+Throughput conditions (`runs/rate-1.rst`, specification, Draw changes). The
+token delay that storage hides, 735 core cycles against the requirement's
+768 (64 a bank), is missed and listed too: 8 reserve rows and 8 open rows of
+each bank's 256 stay out of a late draw's reach.
+
+Known misses (`doc/verification.rst`, Known misses): with credits held, a
+run of small draws after full storage uses up the reserve rows while three
+rows still count as free, and a token goes out 559 clk_qtr cycles late
+(`tests/findings/reserve_used_by_closes`; `make findings` fails on it). With
+seeds other than the bench's, `CREDIT` at rest reads below the credits
+returned and not spent (not analysed), one token at 16 and 20 banks is late
+by the interface's bound (not analysed), and lone core and half resets fail
+in `+test=reset_core` seeds 3 and 4 and `+test=reset_half` seeds 3 to 5 (not
+analysed); each also fails on the release 1.3 sources.
+
+Earlier releases are rebuilt from their own commits: check one out in a fresh
+clone and run `make signoff`. Release 1.3 (`4ba6541`, `runs/release-1.3.rst`)
+was made by an ECO on release 1.2's routed database (`doc/eco.rst`). Its
+scripts and configuration (`eco/eco.mk`, `eco/overflow.tcl`, `eco/cones.py`,
+`eco/hold_correlation.py`, `eco/design.json`, `signoff/sob_eco.toml`) stay in
+the tree outside the build and CI, and run at `3354fc9`, where `make signoff`
+builds release 1.2's base and the ECO on it and signs off both
+(`runs/product-rerun-1.rst`). Release 1.2 is `7c5c030`
+(`runs/release-1.2.rst`) and release 1.1 `e45c47b` (`runs/release-1.1.rst`).
+The derivative's release 1.4 is `5ad1dab` (`runs/release-1.4.rst`).
 
 ## Targets and results
 
@@ -113,8 +115,9 @@ of `4ba6541`), ECO configuration, unless the run column says otherwise.
 
 `sob16` is the 16-bank derivative for the die variant that needs 32 KiB of
 storage: 16 bank SRAMs of 256x64 and the two 64x28 count SRAMs, 18 macros,
-hiding 982 core cycles of token delay (the requirement is 1,024, a listed miss). Its function is release 1.3's, with
-`OVERFLOW` (`INFO` reads 16 banks), and its ports, pin order, clocks, modes,
+hiding 982 core cycles of token delay (the requirement is 1,024, a listed
+miss). Its function is the product's, with `OVERFLOW` and the repairs of
+release 1.5 (`INFO` reads 16 banks), and its ports, pin order, clocks, modes,
 port budgets, layers and clock budgets are the product's
 (`doc/specification.rst`, Derivative sob16). It is a flat block of
 336 x 212 um, whose outline, pins, clock plan and grid `doc/floorplan.rst`
@@ -122,15 +125,16 @@ derives.
 
 ![Routed layout of sob16](doc/layout_sob16.png)
 
-The picture is the derivative's routed design (`make layout-picture-final
-VARIANT=sob16`): two rows of four bank pairs in the middle, the rest laid out
-as in the product.
+The picture is the derivative's routed design of release 1.4 (`make
+layout-picture-final VARIANT=sob16` at `5ad1dab`): two rows of four bank
+pairs in the middle, the rest laid out as in the product.
 
-Its sources are release 1.3's, made by patches in a copy in `build/sob16/src`:
-`eco/overflow_rtl.patch` and `eco/overflow_tests.patch`, then
-`sob16/n_banks.patch` (the default of `N_BANKS` set to 16, one line),
-`sob16/bench.patch` (the testbench takes its bank count from `INFO`) and
-`sob16/cases.patch` (16-bank copies of four directed cases). Every target of
+Its sources are the product's, made by patches in a copy in
+`build/sob16/src`: `eco/overflow_rtl.patch`, `eco/overflow_tests.patch`,
+`repair/rtl.patch` and `repair/tests.patch`, then `sob16/n_banks.patch` (the
+default of `N_BANKS` set to 16, one line), `sob16/bench.patch` (the testbench
+takes its bank count from `INFO`) and `sob16/cases.patch` (16-bank copies of
+seven directed cases). Every target of
 the Makefile builds the derivative with `VARIANT=sob16`, into `build/sob16`,
 with its own design description (`sob16/design.json`), sign-off
 configuration (`signoff/sob16.toml`, with the limits of
@@ -138,8 +142,6 @@ configuration (`signoff/sob16.toml`, with the limits of
 include the product's). `make signoff-sob16` builds it from a clean checkout
 to GDS and runs its sign-off and the project's own scripts on its layout.
 
-| target | specification | measured | run |
-|---|---|---|---|
 Every figure is from the release-1.4 run (`runs/release-1.4.rst`, `make
 signoff-sob16` in a fresh clone of `5ad1dab`) unless the run column says
 otherwise.
@@ -160,14 +162,16 @@ otherwise.
 | token delay hidden by storage | 64 core cycles per bank: 1,024 at 16 banks | **982, missed**: the usable rows give 960 (`doc/specification.rst`, Sizes); listed in `signoff/pending` | release-1.4 |
 | input, output throughput | 256 bits per core cycle | 256.0; **255.4 output, open** (255.5 for an ideal drain) | release-1.4 |
 
-**Release 1.4 is the derivative, and it is not signed off.** `make
-signoff-sob16` from a fresh clone of `5ad1dab` gave SIGNOFF OPEN: 28 checks
-passed in both modes at SS, TT and FF, and only the output goal is open,
-listed in `signoff/pending` with the product's cause. Every own script passed
-on its layout. The first release run, at `2956700`, failed on the mutant
-score and on the timing audit's time-out (`runs/sob16-signoff-3.rst`), which
-a case for the sign-off's form of survivor 0 and a tripled time-out fixed.
-The known misses above hold for the derivative too.
+**The derivative of this commit is not signed off.** With the repairs of
+release 1.5 it is laid out (`runs/repair-1.rst`: routed with no violation,
+worst setup +18.8 ps and hold +10.0 ps in the flow's own extraction), and its
+sign-off run is still to come. The table's figures are those of release 1.4,
+without the repairs: `make signoff-sob16` from a fresh clone of `5ad1dab`
+gave SIGNOFF OPEN, 28 checks passed in both modes at SS, TT and FF, and only
+the output goal open, listed in `signoff/pending` with the product's cause;
+every own script passed on its layout. The storage goal then asked for 960;
+the locked limit is now the requirement's 1,024, which 982 misses, and the
+miss is listed. The known misses above hold for the derivative too.
 
 ## Hand-off views
 
@@ -176,11 +180,9 @@ sign-off's parasitics: `sob.gds`, `sob.lef` (pins, obstructions up to M7,
 supply pins on the M7 straps), `sob_ss.lib` and `sob_ff.lib` (func mode),
 `sob.v`, `sob_ss.spef` and `sob_ff.spef`, and stand-alone SDC for func and
 shift at SS and FF. Each view is read back, and each SDC's slacks are compared
-with the sign-off's. For release 1.3, `make signoff` (through `make eco-own`)
-writes the same views from the ECO's database and sign-off run into
-`build/handoff-eco/`; in the release-1.3 run every read-back passed, and the
-slacks of 117,581 to 117,590 endpoints a mode and corner were within 1.40 ps
-of the sign-off's. None is committed. `doc/integration.rst` gives the
+with the sign-off's. `make signoff` (through `make own`) writes them from the
+product's layout and sign-off run, and `make signoff-sob16` from the
+derivative's into `build/sob16/handoff/`. None is committed. `doc/integration.rst` gives the
 integration notes and the pin-order tables.
 
 ## Using it
@@ -195,32 +197,27 @@ synthesis, layout, simulation and equivalence tools that `tools/README.rst`
 names with their versions and the step each runs. `make ci` runs the product's checks and the derivative's side by side. For
 the product it runs
 `signoff run signoff/sob.toml --only lock,design,bench,coverage,mutants` (the
-testbench's twelve runs on the RTL, line and branch coverage, and the
-mutants), the same lock, design and bench checks of the ECO configuration on
-the patched copy (`make eco-bench`), the four-state reset simulation,
+testbench's twelve runs on the patched RTL, line and branch coverage, and the
+mutants), the four-state reset simulation,
 synthesis, the layout flow through detailed placement, the layout target
 check, the early sign-off run on the placed design, and the equivalence proof
 of the placed netlist against the RTL. For the derivative it runs the lock,
 design and bench checks of `signoff/sob16.toml`, synthesis, the flow through
 detailed placement, the layout target check and the early sign-off run
-(`make ci-sob16`). It passed in a fresh clone with no home folder and a bare environment in
-16 minutes at commit `5ad1dab`, and in 21 minutes at `2956700` beside a sign-off run of the derivative (`runs/release-1.4.rst`).
+(`make ci-sob16`). CI_RESULT
 
-`make signoff` rebuilds everything from a clean checkout to GDS: the base
-design of release 1.2 and the ECO on it. It runs the whole sign-off of both
-configurations (`signoff/sob.toml` on the base layout, `signoff/sob_eco.toml`
-on the ECO's, both modes at SS, TT and FF, every check, one after the other
-on four cores and about 35 GB), then the project's own scripts on the ECO's
-layout: the four-state reset simulation of both RTL copies, the hold
-comparison at the ECO's touched endpoints, the scan shift simulation of the
-routed netlist, the insertion and skew report, the cross-ratio slack table,
-the clock gates' checks, the layout target check with the SLVT share, the
-divider-align simulation, the pin-order tables, the hand-off views from the
-ECO's database, both report excerpts with the before-and-after table of the
-two runs (`doc/reports/release_compare.rst`) and the known misses (`make findings`).
-It writes both runs' figures to `runs/signoff.csv`. The base flow ends with a
-timing ECO on the routed database (`flow/eco.tcl`), which repairs any setup or
-hold miss at SS and FF in both modes and reroutes the touched nets.
+`make signoff` rebuilds the product from a clean checkout to GDS: the patched
+copy, synthesis and the layout flow. It runs the whole sign-off
+(`signoff/sob.toml`, both modes at SS, TT and FF, every check, on four cores
+and about 35 GB), then the project's own scripts on the layout (`make own`):
+the four-state reset simulation, the scan shift simulation of the routed
+netlist, the insertion and skew report, the cross-ratio slack table, the
+clock gates' checks, the layout target check with the SLVT share, the
+divider-align simulation, the pin-order tables and the hand-off views; then
+the report excerpt and the known misses (`make findings`). It writes the
+run's figures to `runs/signoff.csv`. The flow ends with a timing ECO on the
+routed database (`flow/eco.tcl`), which repairs any setup or hold miss at SS
+and FF in both modes and reroutes the touched nets.
 
 Other targets:
 
@@ -237,18 +234,15 @@ Other targets:
 | `make handoff` | the hand-off views in `build/handoff/`, each read back (needs `make signoff` first) |
 | `make divider-align` | the divider-align simulation on the RTL and the routed netlist, `doc/reports/divider_align.rst` |
 | `make pin-order` | the pin-order tables for the neighbors from the routed DEF, `doc/reports/pins_*.rst` |
+| `make src` | the patched copy of the sources in `build/src` |
+| `make own` | the project's own scripts on a design's layout (needs its sign-off run for the hand-off views) |
 | `make findings` | the known misses in `tests/findings/` (one listed now); fails while any case there fails, and passes when none is listed |
 | `make synth-units` | cells by unit, `doc/reports/cells_by_unit.rst` |
 | `make gate-duty` | the share of edges that pass each clock gate in the workload run |
 | `make power-table`, `make gate-savings` | power of a sign-off power run by group, unit, domain and register, and against an earlier run by gated group |
 | `make gate-checks` | worst enable setup and hold of each kind of clock gate on a layout (`CLOCK_ODB`) |
 | `make hold-classes` | hold buffers by mode, corner and class |
-| `make eco-src`, `make eco-synth`, `make eco-change` | the patched copy, its synthesis, and the gate-level change against the routed netlist (`build/eco/`) |
-| `make eco-layout`, `make eco-final` | the ECO on release 1.2's routed database, then its final stage and GDS (`build/flow/results/asap7/sob/eco/`) |
-| `make eco-bench`, `make eco-fourstate` | the ECO configuration's lock, design and bench checks, and the four-state simulation of the patched copy |
-| `make eco-signoff`, `make eco-own` | the ECO configuration's whole sign-off run, and the project's own scripts on the ECO's layout (the second needs the first) |
-| `make eco-hold-correlation` | hold at the ECO's touched endpoints, its own extraction against the sign-off run's |
-| `make signoff` | the base design and the ECO from a clean checkout to GDS, both sign-off runs and the project's own scripts |
+| `make signoff` | the product from a clean checkout to GDS, its sign-off run and the project's own scripts |
 | `make signoff-sob16` | the derivative from a clean checkout to GDS, its sign-off run and the project's own scripts on its layout |
 | `make <target> VARIANT=sob16` | any target above for the derivative, in `build/sob16` (for example `place`, `cts`, `clock-report`, `layout-check-final`, `sob16-bench`) |
 
@@ -260,16 +254,17 @@ inputs changes.
 
 | folder | contents |
 |---|---|
-| `doc/` | the specification: `specification.rst` (plan, sizes, clocks, outline), `interface.rst` (ports, registers, order rules), `microarchitecture.rst`, `token_protocol.rst`, `floorplan.rst`, `verification.rst`, `design_review.rst`, and the ECO's plan `eco.rst`; `reports/` holds the slack table, the sign-off excerpts and the before-and-after table of the two configurations, each generated |
-| `rtl/` | the RTL, one module per file; `files.f` lists them in order |
+| `doc/` | the specification: `specification.rst` (plan, sizes, clocks, outline), `interface.rst` (ports, registers, order rules), `microarchitecture.rst`, `token_protocol.rst`, `floorplan.rst`, `verification.rst`, `design_review.rst`, and the release 1.3 ECO's plan `eco.rst`; `reports/` holds the slack table, the sign-off excerpts and the before-and-after table of release 1.3's two configurations, each generated |
+| `rtl/` | the RTL of release 1.2, one module per file (`files.f` lists them in order); the later releases' patches apply to a copy (`make src`) |
 | `macros/` | simulation models of the two SRAM macros |
 | `tb/`, `tests/cases/` | the testbench, its reference model, the draw-change probe and the directed cases; `tests/findings/` holds cases that still fail (one at present), played by `make findings`, and `tests/faults/` the faults that sign-off plants |
 | `model/` | Murphi models of the token ring and the token engine's pipeline |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | the layout flow's settings and hook scripts |
 | `scripts/` | the project's own checks (layout targets, clocks, slack table, four-state reset, scan shift, cell count, report excerpt), the one-case player (`play_case.sh`) and the draw-change probe (`flip_probe.sh`) |
-| `eco/` | the release 1.3 ECO: the RTL and test patches, the patched copy's design description, the gate-level derivation (`cones.py`), the layout script (`overflow.tcl`), the hold comparison and the make rules |
-| `signoff/` | the sign-off configurations of the base design, of the ECO and of the derivative, the locked limits and the pending list |
+| `eco/` | release 1.3: the RTL and test patches of `OVERFLOW`, which the build applies, and the ECO's design description, gate-level derivation (`cones.py`), layout script (`overflow.tcl`), hold comparison and make rules, which run at `3354fc9` and are outside the build |
+| `repair/` | release 1.5: the patches of the RTL repairs and of their cases and bench checks |
+| `signoff/` | the sign-off configurations of the product and of the derivative (and of the release 1.3 ECO, outside the build), the locked limits and the pending list |
 | `sob16/` | the derivative's patches, design description and make rules |
 | `tools/` | everything that names a tool, with the tool versions |
 | `runs/` | the run table, a record of each run that decided something, and `signoff.csv` |
