@@ -973,6 +973,14 @@ several chains and engine 0's start moved by up to 11 cycles either way, and
 control survivors are 97 and 100 (``mismatch_off`` never set). The shortfall
 is listed in ``signoff/pending``.
 
+On the release 1.5 sources the derivative's mutant run (``signoff run
+signoff/sob16.toml --only lock,design,bench,coverage,mutants`` at
+``968597b``) catches 25 of 30 (83.3%) and 18 of 20 in control logic. Its
+survivors are 0 (the pad flag of engine 1's waiting beat, which
+``draw_closes_behind_waiting_entry_16`` no longer catches, for the reason
+given for the product's mutant 1 above), 4 (the product's mutant 4), 6, 14
+and 20. The shortfall is listed in ``signoff/pending``.
+
 The case ``engines_odd_streams`` catches three mutants through one or two
 events at an exact cycle, and the player's idle cycles depend on the case's
 place in the index, so it stays at position 17. New cases are added after
