@@ -702,7 +702,7 @@ Release 1.5 cases
 -----------------
 
 ``repair/tests.patch``, applied by ``make src`` after the ``OVERFLOW`` tests,
-adds eight cases at the end of the index and the checks of release 1.5 in the
+adds nine cases at the end of the index and the checks of release 1.5 in the
 table above. Each case of this list fails on the release 1.3 sources (the
 same copy with ``repair/rtl.patch`` left out) and passes with the repairs:
 
@@ -964,14 +964,25 @@ branches and catches 25 of 30 mutants (83.3%, against 85%) and 18 of 20 in
 control logic (90%). The survivors over all modules are 1, 6, 14 and 21, as
 above, and 4, which is the derivative's mutant 30 (``from_drain >= 64`` in
 ``slot_free``, compared with 96) at the announcement path's use; the reason
-given below for mutant 30 holds for it. Since release 1.5 a beat that carries
-the oldest draw's padded word may take a reserve row once that draw's last
-beat is taken, so a wrong pad flag now also gives such a beat its claim, and
-65 variants of the full-storage cases at 12 banks, with the padded word on
-several chains and engine 0's start moved by up to 11 cycles either way, and
-240 random variants passed on the mutant model as on the clean one. The
-control survivors are 97 and 100 (``mismatch_off`` never set). The shortfall
-is listed in ``signoff/pending``.
+given below for mutant 30 holds for it. The control survivors are 97 and 100
+(``mismatch_off`` never set).
+
+Since release 1.5 a beat that carries the oldest draw's padded word may take
+a reserve row once that draw's last beat is taken, so a wrong pad flag that
+names the oldest draw only gives such a beat its claim, and 65 variants of
+the full-storage cases at 12 banks and 240 random variants passed on the
+mutant model as on the clean one. The case ``waiting_entry_in_closing_slot``
+catches mutant 1 instead: a chain's held draw stays 1 through 31 empty draws
+of engine 1, so that a waiting beat's stale ``pad_draw`` names slot 1 when
+draw 33, in that slot, is the closing draw; the beat waits 397 cycles, an odd
+number, in the waiting entry, and on the mutant it keeps draw 33 flushing
+without a reserve claim, so draw 33's token goes out late. It fails on the
+sign-off's mutant model (``+signoff_mutant=1``), alone, at the end of the
+whole index and with simulator seeds 1 to 3, and passes on the clean model
+and in the project's simulator. The catch needs the odd wait: engine 0's gap
+of 2,900 cycles sets it, and a gap one cycle longer makes the mutant pass, so
+a change of one core cycle in the design's timing would need the gap set
+again. Its stream sizes fill storage at 12 banks only.
 
 On the release 1.5 sources the derivative's mutant run (``signoff run
 signoff/sob16.toml --only lock,design,bench,coverage,mutants`` at
