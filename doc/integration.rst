@@ -5,36 +5,33 @@ Integration
 and south. You place it with its clock pin at the north-west corner, next to
 the end of the die's clock spine and the die-to-die adapter. Signals use M1 to
 M7, and M8 and M9 belong to the chip grid. The figures on this page come from
-the release run release-1.3 in ``runs/``, on the ECO's layout, unless a line
-names another run.
+the release run release-1.5 in ``runs/`` unless a line names another run.
 
-Release 1.3 keeps every port, pin, pin order and the outline of release 1.2,
-and the placement of every cell of release 1.2 but the 11 cells that the ECO
-removes. It adds the ``OVERFLOW`` register at word 0x04 of the register port
-(:doc:`interface`), which your driver reads after a draw to learn which
-buffers lost data at their limit. The change is an ECO on release 1.2's
-routed database (:doc:`eco`), and the netlist, GDS and timing views differ
-from release 1.2's only around the register port.
+Release 1.5 keeps every port, pin, pin order and the outline of release 1.2
+and release 1.3, and the ``OVERFLOW`` register of release 1.3 at word 0x04 of
+the register port (:doc:`interface`), which your driver reads after a draw to
+learn which buffers lost data at their limit. It repairs four faults of the
+RTL (a draw closed in a lone core reset's first cycle, a token late behind a
+count read, an early sum used after an announcement order fault, and a draw
+that waited for a row in full storage), which change no port or register. It
+is laid out anew from the patched sources, so its netlist, placement, GDS and
+timing views all differ from release 1.3's.
 
-Release 1.2 (commit ``7c5c030``) and release 1.1 (``e45c47b``) are rebuilt
-from their own commits: check one out in a fresh clone with an empty
-``build/`` and run ``make signoff``. In this commit, ``make final`` rebuilds
-release 1.2's routed database alone, since its RTL, constraints, macros and
-flow are unchanged, and ``make handoff`` writes its views. The release-1.3
-run rebuilt that database byte for byte.
+Earlier releases are rebuilt from their own commits: check one out in a fresh
+clone with an empty ``build/`` and run ``make signoff``. Release 1.3 is
+``4ba6541``, release 1.2 ``7c5c030`` and release 1.1 ``e45c47b``.
 
 Views
 -----
 
-For release 1.3 the views come from the ECO's database: ``make signoff``
-builds them with ``make eco-own`` into ``build/handoff-eco``, from the
-ECO's layout and the parasitics of its sign-off run (``build/signoff-eco``).
-``make handoff`` alone builds the views of the base layout of release 1.2
-from the routed database of the flow. They are written into ``build/handoff`` and none of them is committed.
-The parasitics are copied from the sign-off's extraction (``HANDOFF_SPEF_DIR``,
-by default ``build/signoff/parasitics``), so run ``make signoff`` first. The
-target stops with a message if a corner's SPEF is missing. To build the views
-of another run, name its results and sign-off folders::
+``make signoff`` builds the views with ``make own``, from the routed database
+and the parasitics of its sign-off run (``build/signoff``). ``make handoff``
+alone builds them again. They are written into ``build/handoff`` and none of
+them is committed. The parasitics are copied from the sign-off's extraction
+(``HANDOFF_SPEF_DIR``, by default ``build/signoff/parasitics``), so run ``make
+signoff`` first. The target stops with a message if a corner's SPEF is
+missing. To build the views of another run, name its results and sign-off
+folders::
 
     make handoff FLOW_RESULTS=RUN/flow/results/asap7/sob/base \
         HANDOFF_SPEF_DIR=RUN/signoff/parasitics HANDOFF_SIGNOFF_TIMING=RUN/signoff/timing

@@ -990,7 +990,12 @@ signoff/sob16.toml --only lock,design,bench,coverage,mutants`` at
 survivors are 0 (the pad flag of engine 1's waiting beat, which
 ``draw_closes_behind_waiting_entry_16`` no longer catches, for the reason
 given for the product's mutant 1 above), 4 (the product's mutant 4), 6, 14
-and 20. The shortfall is listed in ``signoff/pending``.
+and 20. The 16-bank version of the product's case for mutant 1,
+``waiting_entry_in_closing_slot_16`` (``sob16/cases.patch``), fails on a
+mutant copy that toggles the flag while the entry holds, in the project's
+simulator, and passes on the clean design, alone and after the whole index;
+the sign-off's own mutant model has not played it yet, so the shortfall
+stays listed in ``signoff/pending``.
 
 The case ``engines_odd_streams`` catches three mutants through one or two
 events at an exact cycle, and the player's idle cycles depend on the case's

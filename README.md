@@ -204,7 +204,9 @@ check, the early sign-off run on the placed design, and the equivalence proof
 of the placed netlist against the RTL. For the derivative it runs the lock,
 design and bench checks of `signoff/sob16.toml`, synthesis, the flow through
 detailed placement, the layout target check and the early sign-off run
-(`make ci-sob16`). CI_RESULT
+(`make ci-sob16`). It passed in a fresh clone of `7037203` with no home
+folder and a bare environment in 22 minutes, beside the product's release
+run (`runs/release-1.5.rst`).
 
 `make signoff` rebuilds the product from a clean checkout to GDS: the patched
 copy, synthesis and the layout flow. It runs the whole sign-off
