@@ -105,10 +105,9 @@ disagrees with the layout. The logs are kept in ``build/handoff/checks``.
        the timer reaches from a port or at an output, are within 2 ps of the
        sign-off's for that mode and corner (``HANDOFF_TOLERANCE``)
 
-The slack comparison covers 117,581 to 117,590 endpoint slacks a mode and
-corner in release-1.3, on the views from the ECO's database, with the largest
-difference 1.40 ps (func SS; 0.76 ps in release-1.2), and every path that
-starts or ends at a port must be among them.
+The slack comparison covers 117,645 to 117,654 endpoint slacks a mode and
+corner in release-1.5, with the largest difference 1.51 ps (func SS), and every path
+that starts or ends at a port must be among them.
 ``make handoff-fails`` shows each kind of read-back failing on a broken copy:
 an abstract of the wrong width, a GDS cut short, and func constraints whose
 ``clk_core`` port delays count from 25 ps earlier, as from the mean arrival.
@@ -159,9 +158,8 @@ Clock
 ``clk_core`` (943 ps) enters 3.3 um from the north-west corner. The block
 divides it into clk_half and clk_qtr in its hub, so you deliver only
 ``clk_core``. Balance the chip's tree against these insertion delays, measured
-from the pin at the registers (``make clock-report`` on the ECO's database
-with its own extraction, beside the release-1.2 figures). The ECO hangs its
-four flops on one clk_qtr leaf and moves no tree cell:
+from the pin at the registers (``make clock-report`` on the routed database
+with its own extraction):
 
 .. list-table::
    :header-rows: 1
@@ -169,32 +167,22 @@ four flops on one clk_qtr leaf and moves no tree cell:
    * - clock
      - SS
      - FF
-     - SS, release 1.2
-     - FF, release 1.2
      - target
    * - clk_core
-     - 348.2 ps
-     - 232.1 ps
-     - 348.1 ps
-     - 232.1 ps
+     - 337.5 ps
+     - 223.0 ps
      - 350 ps
    * - clk_core SRAM clock pins
-     - 321.6 ps
-     - 212.2 ps
-     - 321.5 ps
-     - 212.1 ps
+     - 311.4 ps
+     - 202.4 ps
      - 350 ps
    * - clk_half
-     - 359.0 ps
-     - 233.8 ps
-     - 359.0 ps
-     - 233.8 ps
+     - 326.8 ps
+     - 214.8 ps
      - 420 ps
    * - clk_qtr
-     - 332.0 ps
-     - 222.4 ps
-     - 331.9 ps
-     - 222.3 ps
+     - 323.7 ps
+     - 217.0 ps
      - 420 ps
 
 Divider alignment
@@ -272,9 +260,11 @@ Scan
 ----
 
 The block has eight muxed-D chains from ``scan_in[i]`` to ``scan_out[i]``,
-27,965 flops in all (release run release-1.3), and 29,243 in ``sob16``
-(runs sob16-route-1 and release-1.4), whose added bank slices lengthen the core chains. The
-four ``OVERFLOW`` flops sit in chain 7 after ``u_reg_port/rdata_q[0]``.
+27,981 flops in all (release run release-1.5), and 29,243 in ``sob16``
+(release-1.4, before the repairs), whose added bank slices lengthen the core
+chains. The four ``OVERFLOW`` flops sit in chain 7 after
+``u_reg_port/rdata_q[0]``, and chain 7 takes the token engine's 16 flops of
+release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +287,7 @@ four ``OVERFLOW`` flops sit in chain 7 after ``u_reg_port/rdata_q[0]``.
      - 5,922
    * - 7
      - clk_qtr
-     - 6,151
+     - 6,167
      - 6,151
 
 For shift, hold ``scan_mode`` and ``scan_en`` high, hold ``clk_core`` low
@@ -314,7 +304,7 @@ Supply
 The block's supply pins are its M7 straps, 0.544 um wide at a 10.8 um pitch
 per net, listed in :doc:`reports/pins_supply`. Your M8 and M9 grid must
 connect to every strap. The block's static drop is held to 3% per rail at the
-slow corner (0.68% on the worst rail in release-1.3, with the SRAM clocks
+slow corner (0.57% on the worst rail in release-1.5, with the SRAM clocks
 gated on the workload). That is the block's
 share of the drop, and the chip grid above M7 has its own share, which adds
 to it.
@@ -333,8 +323,8 @@ The block does not check the order or timing of its reset pins, the width of
 the ``div_align`` pulse, the phase of its neighbours' divided clocks, or the
 chip grid's share of the drop. Hold across the boundary is checked only
 against the port budgets above, so you must time the boundary flat or with
-the timing models. Inside the block the worst hold slack is +6.6 ps at FF in
-release-1.3, as in release 1.2, so a flat chip timing that reads hold a few ps worse than the
+the timing models. Inside the block the worst hold slack is +8.5 ps at FF in
+release-1.5 (shift mode; +9.9 ps in func), so a flat chip timing that reads hold a few ps worse than the
 block's own should be checked at those paths.
 
 Derivative sob16

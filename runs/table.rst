@@ -460,3 +460,14 @@ below the table.
      - 0 (0), router
      - not read
      - :doc:`repair-1`
+   * - release-1.5
+     - product with the RTL repairs, ``make signoff`` in a fresh clone of
+       ``0035bab``: SIGNOFF OPEN, 28 checks passed, only the listed output
+       and storage-fill goals open; mutants 26 of 30
+     - +17.4
+     - 0
+     - +8.5
+     - n/a
+     - 0 (drc passed)
+     - 21,747.7, 52.2% utilization
+     - :doc:`release-1.5`

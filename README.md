@@ -50,7 +50,20 @@ The sources are release 1.2's RTL, bench and cases in `rtl/`, `tb/` and
 names the copy. The product is laid out anew from it with the flow of release
 1.2, and `make signoff` signs it off with `signoff/sob.toml`.
 
-SIGNOFF_RELEASE_1_5
+**The product is not signed off.** `make signoff` from a fresh clone of
+`0035bab` (`runs/release-1.5.rst`; later commits add records) gave SIGNOFF
+OPEN, with 28 checks passed in func and shift at SS, TT and FF and only the
+two listed goals below open. Worst setup is +17.4 ps (func SS), worst hold
++9.9 ps (func FF) and +8.5 ps (shift FF), power 77.3 mW against the 93.0 goal,
+IR drop 0.57%, DRC and router clean, and the mutant check caught 26 of 30 and
+18 of 20 in control logic. Both sign-off faults were caught.
+Every own script of `make own` passed on the layout (`runs/release-1.5.rst`):
+the four-state reset run, the scan shift of 8 chains and 27,981 flops, the
+clock report, the cross-ratio slack table, the clock gates' checks, the layout
+target check, divider alignment on the RTL and the routed netlist, the pin
+order (unchanged from release 1.3), and the hand-off views, each read back,
+with every endpoint slack within 1.51 ps of the sign-off's. `make findings`
+fails on the listed known miss, so the make call ends with an error.
 
 The output goal, 255.4 against 256 bits per core cycle, stays open and is
 listed in `signoff/pending` with its cause. Of the workload window's 5 lost
@@ -85,31 +98,31 @@ The derivative's release 1.4 is `5ad1dab` (`runs/release-1.4.rst`).
 
 ## Targets and results
 
-Every figure is from the release-1.3 run (`runs/release-1.3.rst`, fresh clone
-of `4ba6541`), ECO configuration, unless the run column says otherwise.
+Every figure is from the release-1.5 run (`runs/release-1.5.rst`, fresh clone
+of `0035bab`) unless the run column says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period | 943 ps | met in both modes at SS, TT and FF: worst setup +12.2 ps (func SS), worst hold +6.6 ps (func FF), routed and extracted | release-1.3 |
-| clk_half, clk_qtr | 1,886 ps, 3,772 ps | met at every corner; cross-ratio table in `doc/reports/slack_table.rst` (least: clk_core to clk_qtr setup +41.7 ps at SS, at a new `OVERFLOW` flop) | release-1.3 |
-| clock gating checks | met | least setup +194.9 ps (SS), least hold +107.8 ps (FF), `make gate-checks` | release-1.3 |
-| input throughput | 256 bits per core cycle | 256.0 | release-1.3 (bench `+test=workload`) |
-| output throughput | 256 bits per core cycle | **255.4, open**; 255.5 for an ideal drain on the same traffic (`runs/rate-1.rst`) | release-1.3 (bench `+test=workload`) |
-| token forwarding | within 4 clk_qtr cycles | 2; held tokens 13 to 15 core cycles after the close, against 28; **late in full storage**, a known miss (up to 143 clk_qtr cycles) | release-1.3, bench-3, release-1.4 |
-| token delay hidden by storage | 64 core cycles per bank: 768 at 12 banks | **735, missed**: 8 reserve and 8 open rows of each bank's 256 stay out of a late draw's reach, so the rows give 720 (`doc/specification.rst`, Sizes); listed in `signoff/pending` | release-1.3 (bench `+test=late`) |
-| power | at most 93.0 mW on the workload at SS | 75.4 mW, 2.93 mW leakage (103.4 in release 1.1) | release-1.3 |
-| cells | planned 117,000 | 124,604 synthesized from the patched RTL (123,647 for release 1.2); 140,240 placed with taps, scan, tree, repair and the ECO's 65 | release-1.3 |
-| SLVT share | at most 32% | 5.4% routed | release-1.3 |
-| utilization | 53% | 52.1% on 310 x 196 um | release-1.3 |
-| insertion delay | 350 ps core, 420 ps divided, registers and SRAMs | 348.2 ps core (SRAMs 321.6), 359.0 and 332.0 ps divided, SS | release-1.3 |
-| skew | 80 ps | at most 48.9 ps within a domain with the SRAMs and 43.4 ps across ratios, SS | release-1.3 |
-| hold buffers | none set | 2,186 in release 1.2 (3,173 in release 1.1), `runs/hold-3.rst`; the ECO's repair sized and buffered only its own new cells | release-1.2, overflow-eco-1 |
-| static IR drop | 3% per rail | 0.68% worst rail | release-1.3 |
-| DRC, LVS, router | clean | 0 DRC, LVS pass, 0 router violations | release-1.3 |
-| coverage | 90% of lines and branches | 99.56% lines, 98.97% branches | release-1.3 |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30); 95% in control (19 of 20) | release-1.3 |
-| divider alignment | clk_half and clk_qtr on every second and fourth clk_core edge | passes in all four phases, on the RTL and the ECO's routed netlist | release-1.3 (`doc/reports/divider_align.rst`) |
-| ECO frozen figures | targets set before the first run | 65 added (100), 11 removed (132), 0 moved (0), 273 nets (400) | release-1.3 |
+| clk_core period | 943 ps | met in both modes at SS, TT and FF: worst setup +17.4 ps (func SS), worst hold +9.9 ps (func FF) and +8.5 ps (shift FF), routed and extracted | release-1.5 |
+| clk_half, clk_qtr | 1,886 ps, 3,772 ps | met at every corner; cross-ratio table in `doc/reports/slack_table.rst` (least: clk_qtr to clk_core setup +79.8 ps at SS, clk_core to clk_qtr hold +13.1 ps at FF) | release-1.5 |
+| clock gating checks | met | least setup +136.7 ps, least hold +104.0 ps, `make gate-checks` | release-1.5 |
+| input throughput | 256 bits per core cycle | 256.0 | release-1.5 (bench `+test=workload`) |
+| output throughput | 256 bits per core cycle | **255.4, open**; 255.5 for an ideal drain on the same traffic (`runs/rate-1.rst`) | release-1.5 (bench `+test=workload`) |
+| token forwarding | within 4 clk_qtr cycles | 2 in the workload; every case and run of the bench within the bound; **a known miss** when the reserve is used up while nothing drains (559 clk_qtr cycles) | release-1.5, repair-1 |
+| token delay hidden by storage | 64 core cycles per bank: 768 at 12 banks | **735, missed**: 8 reserve and 8 open rows of each bank's 256 stay out of a late draw's reach, so the rows give 720 (`doc/specification.rst`, Sizes); listed in `signoff/pending` | release-1.5 (bench `+test=late`) |
+| power | at most 93.0 mW on the workload at SS | 77.3 mW, 3.03 mW leakage (103.4 in release 1.1) | release-1.5 |
+| cells | planned 117,000 | 125,189 synthesized; 141,469 placed with taps, scan, tree and repair | release-1.5 |
+| SLVT share | at most 32% | 6.2% routed | release-1.5 |
+| utilization | 53% | 52.2% on 310 x 196 um | release-1.5 |
+| insertion delay | 350 ps core, 420 ps divided, registers and SRAMs | 337.5 ps core (SRAMs 311.4), 326.8 and 323.7 ps divided, SS | release-1.5 (clock report) |
+| skew | 80 ps | at most 48.2 ps within a domain with the SRAMs and 13.4 ps across ratios, SS | release-1.5 (clock report) |
+| clock slew | 60 ps at TT | 36.6 ps | release-1.5 |
+| static IR drop | 3% per rail | 0.57% worst rail | release-1.5 |
+| DRC, LVS, router | clean | 0 DRC, LVS pass, 0 router violations | release-1.5 |
+| coverage | 90% of lines and branches | 99.57% lines, 98.99% branches | release-1.5 |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30); 90% in control (18 of 20) | release-1.5 |
+| scan | every flop on a chain | 8 chains of 27,981 flops, each shifted in simulation | release-1.5 |
+| divider alignment | clk_half and clk_qtr on every second and fourth clk_core edge | passes in all four phases, on the RTL and the routed netlist | release-1.5 (`doc/reports/divider_align.rst`) |
 
 ## Derivative sob16
 
