@@ -39,8 +39,9 @@ release 1.3 and release 1.4 have:
   cycles late (the known miss of release 1.3).
 
 `doc/microarchitecture.rst` gives the rules as they are now, and
-`doc/verification.rst` (Release 1.5 cases) the eight cases that fail on the
-release 1.3 sources and pass with the repairs, and the bench's new checks.
+`doc/verification.rst` (Release 1.5 cases) the nine cases of the repairs,
+eight of which fail on the release 1.3 sources, all passing with the repairs,
+and the bench's new checks.
 
 The sources are release 1.2's RTL, bench and cases in `rtl/`, `tb/` and
 `tests/cases/`, which stay as they are, with patches applied to a copy in
@@ -147,7 +148,7 @@ Its sources are the product's, made by patches in a copy in
 `repair/rtl.patch` and `repair/tests.patch`, then `sob16/n_banks.patch` (the
 default of `N_BANKS` set to 16, one line), `sob16/bench.patch` (the testbench
 takes its bank count from `INFO`) and `sob16/cases.patch` (16-bank copies of
-seven directed cases). Every target of
+ten directed cases). Every target of
 the Makefile builds the derivative with `VARIANT=sob16`, into `build/sob16`,
 with its own design description (`sob16/design.json`), sign-off
 configuration (`signoff/sob16.toml`, with the limits of
