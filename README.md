@@ -220,7 +220,7 @@ design and bench checks of `signoff/sob16.toml`, synthesis, the flow through
 detailed placement, the layout target check and the early sign-off run
 (`make ci-sob16`). It passed in a fresh clone of `7037203` with no home
 folder and a bare environment in 22 minutes, beside the product's release
-run (`runs/release-1.5.rst`).
+run (`runs/release-1.5.rst`), and again at `03ba2af`, alone, in 21 minutes.
 
 `make signoff` rebuilds the product from a clean checkout to GDS: the patched
 copy, synthesis and the layout flow. It runs the whole sign-off
