@@ -986,16 +986,16 @@ again. Its stream sizes fill storage at 12 banks only.
 
 On the release 1.5 sources the derivative's mutant run (``signoff run
 signoff/sob16.toml --only lock,design,bench,coverage,mutants`` at
-``968597b``) catches 25 of 30 (83.3%) and 18 of 20 in control logic. Its
-survivors are 0 (the pad flag of engine 1's waiting beat, which
-``draw_closes_behind_waiting_entry_16`` no longer catches, for the reason
-given for the product's mutant 1 above), 4 (the product's mutant 4), 6, 14
-and 20. The 16-bank version of the product's case for mutant 1,
-``waiting_entry_in_closing_slot_16`` (``sob16/cases.patch``), fails on a
-mutant copy that toggles the flag while the entry holds, in the project's
-simulator, and passes on the clean design, alone and after the whole index;
-the sign-off's own mutant model has not played it yet, so the shortfall
-stays listed in ``signoff/pending``.
+``b6c5da2``) catches 26 of 30 (86.7%) and 18 of 20 in control logic (90%).
+Survivor 0 of the earlier draw at ``968597b``, the pad flag of engine 1's
+waiting beat, which ``draw_closes_behind_waiting_entry_16`` no longer catches
+for the reason given for the product's mutant 1 above, is now caught by the
+16-bank version of that case, ``waiting_entry_in_closing_slot_16``
+(``sob16/cases.patch``): on the sign-off's mutant model the token of draw 33
+is still not valid 16 core cycles after the edge that took it. The survivors
+are 4 (the product's mutant 4), 6, 14 and 20 over all modules, and in
+control logic 98 (the sequencer's ``dest_nxt`` stuck at 0, the product's
+mutant 97) and 101 (``mismatch_off`` never set, the product's mutant 100).
 
 The case ``engines_odd_streams`` catches three mutants through one or two
 events at an exact cycle, and the player's idle cycles depend on the case's
