@@ -1086,18 +1086,52 @@ In the late tokens that remain, the draw's single last beat waits in the
 skid register for the slot of the draw 32 earlier, with rows free. The
 interface counts the bound from edge ``L``, when that beat can enter storage,
 and by it these tokens are on time, except the token of draw 54 of seed 101
-at 16 and 20 banks, which was not analysed further. The bench counts from the
-edge that took the beat, so it fails them all. The credit failures were not
-analysed, so it is not known whether the block or the bench's count is at
-fault, and no directed case stands for them.
+at 16 and 20 banks. The bench counts from the edge that took the beat, so it
+fails them all. A probe of a scratch copy of the 16-bank sources at
+``b6c5da2`` (``runs/probe-1.rst``) (``+test=random +seed=101``) shows the cause of draw 54's: the
+last beats of draws 53 and 54, each a draw of one beat, are taken at edges
+5711 and 5712 and wait together in engine 0's skid register for the slots
+of draws 21 and 22. Draw 53's beat enters storage at edge 5788, so
+``cap0_ready`` is high at edge 5789 alone, and a beat of draw 55 fills the
+register again. Draw 54's beat waits at its head until edge 6008, and its
+token, taken at edge 5848, goes out at edge 6020, 12 core cycles after the
+beat entered storage. The interface defines ``L`` by ``cap0_ready``, which
+rose at 5789 although draw 54's beat was still waiting, so by the text the
+token is late; by the wait that the text describes (the beat in the skid
+register, for the slot of the draw 32 earlier) it is not. The block's
+behaviour was not changed; the interface's definition of ``L`` for a beat
+behind another in the skid register is an open item of the interface.
+
+The credit failures are the bench's. The bench reads ``CREDIT`` once the
+traffic is done, while the fabric model still returns credits (1 to 6 in its
+queue at the read), and compares the value with its own count at the end of
+the read, 12 core cycles later. A probe at seeds 66, 78, 90 and 115 (12
+banks, ``b6c5da2``) read the drain's credit count equal to the bench's count
+before and after the read, and the value read equal to the count at the
+read's edge; the difference is the credits returned during the read. No
+directed case stands for them, and the bench's check is not changed
+(``runs/probe-1.rst``).
 
 Two more tests fail on seeds other than the bench's, on the release 1.3
-sources and with the repairs alike, and were not analysed:
-``+test=reset_core`` with seeds 3 and 4 (the bench finds the first beat after
-a lone core reset taken 2 to 7 core cycles after the edge ``R + 3`` that the
-interface gives, and once at an edge before the reset ended) and ``+test=reset_half`` with seeds 3 to 5
-(dwords of one stream are never written after a lone half reset and the
-traffic does not end).
+sources and with the repairs alike, and are the bench's:
+
+* ``+test=reset_core`` with seeds 3 and 4: the bench finds the first beat
+  after a lone core reset taken 2 to 7 core cycles after the edge ``R + 3``,
+  and in seed 4 not before the check. A probe (seed 3, phase 2, and seed 4,
+  phase 2) shows both engines' skid registers full and the slot rule holding
+  both from before the reset until after it, so the ports are not idle, and
+  the interface's rule for ``R + 3`` is for a port that would take a transfer
+  with the domain idle. The bench's check takes any offered beat as pending.
+* ``+test=reset_half`` with seeds 3 to 5: dwords of one stream are never
+  written after the fourth lone half reset, and the traffic does not end.
+  The reference model marks as possibly lost the first unwritten lines of up
+  to 24 lines from the oldest draw that still has unwritten dwords; it counts
+  dwords that an earlier half reset already marked as possibly lost, so every
+  later reset's window starts at the first reset's draws (draw 9 of seed 3
+  at all four resets) and never reaches the lines that the drain held (draws
+  45 to 52). With those dwords skipped in a scratch copy of the model, seeds
+  3, 4 and 5 pass, the windows starting at draws 9, 24, 35 and 45 (seed 3).
+  The bench's model is not changed (``runs/probe-1.rst``).
 
 An earlier known miss, ``order_fault_after_next_lookup`` (review row D23),
 is a case of the ``cases`` run. An announcement

@@ -80,11 +80,17 @@ Known misses (`doc/verification.rst`, Known misses): with credits held, a
 run of small draws after full storage uses up the reserve rows while three
 rows still count as free, and a token goes out 559 clk_qtr cycles late
 (`tests/findings/reserve_used_by_closes`; `make findings` fails on it). With
-seeds other than the bench's, `CREDIT` at rest reads below the credits
-returned and not spent (not analysed), one token at 16 and 20 banks is late
-by the interface's bound (not analysed), and lone core and half resets fail
-in `+test=reset_core` seeds 3 and 4 and `+test=reset_half` seeds 3 to 5 (not
-analysed); each also fails on the release 1.3 sources.
+seeds other than the bench's, some runs fail on the bench's own checks, each
+also on the release 1.3 sources, and the bench is not changed: `CREDIT` is
+read while the fabric still returns credits; `+test=reset_core` seeds 3 and 4
+expect a beat at the core reset's end while the slot rule holds both ports;
+and the reference model of `+test=reset_half` seeds 3 to 5 anchors each half
+reset's window of lost lines at the first reset's draws. At 16 and 20 banks
+one token (seed 101, draw 54) is late by the interface's definition of edge
+`L`, which follows `cap0_ready`, while its beat still waits behind another in
+the skid register; it leaves 12 core cycles after the beat enters storage.
+Each cause was found by a probe of a scratch copy at `b6c5da2`
+(`runs/probe-1.rst`).
 
 Earlier releases are rebuilt from their own commits: check one out in a fresh
 clone and run `make signoff`. Release 1.3 (`4ba6541`, `runs/release-1.3.rst`)
