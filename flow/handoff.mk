@@ -3,6 +3,7 @@
 HANDOFF_DIR      := $(VARIANT_BUILD)/handoff
 HANDOFF_THREADS  ?= 3
 HANDOFF_SPEF_DIR ?= $(VARIANT_BUILD)/signoff/parasitics
+HANDOFF_SIGNOFF_TIMING ?= $(VARIANT_BUILD)/signoff/timing
 PYTHON_EXE       ?= python3
 HANDOFF_NETLIST  ?= $(FLOW_RESULTS)/6_final.v
 
@@ -51,9 +52,11 @@ HANDOFF_OUTLINE := $(call config_value,SOB_DIE_WIDTH) $(call config_value,SOB_DI
 HANDOFF_PINS = $(shell awk '/^PINS / { print $$2; exit }' $(FINAL_DEF))
 HANDOFF_SUPPLY_PINS := 2
 
-# Constraints and timing models of one corner, each in a session of its own
+# Constraints and timing models of one corner, each in a session of its own, with the
+# port budgets counted from the reference registers of the sign-off's timing table
 handoff_env = LIB_FILES='$(call handoff_libs,$(2))' HANDOFF_ODB=$(FINAL_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$(2).spef \
-  HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) HANDOFF_SDC_IN=constraints/$(1).sdc
+  HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) HANDOFF_SDC_IN=constraints/$(1).sdc \
+  HANDOFF_REFERENCE=$(HANDOFF_SIGNOFF_TIMING)/$(1)/$(2)/sta.tsv
 
 .SECONDEXPANSION:
 
@@ -100,7 +103,6 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,sob.gds sob.lef sob_ss.lib sob_ff.l
 
 # Read-back checks, each leaving a log beside the views
 HANDOFF_CHECKS := $(HANDOFF_DIR)/checks
-HANDOFF_SIGNOFF_TIMING ?= $(VARIANT_BUILD)/signoff/timing
 HANDOFF_TOLERANCE ?= 2.0
 
 $(HANDOFF_CHECKS)/lef.log: $(HANDOFF_DIR)/sob.lef scripts/handoff_read_lef.tcl

@@ -25,11 +25,55 @@ proc clock_arrival {clock pin} {
   return [list $early $late]
 }
 
+# The reference register of each port clock, as the sign-off's timing of this
+# mode and corner chose it. Registers whose arrivals lie equally near the mean
+# differ in their arrivals by a few ps, and a session of its own may pick
+# another of them, so the budgets follow the sign-off's pick.
+proc signoff_references {path} {
+  if {![file readable $path]} {
+    utl::error FLW 974 "no sign-off timing table $path"
+  }
+  set references [dict create]
+  set table [open $path]
+  while {[gets $table line] >= 0} {
+    set fields [split $line "\t"]
+    if {[lindex $fields 0] ne "sdc" || [lindex $fields 1] ni {set_input_delay set_output_delay}} {
+      continue
+    }
+    set clock_index [lsearch -exact $fields -clock]
+    set pin_index [lsearch -exact $fields -reference_pin]
+    if {$clock_index < 0 || $pin_index < 0} {
+      continue
+    }
+    set clock [string map {clocks: {}} [lindex $fields $clock_index+1]]
+    set pin [string map {pins: {}} [lindex $fields $pin_index+1]]
+    if {[dict exists $references $clock] && [dict get $references $clock] ne $pin} {
+      utl::error FLW 975 "$path gives $clock two reference registers: [dict get $references $clock] and $pin"
+    }
+    dict set references $clock $pin
+  }
+  close $table
+  return $references
+}
+
+# Find a register's clock pin by the full name that the sign-off's table gives
+proc pin_by_name {name} {
+  foreach pin [all_registers -clock_pins] {
+    if {[string map {\\ {}} [get_full_name $pin]] eq $name} {
+      return $pin
+    }
+  }
+  utl::error FLW 976 "no register clock pin $name in the routed design"
+}
+
 # Measure each port clock at its reference register and at its own root
 # A port delay with a reference pin counts from that register's late clock
 # arrival for -max and its early arrival for -min. A delay on the bare clock
 # already gets the arrival at a generated clock's root, so only the part from
-# the root to the register is added.
+# the root to the register is added. The numbers leave out what the sign-off's
+# clock reconvergence credit and its capture arrival at the register add for
+# each path, a few ps.
+set references [signoff_references $::env(HANDOFF_REFERENCE)]
 set source [open $::env(HANDOFF_SDC_IN)]
 set lines [split [read $source] "\n"]
 close $source
@@ -38,12 +82,10 @@ foreach line $lines {
   if {![regexp {^\s*set outside \[at_mean_arrival (\w+)\]} $line -> clock]} {
     continue
   }
-  set words [at_mean_arrival $clock]
-  set index [lsearch -exact $words -reference_pin]
-  if {$index < 0} {
-    utl::error FLW 970 "$clock has no reference register; is the tree built?"
+  if {![dict exists $references $clock]} {
+    utl::error FLW 970 "$clock has no reference register in $::env(HANDOFF_REFERENCE)"
   }
-  set reference [lindex $words $index+1]
+  set reference [pin_by_name [dict get $references $clock]]
   lassign [clock_arrival $clock $reference] early late
   set root_early 0.0
   set root_late 0.0
