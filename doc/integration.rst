@@ -107,7 +107,15 @@ disagrees with the layout. The logs are kept in ``build/handoff/checks``.
 
 The slack comparison covers 117,645 to 117,654 endpoint slacks a mode and
 corner in release-1.5, with the largest difference 1.51 ps (func SS), and every path
-that starts or ends at a port must be among them.
+that starts or ends at a port must be among them. Since ``6835211`` each port
+clock's budgets count from the reference register that the sign-off's timing
+table names for that mode and corner; on the release 1.5 layout the largest
+differences are then 1.00 ps (func SS), 0.38 ps (func FF), 0.58 ps (shift
+SS) and 0.18 ps (shift FF) (``runs/release-1.5-sob16.rst``). The budgets are
+numbers: each is the port's budget plus or minus the reference register's
+late (setup) or early (hold) clock arrival less that of the clock's root, and
+the sign-off's own capture arrival at the register can differ from it by a
+few ps, so keep that margin where you time the block from these files.
 ``make handoff-fails`` shows each kind of read-back failing on a broken copy:
 an abstract of the wrong width, a GDS cut short, and func constraints whose
 ``clk_core`` port delays count from 25 ps earlier, as from the mean arrival.
@@ -260,9 +268,8 @@ Scan
 ----
 
 The block has eight muxed-D chains from ``scan_in[i]`` to ``scan_out[i]``,
-27,981 flops in all (release run release-1.5), and 29,243 in ``sob16``
-(release-1.4, before the repairs), whose added bank slices lengthen the core
-chains. The four ``OVERFLOW`` flops sit in chain 7 after
+27,981 flops in all (release run release-1.5), and 29,259 in ``sob16``
+(release-1.5-sob16), whose added bank slices lengthen the core chains. The four ``OVERFLOW`` flops sit in chain 7 after
 ``u_reg_port/rdata_q[0]``, and chain 7 takes the token engine's 16 flops of
 release 1.5.
 
@@ -288,7 +295,7 @@ release 1.5.
    * - 7
      - clk_qtr
      - 6,167
-     - 6,151
+     - 6,167
 
 For shift, hold ``scan_mode`` and ``scan_en`` high, hold ``clk_core`` low
 and clock ``scan_clk`` at 10 ns or slower. Change ``scan_mode`` only while
@@ -398,11 +405,19 @@ writes its views into ``build/sob16/handoff``: GDS, LEF, Liberty at SS and FF,
 netlist, SPEF at SS and FF, and an SDC for each mode and corner, each read back
 as the product's are. Its pin tables are in ``doc/reports/sob16``.
 
-In the derivative's sign-off run (release-1.4) the worst hold slack inside the
-block is +7.4 ps at FF in func and +8.0 ps in shift, the worst setup +18.4 ps
-at SS, and the static drop 0.80% on the worst rail.
-Its sign-off verdict is OPEN: every check passed in both modes at SS, TT
-and FF, and only the output rate goal is open, 255.4 against 256 bits per
-core cycle, as in the product (``runs/release-1.4.rst``). The known misses of
-the product (late tokens in full storage, :doc:`verification`) hold for it
-too.
+In the derivative's sign-off run (release-1.5-sob16) the worst hold slack
+inside the block is +8.2 ps at FF in func and +9.1 ps in shift, the worst
+setup +12.3 ps at SS, and the static drop 0.76% on the worst rail. Its
+sign-off verdict is OPEN: every check passed in both modes at SS, TT and FF,
+and only two listed goals are open, the output rate (255.4 against 256 bits
+per core cycle, as in the product) and the token delay that storage hides
+(982 core cycles against 1,024) (``runs/release-1.5-sob16.rst``). The known
+misses of the product (:doc:`verification`, Known misses) hold for it too.
+
+The derivative's stand-alone func SS constraints miss the read-back's 2 ps
+tolerance: the 563 output ports of the clk_half domain (``fab_data``,
+``fab_addr``, ``fab_dw_en``, ``fab_valid``) get 2.44 to 2.45 ps less setup
+slack from them than from the sign-off, so they are pessimistic there. The
+func FF and both shift files are within 0.99 ps. Where you need the
+sign-off's figure at those ports, time them flat with the block's netlist
+and SPEF.

@@ -996,6 +996,8 @@ is still not valid 16 core cycles after the edge that took it. The survivors
 are 4 (the product's mutant 4), 6, 14 and 20 over all modules, and in
 control logic 98 (the sequencer's ``dest_nxt`` stuck at 0, the product's
 mutant 97) and 101 (``mismatch_off`` never set, the product's mutant 100).
+The derivative's release run (``runs/release-1.5-sob16.rst``) drew the same
+mutants and gave the same score and survivors.
 
 The case ``engines_odd_streams`` catches three mutants through one or two
 events at an exact cycle, and the player's idle cycles depend on the case's

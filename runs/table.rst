@@ -471,3 +471,27 @@ below the table.
      - 0 (drc passed)
      - 21,747.7, 52.2% utilization
      - :doc:`release-1.5`
+   * - probe-1
+     - scratch copies of the bench at ``b6c5da2``: the causes of the failures
+       at seeds other than the bench's (credit read, reset ends, half-reset
+       model, edge ``L`` at 16 banks)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`probe-1`
+   * - release-1.5-sob16
+     - derivative with the RTL repairs, ``make signoff-sob16`` in a fresh
+       clone of ``b6c5da2`` fast-forwarded to ``9c9d329``: SIGNOFF OPEN, 28
+       checks passed, only the listed output and storage-fill goals open;
+       mutants 26 of 30; the hand-off constraints miss the 2.0 ps tolerance
+       at func SS by 0.40 ps
+     - +12.3
+     - 0
+     - +8.2
+     - 366
+     - 0 (drc passed)
+     - 23,320.7, 50.8% utilization
+     - :doc:`release-1.5-sob16`

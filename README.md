@@ -63,8 +63,12 @@ the four-state reset run, the scan shift of 8 chains and 27,981 flops, the
 clock report, the cross-ratio slack table, the clock gates' checks, the layout
 target check, divider alignment on the RTL and the routed netlist, the pin
 order (unchanged from release 1.3), and the hand-off views, each read back,
-with every endpoint slack within 1.51 ps of the sign-off's. `make findings`
-fails on the listed known miss, so the make call ends with an error.
+with every endpoint slack within 1.51 ps of the sign-off's. Since `6835211`
+the hand-off constraints count the port budgets from the sign-off's own
+reference registers; `make -k own` with them on the release 1.5 layout and
+sign-off run passed every script, within 1.00 ps
+(`runs/release-1.5-sob16.rst`). `make findings` fails on the listed known
+miss, so the make call ends with an error.
 
 The output goal, 255.4 against 256 bits per core cycle, stays open and is
 listed in `signoff/pending` with its cause. Of the workload window's 5 lost
@@ -145,9 +149,9 @@ derives.
 
 ![Routed layout of sob16](doc/layout_sob16.png)
 
-The picture is the derivative's routed design of release 1.4 (`make
-layout-picture-final VARIANT=sob16` at `5ad1dab`): two rows of four bank
-pairs in the middle, the rest laid out as in the product.
+The picture is the derivative's routed design of release 1.5 (`make
+layout-picture-final VARIANT=sob16`, `runs/release-1.5-sob16.rst`): two rows
+of four bank pairs in the middle, the rest laid out as in the product.
 
 Its sources are the product's, made by patches in a copy in
 `build/sob16/src`: `eco/overflow_rtl.patch`, `eco/overflow_tests.patch`,
@@ -162,36 +166,41 @@ configuration (`signoff/sob16.toml`, with the limits of
 include the product's). `make signoff-sob16` builds it from a clean checkout
 to GDS and runs its sign-off and the project's own scripts on its layout.
 
-Every figure is from the release-1.4 run (`runs/release-1.4.rst`, `make
-signoff-sob16` in a fresh clone of `5ad1dab`) unless the run column says
-otherwise.
+Every figure is from the derivative's release-1.5 run
+(`runs/release-1.5-sob16.rst`: `make signoff-sob16` in a fresh clone of
+`b6c5da2`, fast-forwarded to `9c9d329` before the sign-off step, whose
+changes touch only the pending list and the verification plan; make rebuilt
+no stage of the layout) unless the run column says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| outline | from its own synthesis and placement at 53% | 336 x 212 um (71,232 um2, the frozen goal), 50.7% of the core | release-1.4 |
-| cells | planned 136,000 | 130,847 synthesized, 150,852 placed, 29,260 registers, 10.0% SLVT | release-1.4 |
-| clk_core period, both modes, SS, TT and FF | 943 ps | worst setup +18.4 ps (func SS), worst hold +7.4 ps (func FF) | release-1.4 |
-| insertion delay | 350 ps core, 420 ps divided | 341.8 ps core (SRAMs 311.8), 347.6 and 323.1 ps divided, SS | release-1.4 (clock report) |
-| skew | 80 ps | 46.6 ps clk_core with SRAMs, at most 37.0 ps across ratios, SS | release-1.4 (clock report) |
-| clock slew | 60 ps at TT | 37.9 ps func, 36.6 ps shift | release-1.4 |
-| power | at most 90.3 mW on the workload at SS | 85.5 mW | release-1.4 |
-| static IR drop | 3% per rail | 0.80% worst rail | release-1.4 |
-| DRC, LVS, router | clean | 0 DRC, LVS pass, 0 router violations | release-1.4 |
-| coverage | 90% of lines and branches | 99.56% lines, 98.97% branches | release-1.4 |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30); 95% in control (19 of 20) | release-1.4 |
-| token delay hidden by storage | 64 core cycles per bank: 1,024 at 16 banks | **982, missed**: the usable rows give 960 (`doc/specification.rst`, Sizes); listed in `signoff/pending` | release-1.4 |
-| input, output throughput | 256 bits per core cycle | 256.0; **255.4 output, open** (255.5 for an ideal drain) | release-1.4 |
+| outline | from its own synthesis and placement at 53% | 336 x 212 um (71,232 um2, the frozen goal), 50.8% of the core | release-1.5-sob16 |
+| cells | planned 136,000 | 131,311 synthesized, 151,332 placed, 29,276 registers, 8.2% SLVT | release-1.5-sob16 |
+| clk_core period, both modes, SS, TT and FF | 943 ps | worst setup +12.3 ps (func SS), worst hold +8.2 ps (func FF) and +9.1 ps (shift FF) | release-1.5-sob16 |
+| insertion delay | 350 ps core, 420 ps divided | 332.1 ps core (SRAMs 307.2), 347.9 and 332.0 ps divided, SS | release-1.5-sob16 (clock report) |
+| skew | 80 ps | 60.3 ps clk_core with SRAMs, at most 54.0 ps across ratios, SS | release-1.5-sob16 (clock report) |
+| clock slew | 60 ps at TT | 36.8 ps, func and shift | release-1.5-sob16 |
+| power | at most 90.3 mW on the workload at SS | 84.7 mW | release-1.5-sob16 |
+| static IR drop | 3% per rail | 0.76% worst rail | release-1.5-sob16 |
+| DRC, LVS, router | clean | 0 DRC, LVS pass, 0 router violations | release-1.5-sob16 |
+| coverage | 90% of lines and branches | 99.57% lines, 98.99% branches | release-1.5-sob16 |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30); 90% in control (18 of 20) | release-1.5-sob16 |
+| token delay hidden by storage | 64 core cycles per bank: 1,024 at 16 banks | **982, missed**: the usable rows give 960 (`doc/specification.rst`, Sizes); listed in `signoff/pending` | release-1.5-sob16 |
+| input, output throughput | 256 bits per core cycle | 256.0; **255.4 output, open** (255.5 for an ideal drain) | release-1.5-sob16 |
 
-**The derivative of this commit is not signed off.** With the repairs of
-release 1.5 it is laid out (`runs/repair-1.rst`: routed with no violation,
-worst setup +18.8 ps and hold +10.0 ps in the flow's own extraction), and its
-sign-off run is still to come. The table's figures are those of release 1.4,
-without the repairs: `make signoff-sob16` from a fresh clone of `5ad1dab`
-gave SIGNOFF OPEN, 28 checks passed in both modes at SS, TT and FF, and only
-the output goal open, listed in `signoff/pending` with the product's cause;
-every own script passed on its layout. The storage goal then asked for 960;
-the locked limit is now the requirement's 1,024, which 982 misses, and the
-miss is listed. The known misses above hold for the derivative too.
+**The derivative is not signed off.** Its release run gave SIGNOFF OPEN, 28
+checks passed in both modes at SS, TT and FF, and only the two listed goals
+open, output rate and storage fill, each in `signoff/pending` with its
+cause. Both sign-off faults were caught. The project's own scripts passed on
+its layout (four-state reset, scan shift of 8 chains and 29,259 flops, clock
+report, slack table, clock gates, layout check, divider alignment, pin
+order, LEF, Liberty and GDS read back) except one: the stand-alone func SS
+constraints of the hand-off give the 563 output ports of the clk_half domain
+2.44 to 2.45 ps less setup slack than the sign-off, over the 2.0 ps
+tolerance of the check, so `make signoff-sob16` ends with an error. The miss
+is pessimistic, and the other three constraint files are within 0.99 ps
+(`runs/release-1.5-sob16.rst`). The known misses above hold for the
+derivative too.
 
 ## Hand-off views
 
@@ -199,8 +208,10 @@ miss is listed. The known misses above hold for the derivative too.
 sign-off's parasitics: `sob.gds`, `sob.lef` (pins, obstructions up to M7,
 supply pins on the M7 straps), `sob_ss.lib` and `sob_ff.lib` (func mode),
 `sob.v`, `sob_ss.spef` and `sob_ff.spef`, and stand-alone SDC for func and
-shift at SS and FF. Each view is read back, and each SDC's slacks are compared
-with the sign-off's. `make signoff` (through `make own`) writes them from the
+shift at SS and FF. The port budgets in the SDC count from the clock arrival
+at the reference registers that the sign-off's timing of the same mode and
+corner chose, turned into numbers. Each view is read back, and each SDC's
+slacks are compared with the sign-off's. `make signoff` (through `make own`) writes them from the
 product's layout and sign-off run, and `make signoff-sob16` from the
 derivative's into `build/sob16/handoff/`. None is committed. `doc/integration.rst` gives the
 integration notes and the pin-order tables.
