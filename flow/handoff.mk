@@ -58,20 +58,23 @@ handoff_env = LIB_FILES='$(call handoff_libs,$(2))' HANDOFF_ODB=$(FINAL_ODB) HAN
   HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) HANDOFF_SDC_IN=constraints/$(1).sdc \
   HANDOFF_REFERENCE=$(HANDOFF_SIGNOFF_TIMING)/$(1)/$(2)/sta.tsv
 
+# The constraints are written in OpenSTA, the sign-off's timer, from the routed netlist
+handoff_sdc_run = HANDOFF_NETLIST_COPY=$(HANDOFF_DIR)/sob.v sta -no_splash -exit flow/handoff_sdc.tcl
+
 .SECONDEXPANSION:
 
 $(HANDOFF_DIR)/sob_func_%.sdc: $(HANDOFF_LAYOUT) constraints/func.sdc flow/handoff_sdc.tcl $$(call handoff_libs,$$(call handoff_corner,$$*)) \
-  | $(HANDOFF_DIR)/sob_$$*.spef
+  $(HANDOFF_DIR)/sob.v | $(HANDOFF_DIR)/sob_$$*.spef
 	@mkdir -p $(HANDOFF_DIR)/work
 	$(call handoff_env,func,$(call handoff_corner,$*)) HANDOFF_SDC_OUT=$@ HANDOFF_MODEL_SDC=$(HANDOFF_DIR)/work/model_func_$*.sdc \
-	  $(call pnr_run,flow/handoff_sdc.tcl,$(HANDOFF_THREADS)) > $(HANDOFF_DIR)/work/sdc_func_$*.log
+	  $(handoff_sdc_run) > $(HANDOFF_DIR)/work/sdc_func_$*.log 2>&1 || { tail -5 $(HANDOFF_DIR)/work/sdc_func_$*.log; exit 1; }
 	@grep '^handoff:' $(HANDOFF_DIR)/work/sdc_func_$*.log
 
 $(HANDOFF_DIR)/sob_shift_%.sdc: $(HANDOFF_LAYOUT) constraints/shift.sdc flow/handoff_sdc.tcl $$(call handoff_libs,$$(call handoff_corner,$$*)) \
-  | $(HANDOFF_DIR)/sob_$$*.spef
+  $(HANDOFF_DIR)/sob.v | $(HANDOFF_DIR)/sob_$$*.spef
 	@mkdir -p $(HANDOFF_DIR)/work
 	$(call handoff_env,shift,$(call handoff_corner,$*)) HANDOFF_SDC_OUT=$@ \
-	  $(call pnr_run,flow/handoff_sdc.tcl,$(HANDOFF_THREADS)) > $(HANDOFF_DIR)/work/sdc_shift_$*.log
+	  $(handoff_sdc_run) > $(HANDOFF_DIR)/work/sdc_shift_$*.log 2>&1 || { tail -5 $(HANDOFF_DIR)/work/sdc_shift_$*.log; exit 1; }
 	@grep '^handoff:' $(HANDOFF_DIR)/work/sdc_shift_$*.log
 
 # The abstract comes from the slow session

@@ -1,10 +1,15 @@
 # Hand-off constraints of one mode and corner
 
-# Read the corner's libraries, the routed design and its parasitics
+# Read the corner's libraries, the routed netlist and its parasitics
+# This runs in OpenSTA, the timer that the sign-off uses: the layout tool's
+# timer gave a register's late clock arrival 2.35 ps earlier on the same
+# netlist, parasitics and constraints, and the budgets must time as the
+# sign-off does.
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(HANDOFF_ODB)
+read_verilog $::env(HANDOFF_NETLIST_COPY)
+link_design sob
 read_spef $::env(HANDOFF_SPEF)
 
 # Read the mode's constraints as sign-off does, with the tree built
@@ -18,9 +23,11 @@ puts [format "handoff: worst setup %.1f ps, hold %.1f ps" \
 
 # Return the early and late arrival of a clock's rising edge at a pin
 proc clock_arrival {clock pin} {
-  with_output_to_variable text {report_arrival -digits 4 $pin}
+  sta::redirect_string_begin
+  report_arrival -digits 4 $pin
+  set text [sta::redirect_string_end]
   if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
-    utl::error FLW 972 "no rising $clock arrival at [get_full_name $pin]:\n$text"
+    error "no rising $clock arrival at [get_full_name $pin]:\n$text"
   }
   return [list $early $late]
 }
@@ -31,7 +38,7 @@ proc clock_arrival {clock pin} {
 # another of them, so the budgets follow the sign-off's pick.
 proc signoff_references {path} {
   if {![file readable $path]} {
-    utl::error FLW 974 "no sign-off timing table $path"
+    error "no sign-off timing table $path"
   }
   set references [dict create]
   set table [open $path]
@@ -48,7 +55,7 @@ proc signoff_references {path} {
     set clock [string map {clocks: {}} [lindex $fields $clock_index+1]]
     set pin [string map {pins: {}} [lindex $fields $pin_index+1]]
     if {[dict exists $references $clock] && [dict get $references $clock] ne $pin} {
-      utl::error FLW 975 "$path gives $clock two reference registers: [dict get $references $clock] and $pin"
+      error "$path gives $clock two reference registers: [dict get $references $clock] and $pin"
     }
     dict set references $clock $pin
   }
@@ -63,7 +70,7 @@ proc pin_by_name {name} {
       return $pin
     }
   }
-  utl::error FLW 976 "no register clock pin $name in the routed design"
+  error "no register clock pin $name in the routed design"
 }
 
 # Measure each port clock at its reference register and at its own root
@@ -83,7 +90,7 @@ foreach line $lines {
     continue
   }
   if {![dict exists $references $clock]} {
-    utl::error FLW 970 "$clock has no reference register in $::env(HANDOFF_REFERENCE)"
+    error "$clock has no reference register in $::env(HANDOFF_REFERENCE)"
   }
   set reference [pin_by_name [dict get $references $clock]]
   lassign [clock_arrival $clock $reference] early late
@@ -99,7 +106,7 @@ foreach line $lines {
     $clock $corner [get_full_name $reference] $early $late $root_early $root_late]
 }
 if {![dict size $offsets]} {
-  utl::error FLW 971 "$::env(HANDOFF_SDC_IN) times no port against a clock arrival"
+  error "$::env(HANDOFF_SDC_IN) times no port against a clock arrival"
 }
 
 # Write a copy with the arrivals as numbers and nothing sourced
@@ -126,7 +133,7 @@ proc write_copy {path lines offsets keep_driver header} {
       continue
     }
     if {[string match {*_arrival*} $line]} {
-      utl::error FLW 973 "cannot turn this line into numbers: $line"
+      error "cannot turn this line into numbers: $line"
     }
     puts $output $line
   }
