@@ -107,15 +107,14 @@ disagrees with the layout. The logs are kept in ``build/handoff/checks``.
 
 The slack comparison covers 117,645 to 117,654 endpoint slacks a mode and
 corner in release-1.5, with the largest difference 1.51 ps (func SS), and every path
-that starts or ends at a port must be among them. Since ``6835211`` each port
+that starts or ends at a port must be among them. Since ``2741da9`` the
+constraints are written in OpenSTA, the sign-off's timer, and each port
 clock's budgets count from the reference register that the sign-off's timing
-table names for that mode and corner; on the release 1.5 layout the largest
-differences are then 1.00 ps (func SS), 0.38 ps (func FF), 0.58 ps (shift
-SS) and 0.18 ps (shift FF) (``runs/release-1.5-sob16.rst``). The budgets are
-numbers: each is the port's budget plus or minus the reference register's
-late (setup) or early (hold) clock arrival less that of the clock's root, and
-the sign-off's own capture arrival at the register can differ from it by a
-few ps, so keep that margin where you time the block from these files.
+table names for that mode and corner: each budget is the port's budget plus
+or minus that register's late (setup) or early (hold) clock arrival less that
+of the clock's root. On the release 1.5 layouts every endpoint slack is then
+within 0.01 ps of the sign-off's, in both designs, modes and corners
+(``runs/release-1.5-sob16.rst``).
 ``make handoff-fails`` shows each kind of read-back failing on a broken copy:
 an abstract of the wrong width, a GDS cut short, and func constraints whose
 ``clk_core`` port delays count from 25 ps earlier, as from the mean arrival.
@@ -414,10 +413,8 @@ per core cycle, as in the product) and the token delay that storage hides
 (982 core cycles against 1,024) (``runs/release-1.5-sob16.rst``). The known
 misses of the product (:doc:`verification`, Known misses) hold for it too.
 
-The derivative's stand-alone func SS constraints miss the read-back's 2 ps
-tolerance: the 563 output ports of the clk_half domain (``fab_data``,
-``fab_addr``, ``fab_dw_en``, ``fab_valid``) get 2.44 to 2.45 ps less setup
-slack from them than from the sign-off, so they are pessimistic there. The
-func FF and both shift files are within 0.99 ps. Where you need the
-sign-off's figure at those ports, time them flat with the block's netlist
-and SPEF.
+The derivative's views of its release run were written again after
+``2741da9`` from the same layout and sign-off run, and every read-back passed,
+the constraints within 0.01 ps of the sign-off's slack. The first writing,
+in the layout tool's timer, had given the 563 clk_half outputs 2.45 ps less
+setup slack than the sign-off at func SS.

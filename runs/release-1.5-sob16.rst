@@ -23,7 +23,11 @@ PYTHON_EXE, TMPDIR), alone on the machine apart from short simulator runs.
 * 02:00 to 02:13: after ``6835211`` (the hand-off writer takes the sign-off's
   reference registers), the clone was fast-forwarded to it and ``make -k
   VARIANT=sob16 sob16-own`` ran every own script again on the same layout and
-  sign-off run.
+  sign-off run. The func SS constraints still failed.
+* 02:41 to 03:15: after ``9b346e6`` and ``2741da9`` (the writer runs in
+  OpenSTA, the sign-off's timer), the clone was fast-forwarded to
+  ``2741da9`` and ``make -k VARIANT=sob16 sob16-own`` ran every own script
+  again: all passed, and ``make`` exited with 0.
 
 The mutant check of ``9c9d329`` had been run before on the main checkout
 (``signoff run signoff/sob16.toml --only lock,design,bench,coverage,mutants``
@@ -157,6 +161,12 @@ Figures
 Own scripts
 -----------
 
+Third pass (``make -k VARIANT=sob16 sob16-own`` at ``2741da9``): every
+script passed, as listed below for the second pass, and the four stand-alone
+constraint files are within 0.01 ps of the sign-off's slack at every one of
+123,973 to 123,982 endpoints (func SS 0.01, func FF 0.01, shift SS 0.00,
+shift FF 0.01 ps).
+
 Second pass (``make -k VARIANT=sob16 sob16-own`` at ``6835211``):
 
 * four-state reset run: PASS, no control output unknown after reset;
@@ -191,13 +201,21 @@ In the first pass the writer had picked its own reference registers
 (``u_drain/u_line_buffer/g_entry[4].entry[176]`` for clk_half, where the
 sign-off took ``entry[315]``), and the check failed at 883 endpoints with up
 to 2.57 ps, the register port's inputs 2.05 ps optimistic among them; with
-the sign-off's registers only the pessimistic output misses remain. The
-tolerance stays 2.0 ps, and the miss is listed in the README and the
-integration notes.
+the sign-off's registers only the pessimistic output misses remained.
 
-The same writer on the product's release 1.5 layout and sign-off run (a
-clone of ``0035bab`` fast-forwarded to ``6835211``, ``make -k own``): every
-own script passed, and the hand-off constraints' largest differences are
-1.00 ps (func SS), 0.38 ps (func FF), 0.58 ps (shift SS) and 0.18 ps (shift
-FF), against 1.51 ps at func SS with the writer's own pick in
-``runs/release-1.5.rst``.
+The rest was the timer. In a session of the layout tool, reading the
+database or the netlist alike, ``report_arrival`` gave that register's late
+arrival as 376.91 ps; OpenSTA gave 379.26 ps on the same netlist, SPEF,
+libraries and constraints (the clock root's arrivals agreed within 0.05 ps),
+and 379.26 less the root's 142.11 is the offset that reproduces the
+sign-off's 696.2 ps. With the writer in OpenSTA (third pass) the miss is
+gone.
+
+The same writers on the product's release 1.5 layout and sign-off run (a
+clone of ``0035bab`` fast-forwarded, ``make -k own``): at ``6835211`` every
+own script passed, with the constraints' largest differences 1.00 ps (func
+SS), 0.38 ps (func FF), 0.58 ps (shift SS) and 0.18 ps (shift FF), against
+1.51 ps at func SS in ``runs/release-1.5.rst``; at ``2741da9`` every own
+script passed, with 0.00, 0.01, 0.01 and 0.01 ps. ``make handoff-fails`` at
+``6835211`` showed each read-back failing on its broken copy (the shifted
+clk_core budgets by up to 25.65 ps at 1,189 endpoints).

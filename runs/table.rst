@@ -486,8 +486,8 @@ below the table.
      - derivative with the RTL repairs, ``make signoff-sob16`` in a fresh
        clone of ``b6c5da2`` fast-forwarded to ``9c9d329``: SIGNOFF OPEN, 28
        checks passed, only the listed output and storage-fill goals open;
-       mutants 26 of 30; the hand-off constraints miss the 2.0 ps tolerance
-       at func SS by 0.40 ps
+       mutants 26 of 30; every own script passed once the hand-off
+       constraints were written in the sign-off's timer (``2741da9``)
      - +12.3
      - 0
      - +8.2

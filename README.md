@@ -63,10 +63,10 @@ the four-state reset run, the scan shift of 8 chains and 27,981 flops, the
 clock report, the cross-ratio slack table, the clock gates' checks, the layout
 target check, divider alignment on the RTL and the routed netlist, the pin
 order (unchanged from release 1.3), and the hand-off views, each read back,
-with every endpoint slack within 1.51 ps of the sign-off's. Since `6835211`
-the hand-off constraints count the port budgets from the sign-off's own
-reference registers; `make -k own` with them on the release 1.5 layout and
-sign-off run passed every script, within 1.00 ps
+with every endpoint slack within 1.51 ps of the sign-off's. Since `2741da9`
+the hand-off constraints are written in the sign-off's timer from the
+sign-off's own reference registers; `make -k own` with them on the release
+1.5 layout and sign-off run passed every script, within 0.01 ps
 (`runs/release-1.5-sob16.rst`). `make findings` fails on the listed known
 miss, so the make call ends with an error.
 
@@ -191,14 +191,15 @@ no stage of the layout) unless the run column says otherwise.
 **The derivative is not signed off.** Its release run gave SIGNOFF OPEN, 28
 checks passed in both modes at SS, TT and FF, and only the two listed goals
 open, output rate and storage fill, each in `signoff/pending` with its
-cause. Both sign-off faults were caught. The project's own scripts passed on
-its layout (four-state reset, scan shift of 8 chains and 29,259 flops, clock
-report, slack table, clock gates, layout check, divider alignment, pin
-order, LEF, Liberty and GDS read back) except one: the stand-alone func SS
-constraints of the hand-off give the 563 output ports of the clk_half domain
-2.44 to 2.45 ps less setup slack than the sign-off, over the 2.0 ps
-tolerance of the check, so `make signoff-sob16` ends with an error. The miss
-is pessimistic, and the other three constraint files are within 0.99 ps
+cause. Both sign-off faults were caught. In that run every own script passed
+on its layout but the hand-off's func SS constraints, which gave the 563
+clk_half outputs 2.45 ps less slack than the sign-off; the constraints
+writer was then moved to the sign-off's timer and its reference registers
+(`2741da9`), and `make -k VARIANT=sob16 sob16-own` on the same layout and
+sign-off run passed every script: four-state reset, scan shift of 8 chains
+and 29,259 flops, clock report, slack table, clock gates, layout check,
+divider alignment, pin order, and the hand-off views read back, the
+constraints within 0.01 ps of the sign-off's slack
 (`runs/release-1.5-sob16.rst`). The known misses above hold for the
 derivative too.
 
@@ -210,7 +211,7 @@ supply pins on the M7 straps), `sob_ss.lib` and `sob_ff.lib` (func mode),
 `sob.v`, `sob_ss.spef` and `sob_ff.spef`, and stand-alone SDC for func and
 shift at SS and FF. The port budgets in the SDC count from the clock arrival
 at the reference registers that the sign-off's timing of the same mode and
-corner chose, turned into numbers. Each view is read back, and each SDC's
+corner chose, turned into numbers in the sign-off's timer. Each view is read back, and each SDC's
 slacks are compared with the sign-off's. `make signoff` (through `make own`) writes them from the
 product's layout and sign-off run, and `make signoff-sob16` from the
 derivative's into `build/sob16/handoff/`. None is committed. `doc/integration.rst` gives the
@@ -237,7 +238,8 @@ design and bench checks of `signoff/sob16.toml`, synthesis, the flow through
 detailed placement, the layout target check and the early sign-off run
 (`make ci-sob16`). It passed in a fresh clone of `7037203` with no home
 folder and a bare environment in 22 minutes, beside the product's release
-run (`runs/release-1.5.rst`), and again at `03ba2af`, alone, in 21 minutes.
+run (`runs/release-1.5.rst`), again at `03ba2af`, alone, in 21 minutes, and
+at `4c45feb` in 23 minutes.
 
 `make signoff` rebuilds the product from a clean checkout to GDS: the patched
 copy, synthesis and the layout flow. It runs the whole sign-off
