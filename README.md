@@ -239,7 +239,7 @@ detailed placement, the layout target check and the early sign-off run
 (`make ci-sob16`). It passed in a fresh clone of `7037203` with no home
 folder and a bare environment in 22 minutes, beside the product's release
 run (`runs/release-1.5.rst`), again at `03ba2af`, alone, in 21 minutes, and
-at `4c45feb` in 23 minutes.
+at `4c45feb` in 23 minutes and `2741da9` in 22 minutes.
 
 `make signoff` rebuilds the product from a clean checkout to GDS: the patched
 copy, synthesis and the layout flow. It runs the whole sign-off
