@@ -291,8 +291,10 @@ Timing
   a token, but this die's own announcements held at its port, or a fabric
   that returns credits slowly, move edge ``L`` and so can delay its tokens.
   Around a lone core reset, the edge at which the core domain leaves reset
-  takes the place of the token's arrival, or of edge ``L``, where it is
-  later.
+  takes the place of edge ``L`` where it is later, and a token that arrives
+  8 or more core cycles after edge ``L`` rises no later than the seventh
+  clk_qtr edge after the later of its arrival and that edge, since a count
+  read that the reset held is answered first.
 ``msg_tok_in_ready``
   High at all times except while the qtr domain is in reset or quiescing. At
   most one token is outstanding at a die.
