@@ -1,9 +1,9 @@
 # The product's sources: release 1.2's RTL, testbench and directed cases, with the OVERFLOW change of release 1.3
-# (eco/) and the repairs of release 1.5 (repair/), applied as patches to a copy in build/src. The derivative's copy
+# (eco/) and the repairs of releases 1.5 and 1.6 (repair/), applied as patches to a copy in build/src. The derivative's copy
 # (sob16/sob16.mk) takes the same patches and its own after them.
 
 SRC_DIR     := build/src
-SRC_PATCHES := eco/overflow_rtl.patch eco/overflow_tests.patch repair/rtl.patch repair/tests.patch
+SRC_PATCHES := eco/overflow_rtl.patch eco/overflow_tests.patch repair/rtl.patch repair/tests.patch repair/ready_rtl.patch repair/ready_tests.patch
 SRC_SOURCES  = $(sort $(wildcard rtl/*.sv rtl/files.f tb/*.sv tests/cases/*.txt))
 
 .PHONY: src

@@ -394,7 +394,14 @@ Write pipeline
 1. Two-beat skid register per engine (ready is a register; the skid takes
    the beats offered while ready falls). The skid is architectural: a
    ``last`` beat taken at the quiesce edge of a lone core reset must not be
-   lost. Counters add a beat's dwords as it leaves the skid.
+   lost. Counters add a beat's dwords as it leaves the skid. From release
+   1.6 ready also falls at the edge after it takes a beat that will be at
+   the head and fails the slot rule (``allowed_next``) or that storage has
+   no room to promise rows to (``rows_room`` low, see `Reserve rule`_), and
+   stays low until that beat has left the skid and every word taken without
+   a promise has its row. A beat therefore never waits for its slot or for a
+   row while ready is high, and edge ``L`` of the interface is the edge at
+   which the draw's words can go on.
 2. Packer per chain (engine, buffer): joins the beat's dwords to the chain's
    held dword and emits up to two 64-bit words; a ``last`` with an odd total
    emits the padded word. A close that produces three words sends the third
@@ -445,6 +452,23 @@ for the draw whose token is due. A row is freed when its last read has issued
 and the link to the chain's next row is known. A draw counts as CLOSED only
 once its counts are written and every word of it, padded words included, has a
 row.
+
+From release 1.6 the allocator promises rows. Each engine reports
+``rows_owed``, its words on their way that hold a promise: the beats in the
+packing and bundle stages and the held dwords, at most seven. The allocator
+keeps their sum a cycle late (``promised``) and sets ``rows_room`` while the
+free count exceeds ``promised`` by more than 21: the eight reserve rows,
+three for the count's age and two takes in one cycle, six for the promises
+of the three cycles that the comparison does not yet see, and four for the
+takes of the two cycles that the count does not yet see. A beat that leaves
+the skid while ``rows_room`` is set is promised a row for its words and for
+each odd dword that it leaves, and those words take a row when they need one
+whatever the reserve rule says (``promised`` in the bundle and held-dword
+registers). Words without a promise take rows under the reserve rule above,
+which compares the free count less ``promised`` and so is two rows higher:
+more than twelve for engine 0 and thirteen for engine 1. Since promised
+words never wait for permission, only unpromised ones can wait for room, and
+ready is low while any of them is on its way.
 
 Read and drain pipeline
 -----------------------
