@@ -395,13 +395,15 @@ Write pipeline
    the beats offered while ready falls). The skid is architectural: a
    ``last`` beat taken at the quiesce edge of a lone core reset must not be
    lost. Counters add a beat's dwords as it leaves the skid. From release
-   1.6 ready also falls at the edge after it takes a beat that will be at
-   the head and fails the slot rule (``allowed_next``) or that storage has
-   no room to promise rows to (``rows_room`` low, see `Reserve rule`_), and
-   stays low until that beat has left the skid and every word taken without
-   a promise has its row. A beat therefore never waits for its slot or for a
-   row while ready is high, and edge ``L`` of the interface is the edge at
-   which the draw's words can go on.
+   1.6 ready also falls while the head fails the slot rule (the registered
+   check ``allowed``, so at the second edge after a beat that arrives at an
+   empty head), for the cycle in which the head of a full skid leaves, until
+   the check has judged the beat behind it, and at the edge after a beat
+   that storage has no room to promise rows to (``rows_room`` low, see
+   `Reserve rule`_). It stays low until that beat has left the skid and
+   every word taken without a promise has its row. A beat therefore never
+   waits for its slot or for a row while ready is high, and edge ``L`` of
+   the interface is the edge at which the draw's words can go on.
 2. Packer per chain (engine, buffer): joins the beat's dwords to the chain's
    held dword and emits up to two 64-bit words; a ``last`` with an odd total
    emits the padded word. A close that produces three words sends the third

@@ -127,8 +127,10 @@ Checks
        draw closed, at most one outstanding
      - Tokens and announcements
    * - token out within four clk_qtr cycles of the edge that took the token,
-       for draws closed at least eight core cycles before; otherwise within
-       20 core cycles of that point. This holds from the first token after
+       for draws whose edge ``L`` came at least eight core cycles before;
+       otherwise within 20 core cycles of that point. From release 1.6 edge
+       ``L`` is taken from ``capN_ready`` at the ports as the interface
+       defines it, and a token's bound begins once the ready has shown it. This holds from the first token after
        every full reset, since the qtr domain's leaving a full reset clears
        the mark of a reset inside the token's window. From release 1.5 a
        token that is not valid by its bound fails at that edge, so one that
@@ -190,10 +192,10 @@ Capture ready
 
 Ready is a register, and the interface lets it fall one or two cycles after
 the beat that meets a condition. When ``capN_ready`` is low after a clk_core
-edge, the engine's skid holds the last two beats taken, and the older of the
-two (the head beat) did not leave it at that edge. The bench judges every low
-cycle by that head beat and by what it models from the ports. A low cycle
-passes when one of these causes holds:
+edge, the engine's skid holds the last beat taken, or the last two, and the
+older of the two (the head beat) did not leave it at that edge. The bench
+judges every low cycle by those beats and by what it models from the ports.
+A low cycle passes when one of these causes holds:
 
 .. list-table::
    :header-rows: 1
@@ -206,15 +208,17 @@ passes when one of these causes holds:
        copy, or was in the last 4 cycles; or ``CTRL.enable`` was 0 in the
        bench's settings in the last 12 cycles
    * - slot rule
-     - the head beat starts a draw 32 or more past the oldest draw in use as
-       it stood 24 cycles before. That is the lowest of the next draw to
+     - the head beat or the newest beat starts a draw 32 or more past the
+       oldest draw in use as it stood 24 cycles before. That is the lowest of the next draw to
        announce, the next draw to forward and the oldest draw not yet
        drained. A draw counts as drained once all its expected dwords are
        written, once a line of a later draw is written, or, for a lost
        draw, once it is closed.
    * - storage
-     - at most 13 rows free in one of the last 8 cycles, from an upper bound
-       on the rows in use. Each chain holds the rows from its oldest word
+     - at most 37 rows free in one of the last 8 cycles, from an upper bound
+       on the rows in use. From release 1.6 capture promises rows to a beat
+       only while more than 21 are free beyond those promised to words on
+       their way, at most seven an engine, with counts up to two cycles old. Each chain holds the rows from its oldest word
        not certainly read to its newest word. A word counts as placed when
        its beat is taken, and as read only once a line with its dword, or a
        line of a later draw, is written.
@@ -254,7 +258,11 @@ The causes are bounds, so some faults pass them:
   interface's one or two cycles because the pointers, the enable and the
   freed rows cross clock domains before they reach capture.
 * A ready that stays high when a cause holds is not a fault at the ports,
-  and is not checked.
+  and is not checked by the monitor. Where the beat then waits, the token
+  bound from edge ``L`` fails instead.
+* The storage cause accepts a low ready with up to 37 rows free, which covers
+  the row promises' margins at their widest; a ready that falls at 30 free
+  rows with no promise outstanding is not seen.
 * A wrong room that capture's grant and the bank slice both see (bit 1 of a
   bank's room stuck at 0 in both) keeps both readies high, and neither
   ``bank_queues_at_capacity`` nor its 16-bank copy fails on it. The
@@ -755,6 +763,40 @@ plays the longer index in about 185,000 core cycles at 12 banks and more at
 16, so its watchdog is 400,000 core cycles. ``sob16/cases.patch`` adds
 16-bank versions of the three full-storage cases.
 
+Release 1.6 cases
+-----------------
+
+``repair/ready_tests.patch``, applied after ``repair/ready_rtl.patch``, takes
+edge ``L`` for the token bound from ``capN_ready`` at the ports, widens the
+ready monitor's causes as the Capture ready section gives, lets the
+core-reset run take a first beat later than the edge after the reset where
+every engine that offers one waits for its slot, and adds three cases at the
+end of the index. Each fails on the release 1.5 sources with this bench (the
+same copy with ``repair/ready_rtl.patch`` left out) and passes with the
+repair:
+
+* ``token_late_lone_beat_at_slot_rule`` (die 1): while this die's
+  announcements are held at its port, engine 0 sends draw 32 as a single
+  ``last`` beat and nothing after it. The beat waits alone in the skid
+  register for slot 0. On the release 1.5 sources ``cap0_ready`` stays high,
+  so edge ``L`` is edge 366, and the token, taken at edge 956, is still not
+  valid at edge 972.
+* ``token_late_second_beat_at_slot_rule`` (die 1): engine 0 alone, a fabric
+  that returns a credit every 10 to 40 clk_half cycles; draws 32 and 33, each
+  a single ``last`` beat, are taken on consecutive edges and wait for the
+  slots of draws 0 and 1. On the release 1.5 sources ready rises at edge 859
+  when draw 32's beat enters storage, while draw 33's still waits, and draw
+  33's token, taken at edge 1080, is still not valid at edge 1096.
+* ``reserve_used_by_closes`` (die 0), a known miss of release 1.5: storage is
+  full, credits are held, and 29 small draws follow on engine 1, each taking
+  a reserve row once it is the oldest unclosed draw, until the free map is
+  empty while rows still count as free in engine 0's allocator registers. On
+  the release 1.5 sources draw 18's token, taken at edge 5088, is still not
+  valid at edge 5104, and the ring stops until credits return.
+
+With the repair each of the three passes, played alone
+(``scripts/play_case.sh``) and in the ``cases`` run.
+
 Four-state reset simulation
 ---------------------------
 
@@ -798,14 +840,12 @@ The bench takes the following readings where :doc:`interface` leaves a choice.
   drain's position may be missing, and ``STATUS.half_loss`` may be set. The
   interface bounds the loss at 14 lines in all; the bench does not check
   that bound.
-* The token bound counts from the edge that took the draw's ``last`` beat,
-  not from edge ``L`` of the interface (a ``last`` beat held in the skid
-  register), and the bench has no exception for a token whose count read
-  meets a lone core reset, which the interface counts from the edge at
-  which the core domain leaves reset. No run of the release bench reaches
-  either; a sweep of lone core resets around token reads did, and the bench
-  then failed tokens 5 to 7 clk_qtr cycles after they were taken, each
-  within four clk_qtr edges of the reset's end.
+* The bench has no exception for a token whose count read meets a lone core
+  reset, which the interface bounds by the seventh clk_qtr edge after the
+  later of the token's arrival and the edge at which the core domain leaves
+  reset. No run of the release bench reaches it; a sweep of lone core resets
+  around token reads did, and the bench then failed tokens 5 to 7 clk_qtr
+  cycles after they were taken.
 * Credits returned while the half domain is in reset are counted.
 * ``STATUS`` is read at least 40 core cycles after the event that sets a bit.
 * A line in every clk_half cycle (Throughput) is held where the port shows
