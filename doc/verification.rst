@@ -1039,6 +1039,27 @@ mutant 97) and 101 (``mismatch_off`` never set, the product's mutant 100).
 The derivative's release run (``runs/release-1.5-sob16.rst``) drew the same
 mutants and gave the same score and survivors.
 
+On the release 1.6 sources (``signoff run signoff/sob.toml --only
+lock,design,bench,coverage,mutants``, and ``signoff/sob16.toml`` likewise,
+``runs/repair-2.rst``) both designs' runs cover 99.57% of lines (1,864 of
+1,872) and 98.99% of branches (786 of 794), and catch 25 of 30 mutants
+(83.3%, against 85%) and 16 of 20 in control logic (80%). The survivors over
+all modules are the pad flag of engine 1's waiting beat (the product's 1, the
+derivative's 0), 4, 6, 14 and the count bit (21, the derivative's 20). The
+pad flag's catch needs a beat that waits in the waiting entry behind a bundle
+stage that waits for a row. From release 1.6 ready stays low while a beat
+taken without a promise of rows is on its way, so in full storage beats pass
+the packing stages one at a time and ``waiting_entry_in_closing_slot`` no
+longer makes that wait. Nine start delays of its 16-bank copy, 3,378 to 3,386
+cycles, pass on the derivative's mutant model. Both designs' rows are listed
+in ``signoff/pending``. The control survivors are the sequencer's
+``dest_nxt`` stuck at 0 and ``mismatch_off`` never set, as before, and two in
+the repair's logic: ``pop`` stuck at 0 in the close term of ``unpromised``,
+which matters only where a last beat leaves the skid while another chain
+holds an odd dword taken without a promise, and engine 1's row valid stuck
+at 1 in ``beat_go``, which matters only where the allocator has no row for
+engine 1 while a word needs one.
+
 The case ``engines_odd_streams`` catches three mutants through one or two
 events at an exact cycle, and the player's idle cycles depend on the case's
 place in the index, so it stays at position 17. New cases are added after
@@ -1089,60 +1110,20 @@ writes a line in every slot at all four changes, played alone and in the
 (``scripts/findings.sh``) plays the cases of ``tests/findings/index.txt`` and
 fails while any of them fails. It passes at once when none is listed.
 
-One known miss is listed in ``tests/findings``, ``reserve_used_by_closes``.
-Storage is full, credits are held, and 29 small draws follow on one engine.
-From release 1.5 each of them, once it is the oldest unclosed draw and its
-last beat has been taken, takes a reserve row whatever its chain holds (the
-repair of ``token_late_pad_without_row``). Draws 2 to 17 close so, and the
-free map is then empty while three rows still count as free, held in the
-other engine's allocator registers, so capture's ready stays high. Draw 18's
-last beat is taken, finds no row, and its token goes out 559 clk_qtr cycles
-after it arrives. On the release 1.3 sources draw 2's token already waits 846.
-Capture would have to hold ready low in that state, which the interface's
-Capture conditions allow (storage has no room under the reserve rule), but
-the free count does not show it. ``make findings`` fails while the case does.
+No known miss is listed in ``tests/findings``. ``reserve_used_by_closes``,
+listed there in release 1.5, is a case of the ``cases`` run from release 1.6
+(Release 1.6 cases).
 
 Random runs with seeds other than the bench's were played on the patched
-copies of release 1.5 and on the release 1.3 sources: ``+test=random`` with
-seeds 1 to 400 at 12, 16 and 20 banks. The repairs change only two seeds at
-12 banks (101 and 345 no longer send late tokens). These failures remain,
-at the same seeds and with the same messages before and after the repairs:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 33 33
-
-   * - failure
-     - seeds, 12 banks
-     - seeds, 16 and 20 banks
-   * - a token sent 9 to 141 clk_qtr cycles after it arrived, against four
-       (Tokens and announcements, Timing)
-     - 57, 112, 151, 328
-     - 57, 101, 112, 151, 328
-   * - ``CREDIT`` at rest below the credits returned and not spent
-       (Fabric credits)
-     - 66, 78, 90, 101, 115, 130, 165, 252, 286, 345, 375
-     - 115, 130, 165, 215, 252
-
-In the late tokens that remain, the draw's single last beat waits in the
-skid register for the slot of the draw 32 earlier, with rows free. The
-interface counts the bound from edge ``L``, when that beat can enter storage,
-and by it these tokens are on time, except the token of draw 54 of seed 101
-at 16 and 20 banks. The bench counts from the edge that took the beat, so it
-fails them all. A probe of a scratch copy of the 16-bank sources at
-``b6c5da2`` (``runs/probe-1.rst``) (``+test=random +seed=101``) shows the cause of draw 54's: the
-last beats of draws 53 and 54, each a draw of one beat, are taken at edges
-5711 and 5712 and wait together in engine 0's skid register for the slots
-of draws 21 and 22. Draw 53's beat enters storage at edge 5788, so
-``cap0_ready`` is high at edge 5789 alone, and a beat of draw 55 fills the
-register again. Draw 54's beat waits at its head until edge 6008, and its
-token, taken at edge 5848, goes out at edge 6020, 12 core cycles after the
-beat entered storage. The interface defines ``L`` by ``cap0_ready``, which
-rose at 5789 although draw 54's beat was still waiting, so by the text the
-token is late; by the wait that the text describes (the beat in the skid
-register, for the slot of the draw 32 earlier) it is not. The block's
-behaviour was not changed; the interface's definition of ``L`` for a beat
-behind another in the skid register is an open item of the interface.
+copies of release 1.6, with the bench of release 1.6: ``+test=random`` with
+seeds 1 to 400 at 12 and 16 banks (``runs/repair-2.rst``). No token is late
+by edge ``L`` as the ready shows it. The tokens that release 1.5 sent late
+(seeds 57, 112, 151 and 328, and draw 54 of seed 101 at 16 banks, whose beat
+waited behind another in the skid register) are on time. The failures left
+are the bench's ``CREDIT`` read at rest (Fabric credits): seeds 90, 115, 130,
+165, 252 and 345 at 12 banks, and 66, 78, 115, 130, 165, 215 and 345 at 16.
+The set differs from release 1.5's because the repair moves the traffic's
+timing.
 
 The credit failures are the bench's. The bench reads ``CREDIT`` once the
 traffic is done, while the fabric model still returns credits (1 to 6 in its
@@ -1154,26 +1135,32 @@ read's edge; the difference is the credits returned during the read. No
 directed case stands for them, and the bench's check is not changed
 (``runs/probe-1.rst``).
 
-Two more tests fail on seeds other than the bench's, on the release 1.3
-sources and with the repairs alike, and are the bench's:
+Two more tests fail on seeds other than the bench's (seeds 1 to 10 of each,
+at 12 and 16 banks alike), and are the bench's:
 
-* ``+test=reset_core`` with seeds 3 and 4: the bench finds the first beat
-  after a lone core reset taken 2 to 7 core cycles after the edge ``R + 3``,
-  and in seed 4 not before the check. A probe (seed 3, phase 2, and seed 4,
-  phase 2) shows both engines' skid registers full and the slot rule holding
-  both from before the reset until after it, so the ports are not idle, and
-  the interface's rule for ``R + 3`` is for a port that would take a transfer
-  with the domain idle. The bench's check takes any offered beat as pending.
-* ``+test=reset_half`` with seeds 3 to 5: dwords of one stream are never
-  written after the fourth lone half reset, and the traffic does not end.
-  The reference model marks as possibly lost the first unwritten lines of up
-  to 24 lines from the oldest draw that still has unwritten dwords; it counts
-  dwords that an earlier half reset already marked as possibly lost, so every
-  later reset's window starts at the first reset's draws (draw 9 of seed 3
-  at all four resets) and never reaches the lines that the drain held (draws
-  45 to 52). With those dwords skipped in a scratch copy of the model, seeds
-  3, 4 and 5 pass, the windows starting at draws 9, 24, 35 and 45 (seed 3).
-  The bench's model is not changed (``runs/probe-1.rst``).
+* ``+test=reset_core`` with seeds 4, 6, 7 and 10: the bench finds no beat
+  taken in the edge after a lone core reset. Seeds 3, 4, 6 and 7 fail on the
+  release 1.5 sources with this bench too, seed 3 only there and seed 10
+  only with the repair. Probes of seeds 3 and 4 (``runs/probe-1.rst``) and of
+  seed 10 (``runs/repair-2.rst``) show both engines' skid registers full and
+  the slot rule holding both from before the reset until after it, so the
+  ports are not idle, and the interface's rule for the first transfer is for
+  a port that would take one with the domain idle. The run accepts a later
+  first beat only where the ready monitor's own slot cause holds for every
+  engine that offers one, and its oldest draw in use lies later than the
+  block's in these runs.
+* ``+test=reset_half`` with seeds 3, 4, 5, 7 and 8: dwords of one stream are
+  never written after the fourth lone half reset, and the traffic does not
+  end, on the release 1.5 sources alike. The reference model marks as
+  possibly lost the first unwritten lines of up to 24 lines from the oldest
+  draw that still has unwritten dwords; it counts dwords that an earlier half
+  reset already marked as possibly lost, so every later reset's window starts
+  at the first reset's draws (draw 9 of seed 3 at all four resets) and never
+  reaches the lines that the drain held (draws 45 to 52). With those dwords
+  skipped in a scratch copy of the model, seeds 3, 4 and 5 pass, the windows
+  starting at draws 9, 24, 35 and 45 (seed 3). Seeds 7 and 8 end with the
+  same message and were not probed. The bench's model is not changed
+  (``runs/probe-1.rst``).
 
 An earlier known miss, ``order_fault_after_next_lookup`` (review row D23),
 is a case of the ``cases`` run. An announcement

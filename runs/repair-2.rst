@@ -1,0 +1,113 @@
+repair-2: capture's ready, its cases and the first layouts
+==========================================================
+
+The repair of release 1.6 (``repair/ready_rtl.patch``) and its bench checks
+and cases (``repair/ready_tests.patch``, ``sob16/cases.patch``), at the
+content of ``0f09927``. Simulations ran with the project's simulator and the
+sign-off's bench build on patched copies made as ``make src`` makes them; the
+layouts ran in the main checkout's build folder.
+
+Cause
+-----
+
+Capture's ready followed only the skid register's fill. A beat that waited
+for its slot, alone at the head or behind another that had just left, and
+the words of a beat that waited for a row past the skid, left ready high, so
+edge ``L`` of the interface fell at the edge that took the last beat and the
+token's bound ran out while the beat still waited.
+
+The first version of the repair held ready low from the slot check of the
+beat that would be at the head (``allowed_next``). The layouts missed setup
+at the ready register by 16.3 ps (product) and 32.3 ps (derivative) after
+the flow's timing ECO, on the path from the next head's draw arithmetic. The
+repair now judges the head by the registered check (``allowed``), a cycle
+later for a beat that arrives at an empty head and still within the
+interface's two edges, and holds ready low for the cycle in which the head of
+a full skid leaves.
+
+Tests
+-----
+
+* Both designs' bench runs (``signoff run ... --only
+  lock,design,bench,coverage,mutants``) pass 16 of 16 items with 256.0 bits
+  in and 255.4 out per core cycle, 255.5 for the ideal drain and token
+  forwarding in 2 clk_qtr cycles. The storage fill is 690 core cycles at 12
+  banks and 921 at 16 (735 and 982 on release 1.5), since ready now falls
+  once the free rows no longer exceed the promised ones by 21.
+* The three cases, played alone on the release 1.5 sources with the new
+  bench and then with the repair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - case
+     - release 1.5 sources
+     - with the repair
+   * - ``token_late_lone_beat_at_slot_rule``
+     - token of draw 32 taken at edge 956, edge L 366, not valid at 972
+     - pass
+   * - ``token_late_second_beat_at_slot_rule``
+     - token of draw 33 taken at edge 1080, edge L 859, not valid at 1096
+     - pass
+   * - ``reserve_used_by_closes``
+     - token of draw 18 taken at edge 5088, edge L 3365, not valid at 5104;
+       the ring stops at draw 18
+     - pass
+
+* The bench first followed edge ``L`` for the oldest pending last beat of an
+  engine only, so a second last beat behind it took the edge that took it as
+  ``L``. That made ``+test=random`` seed 101 fail at 16 banks (draw 54, edge
+  L 5712). A probe of the derivative's copy printed engine 0's ready, skid
+  count, ``allowed`` and ``pop`` from edge 5700: draws 53 and 54 are taken at
+  5711 and 5712, ready is low from 5713, draw 53's beat leaves at 5788 and
+  ready stays low while draw 54's beat waits. With every pending beat
+  followed, the seed passes.
+* Random runs, seeds 1 to 400 of ``+test=random`` at 12 and 16 banks: no late
+  token. The failures are the bench's ``CREDIT`` read, seeds 90, 115, 130,
+  165, 252 and 345 at 12 banks and 66, 78, 115, 130, 165, 215 and 345 at 16.
+* ``+test=reset_core`` seeds 1 to 10 fail at 4, 6, 7 and 10, and
+  ``+test=reset_half`` at 3, 4, 5, 7 and 8, at both bank counts. On the
+  release 1.5 sources with the new bench ``reset_core`` fails at 3, 4, 6 and
+  7 and ``reset_half`` at the same five seeds. A probe of ``reset_core`` seed
+  10 printed both engines from edge 1880: both skid registers hold two beats
+  with ``allowed`` low (heads of draws 51 and 50, oldest draw in use 18) from
+  before the reset until after the check at edge 1918, as in seeds 3 and 4
+  of ``probe-1``.
+
+Mutants
+-------
+
+Both designs catch 25 of 30 mutants (83.3%, against 85%) and 16 of 20 in
+control logic (80%). The pad flag of engine 1's waiting beat survives again:
+``waiting_entry_in_closing_slot_16`` with engine 0's start delay from 3,378
+to 3,386 cycles passes on the derivative's mutant model at every delay. Both
+designs list the score in ``signoff/pending``.
+
+Layouts
+-------
+
+The flow of ``make gds`` and ``make gds VARIANT=sob16``, unchanged settings,
+with the repair as it stands:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - product
+     - derivative
+   * - global route overflow, tracks
+     - 192
+     - 1,833
+   * - detailed route violations
+     - 0
+     - 0
+   * - timing ECO, worst setup func SS, flow extraction
+     - +8.3 ps (13 cells added)
+     - +13.7 ps (40 cells added)
+   * - worst hold func FF, shift FF
+     - +10.3 ps, +10.6 ps
+     - +10.1 ps, +10.1 ps
+
+Not checked here: the sign-off's own timing, which the release runs give.
