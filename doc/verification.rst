@@ -795,7 +795,8 @@ repair:
   valid at edge 5104, and the ring stops until credits return.
 
 With the repair each of the three passes, played alone
-(``scripts/play_case.sh``) and in the ``cases`` run.
+(``scripts/play_case.sh``) and in the ``cases`` run. A fourth case,
+``waiting_entry_after_slot_rule``, answers a mutant (Coverage and mutants).
 
 Four-state reset simulation
 ---------------------------
@@ -1043,22 +1044,36 @@ On the release 1.6 sources (``signoff run signoff/sob.toml --only
 lock,design,bench,coverage,mutants``, and ``signoff/sob16.toml`` likewise,
 ``runs/repair-2.rst``) both designs' runs cover 99.57% of lines (1,864 of
 1,872) and 98.99% of branches (786 of 794), and catch 25 of 30 mutants
-(83.3%, against 85%) and 16 of 20 in control logic (80%). The survivors over
-all modules are the pad flag of engine 1's waiting beat (the product's 1, the
-derivative's 0), 4, 6, 14 and the count bit (21, the derivative's 20). The
-pad flag's catch needs a beat that waits in the waiting entry behind a bundle
-stage that waits for a row. From release 1.6 ready stays low while a beat
-taken without a promise of rows is on its way, so in full storage beats pass
-the packing stages one at a time and ``waiting_entry_in_closing_slot`` no
-longer makes that wait. Nine start delays of its 16-bank copy, 3,378 to 3,386
-cycles, pass on the derivative's mutant model. Both designs' rows are listed
-in ``signoff/pending``. The control survivors are the sequencer's
-``dest_nxt`` stuck at 0 and ``mismatch_off`` never set, as before, and two in
-the repair's logic: ``pop`` stuck at 0 in the close term of ``unpromised``,
-which matters only where a last beat leaves the skid while another chain
-holds an odd dword taken without a promise, and engine 1's row valid stuck
-at 1 in ``beat_go``, which matters only where the allocator has no row for
-engine 1 while a word needs one.
+(83.3%, against 85%) and 16 of 20 in control logic (80%) with the cases of
+release 1.5. The pad flag of engine 1's waiting beat (the product's mutant 1,
+the derivative's 0) survives again, because its catch needs a beat that waits
+in the waiting entry behind a bundle stage that waits for a row. From release
+1.6 ready stays low while a beat taken without a promise of rows is on its
+way, so in full storage beats pass the packing stages one at a time and
+``waiting_entry_in_closing_slot`` no longer makes that wait (nine start
+delays of its 16-bank copy, 3,378 to 3,386 cycles, pass on the derivative's
+mutant model). Two beats still reach that wait when both are taken while
+storage has room, wait together at the skid head for the slot rule, and
+leave it without a promise once storage is short. The cases
+``waiting_entry_after_slot_rule`` (``repair/ready_tests.patch``) and
+``waiting_entry_behind_slot_rule_16`` (``sob16/cases.patch``) build that
+sequence with an odd wait in the entry, a stale ``pad_draw`` that names the
+slot of draw 33, and draw 33 on engine 0, so that its edge ``L`` does not
+move with engine 1's ready. On the sign-off's mutant models draw 33's token
+is still not valid 16 core cycles after the edge that took it, in the whole
+``cases`` run of each design with the case last, and alone with simulator
+seeds 1 to 5 (product) and 1 and 2 (derivative), and both pass on the clean
+models. Like the case of release 1.5, each needs its odd wait: the product's
+catches with engine 0's gap at 619, 621, 622 or 623 cycles but not at 618 or
+620, and the derivative's not with its draw 30 gap one cycle shorter. The
+other survivors over all modules are 4, 6, 14 and the count bit (21, the
+derivative's 20). The control survivors are the sequencer's ``dest_nxt``
+stuck at 0 and ``mismatch_off`` never set, as before, and two in the
+repair's logic: ``pop`` stuck at 0 in the close term of ``unpromised``, which
+matters only where a last beat leaves the skid while another chain holds an
+odd dword taken without a promise, and engine 1's row valid stuck at 1 in
+``beat_go``, which matters only where the allocator has no row for engine 1
+while a word needs one.
 
 The case ``engines_odd_streams`` catches three mutants through one or two
 events at an exact cycle, and the player's idle cycles depend on the case's

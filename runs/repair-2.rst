@@ -78,11 +78,30 @@ Tests
 Mutants
 -------
 
-Both designs catch 25 of 30 mutants (83.3%, against 85%) and 16 of 20 in
-control logic (80%). The pad flag of engine 1's waiting beat survives again:
-``waiting_entry_in_closing_slot_16`` with engine 0's start delay from 3,378
-to 3,386 cycles passes on the derivative's mutant model at every delay. Both
-designs list the score in ``signoff/pending``.
+With the cases of release 1.5 both designs catch 25 of 30 mutants (83.3%,
+against 85%) and 16 of 20 in control logic (80%). The pad flag of engine 1's
+waiting beat survives again: ``waiting_entry_in_closing_slot_16`` with engine
+0's start delay from 3,378 to 3,386 cycles passes on the derivative's mutant
+model at every delay. Two new cases, ``waiting_entry_after_slot_rule`` and
+``waiting_entry_behind_slot_rule_16``, were played on the sign-off's mutant
+builds of this run, with the whole index of each design and the new case
+last:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - run
+     - clean model
+     - pad flag inverted
+   * - product, whole index
+     - BENCH PASS
+     - token of draw 33 taken at edge 208200, edge L 207361, not valid at
+       208216
+   * - derivative, whole index
+     - BENCH PASS
+     - token of draw 33 taken at edge 262344, edge L 262277, not valid at
+       262360
 
 Layouts
 -------
