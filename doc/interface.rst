@@ -280,7 +280,7 @@ Timing
   The bound counts from edge ``L``: the clk_core edge that took the draw's
   ``last`` beat or, where ``capN_ready`` of that engine is low at one of the
   two edges after it, the first later edge at which it is high again. Until
-  then the beat waits in the engine's skid register (see `Capture`_), for the
+  then the beat or its words wait in the engine (see `Capture`_), for the
   slot of the draw 32 earlier or for room in full storage, which the drain
   frees only as the fabric returns credits. A token that arrives 8 or more
   core cycles after edge ``L`` is sent within four clk_qtr cycles of its
