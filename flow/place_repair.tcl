@@ -31,10 +31,19 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set bare 0
+  set kept {}
   foreach iterm [$net getITerms] {
     if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
       set bare 1
+    } else {
+      lappend kept [$iterm getInst]
     }
+  }
+
+  # Keep the buffers and inverters that a port already drives from later repair, which can take one out on a
+  # critical input (cap1_valid of the product, cap0_valid of the 16-bank design, through capture's ready)
+  foreach inst $kept {
+    $inst setDoNotTouch 1
   }
   if {$bare} {
     set name [regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
