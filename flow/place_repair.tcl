@@ -12,11 +12,12 @@ foreach bterm [$block getBTerms] {
     -buffer_name scan_out_buffer_$index -net_name scan_out_drive_$index
 }
 
-# Buffer each input port whose net meets logic other than a buffer or inverter. Timing-driven placement can take
-# the port buffer out of a critical input (cap0_valid and cap1_valid of the 16-bank design), and sign-off wants a
-# buffer between every port and the logic. The new buffers are kept from later repair, which would take them out
-# again. Clock ports are left to the clock tree, and scan ports to the scan stitch, which joins them to the chains
-# after port buffering.
+# Give each input port a buffer of its own, kept from later repair, ahead of whatever the port drives. Repair can
+# take a port's buffers out of a critical input (cap1_valid of the product and cap0_valid of the 16-bank design,
+# through capture's ready), and sign-off wants a buffer between every port and the logic; a port's own buffer leaves
+# repair free to rework the cells behind it. A 6x buffer drives the long wire from div_align's pin to the clock
+# gate of clk_qtr, which a 3x one left 19 ps short in the 16-bank design. Clock ports are left to the clock tree,
+# and scan ports to the scan stitch, which joins them to the chains after port buffering.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -30,30 +31,13 @@ foreach bterm [$block getBTerms] {
       || [string match scan_* [$bterm getName]]} {
     continue
   }
-  set bare 0
-  set kept {}
-  foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-      set bare 1
-    } else {
-      lappend kept [$iterm getInst]
-    }
-  }
-
-  # Keep the buffers and inverters that a port already drives from later repair, which can take one out on a
-  # critical input (cap1_valid of the product, cap0_valid of the 16-bank design, through capture's ready)
-  foreach inst $kept {
-    $inst setDoNotTouch 1
-  }
-  if {$bare} {
-    set name [regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
-    insert_buffer -net [$net getName] -buffer_cell BUFx3_ASAP7_75t_SL -buffer_name port_buffer_$name -net_name port_net_$name
-    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
-    $buffer setDoNotTouch 1
-    lappend port_buffers [$buffer getName]
-  }
+  set name [regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+  insert_buffer -net [$net getName] -buffer_cell BUFx6f_ASAP7_75t_SL -buffer_name port_buffer_$name -net_name port_net_$name
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  $buffer setDoNotTouch 1
+  lappend port_buffers [$buffer getName]
 }
-puts "Port buffers: [llength $port_buffers] inserted on inputs that met logic directly $port_buffers"
+puts "Port buffers: [llength $port_buffers] inserted and kept"
 
 # Repair setup with ideal clocks after the resizer's slew and load fixes, so
 # that detailed placement legalizes the new and resized cells; hold waits for
