@@ -5,21 +5,25 @@ Integration
 and south. You place it with its clock pin at the north-west corner, next to
 the end of the die's clock spine and the die-to-die adapter. Signals use M1 to
 M7, and M8 and M9 belong to the chip grid. The figures on this page come from
-the release run release-1.5 in ``runs/`` unless a line names another run.
+the release run release-1.6 in ``runs/`` unless a line names another run.
 
-Release 1.5 keeps every port, pin, pin order and the outline of release 1.2
+Release 1.6 keeps every port, pin, pin order and the outline of release 1.2
 and release 1.3, and the ``OVERFLOW`` register of release 1.3 at word 0x04 of
 the register port (:doc:`interface`), which your driver reads after a draw to
-learn which buffers lost data at their limit. It repairs four faults of the
-RTL (a draw closed in a lone core reset's first cycle, a token late behind a
-count read, an early sum used after an announcement order fault, and a draw
-that waited for a row in full storage), which change no port or register. It
-is laid out anew from the patched sources, so its netlist, placement, GDS and
-timing views all differ from release 1.3's.
+learn which buffers lost data at their limit. It has the four RTL repairs of
+release 1.5 and repairs capture's ready, which now stays low while a beat
+that an engine has taken waits for its slot or for room, as the interface's
+Capture section asks. Your geometry engines therefore see ``capN_ready`` fall
+after a lone beat that waits for its slot, and in full storage the block takes
+one beat at a time while it has no room to promise rows. No port or register
+changes. The block is laid out anew, with a kept buffer of its own on every
+input port, so its netlist, placement, GDS and timing views all differ from
+release 1.5's.
 
 Earlier releases are rebuilt from their own commits: check one out in a fresh
-clone with an empty ``build/`` and run ``make signoff``. Release 1.3 is
-``4ba6541``, release 1.2 ``7c5c030`` and release 1.1 ``e45c47b``.
+clone with an empty ``build/`` and run ``make signoff``. Release 1.5 is
+``0035bab``, release 1.3 ``4ba6541``, release 1.2 ``7c5c030`` and release 1.1
+``e45c47b``.
 
 Views
 -----

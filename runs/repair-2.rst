@@ -107,26 +107,43 @@ Layouts
 -------
 
 The flow of ``make gds`` and ``make gds VARIANT=sob16``, unchanged settings,
-with the repair as it stands:
+with the repair as it stands, met setup in the flow's timing ECO by 8.3 ps
+(product) and 13.7 ps (derivative), with 0 router violations. The first
+release run of the product then failed the sign-off's electrical check:
+``cap1_valid`` met logic with no buffer. The placement repair had given it
+none, since a pair of inverters stood on the port, and its setup repair then
+took the pair out, as the path from the port through capture's ready is now
+critical. The derivative's ``cap0_valid`` was bare the same way.
+
+Three ways to keep a buffer on every input port were tried, each through the
+whole flow at 16 banks, and the kept pairs first:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 52 24 24
 
-   * - figure
-     - product
-     - derivative
-   * - global route overflow, tracks
-     - 192
-     - 1,833
-   * - detailed route violations
-     - 0
-     - 0
-   * - timing ECO, worst setup func SS, flow extraction
-     - +8.3 ps (13 cells added)
-     - +13.7 ps (40 cells added)
-   * - worst hold func FF, shift FF
-     - +10.3 ps, +10.6 ps
-     - +10.1 ps, +10.1 ps
+   * - port rule
+     - derivative, worst setup func SS after the ECO
+     - ports meeting logic
+   * - keep the cells that each port drives
+     - -1.6 ps, ECO fails (``div_align`` to the clk_qtr clock gate)
+     - none
+   * - a kept 3x buffer of its own on every port
+     - -18.7 ps, ECO fails (the same path; the product met +12.2 ps)
+     - none
+   * - as before, and insert again after the setup repair
+     - +12.2 ps
+     - none
+   * - a kept 3x buffer of its own on every port but ``div_align``
+     - +15.5 ps
+     - none
+   * - a kept 6x buffer of its own on every port
+     - +18.2 ps
+     - none
 
-Not checked here: the sign-off's own timing, which the release runs give.
+The kept pairs held two inverters on the ``div_align`` path, which starts
+425 ps after a leaf register's clock and ends at the clk_qtr gate near the
+clock's root, and a 3x port buffer drove the long wire from the pin slowly.
+The flow now gives every input port a kept 6x buffer of its own
+(``flow/place_repair.tcl``), which leaves repair free to rework the cells
+behind it.

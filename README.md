@@ -15,60 +15,62 @@ sob16 below).
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed design of release 1.5 (`make layout-picture-final`):
+The picture is the routed design of release 1.6 (`make layout-picture-final`):
 the bank field in the middle, the count SRAMs on the west side, capture along
 the south edge, the token engine and register port along the north edge, the
 drain in the east strip, and the M7 supply straps. Signal wires and fill are
 not drawn.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is the product of this commit, and the derivative `sob16` is
-built from the same sources (below). It repairs four faults of the RTL that
-release 1.3 and release 1.4 have:
+Release 1.6 is the product of this commit, and the derivative `sob16` is
+built from the same sources (below). It repairs capture's ready, which in
+release 1.5 stayed high while a beat that the engine had taken waited for its
+slot or for room, so that edge `L` of the interface fell at the edge that took
+the draw's last beat and the token's bound ran out while the beat still
+waited:
 
-* a draw whose count write completes in the first cycle of a lone core reset
-  was never announced or forwarded, and the ring stopped 32 draws later;
-* a token that arrived while another count read was in flight left one or two
-  clk_qtr cycles late;
-* after `STATUS.ann_order`, a draw whose early sum was still partial was
-  written at an early sum before its token, or after it at the early sum
-  rather than the token's offset;
-* in full storage, a draw whose last or padded word needed a row after its
-  last beat waited for the drain, and its token went out up to 143 clk_qtr
-  cycles late (the known miss of release 1.3).
+* a lone `last` beat that waits at the skid head for the slot of the draw 32
+  earlier now lowers ready at the second edge after it;
+* ready stays low while the head waits, and for the cycle in which the head
+  of a full skid leaves, so that a second beat that waits behind it keeps
+  ready low;
+* the allocator promises rows to the beats that capture takes while storage
+  has room, and ready stays low while any beat taken without a promise, or a
+  padded word of one, is on its way, so that no word waits for a row while
+  ready is high.
 
-`doc/microarchitecture.rst` gives the rules as they are now, and
-`doc/verification.rst` (Release 1.5 cases) the nine cases of the repairs,
-eight of which fail on the release 1.3 sources, all passing with the repairs,
-and the bench's new checks.
+`doc/microarchitecture.rst` (Write pipeline, Reserve rule) gives the rules,
+and `doc/verification.rst` (Release 1.6 cases) the bench's check of edge `L`
+from the ready at the ports and the cases of the repair, each failing on the
+release 1.5 sources and passing with the repair. The known miss of release
+1.5, `reserve_used_by_closes`, is one of them, so `tests/findings` lists none.
+The layout flow now gives every input port a kept buffer of its own
+(`flow/place_repair.tcl`), since repair took the buffers out of the capture
+valid ports, whose path through the ready is now critical.
 
 The sources are release 1.2's RTL, bench and cases in `rtl/`, `tb/` and
 `tests/cases/`, which stay as they are, with patches applied to a copy in
 `build/src` (`make src`): `eco/overflow_rtl.patch` and
-`eco/overflow_tests.patch` (the `OVERFLOW` register of release 1.3), then
-`repair/rtl.patch` and `repair/tests.patch` (release 1.5). `design.json`
-names the copy. The product is laid out anew from it with the flow of release
-1.2, and `make signoff` signs it off with `signoff/sob.toml`.
+`eco/overflow_tests.patch` (the `OVERFLOW` register of release 1.3),
+`repair/rtl.patch` and `repair/tests.patch` (release 1.5), then
+`repair/ready_rtl.patch` and `repair/ready_tests.patch` (release 1.6).
+`design.json` names the copy. The product is laid out anew from it, and
+`make signoff` signs it off with `signoff/sob.toml`.
 
 **The product is not signed off.** `make signoff` from a fresh clone of
-`0035bab` (`runs/release-1.5.rst`; later commits add records) gave SIGNOFF
+`970a262` (`runs/release-1.6.rst`; later commits add records) gave SIGNOFF
 OPEN, with 28 checks passed in func and shift at SS, TT and FF and only the
-two listed goals below open. Worst setup is +17.4 ps (func SS), worst hold
-+9.9 ps (func FF) and +8.5 ps (shift FF), power 77.3 mW against the 93.0 goal,
-IR drop 0.57%, DRC and router clean, and the mutant check caught 26 of 30 and
-18 of 20 in control logic. Both sign-off faults were caught.
-Every own script of `make own` passed on the layout (`runs/release-1.5.rst`):
-the four-state reset run, the scan shift of 8 chains and 27,981 flops, the
-clock report, the cross-ratio slack table, the clock gates' checks, the layout
-target check, divider alignment on the RTL and the routed netlist, the pin
-order (unchanged from release 1.3), and the hand-off views, each read back,
-with every endpoint slack within 1.51 ps of the sign-off's. Since `2741da9`
-the hand-off constraints are written in the sign-off's timer from the
-sign-off's own reference registers; `make -k own` with them on the release
-1.5 layout and sign-off run passed every script, within 0.01 ps
-(`runs/release-1.5-sob16.rst`). `make findings` fails on the listed known
-miss, so the make call ends with an error.
+two listed goals below open. Worst setup is +6.0 ps (func SS), worst hold
++8.7 ps (func FF) and +8.0 ps (shift FF), power 76.4 mW against the 93.0
+goal, IR drop 0.56%, DRC and router clean, and the mutant check caught 26 of
+30 and 16 of 20 in control logic. Both sign-off faults were caught. Every own
+script of `make own` passed on the layout: the four-state reset run, the scan
+shift of 8 chains and 28,000 flops, the clock report, the cross-ratio slack
+table, the clock gates' checks, the layout target check, divider alignment on
+the RTL and the routed netlist, the pin order (unchanged), and the hand-off
+views, each read back, with every endpoint slack within 0.01 ps of the
+sign-off's. `make findings` passes, since no known miss is listed.
 
 The output goal, 255.4 against 256 bits per core cycle, stays open and is
 listed in `signoff/pending` with its cause. Of the workload window's 5 lost
@@ -76,64 +78,62 @@ line slots, 4 are lost by an ideal drain too (255.5), because the drain has
 caught up with a long draw of one engine that still arrives at half the
 output rate, and 1 follows a draw of 128 bytes, under the 256 bytes of the
 Throughput conditions (`runs/rate-1.rst`, specification, Draw changes). The
-token delay that storage hides, 735 core cycles against the requirement's
+token delay that storage hides, 690 core cycles against the requirement's
 768 (64 a bank), is missed and listed too: 8 reserve rows and 8 open rows of
-each bank's 256 stay out of a late draw's reach.
+each bank's 256 stay out of a late draw's reach, and capture's ready falls
+once the free rows no longer exceed the promised ones by 21 (735 in release
+1.5).
 
-Known misses (`doc/verification.rst`, Known misses): with credits held, a
-run of small draws after full storage uses up the reserve rows while three
-rows still count as free, and a token goes out 559 clk_qtr cycles late
-(`tests/findings/reserve_used_by_closes`; `make findings` fails on it). With
-seeds other than the bench's, some runs fail on the bench's own checks, each
-also on the release 1.3 sources, and the bench is not changed: `CREDIT` is
-read while the fabric still returns credits; `+test=reset_core` seeds 3 and 4
-expect a beat at the core reset's end while the slot rule holds both ports;
-and the reference model of `+test=reset_half` seeds 3 to 5 anchors each half
-reset's window of lost lines at the first reset's draws. At 16 and 20 banks
-one token (seed 101, draw 54) is late by the interface's definition of edge
-`L`, which follows `cap0_ready`, while its beat still waits behind another in
-the skid register; it leaves 12 core cycles after the beat enters storage.
-Each cause was found by a probe of a scratch copy at `b6c5da2`
-(`runs/probe-1.rst`).
+Known misses (`doc/verification.rst`, Known misses): with seeds other than
+the bench's, some runs fail on the bench's own checks, on the release 1.5
+sources too, and the bench is not changed for them. `CREDIT` is read while
+the fabric still returns credits. `+test=reset_core` seeds 4, 6, 7 and 10
+expect a beat at the core reset's end while the slot rule holds both ports.
+The reference model of `+test=reset_half` seeds 3, 4, 5, 7 and 8 anchors each
+half reset's window of lost lines at the first reset's draws. Random seeds 1
+to 400 send no late token at 12 or 16 banks (`runs/repair-2.rst`).
 
 Earlier releases are rebuilt from their own commits: check one out in a fresh
-clone and run `make signoff`. Release 1.3 (`4ba6541`, `runs/release-1.3.rst`)
-was made by an ECO on release 1.2's routed database (`doc/eco.rst`). Its
-scripts and configuration (`eco/eco.mk`, `eco/overflow.tcl`, `eco/cones.py`,
-`eco/hold_correlation.py`, `eco/design.json`, `signoff/sob_eco.toml`) stay in
-the tree outside the build and CI, and run at `3354fc9`, where `make signoff`
-builds release 1.2's base and the ECO on it and signs off both
-(`runs/product-rerun-1.rst`). Release 1.2 is `7c5c030`
-(`runs/release-1.2.rst`) and release 1.1 `e45c47b` (`runs/release-1.1.rst`).
-The derivative's release 1.4 is `5ad1dab` (`runs/release-1.4.rst`).
+clone and run `make signoff`. Release 1.5 of the product is `0035bab`
+(`runs/release-1.5.rst`) and of the derivative `9c9d329`
+(`runs/release-1.5-sob16.rst`). Release 1.3 (`4ba6541`,
+`runs/release-1.3.rst`) was made by an ECO on release 1.2's routed database
+(`doc/eco.rst`). Its scripts and configuration (`eco/eco.mk`,
+`eco/overflow.tcl`, `eco/cones.py`, `eco/hold_correlation.py`,
+`eco/design.json`, `signoff/sob_eco.toml`) stay in the tree outside the build
+and CI, and run at `3354fc9`, where `make signoff` builds release 1.2's base
+and the ECO on it and signs off both (`runs/product-rerun-1.rst`). Release
+1.2 is `7c5c030` (`runs/release-1.2.rst`) and release 1.1 `e45c47b`
+(`runs/release-1.1.rst`). The derivative's release 1.4 is `5ad1dab`
+(`runs/release-1.4.rst`).
 
 ## Targets and results
 
-Every figure is from the release-1.5 run (`runs/release-1.5.rst`, fresh clone
-of `0035bab`) unless the run column says otherwise.
+Every figure is from the release-1.6 run (`runs/release-1.6.rst`, fresh clone
+of `970a262`) unless the run column says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period | 943 ps | met in both modes at SS, TT and FF: worst setup +17.4 ps (func SS), worst hold +9.9 ps (func FF) and +8.5 ps (shift FF), routed and extracted | release-1.5 |
-| clk_half, clk_qtr | 1,886 ps, 3,772 ps | met at every corner; cross-ratio table in `doc/reports/slack_table.rst` (least: clk_qtr to clk_core setup +79.8 ps at SS, clk_core to clk_qtr hold +13.1 ps at FF) | release-1.5 |
-| clock gating checks | met | least setup +136.7 ps, least hold +104.0 ps, `make gate-checks` | release-1.5 |
-| input throughput | 256 bits per core cycle | 256.0 | release-1.5 (bench `+test=workload`) |
-| output throughput | 256 bits per core cycle | **255.4, open**; 255.5 for an ideal drain on the same traffic (`runs/rate-1.rst`) | release-1.5 (bench `+test=workload`) |
-| token forwarding | within 4 clk_qtr cycles | 2 in the workload; every case and run of the bench within the bound; **a known miss** when the reserve is used up while nothing drains (559 clk_qtr cycles) | release-1.5, repair-1 |
-| token delay hidden by storage | 64 core cycles per bank: 768 at 12 banks | **735, missed**: 8 reserve and 8 open rows of each bank's 256 stay out of a late draw's reach, so the rows give 720 (`doc/specification.rst`, Sizes); listed in `signoff/pending` | release-1.5 (bench `+test=late`) |
-| power | at most 93.0 mW on the workload at SS | 77.3 mW, 3.03 mW leakage (103.4 in release 1.1) | release-1.5 |
-| cells | planned 117,000 | 125,189 synthesized; 141,469 placed with taps, scan, tree and repair | release-1.5 |
-| SLVT share | at most 32% | 6.2% routed | release-1.5 |
-| utilization | 53% | 52.2% on 310 x 196 um | release-1.5 |
-| insertion delay | 350 ps core, 420 ps divided, registers and SRAMs | 337.5 ps core (SRAMs 311.4), 326.8 and 323.7 ps divided, SS | release-1.5 (clock report) |
-| skew | 80 ps | at most 48.2 ps within a domain with the SRAMs and 13.4 ps across ratios, SS | release-1.5 (clock report) |
-| clock slew | 60 ps at TT | 36.6 ps | release-1.5 |
-| static IR drop | 3% per rail | 0.57% worst rail | release-1.5 |
-| DRC, LVS, router | clean | 0 DRC, LVS pass, 0 router violations | release-1.5 |
-| coverage | 90% of lines and branches | 99.57% lines, 98.99% branches | release-1.5 |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30); 90% in control (18 of 20) | release-1.5 |
-| scan | every flop on a chain | 8 chains of 27,981 flops, each shifted in simulation | release-1.5 |
-| divider alignment | clk_half and clk_qtr on every second and fourth clk_core edge | passes in all four phases, on the RTL and the routed netlist | release-1.5 (`doc/reports/divider_align.rst`) |
+| clk_core period | 943 ps | met in both modes at SS, TT and FF: worst setup +6.0 ps (func SS), worst hold +8.7 ps (func FF) and +8.0 ps (shift FF), routed and extracted | release-1.6 |
+| clk_half, clk_qtr | 1,886 ps, 3,772 ps | met at every corner; cross-ratio table in `doc/reports/slack_table.rst` (least: clk_qtr to clk_core setup +45.1 ps at SS, clk_core to clk_half hold +12.8 ps at FF) | release-1.6 |
+| clock gating checks | met | least setup +168.1 ps, least hold +108.3 ps, `make gate-checks` | release-1.6 |
+| input throughput | 256 bits per core cycle | 256.0 | release-1.6 (bench `+test=workload`) |
+| output throughput | 256 bits per core cycle | **255.4, open**; 255.5 for an ideal drain on the same traffic (`runs/rate-1.rst`) | release-1.6 (bench `+test=workload`) |
+| token forwarding | within 4 clk_qtr cycles of arrival, or 28 core cycles after edge `L` | 2 in the workload; every case and run of the bench within the bound, with edge `L` taken from `capN_ready`; random seeds 1 to 400 at 12 and 16 banks too | release-1.6, repair-2 |
+| token delay hidden by storage | 64 core cycles per bank: 768 at 12 banks | **690, missed**: 8 reserve and 8 open rows of each bank's 256 stay out of a late draw's reach, and ready falls once the free rows no longer exceed the promised ones by 21 (`doc/specification.rst`, Sizes; `doc/microarchitecture.rst`, Reserve rule); listed in `signoff/pending` | release-1.6 (bench `+test=late`) |
+| power | at most 93.0 mW on the workload at SS | 76.4 mW, 3.17 mW leakage (103.4 in release 1.1) | release-1.6 |
+| cells | planned 117,000 | 123,257 synthesized; 139,971 placed with taps, scan, tree, port buffers and repair | release-1.6 |
+| SLVT share | at most 32% | 6.5% routed | release-1.6 |
+| utilization | 53% | 52.3% on 310 x 196 um | release-1.6 |
+| insertion delay | 350 ps core, 420 ps divided, registers and SRAMs | 342.6 ps core (SRAMs 313.1), 340.3 and 340.1 ps divided, SS | release-1.6 (clock report) |
+| skew | 80 ps | at most 43.1 ps within a domain with the SRAMs and 23.8 ps across ratios, SS | release-1.6 (clock report) |
+| clock slew | 60 ps at TT | 38.8 ps | release-1.6 |
+| static IR drop | 3% per rail | 0.56% worst rail | release-1.6 |
+| DRC, LVS, router | clean | 0 DRC, LVS pass, 0 router violations | release-1.6 |
+| coverage | 90% of lines and branches | 99.57% lines, 98.99% branches | release-1.6 |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30); 80% in control (16 of 20) | release-1.6 |
+| scan | every flop on a chain | 8 chains of 28,000 flops, each shifted in simulation | release-1.6 |
+| divider alignment | clk_half and clk_qtr on every second and fourth clk_core edge | passes in all four phases, on the RTL and the routed netlist | release-1.6 (`doc/reports/divider_align.rst`) |
 
 ## Derivative sob16
 
@@ -271,7 +271,7 @@ Other targets:
 | `make pin-order` | the pin-order tables for the neighbors from the routed DEF, `doc/reports/pins_*.rst` |
 | `make src` | the patched copy of the sources in `build/src` |
 | `make own` | the project's own scripts on a design's layout (needs its sign-off run for the hand-off views) |
-| `make findings` | the known misses in `tests/findings/` (one listed now); fails while any case there fails, and passes when none is listed |
+| `make findings` | the known misses in `tests/findings/` (none listed now); fails while any case there fails, and passes when none is listed |
 | `make synth-units` | cells by unit, `doc/reports/cells_by_unit.rst` |
 | `make gate-duty` | the share of edges that pass each clock gate in the workload run |
 | `make power-table`, `make gate-savings` | power of a sign-off power run by group, unit, domain and register, and against an earlier run by gated group |
@@ -292,13 +292,13 @@ inputs changes.
 | `doc/` | the specification: `specification.rst` (plan, sizes, clocks, outline), `interface.rst` (ports, registers, order rules), `microarchitecture.rst`, `token_protocol.rst`, `floorplan.rst`, `verification.rst`, `design_review.rst`, and the release 1.3 ECO's plan `eco.rst`; `reports/` holds the slack table, the sign-off excerpts and the before-and-after table of release 1.3's two configurations, each generated |
 | `rtl/` | the RTL of release 1.2, one module per file (`files.f` lists them in order); the later releases' patches apply to a copy (`make src`) |
 | `macros/` | simulation models of the two SRAM macros |
-| `tb/`, `tests/cases/` | the testbench, its reference model, the draw-change probe and the directed cases; `tests/findings/` holds cases that still fail (one at present), played by `make findings`, and `tests/faults/` the faults that sign-off plants |
+| `tb/`, `tests/cases/` | the testbench, its reference model, the draw-change probe and the directed cases; `tests/findings/` holds cases that still fail (none at present), played by `make findings`, and `tests/faults/` the faults that sign-off plants |
 | `model/` | Murphi models of the token ring and the token engine's pipeline |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | the layout flow's settings and hook scripts |
 | `scripts/` | the project's own checks (layout targets, clocks, slack table, four-state reset, scan shift, cell count, report excerpt), the one-case player (`play_case.sh`) and the draw-change probe (`flip_probe.sh`) |
 | `eco/` | release 1.3: the RTL and test patches of `OVERFLOW`, which the build applies, and the ECO's design description, gate-level derivation (`cones.py`), layout script (`overflow.tcl`), hold comparison and make rules, which run at `3354fc9` and are outside the build |
-| `repair/` | release 1.5: the patches of the RTL repairs and of their cases and bench checks |
+| `repair/` | releases 1.5 and 1.6: the patches of the RTL repairs and of their cases and bench checks |
 | `signoff/` | the sign-off configurations of the product and of the derivative (and of the release 1.3 ECO, outside the build), the locked limits and the pending list |
 | `sob16/` | the derivative's patches, design description and make rules |
 | `tools/` | everything that names a tool, with the tool versions |
