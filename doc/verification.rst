@@ -1219,8 +1219,9 @@ applied to its copy of the sources in ``build/sob16/src``:
   cases still run beside them.
 
 The derivative's bench passed 16 of 16 items and gave the product's other
-figures; ``bench_storage_fill_cycles`` was 982, under the goal of at least
-1,024, a listed miss (``make sob16-bench VARIANT=sob16``). Each new
+figures; ``bench_storage_fill_cycles`` was 982 on release 1.5 and is 921 on
+release 1.6, under the goal of at least 1,024, a listed miss (``make
+sob16-bench VARIANT=sob16``). Each new
 case failed on a fault copy of the RTL that it is meant to catch, and a copy
 whose monitor count was forced to 12 failed four runs.
 

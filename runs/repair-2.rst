@@ -147,3 +147,8 @@ clock's root, and a 3x port buffer drove the long wire from the pin slowly.
 The flow now gives every input port a kept 6x buffer of its own
 (``flow/place_repair.tcl``), which leaves repair free to rework the cells
 behind it.
+
+With that rule the release layouts of ``runs/release-1.6.rst`` and
+``runs/release-1.6-sob16.rst`` met setup in the flow's ECO by 5.7 ps
+(product) and 18.2 ps (derivative), with global route overflow of 174 and
+1,712 tracks and 0 router violations.

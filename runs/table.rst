@@ -495,3 +495,26 @@ below the table.
      - 0 (drc passed)
      - 23,320.7, 50.8% utilization
      - :doc:`release-1.5-sob16`
+   * - repair-2
+     - release 1.6 sources (capture's ready), both designs through the
+       flow's GDS with each port rule; the product first, the derivative's
+       in brackets, with the kept 6x port buffers
+     - +5.7 (+18.2), flow extraction
+     - not read
+     - +10.1 (+10.1)
+     - 174 (1,712)
+     - 0 (0), router
+     - not read
+     - :doc:`repair-2`
+   * - release-1.6
+     - product with capture's ready repaired, ``make signoff`` in a fresh
+       clone of ``970a262``: SIGNOFF OPEN, 28 checks passed, only the listed
+       output and storage-fill goals open; mutants 26 of 30; every own
+       script passed
+     - +6.0
+     - 0
+     - +8.0
+     - 174
+     - 0 (drc passed)
+     - 21,761.8, 52.3% utilization
+     - :doc:`release-1.6`
