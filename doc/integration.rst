@@ -109,16 +109,13 @@ disagrees with the layout. The logs are kept in ``build/handoff/checks``.
        the timer reaches from a port or at an output, are within 2 ps of the
        sign-off's for that mode and corner (``HANDOFF_TOLERANCE``)
 
-The slack comparison covers 117,645 to 117,654 endpoint slacks a mode and
-corner in release-1.5, with the largest difference 1.51 ps (func SS), and every path
-that starts or ends at a port must be among them. Since ``2741da9`` the
-constraints are written in OpenSTA, the sign-off's timer, and each port
-clock's budgets count from the reference register that the sign-off's timing
-table names for that mode and corner: each budget is the port's budget plus
-or minus that register's late (setup) or early (hold) clock arrival less that
-of the clock's root. On the release 1.5 layouts every endpoint slack is then
-within 0.01 ps of the sign-off's, in both designs, modes and corners
-(``runs/release-1.5-sob16.rst``).
+The slack comparison covers 117,721 to 117,730 endpoint slacks a mode and
+corner in release-1.6, with the largest difference 0.01 ps, and every path
+that starts or ends at a port must be among them. The constraints are written
+in OpenSTA, the sign-off's timer, and each port clock's budgets count from
+the reference register that the sign-off's timing table names for that mode
+and corner: each budget is the port's budget plus or minus that register's
+late (setup) or early (hold) clock arrival less that of the clock's root.
 ``make handoff-fails`` shows each kind of read-back failing on a broken copy:
 an abstract of the wrong width, a GDS cut short, and func constraints whose
 ``clk_core`` port delays count from 25 ps earlier, as from the mean arrival.
@@ -271,10 +268,10 @@ Scan
 ----
 
 The block has eight muxed-D chains from ``scan_in[i]`` to ``scan_out[i]``,
-27,981 flops in all (release run release-1.5), and 29,259 in ``sob16``
-(release-1.5-sob16), whose added bank slices lengthen the core chains. The four ``OVERFLOW`` flops sit in chain 7 after
-``u_reg_port/rdata_q[0]``, and chain 7 takes the token engine's 16 flops of
-release 1.5.
+28,000 flops in all (release run release-1.6), and 29,259 in ``sob16``
+(release-1.5-sob16), whose added bank slices lengthen the core chains. The
+four ``OVERFLOW`` flops sit in chain 7 after ``u_reg_port/rdata_q[0]``, and
+chain 7 takes the token engine's 16 flops of release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -285,11 +282,11 @@ release 1.5.
      - flops, sob16
    * - 0 to 4
      - clk_core
-     - 2,649 each
+     - 2,652 each
      - 2,862 each
    * - 5
      - clk_core
-     - 2,647
+     - 2,651
      - 2,860
    * - 6
      - clk_half
@@ -314,7 +311,7 @@ Supply
 The block's supply pins are its M7 straps, 0.544 um wide at a 10.8 um pitch
 per net, listed in :doc:`reports/pins_supply`. Your M8 and M9 grid must
 connect to every strap. The block's static drop is held to 3% per rail at the
-slow corner (0.57% on the worst rail in release-1.5, with the SRAM clocks
+slow corner (0.56% on the worst rail in release-1.6, with the SRAM clocks
 gated on the workload). That is the block's
 share of the drop, and the chip grid above M7 has its own share, which adds
 to it.
@@ -333,8 +330,8 @@ The block does not check the order or timing of its reset pins, the width of
 the ``div_align`` pulse, the phase of its neighbours' divided clocks, or the
 chip grid's share of the drop. Hold across the boundary is checked only
 against the port budgets above, so you must time the boundary flat or with
-the timing models. Inside the block the worst hold slack is +8.5 ps at FF in
-release-1.5 (shift mode; +9.9 ps in func), so a flat chip timing that reads hold a few ps worse than the
+the timing models. Inside the block the worst hold slack is +8.0 ps at FF in
+release-1.6 (shift mode; +8.7 ps in func), so a flat chip timing that reads hold a few ps worse than the
 block's own should be checked at those paths.
 
 Derivative sob16
@@ -416,6 +413,11 @@ and only two listed goals are open, the output rate (255.4 against 256 bits
 per core cycle, as in the product) and the token delay that storage hides
 (982 core cycles against 1,024) (``runs/release-1.5-sob16.rst``). The known
 misses of the product (:doc:`verification`, Known misses) hold for it too.
+Those figures are of release 1.5, on the sources before the ready repair. The
+derivative's layout of release 1.6 is not signed off yet: its clk_core to
+clk_half skew is 112.1 ps at SS against the 80 ps target
+(``runs/release-1.6-sob16.rst``), so take its views from release 1.5 until it
+is.
 
 The derivative's views of its release run were written again after
 ``2741da9`` from the same layout and sign-off run, and every read-back passed,

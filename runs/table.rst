@@ -518,3 +518,15 @@ below the table.
      - 0 (drc passed)
      - 21,761.8, 52.3% utilization
      - :doc:`release-1.6`
+   * - release-1.6-sob16
+     - derivative with capture's ready repaired, fresh clone of
+       ``970a262``: layout met in the flow; the own clock report misses the
+       cross-ratio skew target at SS (clk_core to clk_half 112.1 ps against
+       80); sign-off run not ended when recorded
+     - +18.2, flow extraction
+     - not read
+     - +10.1
+     - 1,712
+     - 0, router
+     - not read
+     - :doc:`release-1.6-sob16`

@@ -139,9 +139,9 @@ of `970a262`) unless the run column says otherwise.
 
 `sob16` is the 16-bank derivative for the die variant that needs 32 KiB of
 storage: 16 bank SRAMs of 256x64 and the two 64x28 count SRAMs, 18 macros,
-hiding 982 core cycles of token delay (the requirement is 1,024, a listed
+hiding 921 core cycles of token delay (the requirement is 1,024, a listed
 miss). Its function is the product's, with `OVERFLOW` and the repairs of
-release 1.5 (`INFO` reads 16 banks), and its ports, pin order, clocks, modes,
+releases 1.5 and 1.6 (`INFO` reads 16 banks), and its ports, pin order, clocks, modes,
 port budgets, layers and clock budgets are the product's
 (`doc/specification.rst`, Derivative sob16). It is a flat block of
 336 x 212 um, whose outline, pins, clock plan and grid `doc/floorplan.rst`
@@ -155,16 +155,27 @@ of four bank pairs in the middle, the rest laid out as in the product.
 
 Its sources are the product's, made by patches in a copy in
 `build/sob16/src`: `eco/overflow_rtl.patch`, `eco/overflow_tests.patch`,
-`repair/rtl.patch` and `repair/tests.patch`, then `sob16/n_banks.patch` (the
-default of `N_BANKS` set to 16, one line), `sob16/bench.patch` (the testbench
-takes its bank count from `INFO`) and `sob16/cases.patch` (16-bank copies of
-ten directed cases). Every target of
+`repair/rtl.patch`, `repair/tests.patch`, `repair/ready_rtl.patch` and
+`repair/ready_tests.patch`, then `sob16/n_banks.patch` (the default of
+`N_BANKS` set to 16, one line), `sob16/bench.patch` (the testbench takes its
+bank count from `INFO`) and `sob16/cases.patch` (16-bank copies and versions
+of eleven directed cases). Every target of
 the Makefile builds the derivative with `VARIANT=sob16`, into `build/sob16`,
 with its own design description (`sob16/design.json`), sign-off
 configuration (`signoff/sob16.toml`, with the limits of
 `signoff/sob16.limits.toml`) and layout settings (`flow/sob16.mk`, which
 include the product's). `make signoff-sob16` builds it from a clean checkout
 to GDS and runs its sign-off and the project's own scripts on its layout.
+
+**The derivative's release 1.6 is not done.** Its layout from a fresh clone
+of `970a262` met setup in the flow's timing ECO by 18.2 ps, with 0 router
+violations, and the own checks that need only the layout passed but one: the
+clock report misses the cross-ratio skew target at SS. The tree builder made
+the clk_half tree 10 levels deep, to end later for hold, so clk_half arrives
+at 411.6 ps against clk_core's 334.4 ps, and the skew from clk_core to
+clk_half is 112.1 ps against 80 (75.1 ps at FF). Its sign-off run had not
+ended at this commit (`runs/release-1.6-sob16.rst`). The figures below are
+those of release 1.5, on the sources before the ready repair.
 
 Every figure is from the derivative's release-1.5 run
 (`runs/release-1.5-sob16.rst`: `make signoff-sob16` in a fresh clone of
@@ -236,10 +247,9 @@ check, the early sign-off run on the placed design, and the equivalence proof
 of the placed netlist against the RTL. For the derivative it runs the lock,
 design and bench checks of `signoff/sob16.toml`, synthesis, the flow through
 detailed placement, the layout target check and the early sign-off run
-(`make ci-sob16`). It passed in a fresh clone of `7037203` with no home
-folder and a bare environment in 22 minutes, beside the product's release
-run (`runs/release-1.5.rst`), again at `03ba2af`, alone, in 21 minutes, and
-at `4c45feb` in 23 minutes and `2741da9` in 22 minutes.
+(`make ci-sob16`). It passed in a fresh clone of `8b5baac` with no home
+folder and a bare environment in 27 minutes, beside the derivative's release
+run (`runs/release-1.6-sob16.rst`).
 
 `make signoff` rebuilds the product from a clean checkout to GDS: the patched
 copy, synthesis and the layout flow. It runs the whole sign-off
