@@ -84,3 +84,7 @@ pnr_run = $(PNR_EXE) -threads $(2) -exit $(1)
 # Hold repair of the timing ECO: only endpoints that miss, so that a few misses
 # cost a few buffers and not a repair of every path near the margin
 PNR_HOLD_OPTIONS := -hold_missed_only
+
+# Tree builder's own options, by design: the derivative's trees wait for no later tree to spare hold cells
+# (flow/sob16.mk says why)
+PNR_CTS_OPTIONS := $(if $(filter sob16,$(VARIANT)),-no_tree_balance)
