@@ -71,5 +71,5 @@ $(sob_results)/1_synth.odb: $(FLOW_HOOKS)/config.mk $(FLOW_HOOKS)/rc.tcl
 $(sob_results)/2_1_floorplan.odb: $(FLOW_HOOKS)/floorplan.tcl $(FLOW_HOOKS)/scan_swap.tcl $(FLOW_HOOKS)/scan_domains.tcl
 $(sob_results)/3_3_place_gp.odb: $(FLOW_HOOKS)/scan_stitch.tcl $(FLOW_HOOKS)/scan_domains.tcl
 $(sob_results)/3_4_place_resized.odb: $(FLOW_HOOKS)/place_repair.tcl
-$(sob_results)/4_1_cts.odb: $(FLOW_HOOKS)/cts_pre.tcl $(FLOW_HOOKS)/cts_post.tcl $(FLOW_HOOKS)/scan_domains.tcl
+$(sob_results)/4_1_cts.odb: $(FLOW_HOOKS)/cts_pre.tcl $(FLOW_HOOKS)/cts_post.tcl $(FLOW_HOOKS)/scan_domains.tcl $(FLOW_HOOKS)/cts_options.txt
 $(sob_results)/5_1_grt.odb: $(FLOW_HOOKS)/grt_pre.tcl

@@ -41,6 +41,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 flow_make = $(ORFS_MAKE) --no-print-directory \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_HOOKS=$(abspath $(FLOW_HOOKS)) \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' SOB_HOLD_OPTIONS='$(PNR_HOLD_OPTIONS)' \
+  SOB_CTS_OPTIONS='$(PNR_CTS_OPTIONS)' \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(SYNTH_SDC)) \
   -o $(abspath $(FLOW_RESULTS))/1_1_yosys_canonicalize.rtlil
 
@@ -57,7 +58,8 @@ check_layout = LEF_FILES='$(FLOW_LEFS)' LAYOUT_DEF=$(1) FLOW_CONFIG=flow/config.
   layout-picture-final
 
 # Copy the netlist, constraints and hooks to where the flow reads them, only when their content changed, so
-# that a stage reruns for a real change and never for a date alone
+# that a stage reruns for a real change and never for a date alone; PNR_CTS_OPTIONS, where the tools' make include
+# sets it, holds the tree builder's own options and goes to cts_options.txt for the same reason
 flow-inputs:
 	@test -s $(SYNTH_NETLIST) || { echo "flow: no netlist $(SYNTH_NETLIST)"; exit 1; }
 	@test -s $(SYNTH_SDC) || { echo "flow: no constraints $(SYNTH_SDC)"; exit 1; }
@@ -65,6 +67,9 @@ flow-inputs:
 	@for file in flow/*.tcl $(sort flow/config.mk $(FLOW_CONFIG)); do \
 	  cmp -s $$file $(FLOW_HOOKS)/$${file#flow/} || { echo "flow: $$file changed"; cp $$file $(FLOW_HOOKS)/; }; \
 	done
+	@echo '$(PNR_CTS_OPTIONS)' > $(FLOW_HOOKS)/cts_options.new; \
+	  cmp -s $(FLOW_HOOKS)/cts_options.new $(FLOW_HOOKS)/cts_options.txt \
+	  || { echo "flow: tree builder options changed"; cp $(FLOW_HOOKS)/cts_options.new $(FLOW_HOOKS)/cts_options.txt; }
 	@cmp -s $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v \
 	  || { echo "flow: netlist changed"; cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v; }
 	@cmp -s $(SYNTH_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc \

@@ -26,5 +26,12 @@ export SOB_TRUNK_LAST      = 48.0
 # the divided trees
 export CTS_BUF_LIST        = BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 
+# No tree waits for a later one to spare hold cells: with that wait the tree builder made the clk_half tree 10 levels
+# deep, to end up to 46 ps later than it could, and clk_core to clk_half skew reached 112.1 ps at SS against 80
+# (runs/release-1.6-sob16.rst); the hold repair after the tree takes those paths instead. The tree builder's own
+# option for this comes from the tools' make include as SOB_CTS_OPTIONS. CTS_ARGS replaces the stock flow's
+# argument list, so the list is given whole.
+export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(SOB_CTS_OPTIONS)
+
 # Rerun the stages when these settings change
 $(sob_results)/1_synth.odb: $(FLOW_HOOKS)/sob16.mk
