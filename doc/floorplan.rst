@@ -1032,6 +1032,15 @@ from netlist to netlist (329.4 ps on sob16-route-1, 346.7 ps on
 sob16-route-2), so a change of the netlist must be checked against the 350 ps
 target again.
 
+The tree builder may also end a tree later than it could, so that paths
+into it meet hold without hold cells. On the release 1.6 netlist it did so
+for ``clk_half``, 10 levels deep and 77 ps after ``clk_core`` at SS, and the
+skew from ``clk_core`` to ``clk_half`` was 112.1 ps against 80
+(``runs/release-1.6-sob16.rst``). The derivative's trees are therefore built
+so that none waits for another (``flow/sob16.mk``), and the hold repair
+after the tree takes those paths. With that setting ``clk_half`` is 6 to 7
+levels deep, at 336.3 ps, and the skew across ratios at most 32.4 ps at SS.
+
 Power grid
 ~~~~~~~~~~
 

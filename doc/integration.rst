@@ -268,8 +268,8 @@ Scan
 ----
 
 The block has eight muxed-D chains from ``scan_in[i]`` to ``scan_out[i]``,
-28,000 flops in all (release run release-1.6), and 29,259 in ``sob16``
-(release-1.5-sob16), whose added bank slices lengthen the core chains. The
+28,000 flops in all (release run release-1.6), and 29,278 in ``sob16``
+(release-1.6-sob16), whose added bank slices lengthen the core chains. The
 four ``OVERFLOW`` flops sit in chain 7 after ``u_reg_port/rdata_q[0]``, and
 chain 7 takes the token engine's 16 flops of release 1.5.
 
@@ -283,11 +283,11 @@ chain 7 takes the token engine's 16 flops of release 1.5.
    * - 0 to 4
      - clk_core
      - 2,652 each
-     - 2,862 each
+     - 2,865 each
    * - 5
      - clk_core
      - 2,651
-     - 2,860
+     - 2,864
    * - 6
      - clk_half
      - 5,922
@@ -405,22 +405,18 @@ writes its views into ``build/sob16/handoff``: GDS, LEF, Liberty at SS and FF,
 netlist, SPEF at SS and FF, and an SDC for each mode and corner, each read back
 as the product's are. Its pin tables are in ``doc/reports/sob16``.
 
-In the derivative's sign-off run (release-1.5-sob16) the worst hold slack
-inside the block is +8.2 ps at FF in func and +9.1 ps in shift, the worst
-setup +12.3 ps at SS, and the static drop 0.76% on the worst rail. Its
+In the derivative's sign-off run (release-1.6-sob16) the worst hold slack
+inside the block is +5.2 ps at FF in func and +9.8 ps in shift, the worst
+setup +8.3 ps at SS, and the static drop 0.83% on the worst rail. Its
 sign-off verdict is OPEN: every check passed in both modes at SS, TT and FF,
 and only two listed goals are open, the output rate (255.4 against 256 bits
 per core cycle, as in the product) and the token delay that storage hides
-(982 core cycles against 1,024) (``runs/release-1.5-sob16.rst``). The known
-misses of the product (:doc:`verification`, Known misses) hold for it too.
-Those figures are of release 1.5, on the sources before the ready repair. The
-derivative's layout of release 1.6 is not signed off yet: its clk_core to
-clk_half skew is 112.1 ps at SS against the 80 ps target
-(``runs/release-1.6-sob16.rst``), so take its views from release 1.5 until it
-is.
+(921 core cycles against 1,024) (``runs/release-1.6-sob16.rst``). Its func
+FF hold end is a clk_core to clk_half path (``u_drain_sequencer/line_low``
+to ``u_drain/gather_data``), so a flat chip timing that reads hold a few ps
+worse than the block's own should be checked there. The known misses of the
+product (:doc:`verification`, Known misses) hold for it too.
 
-The derivative's views of its release run were written again after
-``2741da9`` from the same layout and sign-off run, and every read-back passed,
-the constraints within 0.01 ps of the sign-off's slack. The first writing,
-in the layout tool's timer, had given the 563 clk_half outputs 2.45 ps less
-setup slack than the sign-off at func SS.
+The derivative's views of that run were written by the same make call, and
+every read-back passed, the constraints within 0.01 ps of the sign-off's
+slack at every endpoint.

@@ -20,21 +20,21 @@ sob,wire_length_um,1.24239e+06
 sob16,bench_ideal_out_bits_per_cycle,255.5
 sob16,bench_in_bits_per_cycle,256
 sob16,bench_out_bits_per_cycle,255.4
-sob16,bench_storage_fill_cycles,982
+sob16,bench_storage_fill_cycles,921
 sob16,bench_token_forward_qtr_cycles,2
-sob16,cell_area_um2,23320.7
+sob16,cell_area_um2,23211.4
 sob16,core_area_um2,68864.2
 sob16,die_area_um2,71232
 sob16,excepted_endpoints,28
 sob16,exceptions,14
-sob16,hold_slack_ns,0.008249
+sob16,hold_slack_ns,0.005222
 sob16,max_delays_ns,6.601
 sob16,period_ns,0.943
-sob16,power_mw,84.6753
-sob16,setup_slack_ns,0.012255
-sob16,synth_cells,131311
-sob16,timed_endpoints,121472
-sob16,wire_length_um,1.44341e+06
+sob16,power_mw,85.1143
+sob16,setup_slack_ns,0.008271
+sob16,synth_cells,131212
+sob16,timed_endpoints,121548
+sob16,wire_length_um,1.51041e+06
 sob_eco,bench_ideal_out_bits_per_cycle,255.5
 sob_eco,bench_in_bits_per_cycle,256
 sob_eco,bench_out_bits_per_cycle,255.4

@@ -519,14 +519,16 @@ below the table.
      - 21,761.8, 52.3% utilization
      - :doc:`release-1.6`
    * - release-1.6-sob16
-     - derivative with capture's ready repaired, fresh clone of
-       ``970a262``: layout met in the flow; the own clock report misses the
-       cross-ratio skew target at SS (clk_core to clk_half 112.1 ps against
-       80); sign-off run not ended when recorded
-     - +18.2, flow extraction
-     - not read
-     - +10.1
-     - 1,712
-     - 0, router
-     - not read
+     - derivative with capture's ready repaired, its trees built without
+       waiting for hold, ``make signoff-sob16`` in a fresh clone of
+       ``c6b0c73``: SIGNOFF OPEN, 28 checks passed, only the listed output
+       and storage-fill goals open; mutants 26 of 30; every own script
+       passed. The first layout, from ``970a262``, missed the cross-ratio
+       skew target (112.1 ps against 80)
+     - +8.3
+     - 0
+     - +5.2
+     - 1,978
+     - 0 (drc passed)
+     - 23,211.4, 50.6% utilization
      - :doc:`release-1.6-sob16`

@@ -59,7 +59,8 @@ The sources are release 1.2's RTL, bench and cases in `rtl/`, `tb/` and
 `make signoff` signs it off with `signoff/sob.toml`.
 
 **The product is not signed off.** `make signoff` from a fresh clone of
-`970a262` (`runs/release-1.6.rst`; later commits add records) gave SIGNOFF
+`970a262` (`runs/release-1.6.rst`; later commits add records and change
+only the derivative's layout settings) gave SIGNOFF
 OPEN, with 28 checks passed in func and shift at SS, TT and FF and only the
 two listed goals below open. Worst setup is +6.0 ps (func SS), worst hold
 +8.7 ps (func FF) and +8.0 ps (shift FF), power 76.4 mW against the 93.0
@@ -149,8 +150,8 @@ derives.
 
 ![Routed layout of sob16](doc/layout_sob16.png)
 
-The picture is the derivative's routed design of release 1.5 (`make
-layout-picture-final VARIANT=sob16`, `runs/release-1.5-sob16.rst`): two rows
+The picture is the derivative's routed design of release 1.6 (`make
+layout-picture-final VARIANT=sob16`, `runs/release-1.6-sob16.rst`): two rows
 of four bank pairs in the middle, the rest laid out as in the product.
 
 Its sources are the product's, made by patches in a copy in
@@ -167,52 +168,40 @@ configuration (`signoff/sob16.toml`, with the limits of
 include the product's). `make signoff-sob16` builds it from a clean checkout
 to GDS and runs its sign-off and the project's own scripts on its layout.
 
-**The derivative's release 1.6 is not done.** Its layout from a fresh clone
-of `970a262` met setup in the flow's timing ECO by 18.2 ps, with 0 router
-violations, and the own checks that need only the layout passed but one: the
-clock report misses the cross-ratio skew target at SS. The tree builder made
-the clk_half tree 10 levels deep, to end later for hold, so clk_half arrives
-at 411.6 ps against clk_core's 334.4 ps, and the skew from clk_core to
-clk_half is 112.1 ps against 80 (75.1 ps at FF). Its sign-off run had not
-ended at this commit (`runs/release-1.6-sob16.rst`). The figures below are
-those of release 1.5, on the sources before the ready repair.
+Its clock trees are built by the product's rules, except that no tree waits
+for a later one to spare hold cells (`doc/floorplan.rst`, Derivative sob16,
+Clock plan).
 
-Every figure is from the derivative's release-1.5 run
-(`runs/release-1.5-sob16.rst`: `make signoff-sob16` in a fresh clone of
-`b6c5da2`, fast-forwarded to `9c9d329` before the sign-off step, whose
-changes touch only the pending list and the verification plan; make rebuilt
-no stage of the layout) unless the run column says otherwise.
+Every figure is from the derivative's release-1.6 run
+(`runs/release-1.6-sob16.rst`: `make signoff-sob16` in a fresh clone of
+`c6b0c73`; later commits add records).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| outline | from its own synthesis and placement at 53% | 336 x 212 um (71,232 um2, the frozen goal), 50.8% of the core | release-1.5-sob16 |
-| cells | planned 136,000 | 131,311 synthesized, 151,332 placed, 29,276 registers, 8.2% SLVT | release-1.5-sob16 |
-| clk_core period, both modes, SS, TT and FF | 943 ps | worst setup +12.3 ps (func SS), worst hold +8.2 ps (func FF) and +9.1 ps (shift FF) | release-1.5-sob16 |
-| insertion delay | 350 ps core, 420 ps divided | 332.1 ps core (SRAMs 307.2), 347.9 and 332.0 ps divided, SS | release-1.5-sob16 (clock report) |
-| skew | 80 ps | 60.3 ps clk_core with SRAMs, at most 54.0 ps across ratios, SS | release-1.5-sob16 (clock report) |
-| clock slew | 60 ps at TT | 36.8 ps, func and shift | release-1.5-sob16 |
-| power | at most 90.3 mW on the workload at SS | 84.7 mW | release-1.5-sob16 |
-| static IR drop | 3% per rail | 0.76% worst rail | release-1.5-sob16 |
-| DRC, LVS, router | clean | 0 DRC, LVS pass, 0 router violations | release-1.5-sob16 |
-| coverage | 90% of lines and branches | 99.57% lines, 98.99% branches | release-1.5-sob16 |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30); 90% in control (18 of 20) | release-1.5-sob16 |
-| token delay hidden by storage | 64 core cycles per bank: 1,024 at 16 banks | **982, missed**: the usable rows give 960 (`doc/specification.rst`, Sizes); listed in `signoff/pending` | release-1.5-sob16 |
-| input, output throughput | 256 bits per core cycle | 256.0; **255.4 output, open** (255.5 for an ideal drain) | release-1.5-sob16 |
+| outline | from its own synthesis and placement at 53% | 336 x 212 um (71,232 um2, the frozen goal), 50.6% of the core | release-1.6-sob16 |
+| cells | planned 136,000 | 131,212 synthesized, 151,021 placed, 29,295 registers, 8.8% SLVT | release-1.6-sob16 |
+| clk_core period, both modes, SS, TT and FF | 943 ps | worst setup +8.3 ps (func SS), worst hold +5.2 ps (func FF) and +9.8 ps (shift FF) | release-1.6-sob16 |
+| insertion delay | 350 ps core, 420 ps divided | 332.8 ps core (SRAMs 309.2), 336.3 and 320.5 ps divided, SS | release-1.6-sob16 (clock report) |
+| skew | 80 ps | 45.7 ps clk_core with SRAMs, at most 32.4 ps across ratios, SS | release-1.6-sob16 (clock report) |
+| clock slew | 60 ps at TT | 35.6 ps, func and shift | release-1.6-sob16 |
+| power | at most 90.3 mW on the workload at SS | 85.1 mW | release-1.6-sob16 |
+| static IR drop | 3% per rail | 0.83% worst rail | release-1.6-sob16 |
+| DRC, LVS, router | clean | 0 DRC, LVS pass, 0 router violations | release-1.6-sob16 |
+| coverage | 90% of lines and branches | 99.57% lines, 98.99% branches | release-1.6-sob16 |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30); 80% in control (16 of 20) | release-1.6-sob16 |
+| token delay hidden by storage | 64 core cycles per bank: 1,024 at 16 banks | **921, missed**: rows held by the reserve rule and the promise margin (`doc/specification.rst`, Sizes); listed in `signoff/pending` | release-1.6-sob16 |
+| input, output throughput | 256 bits per core cycle | 256.0; **255.4 output, open** (255.5 for an ideal drain) | release-1.6-sob16 |
 
 **The derivative is not signed off.** Its release run gave SIGNOFF OPEN, 28
 checks passed in both modes at SS, TT and FF, and only the two listed goals
 open, output rate and storage fill, each in `signoff/pending` with its
-cause. Both sign-off faults were caught. In that run every own script passed
-on its layout but the hand-off's func SS constraints, which gave the 563
-clk_half outputs 2.45 ps less slack than the sign-off; the constraints
-writer was then moved to the sign-off's timer and its reference registers
-(`2741da9`), and `make -k VARIANT=sob16 sob16-own` on the same layout and
-sign-off run passed every script: four-state reset, scan shift of 8 chains
-and 29,259 flops, clock report, slack table, clock gates, layout check,
-divider alignment, pin order, and the hand-off views read back, the
-constraints within 0.01 ps of the sign-off's slack
-(`runs/release-1.5-sob16.rst`). The known misses above hold for the
-derivative too.
+cause. Both sign-off faults were caught. Every own script that the
+same make call ran (`make sob16-own`) passed on its layout: four-state reset, scan shift of 8 chains
+and 29,278 flops, clock report, slack table, clock gates, layout check,
+divider alignment, pin order (unchanged), and the hand-off views read back,
+the constraints within 0.01 ps of the sign-off's slack
+(`runs/release-1.6-sob16.rst`). The known misses above hold for the
+derivative too. Its release 1.5 is `9c9d329` (`runs/release-1.5-sob16.rst`).
 
 ## Hand-off views
 
@@ -247,8 +236,8 @@ check, the early sign-off run on the placed design, and the equivalence proof
 of the placed netlist against the RTL. For the derivative it runs the lock,
 design and bench checks of `signoff/sob16.toml`, synthesis, the flow through
 detailed placement, the layout target check and the early sign-off run
-(`make ci-sob16`). It passed in a fresh clone of `8b5baac` with no home
-folder and a bare environment in 27 minutes, beside the derivative's release
+(`make ci-sob16`). It passed in a fresh clone of `c6b0c73` with no home
+folder and a bare environment in 22 minutes, beside the derivative's release
 run (`runs/release-1.6-sob16.rst`).
 
 `make signoff` rebuilds the product from a clean checkout to GDS: the patched
