@@ -17,6 +17,7 @@ CONFIG := signoff/sob.toml
 FLOW_CONFIG := flow/config.mk
 VARIANT_SRC := build/src/patched
 REPORTS_DIR := doc/reports
+FINDINGS_DIR := tests/findings
 else ifeq ($(VARIANT),sob16)
 N_BANKS := 16
 VARIANT_BUILD := build/sob16
@@ -25,6 +26,7 @@ CONFIG := signoff/sob16.toml
 FLOW_CONFIG := flow/sob16.mk
 VARIANT_SRC := build/sob16/src/patched
 REPORTS_DIR := doc/reports/sob16
+FINDINGS_DIR := sob16/findings
 else
 $(error VARIANT is sob or sob16)
 endif
@@ -142,10 +144,10 @@ bench: $(VARIANT_SRC)
 gate-duty: $(VARIANT_SRC)
 	scripts/gate_duty.sh
 
-# Known misses: the cases of tests/findings, each failing on the current design
+# Known misses: the cases of tests/findings (sob16/findings for the derivative), each failing on the current design
 .PHONY: findings
 findings: $(VARIANT_SRC)
-	scripts/findings.sh
+	FINDINGS_DIR=$(FINDINGS_DIR) FINDINGS_OUT=$(VARIANT_BUILD)/tb/findings scripts/findings.sh
 
 # Protocol models, outside CI
 model:
@@ -178,7 +180,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(VARIANT_SRC)
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out $(VARIANT_BUILD)/signoff || status=1; \
 	$(MAKE) own || status=1; \
 	$(MAKE) signoff-excerpt || status=1; \
-	scripts/findings.sh || status=1; \
+	$(MAKE) findings || status=1; \
 	exit $$status
 
 # The project's own checks on a design's layout: four-state reset, scan shift through every chain, clocks,

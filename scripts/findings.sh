@@ -5,13 +5,15 @@ cd "$(dirname "$0")/.."
 
 tools_mk=${TOOLS_MK:-tools/tools.mk}
 folder=${FINDINGS_DIR:-tests/findings}
-out=build/tb/findings
+out=${FINDINGS_OUT:-build/tb/findings}
+design=${DESIGN_JSON:-design.json}
 mkdir -p "$out"
 
-# Take the design and bench sources from design.json
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-bench_top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+# Take the design and bench sources from the design description
+test -f "$design" || { echo "findings: FAIL: no $design"; exit 1; }
+rtl_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+bench_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+bench_top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design")
 test -f "$folder/index.txt" || { echo "findings: FAIL: no $folder/index.txt"; exit 1; }
 
 # Pass at once when no known miss is listed, since the bench refuses an empty

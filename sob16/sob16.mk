@@ -43,6 +43,7 @@ sob16-signoff: $(FINAL_DEF) $(FINAL_GDS) $(SOB16_SRC)/patched
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out $(VARIANT_BUILD)/signoff || status=1; \
 	$(MAKE) sob16-own || status=1; \
 	$(PYTHON) scripts/signoff_excerpt.py $(VARIANT_BUILD)/signoff/report.json $(REPORTS_DIR)/signoff.rst || status=1; \
+	$(MAKE) findings || status=1; \
 	exit $$status
 
 # The project's own checks on the derivative's layout ('make own' in the Makefile)
