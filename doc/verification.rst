@@ -795,8 +795,9 @@ repair:
   valid at edge 5104, and the ring stops until credits return.
 
 With the repair each of the three passes, played alone
-(``scripts/play_case.sh``) and in the ``cases`` run. A fourth case,
-``waiting_entry_after_slot_rule``, answers a mutant (Coverage and mutants).
+(``scripts/play_case.sh``) and in the ``cases`` run. Two more cases,
+``waiting_entry_after_slot_rule`` and ``rows_taken_in_consecutive_cycles``,
+answer mutants (Coverage and mutants).
 
 Four-state reset simulation
 ---------------------------
@@ -1067,13 +1068,47 @@ models. Like the case of release 1.5, each needs its odd wait: the product's
 catches with engine 0's gap at 619, 621, 622 or 623 cycles but not at 618 or
 620, and the derivative's not with its draw 30 gap one cycle shorter. The
 other survivors over all modules are 4, 6, 14 and the count bit (21, the
-derivative's 20). The control survivors are the sequencer's ``dest_nxt``
-stuck at 0 and ``mismatch_off`` never set, as before, and two in the
-repair's logic: ``pop`` stuck at 0 in the close term of ``unpromised``, which
-matters only where a last beat leaves the skid while another chain holds an
-odd dword taken without a promise, and engine 1's row valid stuck at 1 in
-``beat_go``, which matters only where the allocator has no row for engine 1
-while a word needs one.
+derivative's 20). The release runs of both designs (``runs/release-1.6.rst``,
+``runs/release-1.6-sob16.rst``) caught 26 of 30 and 16 of 20 in control
+logic. Their control survivors are the sequencer's ``dest_nxt`` stuck at 0
+and ``mismatch_off`` never set, as before, and two in the repair's logic.
+
+Engine 1's row valid stuck at 1 in ``beat_go`` (the product's mutant 108,
+the derivative's 109) lets a beat take the allocator's row register while no
+row is on offer. The case ``rows_taken_in_consecutive_cycles``
+(``repair/ready_tests.patch``, with a 16-bank copy in ``sob16/cases.patch``)
+brings engine 1's four chains to the last column of a row and then starts a
+row on each in four consecutive cycles, in three bursts whose pauses of one
+and two cycles shift them against the allocator's search every second cycle.
+One burst therefore meets the phase in which the fourth take finds no row.
+On the sign-off's mutant models two chains' words then share a row, and the
+bench reports the line data (``interface: Where the data goes``). The case
+catches the mutant alone with bench seeds 1 to 3 and with 0 to 3 empty draws
+ahead of it, and in the whole ``cases`` run with the case last, and it passes
+on the clean models. Its clean pass relies on the ready monitor taking the
+same wait's low ready as a bank-queue wait (the known miss
+``ready_low_at_row_takes``), and the case reaches no missing row once the
+allocator offers a row in every cycle. With the case, ``signoff run
+--only lock,design,bench,coverage,mutants`` catches 26 of 30 and 17 of 20 in
+control logic in both designs, with the same coverage (``runs/bench-8.rst``).
+
+``pop`` stuck at 0 in the close term of ``unpromised`` (the product's 101,
+the derivative's 102) survives. It changes ready only at the edge after a
+last beat leaves the skid register with room while another chain holds an
+odd dword taken without a promise. In the next cycle the last beat in the
+bundle stage, and then the unpromised pad, hold ready low in both models, so
+the mutant differs in one sample of ready. That can only move edge ``L`` one
+edge earlier and take the next beat a cycle sooner, on the same path. The
+padded word belongs to the closing draw, so it goes on as a promised pad does
+once that draw is the oldest open one, and that draw's token cannot arrive
+before the draw ahead of it has closed and its token has been forwarded.
+Only ``token_late_last_beat_in_skid_16`` reaches the changed cycle (1,437
+against 1,438 cycles of low ready on engine 1). Cases built to reach it,
+with draw 1's token arrival swept over 301 times on the derivative, twice
+with different draws behind it, and over 351 times on the product, never
+failed; they are not committed. This is an argument and a sweep, not a
+proof. A property check with induction over capture, the allocator and the
+draw tracking would be needed to prove that the token bound holds for it.
 
 The case ``engines_odd_streams`` catches three mutants through one or two
 events at an exact cycle, and the player's idle cycles depend on the case's
@@ -1123,9 +1158,23 @@ only after the flip. The row-link lookup was changed for it
 writes a line in every slot at all four changes, played alone and in the
 ``cases`` run, where it now stands near the end of the index. ``make findings``
 (``scripts/findings.sh``) plays the cases of ``tests/findings/index.txt`` and
-fails while any of them fails. It passes at once when none is listed.
+fails while any of them fails. It passes at once when none is listed. With
+``VARIANT=sob16`` it plays ``sob16/findings``, the derivative's copies.
 
-No known miss is listed in ``tests/findings``. ``reserve_used_by_closes``,
+``tests/findings`` lists one known miss, ``ready_low_at_row_takes``, and
+``sob16/findings`` its 16-bank copy. Engine 1 brings its four chains to the
+last column of a row and then sends one four-dword beat to each buffer in
+four consecutive cycles, each of which starts a row, while credits are held,
+so that no line is written and no two words meet at a bank. The allocator
+searches for an engine's row only every second cycle and holds three rows,
+so in one phase of that search the fourth take finds no row on offer and its
+beat waits a cycle, and ``cap1_ready`` falls for no condition that the
+interface lists. The bench reports ``cap1_ready low at cycle 378 with no
+listed condition`` at 12 banks, and the same at cycle 398 at 16, and no other
+failure. The case fails
+on the release 1.5 sources with their bench too (``0035bab``). Where lines
+are written, the ready monitor accepts such a low ready as a bank-queue wait,
+which is why the random runs do not show it. ``reserve_used_by_closes``,
 listed there in release 1.5, is a case of the ``cases`` run from release 1.6
 (Release 1.6 cases).
 

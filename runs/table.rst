@@ -532,3 +532,14 @@ below the table.
      - 0 (drc passed)
      - 23,211.4, 50.6% utilization
      - :doc:`release-1.6-sob16`
+   * - bench-8
+     - cases for the ready repair's mutants: the row-valid mutant is caught
+       in both designs (17 of 20 in control); the ``pop`` mutant survives,
+       argued unobservable; the known miss ``ready_low_at_row_takes``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`bench-8`

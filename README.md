@@ -44,7 +44,7 @@ waited:
 and `doc/verification.rst` (Release 1.6 cases) the bench's check of edge `L`
 from the ready at the ports and the cases of the repair, each failing on the
 release 1.5 sources and passing with the repair. The known miss of release
-1.5, `reserve_used_by_closes`, is one of them, so `tests/findings` lists none.
+1.5, `reserve_used_by_closes`, is one of them.
 The layout flow now gives every input port a kept buffer of its own
 (`flow/place_repair.tcl`), since repair took the buffers out of the capture
 valid ports, whose path through the ready is now critical.
@@ -71,7 +71,11 @@ shift of 8 chains and 28,000 flops, the clock report, the cross-ratio slack
 table, the clock gates' checks, the layout target check, divider alignment on
 the RTL and the routed netlist, the pin order (unchanged), and the hand-off
 views, each read back, with every endpoint slack within 0.01 ps of the
-sign-off's. `make findings` passes, since no known miss is listed.
+sign-off's. `make findings` passed, since no known miss was listed then.
+At this commit `tests/findings` lists `ready_low_at_row_takes` (below), so
+`make signoff` ends with status 1 on it. The case
+`rows_taken_in_consecutive_cycles`, added after the release run, catches
+one more control mutant (17 of 20 in both designs, `runs/bench-8.rst`).
 
 The output goal, 255.4 against 256 bits per core cycle, stays open and is
 listed in `signoff/pending` with its cause. Of the workload window's 5 lost
@@ -92,7 +96,12 @@ the fabric still returns credits. `+test=reset_core` seeds 4, 6, 7 and 10
 expect a beat at the core reset's end while the slot rule holds both ports.
 The reference model of `+test=reset_half` seeds 3, 4, 5, 7 and 8 anchors each
 half reset's window of lost lines at the first reset's draws. Random seeds 1
-to 400 send no late token at 12 or 16 banks (`runs/repair-2.rst`).
+to 400 send no late token at 12 or 16 banks (`runs/repair-2.rst`). One
+directed case is a known miss of the RTL, on the release 1.5 sources too:
+`ready_low_at_row_takes` (`tests/findings`, and `sob16/findings` for the
+derivative), where four row takes on one engine in consecutive cycles meet
+the allocator's search every second cycle, and with credits held capture's
+ready falls for no condition that the interface lists. No data is lost.
 
 Earlier releases are rebuilt from their own commits: check one out in a fresh
 clone and run `make signoff`. Release 1.5 of the product is `0035bab`
@@ -160,7 +169,7 @@ Its sources are the product's, made by patches in a copy in
 `repair/ready_tests.patch`, then `sob16/n_banks.patch` (the default of
 `N_BANKS` set to 16, one line), `sob16/bench.patch` (the testbench takes its
 bank count from `INFO`) and `sob16/cases.patch` (16-bank copies and versions
-of eleven directed cases). Every target of
+of twelve directed cases). Every target of
 the Makefile builds the derivative with `VARIANT=sob16`, into `build/sob16`,
 with its own design description (`sob16/design.json`), sign-off
 configuration (`signoff/sob16.toml`, with the limits of
@@ -201,7 +210,10 @@ and 29,278 flops, clock report, slack table, clock gates, layout check,
 divider alignment, pin order (unchanged), and the hand-off views read back,
 the constraints within 0.01 ps of the sign-off's slack
 (`runs/release-1.6-sob16.rst`). The known misses above hold for the
-derivative too. Its release 1.5 is `9c9d329` (`runs/release-1.5-sob16.rst`).
+derivative too. After the release run, the case
+`rows_taken_in_consecutive_cycles_16` was added, which catches one more
+control mutant (17 of 20, `runs/bench-8.rst`), and `make signoff-sob16` now
+ends with `make findings`, which fails on the listed miss. Its release 1.5 is `9c9d329` (`runs/release-1.5-sob16.rst`).
 
 ## Hand-off views
 
@@ -270,7 +282,7 @@ Other targets:
 | `make pin-order` | the pin-order tables for the neighbors from the routed DEF, `doc/reports/pins_*.rst` |
 | `make src` | the patched copy of the sources in `build/src` |
 | `make own` | the project's own scripts on a design's layout (needs its sign-off run for the hand-off views) |
-| `make findings` | the known misses in `tests/findings/` (none listed now); fails while any case there fails, and passes when none is listed |
+| `make findings` | the known misses in `tests/findings/` (`sob16/findings/` with `VARIANT=sob16`); fails while any case there fails, and passes when none is listed |
 | `make synth-units` | cells by unit, `doc/reports/cells_by_unit.rst` |
 | `make gate-duty` | the share of edges that pass each clock gate in the workload run |
 | `make power-table`, `make gate-savings` | power of a sign-off power run by group, unit, domain and register, and against an earlier run by gated group |
@@ -291,7 +303,7 @@ inputs changes.
 | `doc/` | the specification: `specification.rst` (plan, sizes, clocks, outline), `interface.rst` (ports, registers, order rules), `microarchitecture.rst`, `token_protocol.rst`, `floorplan.rst`, `verification.rst`, `design_review.rst`, and the release 1.3 ECO's plan `eco.rst`; `reports/` holds the slack table, the sign-off excerpts and the before-and-after table of release 1.3's two configurations, each generated |
 | `rtl/` | the RTL of release 1.2, one module per file (`files.f` lists them in order); the later releases' patches apply to a copy (`make src`) |
 | `macros/` | simulation models of the two SRAM macros |
-| `tb/`, `tests/cases/` | the testbench, its reference model, the draw-change probe and the directed cases; `tests/findings/` holds cases that still fail (none at present), played by `make findings`, and `tests/faults/` the faults that sign-off plants |
+| `tb/`, `tests/cases/` | the testbench, its reference model, the draw-change probe and the directed cases; `tests/findings/` holds cases that still fail, played by `make findings`, and `tests/faults/` the faults that sign-off plants |
 | `model/` | Murphi models of the token ring and the token engine's pipeline |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | the layout flow's settings and hook scripts |
@@ -299,6 +311,6 @@ inputs changes.
 | `eco/` | release 1.3: the RTL and test patches of `OVERFLOW`, which the build applies, and the ECO's design description, gate-level derivation (`cones.py`), layout script (`overflow.tcl`), hold comparison and make rules, which run at `3354fc9` and are outside the build |
 | `repair/` | releases 1.5 and 1.6: the patches of the RTL repairs and of their cases and bench checks |
 | `signoff/` | the sign-off configurations of the product and of the derivative (and of the release 1.3 ECO, outside the build), the locked limits and the pending list |
-| `sob16/` | the derivative's patches, design description and make rules |
+| `sob16/` | the derivative's patches, design description, known misses (`sob16/findings/`) and make rules |
 | `tools/` | everything that names a tool, with the tool versions |
 | `runs/` | the run table, a record of each run that decided something, and `signoff.csv` |
