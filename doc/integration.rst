@@ -15,8 +15,11 @@ release 1.5 and repairs capture's ready, which now stays low while a beat
 that an engine has taken waits for its slot or for room, as the interface's
 Capture section asks. Your geometry engines therefore see ``capN_ready`` fall
 after a lone beat that waits for its slot, and in full storage the block takes
-one beat at a time while it has no room to promise rows. No port or register
-changes. The block is laid out anew, with a kept buffer of its own on every
+one beat at a time while it has no room to promise rows. Ready can also fall
+for a few cycles where one engine starts rows on all four buffers in
+consecutive cycles, a known miss (:doc:`verification`, Known misses), so your
+engines must not take a low ``capN_ready`` as a sign of any one condition. No
+port or register changes. The block is laid out anew, with a kept buffer of its own on every
 input port, so its netlist, placement, GDS and timing views all differ from
 release 1.5's.
 
