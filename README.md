@@ -248,9 +248,8 @@ check, the early sign-off run on the placed design, and the equivalence proof
 of the placed netlist against the RTL. For the derivative it runs the lock,
 design and bench checks of `signoff/sob16.toml`, synthesis, the flow through
 detailed placement, the layout target check and the early sign-off run
-(`make ci-sob16`). It passed in a fresh clone of `c6b0c73` with no home
-folder and a bare environment in 22 minutes, beside the derivative's release
-run (`runs/release-1.6-sob16.rst`).
+(`make ci-sob16`). It passed in a fresh clone of `9430f8f` with no home
+folder and a bare environment in 23 minutes.
 
 `make signoff` rebuilds the product from a clean checkout to GDS: the patched
 copy, synthesis and the layout flow. It runs the whole sign-off
