@@ -6,7 +6,7 @@ the build folder linked to an empty folder, an empty home folder and a bare
 environment, from 10:47 to 10:57, then ``make signoff-sob16`` in the same
 clone from 10:58. The sign-off run (``signoff run signoff/sob16.toml -j 4``)
 ended at 12:52 and the project's own scripts at 13:29, with status 0. CI ran
-beside it until about 11:30. The routed DEF has sha256 ``f138388a...``.
+beside it until 11:09. The routed DEF has sha256 ``f138388a...``.
 
 Cause and fix
 -------------
