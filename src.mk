@@ -3,7 +3,7 @@
 # (sob16/sob16.mk) takes the same patches and its own after them.
 
 SRC_DIR     := build/src
-SRC_PATCHES := eco/overflow_rtl.patch eco/overflow_tests.patch repair/rtl.patch repair/tests.patch repair/ready_rtl.patch repair/ready_tests.patch
+SRC_PATCHES := eco/overflow_rtl.patch eco/overflow_tests.patch repair/rtl.patch repair/tests.patch repair/ready_rtl.patch repair/ready_tests.patch repair/rows_rtl.patch repair/rows_tests.patch
 SRC_SOURCES  = $(sort $(wildcard rtl/*.sv rtl/files.f tb/*.sv tests/cases/*.txt))
 
 .PHONY: src

@@ -5,7 +5,7 @@
 # grt, route, final, gds, clock-report and the rest); its results go to build/sob16.
 
 SOB16_SRC     := build/sob16/src
-SOB16_PATCHES := eco/overflow_rtl.patch eco/overflow_tests.patch repair/rtl.patch repair/tests.patch repair/ready_rtl.patch repair/ready_tests.patch sob16/n_banks.patch sob16/bench.patch sob16/cases.patch
+SOB16_PATCHES := eco/overflow_rtl.patch eco/overflow_tests.patch repair/rtl.patch repair/tests.patch repair/ready_rtl.patch repair/ready_tests.patch repair/rows_rtl.patch repair/rows_tests.patch sob16/n_banks.patch sob16/bench.patch sob16/cases.patch
 SOB16_SOURCES  = $(sort $(wildcard rtl/*.sv rtl/files.f tb/*.sv tests/cases/*.txt))
 
 .PHONY: sob16-src signoff-sob16 sob16-signoff sob16-own sob16-bench sob16-ci ci-sob16
