@@ -455,22 +455,43 @@ and the link to the chain's next row is known. A draw counts as CLOSED only
 once its counts are written and every word of it, padded words included, has a
 row.
 
-From release 1.6 the allocator promises rows. Each engine reports
-``rows_owed``, its words on their way that hold a promise: the beats in the
-packing and bundle stages and the held dwords, at most seven. The allocator
-keeps their sum a cycle late (``promised``) and sets ``rows_room`` while the
-free count exceeds ``promised`` by more than 21: the eight reserve rows,
-three for the count's age and two takes in one cycle, six for the promises
-of the three cycles that the comparison does not yet see, and four for the
-takes of the two cycles that the count does not yet see. A beat that leaves
-the skid while ``rows_room`` is set is promised a row for its words and for
-each odd dword that it leaves, and those words take a row when they need one
-whatever the reserve rule says (``promised`` in the bundle and held-dword
-registers). Words without a promise take rows under the reserve rule above,
-which compares the free count less ``promised`` and so is two rows higher:
-more than twelve for engine 0 and thirteen for engine 1. Since promised
-words never wait for permission, only unpromised ones can wait for room, and
-ready is low while any of them is on its way.
+The allocator offers each engine one row and keeps two more found rows
+behind the offer. It searches the free map in every cycle, engine 0 from the
+lowest row and engine 1 from the highest, for an engine with room among its
+found rows. A found row leaves the map a cycle later, so each search skips
+the rows that the search before it found. An engine can therefore take a row
+in every cycle, as when one beat to each of its four buffers starts a row in
+four consecutive cycles. The found rows still count as free, so up to three
+of the reserve rows can wait in the other engine's registers, out of reach
+of the oldest draw. A draw that needs more reserve rows than its own engine
+can reach then waits until the drain frees its own rows, once its token has
+arrived (the case ``row_take_with_no_row_on_offer``).
+
+Capture promises rows to the beats that it takes. Each engine reports
+``rows_owed``, the rows that its words on their way still take. A chain owes
+a row once its write column, the words of its beats in the packing and
+bundle stages, its held dword and the words of the beat at the head of the
+skid pass the row end. These are at most eleven words, fewer than a row
+holds, so a chain owes at most one row and an engine at most four. The
+allocator sets ``rows_room`` in the same cycle while the free count, less
+the takes of the cycle before that it does not yet show (``taken``), is at
+least the eight reserve rows plus the rows that both engines owe. A beat
+that leaves the skid while ``rows_room`` is set is promised a row for its
+words and for each odd dword that it leaves, and those words take a row when
+they need one whatever the reserve rule says (``promised`` in the bundle and
+held-dword registers). A take lowers the free count and the rows owed
+together, and the rows owed already count the head beats, so the promises of
+every cycle keep the eight reserve rows for the oldest draw beyond the rows
+of all promised words.
+
+Words without a promise take rows under the reserve rule above, applied to
+the free count less the rows owed a cycle earlier (``promised``) and two rows
+higher for their age: more than twelve rows beyond them for engine 0 and
+thirteen for engine 1. Since promised words never wait
+for permission, only unpromised ones can wait for room, and ready is low
+while any of them is on its way. With both engines at full rate and no token,
+ready falls when about nine rows are free, after 738 core cycles at 12 banks
+and 988 at 16 (late-token run, ``runs/bench-9.rst``).
 
 Read and drain pipeline
 -----------------------
@@ -623,9 +644,9 @@ since every entry chained after it carries the same error. The compare sees
 the chain step's entry and not the value that the sequencer built from a
 partial entry, so it does not check the fast path.
 
-Capture keeps one record of the counts of the draw whose token the token
-engine expects (``token_draw``), so that a held token does not wait for a
-count table read:
+Capture keeps a record of the counts of the draws whose tokens come next, so
+that a token does not wait for a count table read. The record has two
+entries:
 
 .. list-table::
    :header-rows: 1
@@ -633,17 +654,26 @@ count table read:
 
    * - register
      - contents
-   * - ``record_valid``
-     - the record holds counts of ``token_draw``
-   * - ``record_draw[6:0]``
+   * - ``entry_valid[1:0]``
+     - the entry holds the counts of a close
+   * - ``entry_draw[i][6:0]``
      - draw number, carried with each close as ``close_draw``
-   * - ``record_counts[111:0]``
+   * - ``entry_counts[i][111:0]``
      - the four counts of that draw's close
 
-The record loads at an engine's ``close_done`` whose draw equals
-``token_draw``. It clears when ``record_draw`` differs from ``token_draw``,
-and a load in the same cycle wins. It is architectural, so a lone core reset
-keeps it.
+An entry takes an engine's ``close_done`` whose draw is ``token_draw`` or
+one of the two draws after it. The second draw after it is taken because
+``token_draw`` moves on a clk_qtr edge, and a close in that core cycle still
+compares with the old value. A close takes an entry whose draw has left
+that window first, then the token draw's entry once the token engine holds
+its counts (``token_counted``, which is ``tok_count_valid``), and then the
+entry of a later draw than its own. The token draw's entry is kept until the
+token engine holds its counts, because a lone clk_qtr reset clears
+``tok_count_valid`` and the held token loads them again. The token engine
+sees the entry whose draw equals ``token_draw`` as ``record_valid`` and
+``record_counts``. An entry clears when its draw leaves the window, and a
+load in the same cycle wins. The record is architectural, so a lone core
+reset keeps it.
 
 A token held for its close leaves by the following edges, counted from the
 clk_core edge that takes the ``last`` beat:
@@ -670,10 +700,16 @@ clk_core edge that takes the ``last`` beat:
 
 The interface allows 28 core cycles, which is 8 cycles for the close to
 become visible plus five clk_qtr cycles. A token that arrives later than
-edge 7 has its count read started in the cycle after the previous token's
-departure, since ``tok_ptr`` then stands at its draw and, from release 1.5,
+edge 7 finds its draw's counts ready in one of two ways. A draw whose count
+write completes while its token is at most two draws ahead has its counts
+in the record, whatever the other entry holds, and the token engine loads
+them at the first clk_qtr edge at which ``tok_ptr`` stands at the draw, even
+while the draw's padded words still wait for rows. Any other draw closed at
+least two token departures before its own token, by which time its padded
+words have rows, so its count read starts in the cycle after the previous
+token's departure. ``tok_ptr`` then stands at its draw and, from release 1.5,
 no announcement or chain read holds the count port from ``t1_valid`` until
-that departure (``tok_leaving``); a read and the fall of ``count_ack`` take
+that departure (``tok_leaving``). A read and the fall of ``count_ack`` take
 up to three clk_qtr cycles, so one started later could hold the port when
 the next token's read must start. While ``msg_tok_out_ready`` holds a token
 at the output, the announcement and chain reads wait with it.

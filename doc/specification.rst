@@ -82,13 +82,13 @@ Sizes
      - 4,224 bits of flip-flops
 
 Each bank therefore hides 60 core cycles of token delay once the reserve and
-the open rows are counted. Capture also stops taking beats once the free rows
-no longer exceed those promised to words on their way by 21
-(:doc:`microarchitecture`, Reserve rule), so the testbench measures about 57
-a bank (690 core cycles at 12 banks, 921 at 16). The requirements ask for 64
-a bank (768 core cycles at 12 banks, 1,024 at 16), which only the bare
-storage gives: the design misses that figure, and ``signoff/pending`` lists
-the miss for each configuration.
+the open rows are counted. Capture stops taking beats once the free rows no
+longer cover the reserve and the rows that its words on their way still
+take (:doc:`microarchitecture`, Reserve rule), and the testbench measures
+about 61.5 a bank (738 core cycles at 12 banks, 988 at 16). The requirements
+ask for 64 a bank (768 core cycles at 12 banks, 1,024 at 16), which only the
+bare storage gives: the design misses that figure, and ``signoff/pending``
+lists the miss for each configuration.
 
 On time
 ~~~~~~~

@@ -216,9 +216,9 @@ A low cycle passes when one of these causes holds:
        draw, once it is closed.
    * - storage
      - at most 37 rows free in one of the last 8 cycles, from an upper bound
-       on the rows in use. From release 1.6 capture promises rows to a beat
-       only while more than 21 are free beyond those promised to words on
-       their way, at most seven an engine, with counts up to two cycles old. Each chain holds the rows from its oldest word
+       on the rows in use. Capture promises rows to a beat only while the
+       free rows cover the eight reserve rows and the rows that its words on
+       their way still take, at most four an engine. Each chain holds the rows from its oldest word
        not certainly read to its newest word. A word counts as placed when
        its beat is taken, and as read only once a line with its dword, or a
        line of a later draw, is written.
@@ -799,6 +799,41 @@ With the repair each of the three passes, played alone
 ``waiting_entry_after_slot_rule`` and ``rows_taken_in_consecutive_cycles``,
 answer mutants (Coverage and mutants).
 
+Release 1.7 cases
+-----------------
+
+``repair/rows_tests.patch``, applied after ``repair/rows_rtl.patch``, makes
+the late-token run fail when storage fills in fewer core cycles than the
+usable rows hide (``240 x N_BANKS / 4``, specification, Sizes), or than the
+735 and 982 that the same input gave on release 1.5 at 12 and 16 banks. It
+adds five cases at the end of the index. The first three fail on the
+release 1.6 sources and bench (the same copy with
+``repair/rows_rtl.patch`` and ``repair/rows_tests.patch`` left out) and
+pass with the repair:
+
+* ``ready_low_at_row_takes`` (die 0, a known miss of release 1.6): engine 1
+  brings its four chains to the last column of a row and, after a pause of
+  45 cycles and again after 47, sends one four-dword beat to each buffer in
+  four consecutive cycles, each of which starts a row. Credits are held, so
+  no line is written and no two words meet at a bank. On the release 1.6
+  sources ``cap1_ready`` is low at cycle 378 with no listed condition.
+* ``ready_low_at_row_takes_engine_0``, the same on engine 0, where
+  ``cap0_ready`` is low at cycle 378.
+* ``token_late_after_skipped_record`` (die 2): draw 0's token is taken while
+  engine 0 still sends the draw, so it waits for the close with capture's
+  record. Engine 1's draw 1 ends 15 cycles later on odd streams, and its
+  count write completes while token 0 still holds the record. The adapter
+  offers draw 1's token 8 core cycles after its edge ``L``, and its count
+  read meets the count write of draw 3. On the release 1.6 sources the
+  token, taken at edge 364, is still not valid at edge 380.
+
+The late-token run gives 690 core cycles on the release 1.6 sources and 738
+with the repair at 12 banks, 921 and 988 at 16 (``runs/bench-9.rst``). The
+other two cases answer mutants that survived the repair, and pass on both
+sources: ``waiting_entry_at_reserve`` and ``row_take_with_no_row_on_offer``
+(Coverage and mutants). ``sob16/cases.patch`` adds a 16-bank copy of each
+of the five.
+
 Four-state reset simulation
 ---------------------------
 
@@ -1075,22 +1110,34 @@ and ``mismatch_off`` never set, as before, and two in the repair's logic.
 
 Engine 1's row valid stuck at 1 in ``beat_go`` (the product's mutant 108,
 the derivative's 109) lets a beat take the allocator's row register while no
-row is on offer. The case ``rows_taken_in_consecutive_cycles``
-(``repair/ready_tests.patch``, with a 16-bank copy in ``sob16/cases.patch``)
-brings engine 1's four chains to the last column of a row and then starts a
-row on each in four consecutive cycles, in three bursts whose pauses of one
-and two cycles shift them against the allocator's search every second cycle.
-One burst therefore meets the phase in which the fourth take finds no row.
-On the sign-off's mutant models two chains' words then share a row, and the
-bench reports the line data (``interface: Where the data goes``). The case
-catches the mutant alone with bench seeds 1 to 3 and with 0 to 3 empty draws
-ahead of it, and in the whole ``cases`` run with the case last, and it passes
-on the clean models. Its clean pass relies on the ready monitor taking the
-same wait's low ready as a bank-queue wait (the known miss
-``ready_low_at_row_takes``), and the case reaches no missing row once the
-allocator offers a row in every cycle. With the case, ``signoff run
---only lock,design,bench,coverage,mutants`` catches 26 of 30 and 17 of 20 in
-control logic in both designs, with the same coverage (``runs/bench-8.rst``).
+row is on offer. The allocator offers a row in every cycle while its free
+map holds one, so the offer is empty only once the rows still free sit in
+the other engine's allocator registers. ``row_take_with_no_row_on_offer``
+(``repair/rows_tests.patch``, with a 16-bank copy in ``sob16/cases.patch``)
+fills storage from engine 0 while engine 1 waits, and then lets engine 1's
+oldest draws take the reserve rows until its free map and registers are
+empty. On the sign-off's mutant models two chains' words then share a row,
+and the bench reports the line data (``interface: Where the data goes``).
+``rows_taken_in_consecutive_cycles`` (release 1.6) no longer reaches a
+missing row.
+
+The pad flag of engine 1's waiting entry (``bw[7]``, the product's mutant 1
+and the derivative's 0) is inverted at the register's output, so it toggles
+in every cycle in which the entry holds. Its catch needs a beat that waits an
+odd number of cycles in the waiting entry behind a bundle stage that waits
+for a row, and from release 1.7 beats wait for rows only once the free rows
+no longer cover the reserve and the rows owed. ``waiting_entry_at_reserve``
+and ``waiting_entry_at_reserve_16`` fill storage that far before the beats
+of draws 32 and 34 leave the skid. On the sign-off's mutant models draw 33's
+token is still not valid 16 core cycles after the edge that took it, in the
+whole ``cases`` run, and both cases pass on the clean models. The product's
+case catches at every odd gap of engine 0 after draw 30 from 861 to 899
+cycles with draw 30 at 1,442 to 1,448 dwords a stream, and at none with
+1,438 or 1,440. ``waiting_entry_after_slot_rule`` and
+``waiting_entry_behind_slot_rule_16`` (release 1.6) leave storage room to
+promise rows and no longer reach the wait. With the cases of release 1.7,
+``signoff run --only lock,design,bench,coverage,mutants`` gives the figures
+of ``runs/bench-9.rst``.
 
 ``pop`` stuck at 0 in the close term of ``unpromised`` (the product's 101,
 the derivative's 102) survives. It changes ready only at the edge after a
@@ -1161,22 +1208,18 @@ writes a line in every slot at all four changes, played alone and in the
 fails while any of them fails. It passes at once when none is listed. With
 ``VARIANT=sob16`` it plays ``sob16/findings``, the derivative's copies.
 
-``tests/findings`` lists one known miss, ``ready_low_at_row_takes``, and
-``sob16/findings`` its 16-bank copy. Engine 1 brings its four chains to the
-last column of a row and then sends one four-dword beat to each buffer in
-four consecutive cycles, each of which starts a row, while credits are held,
-so that no line is written and no two words meet at a bank. The allocator
-searches for an engine's row only every second cycle and holds three rows,
-so in one phase of that search the fourth take finds no row on offer and its
-beat waits a cycle, and ``cap1_ready`` falls for no condition that the
-interface lists. The bench reports ``cap1_ready low at cycle 378 with no
-listed condition`` at 12 banks, and the same at cycle 398 at 16, and no other
-failure. The case fails
-on the release 1.5 sources with their bench too (``0035bab``). Where lines
-are written, the ready monitor accepts such a low ready as a bank-queue wait,
-which is why the random runs do not show it. ``reserve_used_by_closes``,
-listed there in release 1.5, is a case of the ``cases`` run from release 1.6
-(Release 1.6 cases).
+``tests/findings`` and ``sob16/findings`` list no known miss. A weakness
+of the reserve rule stays: up to three of the eight reserve rows can wait in
+the other engine's allocator registers, so the oldest draw's engine can run
+out of rows and its draw then waits for the drain to free its own rows
+after its token, where :doc:`microarchitecture` (Reserve rule) has it close
+without waiting. ``row_take_with_no_row_on_offer`` reaches that state, with
+every token held. Ready stays low while the words wait, so edge ``L`` and
+the token bound move with it, and the case passes. No case shows a token
+late for it.
+``ready_low_at_row_takes``, listed there in release 1.6, and
+``reserve_used_by_closes``, listed there in release 1.5, are cases of the
+``cases`` run (Release 1.7 cases, Release 1.6 cases).
 
 Random runs with seeds other than the bench's were played on the patched
 copies of release 1.6, with the bench of release 1.6: ``+test=random`` with
@@ -1187,7 +1230,9 @@ waited behind another in the skid register) are on time. The failures left
 are the bench's ``CREDIT`` read at rest (Fabric credits): seeds 90, 115, 130,
 165, 252 and 345 at 12 banks, and 66, 78, 115, 130, 165, 215 and 345 at 16.
 The set differs from release 1.5's because the repair moves the traffic's
-timing.
+timing. On the release 1.7 copies the same seeds fail only on that read: 90,
+115, 130, 165, 252 and 345 at 12 banks, and 66, 78, 115, 130, 165 and 215 at
+16 (``runs/bench-9.rst``).
 
 The credit failures are the bench's. The bench reads ``CREDIT`` once the
 traffic is done, while the fabric model still returns credits (1 to 6 in its

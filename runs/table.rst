@@ -543,3 +543,14 @@ below the table.
      - n/a
      - n/a
      - :doc:`bench-8`
+   * - bench-9
+     - the release 1.7 repairs in the bench: storage fill 738 and 988 core
+       cycles, the three faults' cases, and cases for the two mutants that
+       the repair let survive; 26 of 30 and 17 of 20 in both designs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`bench-9`
