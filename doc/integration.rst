@@ -5,27 +5,26 @@ Integration
 and south. You place it with its clock pin at the north-west corner, next to
 the end of the die's clock spine and the die-to-die adapter. Signals use M1 to
 M7, and M8 and M9 belong to the chip grid. The figures on this page come from
-the release run release-1.6 in ``runs/`` unless a line names another run.
+the release run release-1.7 in ``runs/`` unless a line names another run.
 
-Release 1.6 keeps every port, pin, pin order and the outline of release 1.2
+Release 1.7 keeps every port, pin, pin order and the outline of release 1.2
 and release 1.3, and the ``OVERFLOW`` register of release 1.3 at word 0x04 of
 the register port (:doc:`interface`), which your driver reads after a draw to
-learn which buffers lost data at their limit. It has the four RTL repairs of
-release 1.5 and repairs capture's ready, which now stays low while a beat
-that an engine has taken waits for its slot or for room, as the interface's
-Capture section asks. Your geometry engines therefore see ``capN_ready`` fall
-after a lone beat that waits for its slot, and in full storage the block takes
-one beat at a time while it has no room to promise rows. Ready can also fall
-for a few cycles where one engine starts rows on all four buffers in
-consecutive cycles, a known miss (:doc:`verification`, Known misses), so your
-engines must not take a low ``capN_ready`` as a sign of any one condition. No
-port or register changes. The block is laid out anew, with a kept buffer of its own on every
-input port, so its netlist, placement, GDS and timing views all differ from
-release 1.5's.
+learn which buffers lost data at their limit. It has the RTL repairs of
+releases 1.5 and 1.6 and three of release 1.7. Storage hides 738 core cycles
+of token delay at 12 banks (690 in release 1.6) before ``capN_ready`` falls,
+a token that arrives 8 core cycles after edge ``L`` is sent within four
+clk_qtr cycles whatever closes come beside it, and one engine can start rows
+on all four buffers in consecutive cycles with its ready high. Your geometry
+engines see ``capN_ready`` fall after a lone beat that waits for its slot,
+and in full storage the block takes one beat at a time while it has no room
+to promise rows. No port or register changes. The block is laid out anew,
+so its netlist, placement, GDS and timing views all differ from release
+1.6's.
 
 Earlier releases are rebuilt from their own commits: check one out in a fresh
-clone with an empty ``build/`` and run ``make signoff``. Release 1.5 is
-``0035bab``, release 1.3 ``4ba6541``, release 1.2 ``7c5c030`` and release 1.1
+clone with an empty ``build/`` and run ``make signoff``. Release 1.6 is
+``970a262``, release 1.5 ``0035bab``, release 1.3 ``4ba6541``, release 1.2 ``7c5c030`` and release 1.1
 ``e45c47b``.
 
 Views
@@ -408,18 +407,19 @@ writes its views into ``build/sob16/handoff``: GDS, LEF, Liberty at SS and FF,
 netlist, SPEF at SS and FF, and an SDC for each mode and corner, each read back
 as the product's are. Its pin tables are in ``doc/reports/sob16``.
 
-In the derivative's sign-off run (release-1.6-sob16) the worst hold slack
-inside the block is +5.2 ps at FF in func and +9.8 ps in shift, the worst
-setup +8.3 ps at SS, and the static drop 0.83% on the worst rail. Its
-sign-off verdict is OPEN: every check passed in both modes at SS, TT and FF,
-and only two listed goals are open, the output rate (255.4 against 256 bits
-per core cycle, as in the product) and the token delay that storage hides
-(921 core cycles against 1,024) (``runs/release-1.6-sob16.rst``). Its func
-FF hold end is a clk_core to clk_half path (``u_drain_sequencer/line_low``
-to ``u_drain/gather_data``), so a flat chip timing that reads hold a few ps
-worse than the block's own should be checked there. The known misses of the
+The derivative of release 1.7 is not signed off: its sign-off run
+(release-1.7-sob16) was killed for want of memory before its drc, gatesim,
+mutant and clock checks had ended. In the checks that ended, every one of
+which passed, the worst hold slack inside the block is +6.1 ps at FF in func
+and +8.4 ps in shift, the worst setup +1.1 ps at SS, and the static drop
+0.84% on the worst rail (``runs/release-1.7-sob16.rst``). Take its views as
+preliminary until a whole run has passed. Its token delay that storage
+hides is 988 core cycles against 1,024, a listed goal. The notes of the
 product (:doc:`verification`, Known misses) hold for it too.
 
-The derivative's views of that run were written by the same make call, and
-every read-back passed, the constraints within 0.01 ps of the sign-off's
-slack at every endpoint.
+The derivative's views of that layout were written by the same make call
+from the parasitics and timing that its run had written, and every read-back
+passed, the constraints within 0.01 ps of that run's slack at every endpoint.
+Its clk_core insertion is 358.4 ps at SS, over the 350 ps that the chip's
+clock plan allows for, so the derivative's views of release 1.7 must not be
+used to balance the chip's tree.
