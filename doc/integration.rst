@@ -111,8 +111,8 @@ disagrees with the layout. The logs are kept in ``build/handoff/checks``.
        the timer reaches from a port or at an output, are within 2 ps of the
        sign-off's for that mode and corner (``HANDOFF_TOLERANCE``)
 
-The slack comparison covers 117,721 to 117,730 endpoint slacks a mode and
-corner in release-1.6, with the largest difference 0.01 ps, and every path
+The slack comparison covers 118,193 to 118,202 endpoint slacks a mode and
+corner in release-1.7, with the largest difference 0.01 ps, and every path
 that starts or ends at a port must be among them. The constraints are written
 in OpenSTA, the sign-off's timer, and each port clock's budgets count from
 the reference register that the sign-off's timing table names for that mode
@@ -179,21 +179,25 @@ with its own extraction):
      - FF
      - target
    * - clk_core
-     - 337.5 ps
-     - 223.0 ps
+     - 350.5 ps
+     - 237.2 ps
      - 350 ps
    * - clk_core SRAM clock pins
-     - 311.4 ps
-     - 202.4 ps
+     - 317.7 ps
+     - 214.2 ps
      - 350 ps
    * - clk_half
-     - 326.8 ps
-     - 214.8 ps
+     - 329.1 ps
+     - 219.2 ps
      - 420 ps
    * - clk_qtr
-     - 323.7 ps
-     - 217.0 ps
+     - 335.5 ps
+     - 224.5 ps
      - 420 ps
+
+The figures are those of release 1.7's layout. Its clk_core registers end
+0.5 ps past their 350 ps target at SS, a miss that the project's clock report
+shows, so allow for 350.5 ps until a layout meets the target.
 
 Divider alignment
 -----------------
@@ -270,8 +274,8 @@ Scan
 ----
 
 The block has eight muxed-D chains from ``scan_in[i]`` to ``scan_out[i]``,
-28,000 flops in all (release run release-1.6), and 29,278 in ``sob16``
-(release-1.6-sob16), whose added bank slices lengthen the core chains. The
+28,118 flops in all (release run release-1.7), and 29,396 in ``sob16``
+(release-1.7-sob16), whose added bank slices lengthen the core chains. The
 four ``OVERFLOW`` flops sit in chain 7 after ``u_reg_port/rdata_q[0]``, and
 chain 7 takes the token engine's 16 flops of release 1.5.
 
@@ -284,12 +288,12 @@ chain 7 takes the token engine's 16 flops of release 1.5.
      - flops, sob16
    * - 0 to 4
      - clk_core
-     - 2,652 each
-     - 2,865 each
+     - 2,672 each
+     - 2,885 each
    * - 5
      - clk_core
-     - 2,651
-     - 2,864
+     - 2,669
+     - 2,882
    * - 6
      - clk_half
      - 5,922
@@ -313,7 +317,7 @@ Supply
 The block's supply pins are its M7 straps, 0.544 um wide at a 10.8 um pitch
 per net, listed in :doc:`reports/pins_supply`. Your M8 and M9 grid must
 connect to every strap. The block's static drop is held to 3% per rail at the
-slow corner (0.56% on the worst rail in release-1.6, with the SRAM clocks
+slow corner (0.66% on the worst rail in release-1.7, with the SRAM clocks
 gated on the workload). That is the block's
 share of the drop, and the chip grid above M7 has its own share, which adds
 to it.
@@ -332,8 +336,8 @@ The block does not check the order or timing of its reset pins, the width of
 the ``div_align`` pulse, the phase of its neighbours' divided clocks, or the
 chip grid's share of the drop. Hold across the boundary is checked only
 against the port budgets above, so you must time the boundary flat or with
-the timing models. Inside the block the worst hold slack is +8.0 ps at FF in
-release-1.6 (shift mode; +8.7 ps in func), so a flat chip timing that reads hold a few ps worse than the
+the timing models. Inside the block the worst hold slack is +9.5 ps at FF in
+release-1.7 (func mode; +9.7 ps in shift), so a flat chip timing that reads hold a few ps worse than the
 block's own should be checked at those paths.
 
 Derivative sob16

@@ -2,21 +2,21 @@ name,figure,value
 sob,bench_ideal_out_bits_per_cycle,255.5
 sob,bench_in_bits_per_cycle,256
 sob,bench_out_bits_per_cycle,255.4
-sob,bench_storage_fill_cycles,690
+sob,bench_storage_fill_cycles,738
 sob,bench_token_forward_qtr_cycles,2
-sob,cell_area_um2,21761.8
+sob,cell_area_um2,21976.7
 sob,core_area_um2,58508.7
 sob,die_area_um2,60760
 sob,excepted_endpoints,28
 sob,exceptions,14
-sob,hold_slack_ns,0.008018
+sob,hold_slack_ns,0.009515
 sob,max_delays_ns,6.601
 sob,period_ns,0.943
-sob,power_mw,76.3831
-sob,setup_slack_ns,0.006047
-sob,synth_cells,123257
-sob,timed_endpoints,115812
-sob,wire_length_um,1.24239e+06
+sob,power_mw,77.605
+sob,setup_slack_ns,0.018414
+sob,synth_cells,127333
+sob,timed_endpoints,116284
+sob,wire_length_um,1.35938e+06
 sob16,bench_ideal_out_bits_per_cycle,255.5
 sob16,bench_in_bits_per_cycle,256
 sob16,bench_out_bits_per_cycle,255.4

@@ -554,3 +554,25 @@ below the table.
      - n/a
      - n/a
      - :doc:`bench-9`
+   * - release-1.7
+     - signed off OPEN (28 passed, goals open) from a fresh clone of
+       ``902cb45``; own clock report misses clk_core insertion (350.5 ps
+       against 350)
+     - +18.4
+     - 0
+     - +9.5
+     - 1,468
+     - 0 (drc passed)
+     - 21,976.7, 52.6% utilization
+     - :doc:`release-1.7`
+   * - release-1.7-sob16
+     - layout from a fresh clone of ``902cb45``; sign-off killed for want of
+       memory after 20 checks passed; own clock report misses clk_core
+       insertion (358.4 ps against 350)
+     - +1.1
+     - 0
+     - +6.1
+     - 3,786
+     - not run
+     - 51.3% utilization
+     - :doc:`release-1.7-sob16`
